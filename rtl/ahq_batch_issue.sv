@@ -233,8 +233,12 @@ module ahq_batch_issue
   logic                     dispatch_load;
   logic                     dispatch_clk;
   logic                     direct_load;
-  logic                     queue_push;
   logic                     queue_pop;
+  logic [QUEUE_BITS-1:0]    head_loaded;
+  logic [QUEUE_BITS-1:0]    tail_loaded;
+  logic [QUEUE_BITS-1:0]    tail_held;
+  logic [QUEUE_BITS:0]      count_loaded;
+  logic [QUEUE_BITS:0]      count_held;
   logic [COUNT_BITS-1:0]    outstanding;
 
   assign issue_word    = {last_slot, last_ray, last_record};
@@ -242,8 +246,16 @@ module ahq_batch_issue
   assign dispatch_pop  = dispatch_valid && dispatch_ready;
   assign dispatch_load = !dispatch_valid || dispatch_ready;
   assign direct_load   = last_issue && dispatch_load && queue_empty;
-  assign queue_push    = last_issue && !direct_load;
   assign queue_pop     = dispatch_load && !queue_empty;
+
+  // dispatch_ready arrives late in the cycle, so both outcomes of the queue
+  // pointers and count are prepared from registered state and the port's
+  // ready only picks one.
+  assign head_loaded  = queue_head + QUEUE_BITS'(!queue_empty);
+  assign tail_loaded  = queue_tail + QUEUE_BITS'(last_issue && !queue_empty);
+  assign tail_held    = queue_tail + QUEUE_BITS'(last_issue);
+  assign count_loaded = queue_count + (QUEUE_BITS + 1)'(last_issue && !queue_empty) - (QUEUE_BITS + 1)'(!queue_empty);
+  assign count_held   = queue_count + (QUEUE_BITS + 1)'(last_issue);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,13 +263,14 @@ module ahq_batch_issue
       queue_head     <= '0;
       queue_tail     <= '0;
       queue_count    <= '0;
+    end else if (dispatch_load) begin
+      dispatch_valid <= !queue_empty || last_issue;
+      queue_head     <= head_loaded;
+      queue_tail     <= tail_loaded;
+      queue_count    <= count_loaded;
     end else begin
-      if (dispatch_load) begin
-        dispatch_valid <= !queue_empty || last_issue;
-      end
-      queue_head  <= queue_head + QUEUE_BITS'(queue_pop);
-      queue_tail  <= queue_tail + QUEUE_BITS'(queue_push);
-      queue_count <= queue_count + (QUEUE_BITS + 1)'(queue_push) - (QUEUE_BITS + 1)'(queue_pop);
+      queue_tail     <= tail_held;
+      queue_count    <= count_held;
     end
   end
 
@@ -272,10 +285,13 @@ module ahq_batch_issue
     dispatch_data <= queue_empty ? issue_word : queue_data[queue_head];
   end
 
+  // Every issued word is also written at the tail, which is always free, so
+  // the queue's clock gates do not wait for dispatch_ready. The tail only
+  // advances when the word stays in the queue.
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_queue
     ahq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (queue_push && queue_tail == QUEUE_BITS'(q)),
+      .enable      (last_issue && queue_tail == QUEUE_BITS'(q)),
       .test_enable (scan_en),
       .gated_clk   (queue_clk[q])
     );
@@ -292,11 +308,17 @@ module ahq_batch_issue
   // ---------------------------------------------------------------------------
   // Read credit
   // ---------------------------------------------------------------------------
+  logic [COUNT_BITS-1:0] outstanding_kept;
+
+  assign outstanding_kept = outstanding + COUNT_BITS'(read_fire) - COUNT_BITS'(last_drop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
+    end else if (dispatch_pop) begin
+      outstanding <= outstanding_kept - 1'b1;
     end else begin
-      outstanding <= outstanding + COUNT_BITS'(read_fire) - COUNT_BITS'(dispatch_pop) - COUNT_BITS'(last_drop);
+      outstanding <= outstanding_kept;
     end
   end
 

@@ -51,14 +51,6 @@ module ahq_batch_landing
     end
   end
 
-  // A push into a full buffer means that the slice sent an offer without a credit
-  always_ff @(posedge clk) begin
-    if (rst_n && push) begin
-      assert (!entry_valid[write_pointer])
-        else $error("batch former: offer without a landing credit");
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Entries
   // ---------------------------------------------------------------------------

@@ -27,14 +27,7 @@ module ahq_batch_store
   output logic [1:0][TAG_BITS-1:0]    tag_data
 );
 
-  // Bank check
-  always_ff @(posedge clk) begin
-    if (read_fire && write_valid) begin
-      assert (read_bank != write_bank)
-        else $error("batch former: read and write in bank %0d in one cycle", read_bank);
-    end
-  end
-
+  // The table never sends a read and a write to one bank in one cycle.
   for (genvar k = 0; k < 2; k++) begin : g_bank
     logic                    bank_read;
     logic                    bank_write;

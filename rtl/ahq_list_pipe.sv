@@ -27,6 +27,7 @@ module ahq_list_pipe
   input  logic                       head_room,
   input  logic                       head_commit_ready,
   input  logic                       offer_ready,
+  input  logic                       offer_for_note,
   input  logic [LOCAL_RAY_BITS-1:0]  offer_ray,
   input  logic                       commit_ready,
   input  logic [LOCAL_RAY_BITS-1:0]  commit_ray,
@@ -124,13 +125,12 @@ module ahq_list_pipe
   // ---------------------------------------------------------------------------
   // S0 op select
   // ---------------------------------------------------------------------------
-  // A result goes first, then a due commit (one per ray life). The input queue
-  // head goes ahead of an offer, but after two heads in a row with an offer
-  // waiting the offer takes the slot. With a fixed order an input queue that
-  // never empties would starve the offers and hold back dispatch; with equal
-  // turns the offers would hold back the input rate. A candidate waits for a
-  // free slot, and an open waits while its ray has a commit due or an op in S1
-  // to S3, so that it never meets a ray whose commit is still to leave.
+  // A result goes first, then a due commit (one per ray life, so it starves
+  // nothing), then the input queue head, then an offer. A result also offers
+  // for its ray when the ray asks for an offer and a landing credit is free, so
+  // offers need no slot of their own while results flow. A candidate waits for
+  // a free slot, and an open waits while its ray has a commit due or an op in
+  // S1 to S3, so that it never meets a ray whose commit is still to leave.
   logic                      s1_valid;
   logic                      s3_valid_q;
   logic [LOCAL_RAY_BITS-1:0] s3_ray_q;
@@ -138,7 +138,6 @@ module ahq_list_pipe
   logic                      head_able;
   logic                      offer_able;
   logic                      commit_able;
-  logic [1:0]                head_streak;
   logic                      head_go;
   logic                      offer_go;
   logic                      commit_go;
@@ -154,23 +153,14 @@ module ahq_list_pipe
   assign head_able   = in_head_valid &&
                        (in_head_finish || (in_head_candidate && head_room) ||
                         (in_head_open && !head_commit_ready && !head_busy));
-  assign offer_able  = offer_ready && landing_available;
+  // An op that only merges a notification needs no landing credit, so that a
+  // ray waiting for its notification never waits for the batch former too
+  assign offer_able  = offer_ready && (landing_available || offer_for_note);
   assign commit_able = commit_ready && commit_available;
 
   assign commit_go = !res_head_valid && commit_able;
-  assign head_go   = !res_head_valid && !commit_able && head_able &&
-                     !(offer_able && head_streak == 2'd2);
-  assign offer_go  = !res_head_valid && !commit_able && !head_go && offer_able;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_streak <= '0;
-    end else if (offer_go) begin
-      head_streak <= '0;
-    end else if (head_go && offer_able) begin
-      head_streak <= head_streak + 2'd1;
-    end
-  end
+  assign head_go   = !res_head_valid && !commit_able && head_able;
+  assign offer_go  = !res_head_valid && !commit_able && !head_able && offer_able;
 
   assign res_pop = res_head_valid;
   assign in_pop  = head_go;
@@ -183,7 +173,7 @@ module ahq_list_pipe
     s0_op.finish    = head_go && in_head_finish;
     s0_op.offer     = offer_go;
     s0_op.commit    = commit_go;
-    s0_op.credit    = offer_go || (res_head_valid && result_wants_offer && landing_available);
+    s0_op.credit    = landing_available && (offer_go || (res_head_valid && result_wants_offer));
     s0_valid        = res_head_valid || head_go || offer_go || commit_go;
     if (res_head_valid) begin
       s0_ray     = res_head_data[LOCAL_RAY_BITS-1:0];

@@ -53,6 +53,7 @@ module ahq_offer_sched
 
   // Next rays to offer and to commit
   output logic                       offer_ready,
+  output logic                       offer_for_note,
   output logic [LOCAL_RAY_BITS-1:0]  offer_ray,
   output logic                       commit_ready,
   output logic [LOCAL_RAY_BITS-1:0]  commit_ray
@@ -203,6 +204,7 @@ module ahq_offer_sched
   // The winner is registered for the next cycle's S0. The current pick is
   // masked out of the requests, because S0 may be issuing it in this cycle and
   // its request clears only at the end of the cycle.
+
   // Lowest set bit as {found, index}, by a tree of seven levels
   function automatic logic [LOCAL_RAY_BITS:0] first_set(logic [RAYS-1:0] request);
     logic [RAYS-1:0]                     found;
@@ -274,7 +276,8 @@ module ahq_offer_sched
   end
 
   // A pick goes stale when S3 withdraws its request
-  assign offer_ready  = offer_pick && (ray_offer_request[offer_ray] || ray_note_request[offer_ray]);
+  assign offer_ready    = offer_pick && (ray_offer_request[offer_ray] || ray_note_request[offer_ray]);
+  assign offer_for_note = ray_note_request[offer_ray];
   assign commit_ready = commit_pick && ray_commit_request[commit_ray];
 
 endmodule

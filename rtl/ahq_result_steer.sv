@@ -5,7 +5,7 @@
 module ahq_result_steer
   import ahq_pkg::*;
 #(
-  parameter int SLICES = 8
+  parameter int SLICES = 6
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

@@ -140,6 +140,7 @@ module ahq_slice
   logic                      head_room;
   logic                      head_commit_ready;
   logic                      offer_ready;
+  logic                      offer_for_note;
   logic [LOCAL_RAY_BITS-1:0] offer_ray;
   logic                      commit_ready;
   logic [LOCAL_RAY_BITS-1:0] commit_pick_ray;
@@ -212,6 +213,7 @@ module ahq_slice
     .head_room         (head_room),
     .head_commit_ready (head_commit_ready),
     .offer_ready       (offer_ready),
+    .offer_for_note    (offer_for_note),
     .offer_ray         (offer_ray),
     .commit_ready      (commit_ready),
     .commit_ray        (commit_pick_ray),
@@ -307,6 +309,7 @@ module ahq_slice
     .s1_note_dropped   (s1_note_dropped),
     .s1_note_slot      (s1_note_slot),
     .offer_ready       (offer_ready),
+    .offer_for_note    (offer_for_note),
     .offer_ray         (offer_ray),
     .commit_ready      (commit_ready),
     .commit_ray        (commit_pick_ray)

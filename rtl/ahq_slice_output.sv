@@ -51,16 +51,26 @@ module ahq_slice_output
   // ---------------------------------------------------------------------------
   // Credit inputs
   // ---------------------------------------------------------------------------
+  // Credits left unused in S2 come back one cycle later, off the S2 path
   logic up_credit_q;
   logic commit_credit_q;
+  logic offer_return;
+  logic squash_return;
+  logic commit_return;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       up_credit_q     <= 1'b0;
       commit_credit_q <= 1'b0;
+      offer_return    <= 1'b0;
+      squash_return   <= 1'b0;
+      commit_return   <= 1'b0;
     end else begin
       up_credit_q     <= up_credit;
       commit_credit_q <= commit_credit;
+      offer_return    <= s2_offer_unused;
+      squash_return   <= s2_offer_squash;
+      commit_return   <= s2_commit_unused;
     end
   end
 
@@ -76,11 +86,11 @@ module ahq_slice_output
       commit_credits  <= COMMIT_DEPTH[COMMIT_BITS-1:0];
     end else begin
       landing_credits <= landing_credits + {{(LANDING_BITS - 1){1'b0}}, up_credit_q} +
-                         {{(LANDING_BITS - 1){1'b0}}, s2_offer_unused} +
-                         {{(LANDING_BITS - 1){1'b0}}, s2_offer_squash} -
+                         {{(LANDING_BITS - 1){1'b0}}, offer_return} +
+                         {{(LANDING_BITS - 1){1'b0}}, squash_return} -
                          {{(LANDING_BITS - 1){1'b0}}, s0_credit};
       commit_credits  <= commit_credits + {{(COMMIT_BITS - 1){1'b0}}, commit_credit_q} +
-                         {{(COMMIT_BITS - 1){1'b0}}, s2_commit_unused} -
+                         {{(COMMIT_BITS - 1){1'b0}}, commit_return} -
                          {{(COMMIT_BITS - 1){1'b0}}, s0_commit};
     end
   end
