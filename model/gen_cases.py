@@ -1,0 +1,775 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_cases.py  Scenario files for the top-level testbench
+# =============================================================================
+
+import argparse
+import os
+import sys
+
+import ahq_model as m
+from scenario import Scenario, fp, ray_id
+
+IGNORE = m.KIND_IGNORE
+ACCEPT = m.KIND_ACCEPT
+TERMINATE = m.KIND_TERMINATE
+INF = m.DIST_INFINITY
+
+CONFIG = 0x004
+CNT_ISSUE_DROPPED = m.CNT_ISSUE_DROPPED
+
+# Slices built by the top's default parameter; IDs of slices 6 and 7 are absent.
+SLICES = 6
+
+# Local ray 127 of every slice is never opened, so results aimed at it are
+# always for a closed ray.
+USABLE_LOCAL = 127
+
+
+def all_rays(slices=SLICES):
+    return [ray_id(s, local) for local in range(USABLE_LOCAL) for s in range(slices)]
+
+
+# -----------------------------------------------------------------------------
+# Life builders
+# -----------------------------------------------------------------------------
+def simple_life(sc, ray, specs, tmax=INF, finish=True, key=None, schedules=24):
+    """specs: list of (distance as float or raw bits, kind[, shader latency])."""
+    life = sc.new_life()
+    ops = [("O", tmax)]
+    for index, spec in enumerate(specs):
+        distance, kind = spec[0], spec[1]
+        latency = spec[2] if len(spec) > 2 else None
+        bits = distance if isinstance(distance, int) else fp(distance)
+        ops.append(sc.candidate(life, index, bits, kind, key, latency))
+    if finish:
+        ops.append(("F",))
+    return sc.life(ray, ops, life, schedules)
+
+
+def terminate_safe(specs):
+    """No candidate after a terminate may be nearer and decide accept or terminate."""
+    for j, (dj, kj) in enumerate(specs):
+        if kj != TERMINATE:
+            continue
+        for di, ki in specs[j + 1:]:
+            if ki in (ACCEPT, TERMINATE) and di < dj:
+                return False
+    return True
+
+
+def random_specs(rng, count, p_accept, p_terminate, levels):
+    while True:
+        specs = []
+        for _ in range(count):
+            distance = float(rng.randrange(1, levels + 1))
+            roll = rng.random()
+            kind = TERMINATE if roll < p_terminate else ACCEPT if roll < p_terminate + p_accept else IGNORE
+            specs.append((distance, kind))
+        if terminate_safe(specs):
+            return specs
+
+
+def random_life(sc, rng, ray, max_count=12, p_accept=0.25, p_terminate=0.0, levels=16,
+                p_malformed=0.0, p_extra=0.0):
+    count = rng.randrange(0, max_count + 1)
+    specs = random_specs(rng, count, p_accept, p_terminate, levels)
+    roll = rng.random()
+    if roll < 0.15:
+        tmax = fp(float(rng.randrange(1, levels + 1)))
+    elif roll < 0.2:
+        tmax = fp(0.0)
+    else:
+        tmax = INF if rng.random() < 0.5 else fp(1000.0)
+    life = sc.new_life()
+    ops = [("O", tmax)]
+    index = 0
+    for distance, kind in specs:
+        if rng.random() < p_malformed:
+            bad = rng.choice([0x80000000, fp(-1.0), 0x7FC00000, INF, 0xFF800000, 0xFFC00001])
+            ops.append(sc.candidate(life, index, bad, ACCEPT))
+            index += 1
+        ops.append(sc.candidate(life, index, fp(distance), kind))
+        index += 1
+    if rng.random() < p_extra:
+        ops.insert(1, ("O", fp(0.5)))
+    ops.append(("F",))
+    if rng.random() < p_extra:
+        ops.append(("F",))
+    return sc.life(ray, ops, life)
+
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+def gen_workload(path, seed, slices=SLICES):
+    sc = Scenario("workload" if slices == SLICES else "slices%d" % slices, seed, slices=slices)
+    rng = sc.rng
+    rays = all_rays(slices)
+
+    sc.comment("ingress burst: distinct rays, eight candidates each, nearest accepts")
+    # the four-slice build reports the dispatch figure alone (design review R6)
+    sc.set("active", 512)
+    if slices == SLICES:
+        sc.set("measure_ingress", 2000)
+    burst_lives = min(520, len(rays))
+    for n in range(burst_lives):
+        ray = rays[n]
+        specs = [(float(rng.randrange(2, 200)), IGNORE) for _ in range(8)]
+        nearest = min(range(8), key=lambda i: specs[i][0])
+        specs[nearest] = (specs[nearest][0], ACCEPT)
+        simple_life(sc, ray, specs, key=rng.randrange(8), schedules=4)
+    sc.run()
+    sc.set("measure_ingress", 0)
+    sc.check_counters()
+
+    sc.comment("sustained dispatch: nine candidates a ray, so a list is full only briefly")
+    # A full list holds the south ports for every slice (rule 4), so nine candidates a
+    # ray, two keys and a batch timeout of 16 keep the ports loaded without long stalls.
+    sc.command("apb_write", CONFIG, 16, 0)
+    sc.set("measure_dispatch", 10000)
+    sc.set("lat_min", 4)
+    sc.set("lat_max", 40)
+    sc.set("active", 1024)
+    for n in range(1600):
+        ray = rays[n % len(rays)]
+        specs = [(float(rng.randrange(1, 1000)), IGNORE) for _ in range(9)]
+        farthest = max(range(9), key=lambda i: (specs[i][0], i))
+        specs[farthest] = (specs[farthest][0], ACCEPT)
+        simple_life(sc, ray, specs, key=rng.randrange(2), tmax=fp(2000.0), schedules=4)
+    sc.run()
+    sc.set("measure_dispatch", 0)
+    sc.check_counters()
+
+    sc.comment("result burst: results held until 1000 are pending, then both lanes")
+    sc.set("hold", 1000)
+    if slices == SLICES:
+        sc.set("measure_result", 400)
+    for n in range(140):
+        ray = rays[(n * 7) % len(rays)]
+        specs = [(float(rng.randrange(1, 100)), IGNORE) for _ in range(8)]
+        simple_life(sc, ray, specs, key=rng.randrange(8))
+    sc.run()
+    sc.set("hold", 0)
+    sc.set("measure_result", 0)
+    sc.check_counters()
+
+    if slices < 8:
+        sc.comment("absent slices: every operation and result is dropped and counted")
+        sc.set("junk_absent", 1)
+        for n in range(8):
+            ray = ray_id(slices + n % (8 - slices), n)
+            simple_life(sc, ray, [(1.0, ACCEPT), (0x7FC00000, ACCEPT), (2.0, IGNORE)])
+        sc.run()
+        sc.set("junk_absent", 0)
+        sc.check_counters()
+    sc.write(path)
+
+
+def gen_lists(path, seed):
+    sc = Scenario("lists", seed)
+    rng = sc.rng
+
+    sc.comment("back-to-back candidates on one ray, both ports")
+    sc.set("per_life", 2)
+    sc.set("active", 1)
+    simple_life(sc, ray_id(4, 3), [(float(8 - i), IGNORE) for i in range(8)])
+    simple_life(sc, ray_id(4, 3), [(1.0, ACCEPT), (1.0, ACCEPT), (1.0, IGNORE), (0.5, ACCEPT),
+                                   (0.5, IGNORE), (2.0, ACCEPT), (0.25, IGNORE), (0.5, ACCEPT)])
+    simple_life(sc, ray_id(4, 4), [(float(i + 1), ACCEPT) for i in range(8)])
+    sc.run()
+    sc.check_counters()
+
+    sc.comment("both ingress ports on one slice")
+    sc.set("per_life", 1)
+    sc.set("active", 16)
+    for n in range(24):
+        specs = random_specs(rng, 8, 0.3, 0.0, 6)
+        simple_life(sc, ray_id(3, n), specs)
+    sc.run()
+    sc.check_counters()
+
+    sc.comment("full lists: candidates wait at the queue head and are never dropped")
+    sc.set("dr_low_start", 0)
+    sc.set("dr_low_len", 600)
+    sc.set("active", 3)
+    sc.set("per_life", 2)
+    simple_life(sc, ray_id(2, 10), [(float(30 - i), IGNORE) for i in range(24)])
+    simple_life(sc, ray_id(2, 11), [(float(i + 1), IGNORE) for i in range(20)])
+    simple_life(sc, ray_id(5, 11), [(float(i % 5 + 1), IGNORE) for i in range(12)])
+    sc.run()
+    sc.check_counters()
+
+    sc.comment("lane stall with a last candidate and its finish in one row")
+    sc.set("count_stalled_finish", 1)
+    sc.set("dr_low_len", 400)
+    sc.set("active", 4)
+    simple_life(sc, ray_id(2, 20), [(float(40 - i), IGNORE) for i in range(30)])
+    for n in range(16):
+        extra = 2 * (n % 4) + 1
+        specs = [(float(10 + i), IGNORE) for i in range(extra - 1)] + [(1.0, ACCEPT)]
+        simple_life(sc, ray_id(2, 21 + n), specs)
+        simple_life(sc, ray_id(SLICES - 1, 21 + n), specs)
+    sc.run()
+    sc.set("dr_low_len", 0)
+    sc.command("expect_stalled_finish", 1)
+    sc.check_counters()
+
+    sc.comment("every usable ray twice, the first life over-full, the second short")
+    sc.set("count_stalled_finish", 0)
+    sc.set("dr_low_len", 0)
+    sc.set("per_life", 1)
+    sc.set("active", 1024)
+    sc.set("lat_min", 2)
+    sc.set("lat_max", 12)
+    for ray in all_rays():
+        simple_life(sc, ray, [(float(10 - i), IGNORE) for i in range(9)], key=ray % 3, schedules=2)
+    for ray in all_rays():
+        simple_life(sc, ray, [(2.0, ACCEPT)], key=ray % 5, schedules=2)
+    sc.run()
+    sc.check_counters()
+
+    sc.comment("more keys than batches, so the oldest open batch closes")
+    sc.set("lat_min", 2)
+    sc.set("lat_max", 20)
+    for n in range(120):
+        simple_life(sc, ray_id(n % SLICES, n // SLICES), [(1.0, IGNORE), (2.0, IGNORE)], key=1000 + n)
+    sc.run()
+    sc.check_counters()
+
+    sc.comment("eight descending accepts, then a ninth candidate and a finish")
+    sc.set("per_life", 1)
+    sc.set("active", 1)
+    sc.set("gap", 60)
+    sc.set("lat_min", 2)
+    sc.set("lat_max", 6)
+    simple_life(sc, ray_id(1, 5), [(float(9 - i), ACCEPT) for i in range(8)] + [(0.5, ACCEPT)])
+    simple_life(sc, ray_id(1, 6), [(float(9 - i), ACCEPT) for i in range(8)] + [(0.5, IGNORE)])
+    simple_life(sc, ray_id(1, 7), [(float(9 - i), ACCEPT) for i in range(8)] + [(20.0, ACCEPT)])
+    simple_life(sc, ray_id(1, 5), [(float(9 - i), TERMINATE if i == 7 else ACCEPT) for i in range(8)])
+    sc.run()
+    sc.set("gap", 0)
+    sc.check_counters()
+    sc.write(path)
+
+
+def gen_prune(path, seed):
+    sc = Scenario("prune", seed)
+    rng = sc.rng
+    sc.command("apb_write", CONFIG, 4, 0)
+
+    sc.comment("prune latency sweep on a far pair (slice 0), a near pair (the last slice) and the others")
+    sc.set("hush_pct", 100)
+    sc.set("active", 1)
+    sc.set("per_life", 2)
+    for slice_index in range(SLICES):
+        edge = slice_index in (0, SLICES - 1)
+        for latency in range(1, 15, 1 if edge else 2):
+            sc.set("lat_min", latency)
+            sc.set("lat_max", latency)
+            specs = [(1.0, ACCEPT)] + [(float(2 + i), IGNORE) for i in range(6)]
+            life = sc.new_life()
+            ops = [("O", INF)]
+            for index, (distance, kind) in enumerate(specs):
+                ops.append(sc.candidate(life, index, fp(distance), kind, key=1 if index == 0 else 2))
+            ops.append(("F",))
+            sc.life(ray_id(slice_index, latency), ops, life)
+            sc.run()
+    sc.command("expect_rule10", 20)
+    sc.check_counters()
+
+    sc.comment("offer and accept on one ray in consecutive cycles, every slice")
+    sc.command("apb_write", CONFIG, 1, 0)
+    for slice_index in range(SLICES):
+        for latency in range(1, 12):
+            sc.set("lat_min", latency)
+            sc.set("lat_max", latency)
+            simple_life(sc, ray_id(slice_index, 40 + latency), [(1.0, ACCEPT), (2.0, IGNORE), (3.0, ACCEPT)], key=3)
+            sc.run()
+    sc.check_counters()
+
+    sc.comment("entries pruned while they wait in an open batch, every slice")
+    sc.command("apb_write", CONFIG, 24, 0)
+    for slice_index in range(SLICES):
+        for latency in range(2, 26, 4):
+            sc.set("lat_min", latency)
+            sc.set("lat_max", latency)
+            specs = [(1.0, ACCEPT), (2.0, IGNORE), (3.0, IGNORE), (4.0, ACCEPT)]
+            life = sc.new_life()
+            ops = [("O", INF)]
+            for index, (distance, kind) in enumerate(specs):
+                ops.append(sc.candidate(life, index, fp(distance), kind, key=20 + index))
+            ops.append(("F",))
+            sc.life(ray_id(slice_index, 80 + latency), ops, life)
+            sc.run()
+    sc.command("expect_rule10", 100)
+    sc.check_counters()
+
+    sc.comment("accepts and terminates returning out of distance order, equal distances")
+    sc.command("apb_write", CONFIG, 6, 0)
+    sc.set("hush_pct", 25)
+    sc.set("per_life", 1)
+    sc.set("active", 24)
+    sc.set("lat_min", 1)
+    sc.set("lat_max", 40)
+    sc.set("dr_pct", 85)
+    rays = all_rays()
+    for n in range(90):
+        count = rng.randrange(3, 11)
+        specs = random_specs(rng, count, 0.45, 0.1 if n % 3 == 0 else 0.0, 3)
+        simple_life(sc, rays[(n * 13) % len(rays)], specs)
+    sc.run()
+    sc.check_counters()
+
+    sc.comment("prune sweep with entries tied with the accept and later in arrival")
+    sc.command("apb_write", CONFIG, 4, 0)
+    sc.set("hush_pct", 100)
+    sc.set("active", 1)
+    sc.set("per_life", 2)
+    sc.set("dr_pct", 100)
+    for slice_index in (0, SLICES - 1):
+        for latency in range(1, 15):
+            sc.set("lat_min", latency)
+            sc.set("lat_max", latency)
+            specs = [(1.0, ACCEPT), (1.0, IGNORE), (1.0, ACCEPT), (1.0, IGNORE), (1.5, IGNORE), (1.0, IGNORE)]
+            life = sc.new_life()
+            ops = [("O", INF)]
+            for index, (distance, kind) in enumerate(specs):
+                ops.append(sc.candidate(life, index, fp(distance), kind, key=1 if index == 0 else 2))
+            ops.append(("F",))
+            sc.life(ray_id(slice_index, 20 + latency), ops, life)
+            sc.run()
+    sc.command("expect_rule10", 40)
+    sc.check_counters()
+    sc.write(path)
+
+
+def gen_terminate(path, seed):
+    sc = Scenario("terminate", seed)
+    rng = sc.rng
+
+    sc.comment("terminate ends the ray, the ray is reopened")
+    sc.set("active", 8)
+    for n in range(12):
+        ray = ray_id(n % SLICES, 3)
+        simple_life(sc, ray, [(5.0, IGNORE), (3.0, TERMINATE), (4.0, ACCEPT), (6.0, IGNORE)])
+        simple_life(sc, ray, [(2.0, ACCEPT), (1.0, IGNORE)])
+    sc.run()
+    sc.check_counters()
+
+    sc.comment("terminate before the finish; later candidates and the finish are dropped")
+    sc.set("gap", 50)
+    sc.set("active", 4)
+    for n in range(4):
+        ray = ray_id(2 * n, 9)
+        simple_life(sc, ray, [(2.0, TERMINATE), (1.0, IGNORE), (3.0, ACCEPT), (0.5, IGNORE)])
+        simple_life(sc, ray, [(2.0, IGNORE), (1.0, TERMINATE)])
+    sc.run()
+    sc.set("gap", 0)
+    sc.check_counters()
+
+    sc.comment("terminate held behind a nearer entry, then ending the ray when that one resolves, every slice")
+    sc.set("active", 6)
+    sc.set("per_life", 1)
+    for slice_index in range(SLICES):
+        for slow in (30, 60):
+            ray = ray_id(slice_index, 10 + slow // 30)
+            specs = [(1.0, IGNORE, slow), (2.0, TERMINATE, 1), (3.0, IGNORE, 1), (2.5, IGNORE, 1)]
+            simple_life(sc, ray, specs)
+            simple_life(sc, ray, [(0.5, ACCEPT, 2), (0.75, IGNORE, 2)])
+            ray = ray_id(slice_index, 13 + slow // 30)
+            specs = [(1.0, ACCEPT, slow), (2.0, TERMINATE, 1), (1.5, IGNORE, 1)]
+            simple_life(sc, ray, specs)
+    sc.run()
+    sc.check_counters()
+
+    sc.comment("fast result ahead of its issued notification, reopened at the commit")
+    sc.set("lat_min", 1)
+    sc.set("lat_max", 1)
+    sc.set("active", 8)
+    sc.set("per_life", 2)
+    for n in range(16):
+        ray = ray_id(n % SLICES, 90 + n // SLICES)
+        if n % 2 == 0:
+            simple_life(sc, ray, [(0.0, TERMINATE)], finish=False)
+        else:
+            simple_life(sc, ray, [(0.0, IGNORE)])
+        simple_life(sc, ray, [(1.0, ACCEPT)])
+    sc.run()
+    sc.check_counters()
+
+    sc.comment("terminate commit against a candidate taken in the same cycle, then a reopen with nine")
+    sc.set("lat_min", 1)
+    sc.set("lat_max", 3)
+    sc.set("active", 1)
+    sc.set("per_life", 1)
+    sc.set("dr_pct", 25)
+    for n in range(12):
+        ray = ray_id(n % SLICES, 100 + n)
+        trailing = [(0.5 ** (k + 1), IGNORE) for k in range(2 + n)]
+        simple_life(sc, ray, [(1.0, TERMINATE)] + trailing, finish=False)
+        simple_life(sc, ray, [(0.1 * (k + 1), IGNORE) for k in range(9)])
+    sc.run()
+    sc.set("dr_pct", 100)
+    sc.check_counters()
+
+    sc.comment("issued notification in the cycle its result is applied: the commit must still leave")
+    sc.set("watchdog", 200)
+    for delay in range(1, 8):
+        sc.set("lat_min", delay)
+        sc.set("lat_max", delay)
+        for slice_index in (0, SLICES - 1):
+            simple_life(sc, ray_id(slice_index, 110 + delay), [(1.0, ACCEPT)])
+            sc.run()
+    sc.set("watchdog", 20000)
+    sc.check_counters()
+
+    sc.comment("cancel timed to the issue cycle, then a reopen must not see a drop")
+    sc.command("apb_write", CONFIG, 8, 0)
+    sc.set("active", 1)
+    sc.set("per_life", 2)
+    for latency in range(1, 25):
+        sc.set("lat_min", latency)
+        sc.set("lat_max", latency)
+        ray = ray_id(latency % SLICES, 30 + latency)
+        life = sc.new_life()
+        sc.life(ray, [("O", INF), sc.candidate(life, 0, fp(1.0), ACCEPT, key=11),
+                      sc.candidate(life, 1, fp(2.0), IGNORE, key=12), ("F",)], life)
+        sc.run()
+        sc.command("mark", CNT_ISSUE_DROPPED)
+        simple_life(sc, ray, [(1.0, IGNORE), (2.0, ACCEPT)], key=12)
+        sc.run()
+        sc.command("delta", CNT_ISSUE_DROPPED, 0)
+    sc.check_counters()
+    sc.write(path)
+
+
+def gen_malformed(path, seed):
+    sc = Scenario("malformed", seed)
+    rng = sc.rng
+
+    sc.comment("malformed candidates are dropped and counted")
+    sc.set("active", 8)
+    bad = [0x80000000, fp(-1.0), 0x7FC00000, INF, 0xFF800000, 0x7F800001, 0xFFFFFFFF]
+    for n, bits in enumerate(bad):
+        simple_life(sc, ray_id(n % SLICES, 50 + n // SLICES), [(2.0, IGNORE), (bits, ACCEPT), (3.0, ACCEPT), (bits, ACCEPT)])
+    simple_life(sc, ray_id(1, 51), [(0.0, ACCEPT), (fp(-0.0) if False else 0x80000000, ACCEPT)])
+    sc.run()
+    sc.check_counters()
+
+    sc.comment("malformed and illegal ray operations")
+    simple_life(sc, ray_id(0, 60), [(1.0, ACCEPT)], tmax=fp(-1.0))
+    simple_life(sc, ray_id(1, 60), [(1.0, ACCEPT)], tmax=0x7FC00000)
+    simple_life(sc, ray_id(2, 60), [(1.0, ACCEPT)], tmax=0x80000000)
+    simple_life(sc, ray_id(3, 60), [(1.0, ACCEPT), (1e30, ACCEPT)], tmax=INF)
+    simple_life(sc, ray_id(4, 60), [(1.0, ACCEPT)], tmax=fp(0.0))
+    simple_life(sc, ray_id(5, 60), [(2.0, ACCEPT), (1.0, IGNORE)], tmax=fp(2.0))
+    life = sc.new_life()
+    sc.life(ray_id(0, 62), [("O", fp(4.0)), ("O", fp(100.0)),
+                            sc.candidate(life, 0, fp(10.0), ACCEPT),
+                            sc.candidate(life, 1, fp(3.0), ACCEPT), ("F",), ("F",)], life)
+    life = sc.new_life()
+    sc.life(ray_id(1, 62), [("F",), ("O", INF), sc.candidate(life, 0, fp(3.0), ACCEPT), ("F",)], life)
+    life = sc.new_life()
+    sc.life(ray_id(2, 62), [sc.candidate(life, 0, fp(3.0), ACCEPT)], life)
+    sc.run()
+    sc.check_counters()
+
+    sc.comment("IDs of absent slices: candidates, ray operations and results dropped and counted")
+    sc.set("junk_absent", 1)
+    for n in range(8 - SLICES):
+        absent = ray_id(SLICES + n, 5)
+        simple_life(sc, absent, [(1.0, ACCEPT), (0x7FC00000, ACCEPT), (2.0, IGNORE)])
+        simple_life(sc, absent, [(1.0, IGNORE)], finish=False)
+    simple_life(sc, ray_id(0, 63), [(1.0, ACCEPT)])
+    sc.run()
+    sc.set("junk_absent", 0)
+    sc.check_counters()
+
+    sc.comment("kind 3 and results for closed rays among normal traffic")
+    sc.set("junk_pct", 6)
+    sc.set("stale_pct", 4)
+    sc.set("active", 20)
+    rays = all_rays()
+    for n in range(60):
+        random_life(sc, rng, rays[(n * 29) % len(rays)], p_malformed=0.1, p_extra=0.1)
+    sc.run()
+    sc.set("junk_pct", 0)
+    sc.set("stale_pct", 0)
+    sc.check_counters()
+    sc.write(path)
+
+
+def gen_backpressure(path, seed):
+    sc = Scenario("backpressure", seed)
+    rng = sc.rng
+    rays = all_rays()
+
+    sc.comment("dispatch_ready low for 2000 cycles while results keep arriving")
+    sc.set("active", 64)
+    sc.set("lat_min", 30)
+    sc.set("lat_max", 1900)
+    sc.set("dr_low_start", 600)
+    sc.set("dr_low_len", 2000)
+    sc.set("result_wait_max", 200)
+    for n in range(140):
+        count = rng.randrange(2, 12)
+        specs = random_specs(rng, count, 0.3, 0.05, 10)
+        simple_life(sc, rays[(n * 5) % len(rays)], specs)
+    sc.run()
+    sc.set("dr_low_len", 0)
+    sc.command("expect_results_while_low", 20)
+    sc.check_counters()
+
+    sc.comment("shader latency of one cycle")
+    sc.set("lat_min", 1)
+    sc.set("lat_max", 1)
+    sc.set("active", 32)
+    for n in range(80):
+        random_life(sc, rng, rays[(n * 11 + 3) % len(rays)], p_terminate=0.05)
+    sc.run()
+    sc.check_counters()
+
+    sc.comment("offer outcome arriving while a candidate for the same ray is in flight")
+    sc.set("active", 1)
+    sc.set("per_life", 1)
+    sc.command("apb_write", CONFIG, 1, 0)
+    for gap in range(0, 14):
+        sc.set("gap", gap)
+        sc.set("lat_min", 1 + gap % 4)
+        sc.set("lat_max", 1 + gap % 4)
+        specs = [(float(1 + i), IGNORE) for i in range(7)]
+        simple_life(sc, ray_id(gap % SLICES, 70 + gap), specs, key=gap % 3)
+        sc.run()
+    sc.set("gap", 0)
+    sc.check_counters()
+
+    sc.comment("cancel while the offer waits in a landing buffer behind full batches, then a reopen")
+    sc.command("apb_write", CONFIG, 2, 0)
+    sc.set("active", 64)
+    sc.set("lat_min", 100)
+    sc.set("lat_max", 100)
+    sc.set("dr_low_len", 600)
+    for start in (14, 18, 22, 26):
+        sc.set("dr_low_start", start)
+        ray = ray_id(1, 120 + start // 4)
+        life = sc.new_life()
+        sc.life(ray, [("O", INF), sc.candidate(life, 0, fp(0.5), ACCEPT, key=150),
+                      sc.candidate(life, 1, fp(1.0), IGNORE, key=151), ("F",)], life)
+        for n in range(40):
+            simple_life(sc, ray_id(n % SLICES, 60 + n // SLICES), [(2.0, IGNORE)], key=200 + n)
+        sc.run()
+        sc.command("mark", CNT_ISSUE_DROPPED)
+        simple_life(sc, ray, [(0.5, IGNORE)], key=151)
+        sc.run()
+        sc.command("delta", CNT_ISSUE_DROPPED, 0)
+    sc.set("dr_low_len", 0)
+    sc.check_counters()
+    sc.write(path)
+
+
+def gen_apb(path, seed):
+    sc = Scenario("apb", seed)
+    rng = sc.rng
+
+    sc.comment("register map")
+    sc.command("apb_read", 0x000, 0x41485101, 0)
+    sc.command("apb_read", CONFIG, 64, 0)
+    sc.command("apb_write", CONFIG, 0xABCD1234, 0)
+    sc.command("apb_read", CONFIG, 0x1234, 0)
+    sc.command("apb_write", CONFIG, 0x0000FFFF, 0)
+    sc.command("apb_read", CONFIG, 0xFFFF, 0)
+    sc.command("apb_write", 0x000, 0x12345678, 1)
+    sc.command("apb_read", 0x000, 0x41485101, 0)
+    sc.command("apb_read", 0x008, 0, 0)
+    for address in (0x00C, 0x010, 0x0FC, 0x140, 0x200, 0x800, 0xFFC):
+        sc.command("apb_read", address, 0, 1)
+        sc.command("apb_write", address, 0xFFFFFFFF, 1)
+    sc.command("apb_read", CONFIG, 0xFFFF, 0)
+    for k in range(16):
+        sc.command("apb_write", 0x100 + 4 * k, 0x5A5A5A5A, 1)
+    sc.command("apb_write", CONFIG, 64, 0)
+
+    sc.comment("counters follow traffic only after a snapshot")
+    sc.set("active", 16)
+    sc.set("junk_pct", 3)
+    sc.set("stale_pct", 3)
+    rays = all_rays()
+    for n in range(40):
+        random_life(sc, rng, rays[(n * 17) % len(rays)], p_malformed=0.1)
+    sc.run()
+    sc.set("junk_pct", 0)
+    sc.set("stale_pct", 0)
+    sc.check_counters()
+    sc.command("snapshot_hold")
+
+    sc.comment("batch timeout: 0 acts as 1")
+    sc.command("probe", 1, 0)
+    sc.command("probe", 0, 0)
+    sc.command("probe", 16, 15)
+    sc.command("probe", 64, 63)
+    sc.command("probe", 200, 199)
+    sc.command("apb_write", CONFIG, 64, 0)
+    sc.lose_counters()
+    sc.write(path)
+
+
+def gen_reset_traffic(path, seed):
+    sc = Scenario("reset_traffic", seed)
+    rng = sc.rng
+    rays = all_rays()
+
+    for kind, name in ((1, "core"), (2, "apb"), (3, "both")):
+        sc.comment("%s reset alone in mid-traffic" % name if kind != 3 else "both resets in mid-traffic")
+        sc.set("apb_background", 1)
+        sc.set("active", 32)
+        sc.set("lat_min", 2)
+        sc.set("lat_max", 60)
+        sc.set("reset_kind", kind)
+        sc.set("reset_at", 400 + 37 * kind)
+        for n in range(70):
+            random_life(sc, rng, rays[(n * 19 + kind) % len(rays)], p_terminate=0.05)
+        sc.run()
+        sc.set("reset_kind", 0)
+        if kind & 1:
+            sc.counters = [0] * m.COUNTERS
+        else:
+            sc.check_counters()
+        sc.comment("traffic from the first cycle after the reset")
+        for n in range(30):
+            random_life(sc, rng, rays[(n * 23 + 5 * kind) % len(rays)])
+        sc.run()
+        sc.set("apb_background", 0)
+        sc.check_counters()
+
+    sc.comment("core resets while dispatch and commit outputs wait for ready")
+    sc.set("dr_pct", 30)
+    sc.set("cr_pct", 20)
+    for n in range(8):
+        sc.set("reset_kind", 1 if n % 3 else 3)
+        sc.set("reset_at", 180 + 41 * n)
+        for k in range(40):
+            random_life(sc, rng, rays[(n * 97 + k * 13) % len(rays)], max_count=6)
+        sc.run()
+        sc.counters = [0] * m.COUNTERS
+    sc.set("reset_kind", 0)
+    sc.set("dr_pct", 100)
+    sc.set("cr_pct", 100)
+    for n in range(20):
+        random_life(sc, rng, rays[(n * 41 + 7) % len(rays)])
+    sc.run()
+    sc.check_counters()
+    sc.command("expect_stale", 1)
+    sc.write(path)
+
+
+def gen_reset_sweep(path, seed):
+    sc = Scenario("reset_sweep", seed)
+    rng = sc.rng
+    rays = all_rays()
+
+    sc.comment("each reset alone from the random start state")
+    sc.command("reset", "core", 0)
+    sc.command("reset", "apb", 0)
+    sc.command("apb_read", 0x000, 0x41485101, 0)
+    for n in range(16):
+        random_life(sc, rng, rays[(n * 31) % len(rays)])
+    sc.run()
+    sc.check_counters()
+
+    sc.comment("no replay of a finished write after a reset with nothing pending")
+    sc.command("apb_write", CONFIG, 0x77, 0)
+    sc.core_reset(0)
+    sc.command("apb_read", CONFIG, 64, 0)
+    sc.command("reset", "apb", 0)
+    sc.command("apb_read", CONFIG, 64, 0)
+    sc.command("apb_write", CONFIG, 0x55, 0)
+    sc.command("reset", "apb", 0)
+    sc.command("apb_read", CONFIG, 0x55, 0)
+    sc.command("reset", "both", 0)
+    sc.command("apb_read", CONFIG, 64, 0)
+
+    sc.comment("resets at every cycle of an APB access")
+    for kind in ("core", "apb", "both"):
+        sc.command("sweep", kind, "write")
+        sc.command("sweep", kind, "read")
+    sc.command("held_sweep")
+    sc.counters = [0] * m.COUNTERS
+    sc.command("reset", "core", 0)
+
+    sc.comment("traffic after the sweep")
+    sc.set("active", 16)
+    for n in range(24):
+        random_life(sc, rng, rays[(n * 37 + 1) % len(rays)], p_terminate=0.05)
+    sc.run()
+    sc.check_counters()
+    sc.write(path)
+
+
+def gen_random(path, seed, name, variant):
+    sc = Scenario(name, seed)
+    rng = sc.rng
+    rays = all_rays()
+    if variant == 1:
+        sc.set("active", 48)
+        sc.set("dr_pct", 80)
+        sc.set("cr_pct", 70)
+        sc.set("in_pct", 70)
+        sc.set("lat_min", 1)
+        sc.set("lat_max", 30)
+        sc.set("junk_pct", 2)
+        sc.set("stale_pct", 1)
+        sc.set("hush_pct", 20)
+        sc.command("apb_write", CONFIG, 12, 0)
+        lives, p_term, levels = 260, 0.04, 24
+    else:
+        sc.set("active", 160)
+        sc.set("dr_pct", 50)
+        sc.set("cr_pct", 30)
+        sc.set("in_pct", 90)
+        sc.set("per_life", 2)
+        sc.set("lat_min", 1)
+        sc.set("lat_max", 3)
+        sc.set("hush_pct", 10)
+        sc.command("apb_write", CONFIG, 3, 0)
+        lives, p_term, levels = 300, 0.08, 6
+    for n in range(lives):
+        random_life(sc, rng, rays[rng.randrange(len(rays))], max_count=14, p_terminate=p_term,
+                    levels=levels, p_malformed=0.02, p_extra=0.03)
+    sc.run()
+    sc.check_counters()
+    sc.write(path)
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+GENERATORS = {
+    "workload": lambda p: gen_workload(p, 101),
+    "lists": lambda p: gen_lists(p, 102),
+    "prune": lambda p: gen_prune(p, 103),
+    "terminate": lambda p: gen_terminate(p, 104),
+    "malformed": lambda p: gen_malformed(p, 105),
+    "backpressure": lambda p: gen_backpressure(p, 106),
+    "apb": lambda p: gen_apb(p, 107),
+    "reset_traffic": lambda p: gen_reset_traffic(p, 108),
+    "reset_sweep": lambda p: gen_reset_sweep(p, 109),
+    "random1": lambda p: gen_random(p, 110, "random1", 1),
+    "random2": lambda p: gen_random(p, 111, "random2", 2),
+    "slices4": lambda p: gen_workload(p, 112, slices=4),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name in args.names or GENERATORS:
+        GENERATORS[name](os.path.join(args.out, name + ".txt"))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,258 @@
+// ============================================================================
+// ahq_tb_xcheck.sv  Four-state check of control outputs after reset
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ahq_tb_xcheck;
+
+  localparam int SLICES      = 6;
+  localparam int SCAN_CHAINS = SLICES * ahq_pkg::SLICE_SCAN_CHAINS + ahq_pkg::SPINE_SCAN_CHAINS;
+  localparam int SETTLE      = 12;
+
+  logic         clk;
+  logic         rst_n;
+  logic         ingress0_valid;
+  logic         ingress0_ready;
+  logic [137:0] ingress0_data;
+  logic         ingress1_valid;
+  logic         ingress1_ready;
+  logic [137:0] ingress1_data;
+  logic         ray_valid;
+  logic         ray_ready;
+  logic         ray_op;
+  logic [9:0]   ray_id;
+  logic [31:0]  ray_tmax;
+  logic         commit0_valid;
+  logic         commit0_ready;
+  logic [137:0] commit0_data;
+  logic         commit1_valid;
+  logic         commit1_ready;
+  logic [137:0] commit1_data;
+  logic         dispatch_valid;
+  logic         dispatch_ready;
+  logic [140:0] dispatch_data;
+  logic         result0_valid;
+  logic         result0_ready;
+  logic [14:0]  result0_data;
+  logic         result1_valid;
+  logic         result1_ready;
+  logic [14:0]  result1_data;
+  logic         apb_pclk;
+  logic         apb_presetn;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  ahq dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ingress0_valid (ingress0_valid),
+    .ingress0_ready (ingress0_ready),
+    .ingress0_data  (ingress0_data),
+    .ingress1_valid (ingress1_valid),
+    .ingress1_ready (ingress1_ready),
+    .ingress1_data  (ingress1_data),
+    .ray_valid      (ray_valid),
+    .ray_ready      (ray_ready),
+    .ray_op         (ray_op),
+    .ray_id         (ray_id),
+    .ray_tmax       (ray_tmax),
+    .commit0_valid  (commit0_valid),
+    .commit0_ready  (commit0_ready),
+    .commit0_data   (commit0_data),
+    .commit1_valid  (commit1_valid),
+    .commit1_ready  (commit1_ready),
+    .commit1_data   (commit1_data),
+    .dispatch_valid (dispatch_valid),
+    .dispatch_ready (dispatch_ready),
+    .dispatch_data  (dispatch_data),
+    .result0_valid  (result0_valid),
+    .result0_ready  (result0_ready),
+    .result0_data   (result0_data),
+    .result1_valid  (result1_valid),
+    .result1_ready  (result1_ready),
+    .result1_data   (result1_data),
+    .apb_pclk       (apb_pclk),
+    .apb_presetn    (apb_presetn),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .scan_en        (1'b0),
+    .scan_in        ({SCAN_CHAINS{1'b0}}),
+    .scan_out       (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+  initial begin
+    clk = 1'b0;
+    forever #0.4235 clk = ~clk;
+  end
+
+  initial begin
+    apb_pclk = 1'b0;
+    forever #2.5 apb_pclk = ~apb_pclk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  int  errors;
+  int  core_settled;
+  int  apb_settled;
+  bit  core_checking;
+  bit  apb_checking;
+  bit  seen_unknown;
+  int  checked;
+  int  commits;
+
+  always @(posedge clk) begin
+    if (!rst_n && $isunknown({ingress0_ready, dispatch_valid, commit0_valid})) seen_unknown = 1'b1;
+    if (commit0_valid && commit0_ready) commits++;
+    if (!rst_n) core_settled = 0;
+    else if (core_settled < SETTLE) core_settled++;
+    if (core_checking && core_settled == SETTLE) begin
+      checked++;
+      if ($isunknown({ingress0_ready, ingress1_ready, ray_ready, result0_ready, result1_ready,
+                      commit0_valid, commit1_valid, dispatch_valid})) begin
+        errors++;
+        $error("core control output unknown: ready %b%b%b%b%b valid %b%b%b",
+               ingress0_ready, ingress1_ready, ray_ready, result0_ready, result1_ready,
+               commit0_valid, commit1_valid, dispatch_valid);
+      end
+    end
+  end
+
+  always @(posedge apb_pclk) begin
+    if (!apb_presetn) apb_settled = 0;
+    else if (apb_settled < SETTLE) apb_settled++;
+    if (apb_checking && apb_settled == SETTLE && $isunknown({apb_pready, apb_pslverr})) begin
+      errors++;
+      $error("APB control output unknown: pready %b pslverr %b", apb_pready, apb_pslverr);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+  task automatic apb_read_id();
+    @(posedge apb_pclk);
+    apb_psel <= 1'b1;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= 12'h000;
+    @(posedge apb_pclk);
+    apb_penable <= 1'b1;
+    do @(posedge apb_pclk); while (apb_pready !== 1'b1);
+    if (apb_prdata !== 32'h4148_5101 || apb_pslverr !== 1'b0) begin
+      errors++;
+      $error("ID read after reset: %h, pslverr %b", apb_prdata, apb_pslverr);
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic traffic();
+    @(posedge clk);
+    ray_valid <= 1'b1;
+    ray_op <= 1'b0;
+    ray_id <= 10'd130;
+    ray_tmax <= 32'h7F80_0000;
+    ingress0_valid <= 1'b1;
+    ingress0_data <= {10'd130, 80'h0, 16'h0001, 32'h3F80_0000};
+    do @(posedge clk); while (ray_ready !== 1'b1);
+    ray_op <= 1'b1;
+    ingress0_valid <= 1'b0;
+    do @(posedge clk); while (ray_ready !== 1'b1);
+    ray_valid <= 1'b0;
+    repeat (200) @(posedge clk);
+  endtask
+
+  always @(posedge clk) begin
+    result0_valid <= dispatch_valid && dispatch_ready && !result0_valid;
+    result0_data <= {2'd0, dispatch_data[140:128]};
+  end
+
+  initial begin
+    errors = 0;
+    seen_unknown = 1'b0;
+    checked = 0;
+    commits = 0;
+    core_checking = 1'b0;
+    apb_checking = 1'b0;
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    ingress0_valid = 1'b0;
+    ingress1_valid = 1'b0;
+    ingress0_data = '0;
+    ingress1_data = '0;
+    ray_valid = 1'b0;
+    ray_op = 1'b0;
+    ray_id = '0;
+    ray_tmax = '0;
+    commit0_ready = 1'b1;
+    commit1_ready = 1'b1;
+    dispatch_ready = 1'b1;
+    result1_valid = 1'b0;
+    result1_data = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+
+    // both domains from power-up
+    repeat (16) @(posedge clk);
+    core_checking = 1'b1;
+    apb_checking = 1'b1;
+    rst_n = 1'b1;
+    repeat (2) @(posedge apb_pclk);
+    apb_presetn = 1'b1;
+    repeat (40) @(posedge clk);
+    apb_read_id();
+    traffic();
+
+    // core reset alone
+    rst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (40) @(posedge clk);
+    traffic();
+    apb_read_id();
+
+    // APB reset alone
+    apb_presetn = 1'b0;
+    repeat (6) @(posedge apb_pclk);
+    apb_presetn = 1'b1;
+    repeat (20) @(posedge apb_pclk);
+    apb_read_id();
+    repeat (100) @(posedge clk);
+
+    // the run must start from unknown registers and carry traffic through both resets
+    if (!seen_unknown) begin
+      errors++;
+      $error("no control output was unknown before the first reset");
+    end
+    if (commits < 2) begin
+      errors++;
+      $error("%0d commits seen, 2 expected", commits);
+    end
+    $display("four-state: %0d core cycles checked, %0d commits", checked, commits);
+    if (errors == 0) $display("FOURSTATE PASS");
+    else $display("FOURSTATE FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,102 @@
+# ==============================================================================
+# bench.mk  Testbench builds, runs and scenario files
+# ==============================================================================
+
+PYTHON       ?= python3
+FLOW_HOME    ?= /opt/orfs/flow
+VERILATOR    := verilator
+BENCH_BUILD  := build/tb
+BENCH_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_LIMIT  := timeout 600
+
+# RTL in the order of design.json, the macro models after it
+BENCH_RTL    := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"]))' 2>/dev/null || \
+                  echo rtl/ahq_pkg.sv $(filter-out rtl/ahq_pkg.sv,$(wildcard rtl/*.sv)))
+BENCH_MODELS := $(wildcard models/*.sv)
+BENCH_FILES  := tb/ahq_bench.sv tb/ahq_tb.sv
+
+# Runs as listed in design.json
+BENCH_RUNS := \
+  "+test=workload" \
+  "+test=lists" \
+  "+test=prune" \
+  "+test=terminate" \
+  "+test=malformed" \
+  "+test=backpressure" \
+  "+test=apb" \
+  "+test=reset_traffic" \
+  "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7" \
+  "+test=random1 +seed=1" \
+  "+test=random2 +seed=2"
+
+BENCH_VFLAGS := --binary --timing -j 4 --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+                --timescale 1ns/1ps -v $(BENCH_CELLS)
+
+.PHONY: bench bench-build bench-slices4 bench-fourstate cases cases-check
+
+# ------------------------------------------------------------------------------
+# Scenario files
+# ------------------------------------------------------------------------------
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+cases-check:
+	rm -rf $(BENCH_BUILD)/cases
+	$(PYTHON) model/gen_cases.py --out $(BENCH_BUILD)/cases
+	diff -r -q tests/cases $(BENCH_BUILD)/cases
+
+# ------------------------------------------------------------------------------
+# Sign-off bench in Verilator, every run
+# ------------------------------------------------------------------------------
+$(BENCH_BUILD)/ahq_tb/ahq_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)/ahq_tb
+	$(VERILATOR) $(BENCH_VFLAGS) --top-module ahq_tb -Mdir $(BENCH_BUILD)/ahq_tb -o ahq_tb \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_BUILD)/ahq_tb.build.log 2>&1
+
+bench-build: $(BENCH_BUILD)/ahq_tb/ahq_tb
+
+bench: $(BENCH_BUILD)/ahq_tb/ahq_tb
+	mkdir -p $(BENCH_BUILD)/logs
+	@failed=0; total_start=$$(date +%s%N); \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo "$$run" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  log=$(BENCH_BUILD)/logs/$$name.log; \
+	  start=$$(date +%s%N); \
+	  $(BENCH_LIMIT) $(BENCH_BUILD)/ahq_tb/ahq_tb +verilator+seed+1 $$run +period_ns=0.847 > $$log 2>&1; \
+	  status=$$?; \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf '%-60s PASS %7d ms\n' "$$name" $$ms; \
+	  else \
+	    printf '%-60s FAIL %7d ms (%s)\n' "$$name" $$ms "$$last"; failed=1; \
+	  fi; \
+	  grep '^FIGURE' $$log | sed 's/^/    /'; \
+	done; \
+	echo "all runs $$(( ($$(date +%s%N) - total_start) / 1000000 )) ms"; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Workload with four slices (not part of the sign-off bench)
+# ------------------------------------------------------------------------------
+$(BENCH_BUILD)/slices4/ahq_tb_slices4: $(BENCH_RTL) $(BENCH_MODELS) tb/ahq_bench.sv tb/ahq_tb_slices4.sv
+	mkdir -p $(BENCH_BUILD)/slices4
+	$(VERILATOR) $(BENCH_VFLAGS) --top-module ahq_tb_slices4 -Mdir $(BENCH_BUILD)/slices4 -o ahq_tb_slices4 \
+	  $(BENCH_RTL) $(BENCH_MODELS) tb/ahq_bench.sv tb/ahq_tb_slices4.sv > $(BENCH_BUILD)/slices4.build.log 2>&1
+
+bench-slices4: $(BENCH_BUILD)/slices4/ahq_tb_slices4
+	mkdir -p $(BENCH_BUILD)/logs
+	$(BENCH_LIMIT) $(BENCH_BUILD)/slices4/ahq_tb_slices4 +test=slices4 +period_ns=0.847 \
+	  > $(BENCH_BUILD)/logs/slices4.log 2>&1
+	grep '^FIGURE' $(BENCH_BUILD)/logs/slices4.log
+	test "$$(grep -v '^- ' $(BENCH_BUILD)/logs/slices4.log | tail -1)" = "BENCH PASS"
+
+# ------------------------------------------------------------------------------
+# Four-state run in the simulator: no unknown control output after a reset
+# ------------------------------------------------------------------------------
+bench-fourstate: $(BENCH_RTL) $(BENCH_MODELS) tb/ahq_tb_xcheck.sv
+	mkdir -p $(BENCH_BUILD)/fourstate
+	cd $(BENCH_BUILD)/fourstate && $(BENCH_LIMIT) $(SIM) --timescale 1ns/1ps \
+	  $(addprefix $(CURDIR)/,$(BENCH_RTL) $(BENCH_MODELS) tb/ahq_tb_xcheck.sv) -v $(BENCH_CELLS) \
+	  --top-module ahq_tb_xcheck > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; test $$status -eq 0 && grep -q '^FOURSTATE PASS' run.log
