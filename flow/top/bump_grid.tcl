@@ -1,0 +1,26 @@
+# ============================================================================
+# bump_grid.tcl  Supply bump grid and the straps under it
+# ============================================================================
+
+# Each rail has a bump every 50 um in x and y, and the VSS grid is moved by
+# 25 um in both. The VDD grid is centred on the die. A bump is a 16 um pad,
+# and only bumps whose pad lies inside the die feed this block.
+set bump_pitch  50.0
+set rail_offset 25.0
+set pad_size    16.0
+set strap_pitch 10.0
+
+set die_box     [[ord::get_db_block] getDieArea]
+set die_dbu     [[ord::get_db_block] getDbUnitsPerMicron]
+set die_width   [expr {[$die_box dx] / double($die_dbu)}]
+set die_height  [expr {[$die_box dy] / double($die_dbu)}]
+
+set bump_columns [expr {int(($die_width  - $pad_size) / $bump_pitch)}]
+set bump_rows    [expr {int(($die_height - $pad_size) / $bump_pitch)}]
+set vdd_bump_x0  [expr {($die_width  - $bump_columns * $bump_pitch) / 2.0}]
+set vdd_bump_y0  [expr {($die_height - $bump_rows    * $bump_pitch) / 2.0}]
+
+# A bump sits midway between two straps of its own rail, so the VDD straps
+# start half a strap pitch off the bump grid and VSS follows half a pitch on.
+set vdd_strap_x0 [expr {fmod($vdd_bump_x0 + $strap_pitch / 2.0, $strap_pitch)}]
+set vdd_strap_y0 [expr {fmod($vdd_bump_y0 + $strap_pitch / 2.0, $strap_pitch)}]

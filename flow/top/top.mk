@@ -1,0 +1,95 @@
+# ==============================================================================
+# top.mk   Synthesis, floorplan, power grid and placement of the top
+# ==============================================================================
+
+.PHONY: synth-top floorplan-top power-top bumps-top place-top check-scan-top picture-top early-top
+
+TOP_BUILD      := build/ahq
+TOP_LOGS       := $(TOP_BUILD)/logs
+TOP_SDC        := constraints/ahq_func.sdc
+TOP_FLOW       := flow/top/views.tcl $(FLOW_COMMON)
+TOP_PLACED_DEF := $(TOP_BUILD)/3_place.def
+TOP_PICTURE    := $(TOP_BUILD)/ahq_place.png
+TOP_SOURCES    := flow/top/power_sources.toml
+PNR_TOP        := BUILD_DIR=$(TOP_BUILD) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB_SLOW) $(RUN_LIMIT) $(PNR)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# The slice is a black box bound to its own Liberty view, so its RTL stays out
+# of the top's synthesis. The modules that both levels use stay in.
+TOP_RTL        := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_SLICE_ONLY := $(filter-out rtl/ahq_pkg.sv rtl/ahq_clock_gate.sv rtl/ahq_sram_1p_256x128.sv,$(SLICE_RTL))
+TOP_SYNTH_RTL  := $(filter-out $(TOP_SLICE_ONLY),$(TOP_RTL))
+TOP_SYNTH_LIBS := $(SLICE_LIB_SLOW)
+
+synth-top: $(TOP_BUILD)/synth.v
+
+$(TOP_BUILD)/synth.stamp: FORCE | $(SLICE_LIB_SLOW)
+	@$(STAMP) $@ $(TOP_SYNTH_RTL) $(TOP_SDC) $(SLICE_LIB_SLOW) $(SYNTH_SCRIPT) flow/common/platform.tcl -- $(SYNTH) $(TOOL_VERSIONS)
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
+	@mkdir -p $(TOP_LOGS)
+	SYNTH_TOP=ahq SYNTH_RTL="$(TOP_SYNTH_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(TOP_BUILD) \
+	    SYNTH_EXTRA_LIBS="$(TOP_SYNTH_LIBS)" \
+	    $(RUN_LIMIT) $(SYNTH) > $(TOP_LOGS)/synth.log 2>&1 || { tail -20 $(TOP_LOGS)/synth.log; exit 1; }
+	@grep -E 'FLOW-040' $(TOP_LOGS)/synth.log
+
+# ------------------------------------------------------------------------------
+# Floorplan and power grid
+# ------------------------------------------------------------------------------
+floorplan-top: $(TOP_BUILD)/1_floorplan.odb
+power-top: $(TOP_BUILD)/2_power.odb
+
+$(TOP_BUILD)/floorplan.stamp: FORCE | $(TOP_BUILD)/synth.v $(SLICE_LEF)
+	@$(STAMP) $@ $(TOP_BUILD)/synth.v $(SLICE_LEF) $(SLICE_LIB_SLOW) $(TOP_SDC) flow/top/floorplan.tcl flow/top/pins.tcl $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
+	@mkdir -p $(TOP_LOGS)
+	$(PNR_TOP) flow/top/floorplan.tcl > $(TOP_LOGS)/1_floorplan.log 2>&1 || { tail -20 $(TOP_LOGS)/1_floorplan.log; exit 1; }
+	@grep -E '^floorplan:' $(TOP_LOGS)/1_floorplan.log
+
+$(TOP_BUILD)/power.stamp: FORCE | $(TOP_BUILD)/1_floorplan.odb
+	@$(STAMP) $@ $(TOP_BUILD)/1_floorplan.odb flow/top/power.tcl flow/top/bump_grid.tcl $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
+
+$(TOP_BUILD)/2_power.odb: $(TOP_BUILD)/power.stamp
+	@mkdir -p $(TOP_LOGS)
+	$(PNR_TOP) flow/top/power.tcl > $(TOP_LOGS)/2_power.log 2>&1 || { tail -20 $(TOP_LOGS)/2_power.log; exit 1; }
+	@grep -E 'PSM-0040' $(TOP_LOGS)/2_power.log
+
+# The feed points are committed with the configuration, so this target is run
+# by hand after a change of the die or the grid.
+bumps-top: $(TOP_BUILD)/2_power.odb
+	BUMP_SOURCES=$(TOP_SOURCES) $(PNR_TOP) flow/top/bumps.tcl > $(TOP_LOGS)/bumps.log 2>&1 || { tail -20 $(TOP_LOGS)/bumps.log; exit 1; }
+	@grep -E '^bumps:' $(TOP_LOGS)/bumps.log
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+place-top: $(TOP_PLACED_DEF) $(TOP_PICTURE) check-scan-top
+
+# A chain over the architecture's 2,000 flops fails the target, but leaves
+# the database for the checks that follow.
+check-scan-top: $(TOP_BUILD)/3_place.odb
+	@! grep -E '^scan: over the limit' $(TOP_LOGS)/3_place.log
+
+$(TOP_BUILD)/place.stamp: FORCE | $(TOP_BUILD)/2_power.odb
+	@$(STAMP) $@ $(TOP_BUILD)/2_power.odb $(SLICE_LIB_SLOW) $(TOP_SDC) flow/top/place.tcl flow/top/pins.tcl flow/top/scan.tcl flow/common/scan.tcl \
+	    $(wildcard $(PNR_HOOKS)/place.tcl) $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
+	@mkdir -p $(TOP_LOGS)
+	$(PNR_TOP) flow/top/place.tcl > $(TOP_LOGS)/3_place.log 2>&1 || { tail -20 $(TOP_LOGS)/3_place.log; exit 1; }
+	@grep -E '^(worst slack|tns)|^scan:|^place:' $(TOP_LOGS)/3_place.log
+
+$(TOP_PLACED_DEF): $(TOP_BUILD)/3_place.odb ;
+
+$(TOP_PICTURE): $(TOP_PLACED_DEF) flow/top/picture.tcl
+	@mkdir -p $(TOP_LOGS)
+	PICTURE_DEF=$(TOP_PLACED_DEF) PICTURE_PNG=$@ SLICE_LEF=$(SLICE_LEF) QT_QPA_PLATFORM=offscreen \
+	    $(RUN_LIMIT) $(VIEWER) flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
+
+picture-top: $(TOP_PICTURE)
+
+early-top: $(TOP_PLACED_DEF)
+	$(SIGNOFF) run signoff/ahq.toml --early $(TOP_PLACED_DEF)
