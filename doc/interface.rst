@@ -1,0 +1,432 @@
+.. ============================================================================
+.. interface.rst  Ports, registers, resets and latencies
+.. ============================================================================
+
+=======================
+Bytownite-AHQ interface
+=======================
+
+1 Interfaces
+============
+
+The block is reached through eight valid/ready ports on the core clock
+(``clk``), an APB port on its own clock (``apb_pclk``) and the scan ports.
+The traversal unit drives the south interfaces (``ingress0_``,
+``ingress1_``, ``ray_``) and takes the commits. The shader scheduler takes
+the dispatched records and returns the results. The top-level module is
+``ahq`` with the parameter ``SLICES``, which is 6 in this build and may be
+4, 6 or 8. Ray IDs whose bits [9:7] name a slice at or above ``SLICES`` (6
+and 7 in this build) are dropped and counted. The function behind the ports
+is given in the Bytownite-AHQ specification, section 2, and its rules are
+cited here by number.
+
+2 Ports
+=======
+
+2.1 Clock and reset
+-------------------
+
+The clock and reset ports are listed below.
+
+================  =========  =====  ==========================================
+Port              Direction  Width  Description
+================  =========  =====  ==========================================
+``clk``           in         1      core clock, 847 ps
+``rst_n``         in         1      core reset, active low, asynchronous at
+                                    the port (section 6)
+================  =========  =====  ==========================================
+
+2.2 South interfaces
+--------------------
+
+The candidate and ray ports carry the traversal unit's requests, and the
+commit ports return the closest hits.
+
+======================  =========  =====  ====================================
+Port                    Direction  Width  Description
+======================  =========  =====  ====================================
+``ingress0_valid``      in         1      candidate on port 0
+``ingress0_ready``      out        1      shared south ready
+``ingress0_data``       in         138    {ray ID, record} (section 3)
+``ingress1_valid``      in         1      candidate on port 1
+``ingress1_ready``      out        1      shared south ready
+``ingress1_data``       in         138    {ray ID, record}
+``ray_valid``           in         1      ray operation
+``ray_ready``           out        1      shared south ready
+``ray_op``              in         1      0 open, 1 finish
+``ray_id``              in         10     ray ID
+``ray_tmax``            in         32     FP32 t-max, used by an open only
+``commit0_valid``       out        1      commit on port 0
+``commit0_ready``       in         1
+``commit0_data``        out        138    {ray ID, record}
+``commit1_valid``       out        1      commit on port 1
+``commit1_ready``       in         1
+``commit1_data``        out        138    {ray ID, record}
+======================  =========  =====  ====================================
+
+2.3 North interfaces
+--------------------
+
+The dispatch port sends records to the shader scheduler, and the result ports
+bring its answers back.
+
+======================  =========  =====  ====================================
+Port                    Direction  Width  Description
+======================  =========  =====  ====================================
+``dispatch_valid``      out        1      record for a shader
+``dispatch_ready``      in         1
+``dispatch_data``       out        141    {slot, ray ID, record}
+``result0_valid``       in         1      result on port 0
+``result0_ready``       out        1
+``result0_data``        in         15     {kind, slot, ray ID}
+``result1_valid``       in         1      result on port 1
+``result1_ready``       out        1
+``result1_data``        in         15     {kind, slot, ray ID}
+======================  =========  =====  ====================================
+
+2.4 APB
+-------
+
+The APB port, on the east edge, follows the AMBA APB protocol with wait
+states and error responses.
+
+======================  =========  =====  ====================================
+Port                    Direction  Width  Description
+======================  =========  =====  ====================================
+``apb_pclk``            in         1      APB clock, 5 ns, asynchronous to
+                                          ``clk``
+``apb_presetn``         in         1      APB reset, active low, asynchronous
+                                          at the port (section 6)
+``apb_psel``            in         1
+``apb_penable``         in         1
+``apb_pwrite``          in         1
+``apb_paddr``           in         12     byte address
+``apb_pwdata``          in         32
+``apb_prdata``          out        32
+``apb_pready``          out        1
+``apb_pslverr``         out        1
+======================  =========  =====  ====================================
+
+2.5 Scan
+--------
+
+The scan ports are listed below. N is ``SLICES`` x 4 + 10, which is 34 with
+six slices.
+
+======================  =========  =====  ====================================
+Port                    Direction  Width  Description
+======================  =========  =====  ====================================
+``scan_en``             in         1      1 selects scan shift
+``scan_in``             in         N      chain inputs
+``scan_out``            out        N      chain outputs
+======================  =========  =====  ====================================
+
+3 Data formats
+==============
+
+A record is 128 bits. Only the distance and the key are interpreted, and the
+other 80 bits are carried to the dispatch and commit ports unchanged.
+
+=========  ====================================================================
+Bits       Record field
+=========  ====================================================================
+[31:0]     distance, FP32. Legal values are non-negative and finite.
+[47:32]    hit-group key
+[127:48]   instance, primitive and barycentrics, not interpreted
+=========  ====================================================================
+
+The port words are built from the record as follows. A ray ID is 10 bits
+wide. Bits [9:7] select the slice and bits [6:0] the ray in it.
+
+====================  =========================================================
+Word                  Layout
+====================  =========================================================
+``ingress*_data``     [137:128] ray ID, [127:0] record
+``commit*_data``      [137:128] ray ID, [127:0] record
+``dispatch_data``     [140:138] slot, [137:128] ray ID, [127:0] record
+``result*_data``      [14:13] kind, [12:10] slot, [9:0] ray ID
+====================  =========================================================
+
+Result kinds are 0 ignore, 1 accept and 2 terminate. Kind 3 is dropped and
+counted. The slot of a result must be the slot of the record that it
+answers, as given at the dispatch port. A commit of a ray with no accepted
+hit carries a distance of +infinity (0x7F800000) and zeros in every other
+record bit.
+
+Values at the ports are checked as follows.
+
+==============================================  ===============================
+Input                                           Handling
+==============================================  ===============================
+candidate distance with the sign bit set, or    dropped, ``CAND_MALFORMED``
+exponent 0xFF (NaN or infinity)
+t-max with the sign bit set, or a NaN           open dropped, ``RAY_OP_DROP``
+t-max of +infinity                              legal
+ray ID of an absent slice (candidate, ray       dropped, ``ABSENT_SLICE``
+operation or result)
+result kind 3                                   dropped, ``RESULT_INVALID``
+==============================================  ===============================
+
+4 Handshakes
+============
+
+A valid/ready interface transfers a word at a rising edge of ``clk`` at which
+both its valid and its ready are high. Every ready, valid and data output
+comes straight from a register, so no output depends on an input in the same
+cycle.
+
+``ingress0_ready``, ``ingress1_ready`` and ``ray_ready`` are one register and
+always equal. Each of the three south ports transfers when its own valid and
+the shared ready are high, and the transfers of one cycle are ordered open,
+``ingress0_``, ``ingress1_``, finish (rule 1). ``ingress0_`` is earlier in
+arrival order than ``ingress1_`` within a cycle, which decides between equal
+distances (rule 2).
+
+``result0_ready`` and ``result1_ready`` are also one register, computed from
+registers alone. It is high only while every slice can take two results in
+this cycle and two more in the next. ``result0_`` is older than
+``result1_`` within a cycle. Once the block raises ``dispatch_valid`` or
+``commit*_valid``, it holds the valid and the data until the transfer, except
+in a core reset. The block does not require the same of its neighbours, and
+an input's valid may fall without a transfer.
+
+The traversal unit may open a ray ID again once the ray's commit has been
+taken at a commit port. An earlier open is not allowed. The block drops and
+counts it while the ray still holds entries (rule 9), and holds it until the
+commit has left when the commit is already due. Each ray's commit is sent
+once, on one of the two commit ports. The order of commits of different rays
+is not fixed.
+
+5 Registers
+===========
+
+5.1 Register map
+----------------
+
+The registers are 32 bits wide and live in the core domain. The APB slave
+inserts wait states (``apb_pready`` low) until the core side has answered.
+An access to an unmapped address, including any address whose bits [1:0]
+are not zero, and a write to a read-only register, ends with
+``apb_pslverr`` high, read data 0 and no effect. A read of ``SNAPSHOT``
+returns 0 without an error.
+
+=============  ============  ======  ========================================
+Offset         Name          Access  Contents
+=============  ============  ======  ========================================
+0x000          ``ID``        RO      0x41485101
+0x004          ``CONFIG``    RW      batch timeout
+0x008          ``SNAPSHOT``  WO      counter snapshot command
+0x100 + 4k     ``COUNTER``   RO      snapshot of counter k, k = 0 to 15
+=============  ============  ======  ========================================
+
+The fields of ``CONFIG`` are given below.
+
+=======  ===========  =====  ===================================================
+Bits     Field        Reset  Description
+=======  ===========  =====  ===================================================
+[15:0]   ``TIMEOUT``  64     core cycles that a batch stays open before it
+                             closes. 0 acts as 1.
+[31:16]  reserved     0      reads as 0, writes are ignored
+=======  ===========  =====  ===================================================
+
+A write of any value to ``SNAPSHOT`` copies all counters into their
+snapshot registers in one core cycle, and ``COUNTER`` k then reads the copy
+of counter k. The counters count on, so two reads of one snapshot always
+agree. Events reach their counters a few core cycles late. A snapshot is
+therefore exact once the block has had no port transfer and no open batch
+for 16 core cycles before the write to ``SNAPSHOT`` starts. Otherwise an
+event near the write is counted in this snapshot or the next.
+
+5.2 Counters
+------------
+
+The counters are 32 bits wide, wrap, and are cleared together with their
+snapshots by the core reset. Counters 8 to 15 sum an event over all slices,
+and each can grow by up to ``SLICES`` in one cycle.
+
+===  ====================  ======================================================
+k    Name                  Counts
+===  ====================  ======================================================
+0    ``CAND_TAKEN``        candidates taken at both ingress ports, dropped ones
+                           included
+1    ``CAND_MALFORMED``    candidates dropped for a malformed distance
+2    ``ABSENT_SLICE``      well-formed candidates, ray operations and results
+                           of kinds 0 to 2 dropped for an absent slice
+3    ``RESULT_INVALID``    results of kind 3
+4    ``DISPATCHED``        records taken at the dispatch port
+5    ``ISSUE_DROPPED``     entries dropped at the last issue stage
+6    ``TIMEOUT_CLOSE``     batches closed by the timeout and not filled in the
+                           same cycle
+7    ``RESULT_TAKEN``      results taken at both result ports, dropped ones
+                           included
+8    ``INSERT``            candidates inserted into a list
+9    ``CULL``              candidates culled at the effective bound (rule 3)
+10   ``CAND_CLOSED``       candidates dropped for a closed or ended ray
+11   ``RAY_OP_DROP``       opens and finishes dropped (rules 7 and 9, and a
+                           second finish)
+12   ``RESULT_DROP``       results dropped for a closed ray or a slot without
+                           an outstanding result (rule 9)
+13   ``PRUNE``             results that pruned at least one entry (one count
+                           for each, however many entries it pruned)
+14   ``ACCEPT``            entries that became the committed hit
+15   ``COMMIT``            commits sent
+===  ====================  ======================================================
+
+A malformed candidate for an absent slice counts as malformed only, and a
+result of kind 3 for an absent slice counts in ``RESULT_INVALID`` only. A
+result for a pruned slot or a cancelled offer frees the slot and is not
+counted as dropped.
+
+6 Resets
+========
+
+6.1 Core reset
+--------------
+
+``rst_n`` enters a two-stage synchronizer, which synchronizes both of its
+edges, and then a short pipeline to the slices and the spine, arranged so
+that the spine never leaves reset before a slice. Every core
+register takes it as a synchronous reset. The list macros keep their
+contents, but every ray starts closed, so nothing stored before the reset is
+used again. The core reset has the effects below.
+
+=================================  ============================================
+Item                               State after core reset
+=================================  ============================================
+rays                               all closed
+queues, landing buffers, batches   empty
+cancel bits                        clear
+``CONFIG``                         reset value (timeout 64)
+counters and snapshots             0
+APB domain                         not reset (section 6.3)
+=================================  ============================================
+
+The port handshakes follow the reset with the timing below, counted in
+rising edges of ``clk`` after the change of ``rst_n``. Each count is one
+higher when the synchronizer's first sample is metastable. The ready
+outputs fall before the logic behind them enters reset, and a transfer
+taken at the first two edges after ``rst_n`` falls is lost in the reset.
+The slices and the spine enter and leave reset at the same edge.
+
+=========================================  ==================================
+Event                                      Edge
+=========================================  ==================================
+south and result ready outputs fall        3rd after ``rst_n`` falls
+slices and spine enter reset,              7th after ``rst_n`` falls
+``dispatch_valid`` and ``commit*_valid``
+fall
+slices and spine leave reset               7th after ``rst_n`` rises
+south and result ready outputs rise        7th after ``rst_n`` rises, so the
+                                           first transfer is at the 8th
+=========================================  ==================================
+
+A core reset alone forgets every dispatched entry. A result for such an
+entry that returns after the reset is dropped and counted while its ray is
+closed, but it would be taken as the answer to a new entry once the ray ID
+has been opened again. The shader scheduler and the traversal unit must
+therefore be reset or drained together with the core reset.
+
+6.2 APB reset
+-------------
+
+``apb_presetn`` enters a two-stage synchronizer in the APB domain and resets
+the APB slave and its side of the handshake. ``apb_pready`` and
+``apb_pslverr`` are low while the APB domain is in reset. The core domain is
+not reset. Traffic goes on, and ``CONFIG`` and the counters keep their
+values.
+
+6.3 Pending APB access
+----------------------
+
+An APB access reaches the core-domain registers through a level request and
+acknowledge handshake with held data. Each domain also synchronizes the
+other domain's reset port. The APB side answers every access with an error
+while it sees the core in reset, and the core side takes no request while it
+sees the APB domain in reset. The outcome of an access that meets a reset is
+given below.
+
+=======================  ======================================================
+Reset                    Outcome of a pending or new APB access
+=======================  ======================================================
+core alone               The access ends with ``apb_pready`` and
+                         ``apb_pslverr`` high and ``apb_prdata`` at 0. A write
+                         that the core had applied before the reset is undone
+                         by the reset itself. Accesses that start while the
+                         core is in reset end the same way, and so may one
+                         that starts less than 4 APB cycles after ``rst_n``
+                         rises.
+APB alone                The access is abandoned without a response. A write
+                         is applied once or not at all, depending on whether
+                         the core side took the request before the APB reset
+                         reached it. Reading ``CONFIG`` afterwards shows which.
+both                     The access is abandoned, and the core registers
+                         return to their reset values.
+=======================  ======================================================
+
+The APB slave starts an access on ``apb_psel`` alone. An access whose setup
+phase falls while the APB domain is still in reset is therefore held with
+wait states until the slave has left reset and any earlier acknowledge has
+fallen, and then completes normally.
+
+6.4 Minimum reset lengths
+-------------------------
+
+Both clocks must run while either reset is asserted, because the reset and
+handshake synchronizers are plain flop chains. A two-stage chain passes a
+change of its input within three edges of its clock. With Tc = 0.847 ns and
+Ta = 5 ns, the minimum lengths are derived as follows.
+
+The core reset must outlast any request that the APB side still holds. The
+APB side sees ``rst_n`` fall within 3 Ta and drops its request at the next
+APB edge, within 4 Ta. The core side sees the request low 3 Tc later. The
+core registers leave reset no earlier than 6 Tc after ``rst_n`` rises
+(synchronizer and distribution), so ``rst_n`` must be low for at least 4 Ta
+less 3 Tc (17.5 ns). Had it been shorter, the core could take the request
+again after its reset while the APB side answered it with an error.
+
+The APB reset must outlast the core's view of the request in the same way.
+The APB domain clears its request within 4 Ta after ``apb_presetn`` falls,
+and the core sees the request low 3 Tc later. The core takes requests again
+2 Tc after it sees ``apb_presetn`` rise, so ``apb_presetn`` must be low for
+at least 4 Ta + Tc (20.8 ns). Had it been shorter, the core could take a
+request left over from before the reset.
+
+The specification sets the minimum lengths below, above the larger need. In
+scan shift mode, with both clocks at 10 ns, the same formula gives 60 ns.
+
+======================  ===============================  ===========
+Reset                   Minimum length at the port       Derived need
+======================  ===============================  ===========
+``rst_n``               4 Ta + 2 Tc (21.7 ns at speed)   17.5 ns
+``apb_presetn``         4 Ta + 2 Tc (21.7 ns at speed)   20.8 ns
+======================  ===============================  ===========
+
+When both resets are asserted together, each must still meet its own
+minimum, and they may be released in either order.
+
+7 Latencies
+===========
+
+The latencies that verification needs are given below. Cycle t is the cycle
+in which the accept is taken at a result port, and the spine and the owning
+slice are otherwise idle with ``dispatch_ready`` high.
+
+===================================================  ==========================
+Event                                                Cycle
+===================================================  ==========================
+last cycle in which an entry pruned by the accept    t+6
+can be taken at the dispatch port
+first cycle in which the testbench fails such a      t+8
+dispatch (rule 10)
+===================================================  ==========================
+
+The derivation of t+6 is given in the Bytownite-AHQ specification,
+section 5.2.
+
+8 Modes
+=======
+
+The block has two modes. In functional mode (``func``) both clocks run at
+speed and ``scan_en`` is low. In scan shift mode (``shift``) ``scan_en`` is
+high and both clocks run at 10 ns. Each chain holds at most 2,000 flops and
+stays in one clock domain.

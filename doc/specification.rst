@@ -1,0 +1,951 @@
+.. ============================================================================
+.. specification.rst  Block specification of the any-hit queue
+.. ============================================================================
+
+===========================
+Bytownite-AHQ specification
+===========================
+
+1 Design
+========
+
+Bytownite-AHQ is the ordered any-hit candidate queue of a GPU ray-tracing
+core. The traversal unit opens a ray with an FP32 t-max and then sends
+candidate hits on non-opaque geometry. The block keeps up to eight candidates
+for each ray in distance order, offers them nearest first to a batch former
+that groups them by hit-group key, and dispatches one record per cycle to the
+shader scheduler. The shader returns a result for each record (accept, ignore
+or terminate), two per cycle. An accept shrinks the ray's bound and prunes
+the candidates beyond it. At the end of traversal the closest accepted hit
+leaves on a commit port.
+
+The block has two levels. The top, ``ahq``, holds the spine (port logic,
+broadcast lanes, the batch former, the APB registers and the clock H-tree)
+and ``SLICES`` instances of one hardened partition, ``ahq_slice``, each of
+which owns 128 rays. Ray ID bits [9:7] select the slice and bits [6:0] the
+ray within it. Slices are placed in mirrored pairs, so ``SLICES`` may be 4,
+6 or 8. IDs that name an absent slice are dropped and counted in the spine.
+
+The block is built with six slices. The plan counted eight, for about
+270,000 placed cells in all. The first full-size runs placed 32,300 cells in
+a slice (28,437 synthesized) and 49,000 to 80,000 in the spine, the upper
+figure after timing repair, which would give 307,000 to 338,000 with eight
+slices and 239,000 to 264,000 with six. Six slices come nearest to the
+planned size, and the clock tree and hold repair will only add to the
+slices. Eight remains the largest legal ``SLICES``, and ray IDs whose bits
+[9:7] are 6 or 7 name absent slices.
+
+The main figures of the block are listed below.
+
+=========================  =================================================
+Item                       Value
+=========================  =================================================
+Core clock                 1.18 GHz (847 ps) at SS, 0.63 V, 100 C
+APB clock                  200 MHz, asynchronous to the core clock
+Slices                     6 (``SLICES`` = 6) in three rows of pairs
+Rays in flight             128 per slice, 768 in all
+Entries per ray            8, the committed hit included
+Candidate ports            2, one candidate each per cycle
+Insertion rate             one candidate per cycle in each slice
+Dispatch                   one record per cycle
+Results                    two per cycle
+Open batches               32, of 16 records each
+Macros                     64 (10 in each slice, 4 in the spine head)
+Standard cells             about 28,400 per slice and 39,500 in the spine
+                           (synthesis)
+Die                        256.2 x 699.8 um (section 6)
+=========================  =================================================
+
+The ports, data formats, registers, resets and the latencies seen at the
+ports are given in the Bytownite-AHQ interface document.
+
+2 Function
+==========
+
+2.1 Ray lifecycle
+-----------------
+
+A ray is closed after reset. An open on the ``ray_`` port makes it open with
+its bound set to t-max. Each candidate for the ray is compared against the
+bound and inserted into the ray's list in distance order, or culled. The
+slice offers the nearest queued entry of each ray to the batch former, which
+holds at most one entry per ray. The batch former places it in a batch with
+other entries of the same hit-group key and later dispatches it. The
+shader's result for the dispatched entry returns to the slice, where an
+accept commits the entry as the ray's closest hit once the entries ahead
+of it in list order have resolved. A finish marks the end of traversal.
+Once nothing of the ray is queued, offered, dispatched or held, the slice
+sends the commit, and the ray is closed again.
+
+A slot of a ray's list is in one of the states below. Live entries are those
+in the queued, offered, dispatched and held states.
+
+==============  ==============================================================
+State           Meaning
+==============  ==============================================================
+free            no entry
+queued          inserted, not yet offered
+offered         the ray's outstanding offer, outcome not yet known
+cancelled       the outstanding offer after a prune, outcome not yet known
+dispatched      issued to the shader, result not yet returned
+pruned          dispatched, then pruned, result not yet returned
+held            accepted or terminated, waiting for earlier entries to resolve
+committed       the ray's closest accepted hit so far
+==============  ==============================================================
+
+2.2 Rules
+---------
+
+The rules below are what the reference model, the testbench and the protocol
+models check. Cycle t is the cycle in which a transfer is taken at a port.
+
+1. Transfers taken in one cycle are ordered open, ``ingress0_``,
+   ``ingress1_``, finish, and later cycles follow earlier ones. The three
+   south inputs enter one row buffer, one row for each accepted cycle, and
+   reach a slice on one ordered path, so this order also holds at the slice.
+
+2. Distances are non-negative finite FP32 values and compare as unsigned
+   31-bit magnitudes (bits [30:0]). A candidate whose distance has the sign
+   bit set, or is a NaN or an infinity, is dropped and counted. List order is
+   distance, then arrival, so equal distances keep arrival order.
+
+3. The bound starts at t-max and only shrinks. A candidate is inserted only
+   if its distance is strictly below the effective bound, which is the lower
+   of the bound and the distance of the nearest held entry. A candidate that
+   ties a held entry is later in list order and is culled like one beyond
+   it. A culled candidate is counted. The committed hit is not a candidate
+   and is never pruned. Because of this rule and rule 6, every live entry is
+   strictly below the bound.
+
+4. A ray's list holds at most eight entries, the committed hit and held
+   entries included. A candidate for a full ray waits at the head of its
+   slice's input queue until a slot frees, and the entries behind it in that
+   queue wait too. It is never dropped for lack of a slot and never displaces
+   an entry. Slots free on ignore, on prune (at once for queued and held
+   entries and withdrawn offers, at the result for pruned ones, at the ``dropped`` outcome or the
+   result for a cancelled offer), when a newer committed hit replaces the
+   old one, and at commit.
+
+5. Each ray has at most one entry in the batch former. The slice offers the
+   ray's first queued entry in list order and offers the next one only after
+   the outcome of the last (``issued`` or ``dropped``), which the batch former
+   gives exactly once for each offer that reaches it. An offer withdrawn
+   inside the slice (section 3.3) needs no outcome. A result for the ray's outstanding offer
+   counts as its issue, because a short shader latency can bring the result
+   before the ``issued`` notification. The offer still stays outstanding
+   until its notification arrives, which then changes nothing else, so that
+   a notification can never reach a later life of the ray. The batch former
+   drops only an offer that has been cancelled, so ``dropped`` frees the
+   slot of a cancelled offer, and an offer that is not cancelled is always
+   issued.
+
+6. An accept for a live entry X prunes at once every entry later than X in
+   list order: queued and held entries are freed, the outstanding offer is
+   cancelled, and dispatched entries become pruned. X becomes held. If no
+   live entry is earlier than X in list order, X commits at once. Otherwise
+   X commits when the last earlier live entry resolves, unless an earlier
+   accept has pruned it by then. Committing sets the bound to X's distance,
+   makes X the committed hit and frees the slot of the hit that it replaces.
+   The committed hit therefore never depends on the order in which results
+   return.
+
+7. Terminate is an accept that also ends the ray when it commits. A
+   terminate that is pruned before it commits has no effect on the ray.
+   An ended ray drops and counts later candidates and a later finish, and it
+   commits as soon as no offered, cancelled or pruned slot and no outstanding
+   offer remain, with or without a finish.
+
+8. Finish marks the end of traversal. The commit of a finished ray leaves
+   once no slot is queued, offered, cancelled, dispatched, pruned or held
+   and no offer is outstanding, so a slot is never reused while a result or
+   notification for it can still arrive. The commit carries the committed
+   hit's record with the ray ID, or, with no committed hit, a distance of
+   +infinity (0x7F800000) and zeros in every other record bit. The ray is
+   closed once the commit has left the slice.
+
+9. An open for a ray that is not closed, and an open whose t-max has the
+   sign bit set or is a NaN, is dropped and counted. An open for a ray whose
+   commit is already due waits until the commit has left and then opens it.
+   A t-max of +infinity is legal. A candidate, finish or result for a closed ray is dropped and
+   counted, and so is a result for a slot that is not offered, cancelled,
+   dispatched or pruned. Result kind 3 is dropped and counted in the spine.
+
+10. If an accept is taken at a result port in cycle t, no entry that it
+    prunes is taken at the dispatch port in cycle t+8 or later, while the
+    spine and the owning slice are otherwise idle and ``dispatch_ready`` is
+    high. Section 5.2 derives t+6 as the last cycle in which such an entry
+    can be taken. Under load a pruned entry can still be dispatched later.
+    That costs a shader run but not a wrong result, because its result only
+    frees the slot.
+
+2.3 Results
+-----------
+
+The effect of a result depends on the state of the slot that it names when
+it reaches stage S2 of the list pipeline, as the next table shows. A result
+for the outstanding offer first counts as its issue (rule 5) and then acts
+as on a dispatched slot.
+
+=====================  =======================================================
+Slot state at S2       Effect of the result
+=====================  =======================================================
+dispatched, offered    ignore frees the slot. Accept and terminate act as in
+                       rules 6 and 7.
+pruned, cancelled      the slot is freed, with no other effect. The result is
+                       not counted as dropped.
+free, queued, held,    dropped and counted
+committed
+closed ray             dropped and counted
+=====================  =======================================================
+
+Freeing a slot can let a held entry commit (rule 6), a waiting candidate
+enter (rule 4) or the commit leave (rules 7 and 8).
+
+2.4 Requests that meet
+----------------------
+
+The table below gives the outcome wherever two requests can meet on one ray,
+slot, batch or address. Where the outcome depends on an order that the block
+does not fix, both orders are given.
+
+=============================  ================================================
+Requests                       Outcome
+=============================  ================================================
+two candidates for one ray     ``ingress0_`` is earlier in arrival order. The
+in one cycle                   second takes the word written by the first
+                               through forwarding (section 3.2).
+candidates and a ray           an open is taken before the candidates, which
+operation for one ray in one   go to the newly opened ray. A finish is taken
+cycle                          after them and covers them.
+two results for one ray in     ``result0_`` takes effect first. A second
+one cycle                      result for the same slot then finds it free,
+                               held or committed and is dropped and counted.
+result and candidate for one   the order is free, because the two take
+ray in nearby cycles           different paths. A terminate that has ended
+                               the ray first drops the candidate. A terminate
+                               that reaches S2 after a nearer candidate is
+                               held behind it. An accept that commits first
+                               culls a candidate at or beyond it, and one that
+                               comes second prunes it, which may let the
+                               candidate be offered or dispatched in between.
+                               The committed hit is the same in either order.
+result and finish for one ray  the order is free. The commit waits for the
+in nearby cycles               result either way. If a terminate has ended
+                               the ray first, the finish is dropped and
+                               counted.
+candidate after the finish of  not allowed of the traversal unit. The slice
+its ray                        inserts it while the ray still holds entries,
+                               and drops and counts it once the ray waits only
+                               for its commit.
+result and ``issued`` for the  the first to arrive counts as the issue. The
+outstanding offer              offer stays outstanding until the
+                               notification, so the commit waits for it.
+accept and an offer of one     the offer is withdrawn, and no cancel is sent
+ray that has not left the      (section 3.3)
+slice
+cancel and the ray's entry at  the entry is dropped, and the ray's next offer
+the last issue stage           clears the cancel bit
+cancel while the ray's offer   the cancel bit set by the cancel drops the entry
+waits in a landing buffer      when it reaches the last issue stage
+cancel after the ray's entry   the cancel is ignored. The slice receives
+has left the batch former      ``issued`` and frees the pruned slot at its
+                               result.
+list read and list write of    the macro returns the old word, and S1 and S2
+one ray at one clock edge      take the newer word forwarded from S3 and S4
+record accesses in one cycle   one per cycle (in S3), so the four banks never
+                               conflict
+records of one batch           issued in any order. Batches issue in closing
+                               order.
+batch write and batch issue    the write goes to the bank of the pair that the
+read in one cycle              issue read is not using
+=============================  ================================================
+
+3 Slice and list pipeline
+=========================
+
+3.1 Units
+---------
+
+Each slice is one partition, ``ahq_slice``, which contains the units below.
+
+=====================  ========================================================
+Module                 Function
+=====================  ========================================================
+``ahq_list_update``    the one-cycle compare-and-insert, prune and result
+                       update of one list word
+``ahq_list_pipe``      stages S0 to S4, forwarding, and the six list macros
+``ahq_offer_sched``    per-ray flops (open, ready to offer, outstanding offer
+                       and its outcome, free-slot count) and round-robin offer
+                       selection
+``ahq_record_store``   the four record banks
+``ahq_slice_input``    input queue (three write lanes, 12 entries), result
+                       queue (two write lanes, 8 entries), notification queue
+                       and credits
+``ahq_slice_output``   upstream link (offers and cancels in S2 order) and
+                       commit link, with their credits
+``ahq_slice``          partition top and port registers
+=====================  ========================================================
+
+3.2 Pipeline
+------------
+
+One op per cycle enters the list pipeline. An op is a result, a commit that
+is due, an input-queue entry (open, candidate or finish) or an offer, taken
+in that order of priority. A result op also makes its ray's next offer when
+the ray has one to make and a landing credit is free, because a result needs
+no record access of its own. Offers therefore need few S0 slots of their
+own, and the input queue can go ahead of them. A candidate is taken only for
+a ray whose free-slot count is above zero, so S2 never meets a full list.
+
+=====  =======================================================================
+Stage  Work
+=====  =======================================================================
+S0     selects the op and drives the read address of the six list macros
+S1     macro read. The word is registered at the end of the stage, taken
+       from the words held in S3 and S4 when they belong to the same ray.
+S2     ``ahq_list_update``, fixed at one cycle. Takes the word of the op in
+       S3 when it belongs to the same ray, merges the outcome notification,
+       and performs open, insert, finish, result, offer or commit.
+S3     writes the list word back and makes the op's one record access
+       (insert write, offer read or commit read)
+S4     holds the last written word. Offer and commit data leave the record
+       bank.
+=====  =======================================================================
+
+The list word holds eight 31-bit distances, the 31-bit bound, a 3-bit state
+for each slot (section 2.1), the list order as 28 precedence bits (one for
+each pair of slots) and the flags open, finished, terminated and
+held-is-terminate. Distances never move. An insert sets the new slot's
+precedence bits from eight parallel compares, and a freed slot needs no
+compaction.
+
+A read and a write of one address at one clock edge return the old word, so
+the word read by an op can miss the writes of the three ops ahead of it. S1
+takes the words of the ops then in S3 and S4 from their stage registers, and
+S2 takes the word of the op that has moved into S3 by then. An op that
+follows another on the same ray in the next cycle (two back-to-back
+candidates, for example) thus sees its word.
+
+Three kinds of ray state live in flops in ``ahq_offer_sched`` and need no
+pipeline slot. The open bit of each ray resets to closed, and S2 treats a
+closed ray's word as empty, because the macros keep their contents through a
+reset and power up unknown. The free-slot count gates candidates in S0.
+Outcome notifications are written into the ray's outstanding-offer flops on
+arrival and also raise a request, so that an op on the ray reads them. S2
+merges a notification into the word after the forwarding selection and
+never into the raw macro word, before the op itself acts. The flops keep it
+until the word that contains it has been written in S3, and a copy in S1 is
+dropped when an older op on the ray has already merged it. An outcome merged
+earlier, in S1, would be lost whenever the word came from a later stage, and
+the ray would never commit.
+
+S0 decides on the per-ray flops as they were before the clock edge. It
+reserves a slot of the free-slot count for each candidate that it takes,
+and S2 returns the slots that the op freed, counted from the forwarded word
+before the merge, together with the reservation of a candidate that was
+culled or dropped. An offer is reserved in the same way, and an offer op
+that finds no queued entry in S2 does nothing. A commit op also merges a
+pending notification, and the commit waits only for the notification to
+arrive, not for another op to merge it. The commit op clears the ray's open
+bit and free-slot count, a reservation that S0 makes for the ray in the same
+cycle is discarded, and a candidate that reaches S2 for a closed ray is
+dropped and counted with nothing returned to the count.
+
+An open waits at the head of the input queue while its ray has a commit due
+or any op in S1 to S3, so that it never meets a ray whose commit has not yet
+left. A result reaches S0 directly from the slice's port register when the
+result queue is empty.
+
+3.3 Upstream order
+------------------
+
+An offer reaches the upstream link two cycles after its S2, because its
+record is read in S3 and the data arrives in S4. A cancel takes the first
+free position on the link, at the end of its own S2, or one or two cycles
+later when offers of other rays are due, so messages keep S2 order within a
+ray but not across rays. When an op prunes an offered entry whose offer is
+still in S3 or S4, the offer is withdrawn instead of cancelled: it never
+appears on the link, no notification is expected for it, its entry is freed
+and its landing credit returns. A cancel therefore never meets its own ray's
+offer inside the slice, and it cannot reach the batch former ahead of the
+offer that it cancels.
+
+3.4 Memories
+------------
+
+The slice's memories are listed below. Each macro sits behind a wrapper, and
+both ports of the 1R1W macros run on the core clock with write masks tied
+high.
+
+==============================  ============================  =====  ==========================
+Contents                        Macro and wrapper             Count  Addressing
+==============================  ============================  =====  ==========================
+distances, two per word         ``fakeregfile_128x64``        4      ray
+                                ``ahq_sram_1r1w_128x64``
+bound, count, order, states     ``fakeregfile_128x64``        2      ray
+                                ``ahq_sram_1r1w_128x64``
+records                         ``fakeram_256x128``           4      bank = slot[1:0],
+                                ``ahq_sram_1p_256x128``              address = {ray, slot[2]}
+==============================  ============================  =====  ==========================
+
+3.5 Throughput
+--------------
+
+Each dispatched record costs its slice an insert and a result op, and an
+offer op unless the result of the ray's previous record carried the offer.
+Each ray adds three more ops (open, finish, commit). With eight candidates
+per ray and every offer on an op of its own, that is 3 + 3/8 = 3.375 ops per
+record, or 0.296 records per cycle in each slice. Offers carried by results
+raise one slice alone to about 0.355. Offers are also limited by the
+slice's landing-buffer credits, which return about 12 cycles after the
+offer's S2, so four credits allow 4/12 = 0.33 offers per cycle.
+
+With both ingress ports busy, each of four slices must also take half a
+candidate per cycle, and the S0 budget no longer covers both the ingress
+and the dispatch goal. The weightings of S0 that were measured trade one
+goal against the other, and the order of section 3.2 keeps the ingress goal
+(Bytownite-AHQ design review, R19). Six slices meet both. Peak insertion is
+one candidate per cycle per slice, so two candidates per cycle at the ports
+need the rays spread over at least two slices.
+
+4 Batch former
+==============
+
+The batch former sits in the spine head. It registers each slice's upstream
+link on entry (the upstream input register) and takes every message in the
+cycle that it arrives. An offer lands in a landing buffer of its slice,
+which holds four offers and for which the slice holds the credits. A cancel
+needs no credit. Cancels and results therefore never wait for dispatch, even
+while ``dispatch_ready`` is low and every batch is full.
+
+An offer and a dispatched record pass the stages below. Cycle u is the cycle
+in which the offer is in the upstream input register, and cycle r the cycle
+in which the issue cursor addresses the record.
+
+=====================  =========  ============================================
+Stage                  Cycle      Work
+=====================  =========  ============================================
+upstream input         u          message taken, cancel bit set or cleared,
+register                          offer pushed into the landing buffer
+select                 u+1 or     round-robin grant over the landing buffers,
+                       later      key compared against the open batches
+match                  next       batch chosen (matching key, or the lowest
+                                  free), record written to a bank, closing
+closed queue           close+1    closed batches queue in closing order
+cursor                 r          macro address and read bank
+read                   r+1        macro data
+lookup                 r+2        cancel bit of the ray read, compared with
+                                  the upstream input registers
+last issue             r+3        compared again, entry dropped or issued,
+                                  notification sent
+dispatch register      r+4        ``dispatch_valid`` and ``dispatch_data``,
+                                  with a four-entry queue behind it
+=====================  =========  ============================================
+
+Up to 32 batches are open at once, each keyed by a 16-bit hit-group key and
+holding up to 16 records. A batch closes when it holds 16 records, when it
+has been open for the configured timeout, or when all 32 are open and an
+offer with a new key arrives, in which case the oldest closes. The timeout
+is ``CONFIG.TIMEOUT`` core cycles (0 acts as 1), as the value stood at the
+batch former's input three cycles before the batch opened, so a new value
+applies to batches opened after it. Batches that fall due in the same cycle
+after a change close one per cycle, lowest batch index first. When a batch
+fills or is displaced in the same cycle as another times out, the first
+closes ahead of the second, and the oldest batch is not displaced in a cycle
+in which a timeout closes one. An offer with a new key waits while no batch
+is free and some closed batches have not yet issued.
+
+Closed batches issue in closing order, one record per cycle. The order of
+the records within a batch is free, because the cursor reads the two banks
+of a batch in whichever order avoids the bank of the waiting offer. Records
+are held in two ``fakeram_256x128`` and ray ID and slot in two
+``fakeram7_256x32``, 512 entries in each pair for 32 x 16 records. Each pair
+is two banks, and a write goes to the bank that the issue read is not using,
+so one offer and one dispatch fit in each cycle. With few keys the batch
+former sustains about 990 dispatches per 1,000 cycles. With many distinct
+keys the rate is bound by closing, issuing and freeing batches, at about one
+record in four cycles.
+
+The batch former keeps one cancel bit for each ray. A cancel sets it, the
+ray's next offer clears it, and the bit is read only while the ray's entry
+is in the batch former, so no present bit is needed. An entry is dropped
+instead of issued if and only if a cancel for its ray sat in the upstream
+input register in a cycle after the offer's own cycle there and no later
+than the cycle in which the entry left the last issue stage. A cancel that
+meets no entry, or meets its entry after it has left, has no effect. Each
+offer gets one notification: ``issued`` when its entry leaves the last issue
+stage into the dispatch register or its queue, ``dropped`` when it is
+dropped there.
+
+5 Spine
+=======
+
+5.1 Units and links
+-------------------
+
+The spine contains the units below.
+
+=====================================  =========================================
+Module                                 Function
+=====================================  =========================================
+``ahq_ingress``                        port registers and row buffer of
+                                       ``ingress0_``, ``ingress1_`` and ``ray_``,
+                                       the three broadcast lanes with per-slice
+                                       valids, input credits
+``ahq_result_steer``                   result port registers, two broadcast
+                                       lanes with per-slice valids, result
+                                       credits
+``ahq_batch_former``                   section 4
+``ahq_commit_merge``                   commit links from the slices to the two
+                                       commit ports, each with a two-word
+                                       queue
+``ahq_apb_regs``                       APB slave, configuration, counter
+                                       snapshot, clock-domain crossings
+``ahq_counters``                       event counters in the core domain
+``ahq_station``                        pipeline registers of one slice row
+``ahq_reset_sync``, ``ahq_sync``,      synchronizer and clock-gate wrappers
+``ahq_clock_gate``
+=====================================  =========================================
+
+Spine and slices talk over the links below. Every link is registered at both
+ends and flow-controlled by credits.
+
+==============  ===================  ========================================  ==================
+Link            Direction            Contents                                  Stations
+==============  ===================  ========================================  ==================
+input lanes     spine to slice       one row of open, candidate, candidate,    row 2
+                                     finish (broadcast, per-slice valids)
+result lanes    spine to slice       two results (broadcast, per-slice         none
+                                     valids)
+upstream        slice to batch       offer (ray, slot, record) or cancel       none
+                former               (ray), one link for each slice
+notification    batch former to      ``issued`` or ``dropped`` (ray, slot)     row 0
+                slice
+commit          slice to commit      commit (ray, record)                      row 2
+                ports
+==============  ===================  ========================================  ==================
+
+Stations sit on the links of the rows far from the link's end in the spine:
+the input lanes and commit links of rows 2 and above, far from the south
+ports, and the notifications of rows two or more below the head. With three
+rows that is row 2 for the input lanes and commits and row 0 for the
+notifications. A row is in the spine's lane register three cycles after its
+port transfer, one cycle later through a station, and the slice registers it
+again on entry.
+
+The spine starts with 12 input credits and 8 result credits for each slice,
+and each slice starts with 4 upstream credits and 2 commit credits. The
+result lanes and the upstream links carry no station, because they lie on
+the path of rule 10.
+
+5.2 Prune latency
+-----------------
+
+The cycle count below shows where an accept taken at a result port in cycle
+t is on its way to the batch former, with the spine and the owning slice
+otherwise idle.
+
+======  ======================================================================
+Cycle   Position of the accept
+======  ======================================================================
+t       taken at the result port
+t+1     in the result port register
+t+2     in the slice's result register. S0 selects it and the list macros
+        sample its address.
+t+3     S1. The list word is registered at the end of the cycle.
+t+4     S2 prunes the later entries and loads the cancel into the slice's
+        upstream register, or withdraws an offer that has not left.
+t+5     the cancel crosses the spine to the batch former
+t+6     in the batch former's upstream input register, where it keeps the
+        dispatch register from loading a pruned entry at the end of the cycle
+======  ======================================================================
+
+An entry loaded into the dispatch register at the end of t+5 can still be
+taken in t+6, so t+6 is the last cycle in which a pruned entry can be
+dispatched. That is two cycles ahead of t+8, the first cycle that rule 10
+forbids. When offers of other rays are due on the link, the cancel can leave
+up to two cycles later, which the idle condition of rule 10 excludes. A station on the result lanes or the upstream link would add a
+cycle each, which is why those links have none. The count holds for a held
+accept too, because it prunes the later entries at once.
+
+The longest link runs from row 0 to the spine head, at least 460 um in y
+alone. The link budget of section 7.4 allows 800 um of repeated M7, so one
+cycle serves every link.
+
+6 Floorplan
+===========
+
+6.1 Slice outline
+-----------------
+
+The slice outline is sized from routed cell area, because cell area on ASAP7
+grows by 8 to 24% from the scan netlist to the routed block. The derivation
+below uses the macro sizes of the kit and a routed growth of 20%.
+
+==================================  ==========================================
+Item                                Estimate
+==================================  ==========================================
+record macro, ``fakeram_256x128``   16.72 x 84.0 um = 1,404.5 um2
+list macro, ``fakeregfile_128x64``  8.36 x 33.6 um = 280.9 um2
+macros                              4 x 1,404.5 + 6 x 280.9 = 7,303 um2
+standard cells with scan            30,000 cells, about 3,900 um2
+standard cells routed               about 4,700 um2
+core at 62% utilization             (7,303 + 4,700) / 0.62 = 19,360 um2
+outline                             100 x 194 um = 19,400 um2
+==================================  ==========================================
+
+The outline is drawn on a 2.16 um grid, which both the 0.27 um row height and
+the 0.048 um M4 pitch divide, so that the mirrored copies land on track, and
+the core is inset by 0.54 um on each side. The first full-size placement of
+the slice put 4,898 um2 of standard cells and taps beside the macros, which
+was 64.2% of the 99.36 x 194.4 um outline nearest the estimate. Allowing 15%
+more to routing, 62% needs a core of about 20,900 um2, and the outline was
+widened to 108.0 x 194.4 um (50 by 90 grid steps). Its core of 106.92 x
+193.32 um (20,670 um2) is placed at 58.5% with 4,789 um2 of cells and taps,
+and it holds 62% as long as routing adds no more than 15% to that area. The
+height is unchanged, so the rows of the top keep their pitch. The outline is
+fixed from the measured routed area at RTL freeze.
+
+The slice is described here in its east orientation, with the spine to its
+west. Its 650 pins, the clock included, are on M4 at the west edge, on every
+third M4 track (0.144 um) from y = 52.0 to 145.5 um, inside the middle
+140 um of the edge. The clock pin is at y = 97.212 um. The input lanes and
+their credit lie south of the clock pin (314 pins), and the reset, scan,
+result lanes, notifications, upstream link, commit link and event pulses
+north of it (335 pins). Macro pins lie on the macros' west edges on M4, and
+the macros block M1 to M4, so only north-south routes on M5 cross them. The
+macros therefore face west toward the logic that uses them and never stand
+between that logic and the ports.
+
+The record macros form two blocks against the east edge, at y = 0.576 and
+109.824 um. Each block is two macros side by side with an 8 um pin channel
+west of each, 49.44 um wide and 84 um tall, which leaves a 25.2 um band
+between the blocks for the record datapath. The six
+list macros stand in rows of three along the south and north edges of the
+west half (x = 6.912, 21.6 and 36.288 um, y = 0.576 and 160.224 um), each
+with a 6 um pin channel, so a row is 43.08 um wide and 33.6 um tall. The port
+band runs along the middle of the west edge, and the list pipeline fills the
+middle of the west half. Every macro has a 1.08 um halo without rows, and the
+pin channels carry a soft placement blockage that keeps them for the macro
+wiring and for buffers. Tap cells stand every 20 um in each row.
+
+Two measures keep the slice routable. The list macros' pins sit on every
+third M4 track close to the ends of the macros' M4 supply bars, and vias
+dropped onto them broke the M4 end-of-line rules, so an M5 obstruction
+0.2 um wide runs along each list macro's west edge. The band between the
+two record blocks carries a soft placement blockage, and placement runs at
+a density of 0.60, because the router could not clear that band at full
+density.
+
+6.2 Top
+-------
+
+The top places the slice pairs in rows either side of a vertical spine, and
+the spine widens into a head across the north edge. With six slices there
+are three rows. Slice k sits in row k/2 (row 0 is south), west for even k
+and east for odd k, and the west copy is mirrored about the y-axis (MY). The
+top keeps y on the 2.16 um grid and x on a 0.432 um grid, which holds sites
+and the M3 and M5 tracks. The sizes below follow from the slice outline.
+
+===================  =========================================================
+Item                 Value
+===================  =========================================================
+spine strip          40.176 um wide (40 um rounded up so that the east slices
+                     start on the x grid): stations, H-tree buffers, south port
+                     logic, APB
+channel              10.8 um between slice rows, the first grid step above
+                     9 um (the limit is 12 um)
+slice rows           at y = 0, 205.2 and 410.4 um
+spine head           95.04 um tall across the die, from y = 604.8 um: batch
+                     former, its four macros, dispatch and result ports
+die width            2 x 108.0 + 40.176 = 256.176 um
+die height           3 x 194.4 + 2 x 10.8 + 95.04 = 699.84 um
+die area             0.179 mm2
+===================  =========================================================
+
+The plan's first estimate, with eight 100 x 194 um slices in four rows, a
+40 um spine, 10 um channels and a 95 um head, was 240 x 901 um.
+
+No macro of the top faces a slice's pin edge, so every slice pin can be
+reached on M4 from the spine strip. The head's four macros stand at its east
+end in one row, facing west with an 8 um pin channel each, and the batch
+logic fills the head west of them, up to about x = 187 um. Rows stand only
+in the spine strip and the head, and the spine's cells fill them to about
+23%. The channels between slice rows carry wires only, because rows
+that short would get no tap cells.
+
+The south edge carries 676 pins within the spine: the traversal inputs
+(325) west of the clock pin, and the commits, reset and scan ports (350)
+east of it. Each half is 18.6 um wide and holds 387 M5 and 290 M7 tracks, so
+at most 52% of the tracks carry a pin. The north edge carries the 177
+dispatch and result pins over the head logic, and the 83 APB pins lie on the
+east edge on M4 and M6 in the channel between rows 1 and 2.
+
+Slices route on M1 to M5. The top routes up to M7 and runs the H-tree and
+the spine buses on M6 and M7 over the slices. M8 and M9 carry power only.
+
+7 Clocking
+==========
+
+7.1 H-tree
+----------
+
+The core clock enters at the south mid-edge, under the spine. The top's
+clock is a scripted H-tree on M6 and M7 that runs up the spine and then east
+and west on M6 to one tap at each slice clock pin. Every port-to-tap path has
+the same length and the same buffers, and all buffers sit in the spine. The
+plan's tree for four rows split twice, north and south, to the row centers.
+With three rows the branch structure has not been fixed yet. The slice clock
+pins lie at y = 97.2, 302.4 and 507.6 um, 20.1 um east and west of the spine
+middle, so the path to row 2 (527.7 um from the port) sets the length that
+every branch must match.
+
+The spine head hangs on the tap of the top row. Other spine registers hang
+on the row tap nearest them through local trees matched to the slice's
+internal insertion, so a short path between a station and its own slice
+pair shares the clock path down to its row tap. Long spine-to-slice paths
+carry several hundred um of wire, which covers hold at the fast corner. SRAM
+clock pins are clocked from the register tree, not from a separate macro
+tree. The clock tree has not been built yet, so the figures in section 7.2
+are the plan.
+
+7.2 Insertion budget
+--------------------
+
+The block's port registers talk directly to the traversal unit and the
+shader scheduler, whose clock insertion is near 640 ps. The tree therefore
+puts the port registers close to that arrival, and not only close to each
+other. A common delay is added ahead of the H-tree's first split, so that it
+delays every endpoint alike. The plan for four rows had about 250 ps in the
+H-tree itself and would have placed the port registers near 450 ps. The
+budget is given below.
+
+========================================  ============  ==============
+Segment                                   Plan (ps)     Limit (ps)
+========================================  ============  ==============
+port to slice tap, with the common delay  390 to 410
+slice, tap to flop or SRAM clock pin      210 to 230
+insertion, port to any clock pin          about 620     640
+port registers                            600 to 640
+arrival spread across the slice taps                    20
+skew across the hierarchy                               120
+========================================  ============  ==============
+
+The slice's own tree is built and routed. It gives 210 to 230 ps from the
+slice clock pin to its registers and macros at the slow corner, 19.8 ps of
+skew, so the top has at most 410 ps from the port to a slice tap. The
+common delay is set once the top's tree is built, so that the latest
+endpoint stays at or under 640 ps, and the earliest endpoint must lie within
+120 ps of the latest.
+
+7.3 Port timing
+---------------
+
+The neighbours launch and capture at about 640 ps. An input launched by a
+neighbour arrives at the port at 640 ps plus its input delay, and must reach
+a port register before that register's next edge, less the 25 ps setup
+uncertainty. An output must leave its register and reach the port before the
+neighbour's next edge less its output delay and the uncertainty. With the
+port registers at 620 ps, the time left inside the block is as follows.
+
+============================  ==========  ===============  ================
+Interface                     Delay (ps)  Input path (ps)  Output path (ps)
+============================  ==========  ===============  ================
+``ingress*_``, ``ray_``       340         462              502
+``commit*_``                  380         422              462
+``dispatch_``, ``result*_``   425         377              417
+============================  ==========  ===============  ================
+
+The input path is 620 + 847 - 25 - 640 - delay, and the output path is
+640 + 847 - 25 - delay - 620, each including the register's own clock-to-Q
+or setup time. Had the port registers been left at the 450 ps of a tree
+balanced only within the block, the input paths would be 170 ps shorter, and
+an output launched at 450 ps would change at the port near 510 ps, well
+before the neighbour's capture at 640 ps, and fail hold. With the port
+registers at 600 ps, an output needs 48 ps of clock-to-Q and wire to hold
+against the neighbour's edge plus the 8 ps hold uncertainty.
+
+The constraints reference the port delays to the mean clock arrival of the
+block's own registers. The common delay puts that mean near the neighbours'
+edge, so the constraints match the table within the gap between the two,
+which is 20 ps in the plan and is measured on the routed block.
+
+APB inputs and outputs are timed on the APB clock with 2.0 ns of external
+delay in its 5 ns period. The reset ports are asynchronous and enter
+synchronizers, so they are bounded at one core period inside the block and
+have no hold check. The registers that cross between the two clock domains
+are bounded at one core period, which covers their skew against the
+synchronizers, and have no hold check either, since hold between unrelated
+clocks has no meaning. In scan shift mode every clock runs at 10 ns and every
+port has 4.0 ns of external delay.
+
+The kit's macros have typical timing views only. Their cell delays are
+therefore derated by 10% each way instead of the 5% used elsewhere, and every
+timing figure through a macro is an estimate.
+
+7.4 Slice budgets
+-----------------
+
+Every link between spine and slice is registered at both ends, so its cycle
+is shared between the top (the spine register, the repeated wire and the
+skew between the two trees) and the slice (the path between its pin and its
+port register). The split below gives the top 600 ps for its longest link.
+
+===============================================  ==========
+Item                                             ps
+===============================================  ==========
+cycle less setup uncertainty                     822
+spine register clock-to-Q at SS                  50
+repeated M7 wire, up to 800 um                   320
+5% late derate on the two above                  19
+port-register skew, 5% of the period             42
+spine port buffering                             30
+top's need                                       461
+top's budget                                     600
+slice's budget                                   222
+===============================================  ==========
+
+The slice's inputs and outputs are therefore constrained with 600 ps of
+external delay against the mean clock arrival at its port registers, which
+leaves the top 139 ps of margin on its longest link. Hold is checked with
+20 ps on the inputs, the fast-corner clock-to-Q of the launching register
+without wire, and 0 ps on the outputs. In scan shift mode every slice port
+carries 4,000 ps. Inputs are driven by a ``BUFx4_ASAP7_75t_L``, the spine's
+link repeater, and outputs drive 5 fF.
+
+8 Power
+=======
+
+The SRAM power below is the estimate of the block's requirements (3.5 mW per
+256x128, 2.5 mW per 128x64 and 1.5 mW per 256x32 macro), for six slices.
+
+===========================  =====  ========  ==========
+Macro                        Count  mW each   mW
+===========================  =====  ========  ==========
+``fakeram_256x128``, slices  24     3.5       84
+``fakeregfile_128x64``       36     2.5       90
+``fakeram_256x128``, head    2      3.5       7
+``fakeram7_256x32``          2      1.5       3
+total                        64               184
+===========================  =====  ========  ==========
+
+That is 29 mW in each slice and 10 mW in the head, 1.0 W/mm2 over the die
+and 292 mA at 0.63 V before any logic power. With eight slices, the plan's
+count, the total would be 242 mW. Logic power will come from the activity of
+the workload run, which has not been made yet.
+
+The static drop limit of 3% of 0.63 V (18.9 mV) is shared between the two
+levels, because their drops add. The top carries the whole block's current
+from the bump grid down M9 to M6 onto the slice pins, while a slice carries
+one sixth of it from straps directly above, so the top takes 2.5%
+(15.8 mV) and each slice 0.5% (3.2 mV).
+
+Slices carry M1 and M2 rails, M3 straps 0.09 um wide at a 5.4 um pitch and
+M5 straps 0.12 um wide at a 2.7 um pitch for each pair of nets, and the M5
+straps are their supply pins. The macros' M4 supply bars connect to the M5
+straps. The M5 pitch is half the usual one because an estimate on the
+placed slice, at the timer's default activity, gave 0.89% drop at 5.4 um
+and 0.60% at 2.7 um, still above the slice's 0.5% share. That estimate drew
+105 mW for the slice, 52 mW of it in the macros by their Liberty views, well
+above the 29 mW of the SRAM estimate above, so the share is judged on the
+routed slice with the activity of the workload run. The sign-off analysis
+has not yet given a drop figure for either level. The top's grid is listed
+below.
+
+=======  ==============  ==========  =========================================
+Layer    Width (um)      Pitch (um)  Use
+=======  ==============  ==========  =========================================
+M1, M2   rails                       rows of the spine strip and the head
+M5       0.12            5.4         spine strip and head only, since the
+                                     slices own M5
+M6       0.288           5.4         everywhere, onto every M5 strap of the
+                                     slices below
+M7       0.544           10.8        everywhere
+M8, M9   1.6             10          each rail, VDD and VSS 5 um apart
+=======  ==============  ==========  =========================================
+
+The supplies are fed on a 50 um bump grid for each rail, VDD centred on the
+die and VSS moved by 25 um in x and y, which stands for the chip's bumps.
+Only bumps whose 16 um pad lies inside the die feed the block, which gives
+70 for VDD and 52 for VSS on the six-slice die. Each bump lies midway between
+two M9 straps of its rail and feeds four points on each. The SRAMs alone
+therefore draw about 4.2 mA through each VDD bump and 5.6 mA through each
+VSS bump.
+
+9 Verification
+==============
+
+A Python reference model follows this specification. The self-checking
+top-level testbench is written from the specification and the interface
+document by someone other than the RTL's authors, and compares every port
+against the model. The slice is tested where it stands, inside the top. The
+testbench asserts rule 10 in every run and checks the throughput figures
+below in a sustained workload, which also gives the activity for power.
+
+=============================  ===============================================  ========
+Figure (per 1,000 cycles)      Window                                           Goal
+=============================  ===============================================  ========
+``FIGURE ingress_rate N``      2,000-cycle burst, both ingress ports valid      >= 1,900
+                               every cycle, rays spread over the slices, no
+                               list full
+``FIGURE dispatch_rate N``     10,000 cycles with ``dispatch_ready`` high and   >= 950
+                               both ingress ports offering every cycle
+``FIGURE result_rate N``       burst of results on both lanes every cycle,      >= 1,900
+                               spread over the slices
+=============================  ===============================================  ========
+
+The testbench runs below make up the sign-off bench. Each of them also
+checks the commits, the dispatches and the port rules, and asserts rule 10
+whenever the owning slice has been quiet around an accept. Directed cases
+cover each row of the Bytownite-AHQ design review.
+
+==================  ===========================================================
+Run                 Content
+==================  ===========================================================
+``workload``        the three figures above, and the activity for power
+``lists``           back-to-back candidates on one ray, full lists, a lane
+                    stall with a last candidate and its finish in one row,
+                    eight descending accepts followed by a ninth candidate
+``prune``           prune latency on a near and a far slice, offer and accept
+                    in adjacent cycles, out-of-order accepts and terminates
+                    with equal distances
+``terminate``       terminate and reopen, candidates and finish after a
+                    terminate, a result ahead of its ``issued``, a cancel timed
+                    to the issue cycle
+``malformed``       malformed distances and t-max, duplicate and missing ray
+                    operations, kind 3 and closed-ray results
+``backpressure``    ``dispatch_ready`` low for 2,000 cycles with results
+                    flowing, a one-cycle shader, notifications against
+                    candidates in flight
+``apb``             the register map, unmapped addresses, counters, snapshots
+                    and the batch timeout
+``reset_traffic``   each reset alone and both, in mid-traffic at the minimum
+                    length, stale results after a core reset, traffic from the
+                    first cycles after each reset
+``reset_sweep``     a random start state, each reset at the minimum length at
+                    every cycle of a configuration write and read, the first
+                    access after each reset
+``random1``,        random ray lives and port timing
+``random2``
+==================  ===========================================================
+
+A further workload run with ``SLICES`` = 4 checks the dispatch rate at the
+smallest legal size, and a four-state run in the simulator checks that no
+valid, ready or APB response output is unknown after each reset.
+
+Two Murphi models check the protocol before the list pipeline's RTL: a
+message model (ray lifecycle, offer, cancel, outcome, result and commit for
+one ray with two slots, independent delays on every link, and a shader that
+may hold dispatch until it has returned results) and a pipeline model (the
+list pipeline cycle by cycle with its forwarding, the outstanding-offer
+flops and the upstream order, two rays, every op kind). Their results and
+what they leave out are given in the Bytownite-AHQ protocol models document.
+Each counterexample becomes a directed testbench case.
+
+Sign-off covers the two levels, ``ahq`` and ``ahq_slice``, against the
+specification's locked limits. The project's own scripts measure what the
+sign-off command does not: flat timing across both levels in both modes,
+clock insertion, skew across the hierarchy and tap spread on the routed
+block, slice utilization, the SLVT share (at most 32% of cells), hold-buffer
+area (under 7%), a scan-shift simulation through every chain, and a
+four-state simulation in which no control output is unknown after reset.
