@@ -15,9 +15,9 @@ whole life, with every message between the traversal unit, the slice, the
 batch former and the shader as a separate event, and checks ownership of
 slots, the committed record, message order and deadlock. The pipeline model
 runs the slice's list pipeline cycle by cycle, with the list macros, the
-per-ray flops of ``ahq_offer_sched``, forwarding and the upstream order,
-and checks that every op sees the word left by the op before it on the same
-ray. Both are checked with Rumur, which generates a C verifier from each
+per-ray flops of ``ahq_offer_sched``, forwarding, the landing credits and
+the upstream link, and checks that every op sees the word left by the op
+before it on the same ray. Both are checked with Rumur, which generates a C verifier from each
 model.
 
 Every check that a model makes is an assertion or an invariant, and any
@@ -58,14 +58,15 @@ from reset once its run is complete, so a state from which every transition
 leaves the state unchanged can only be a stuck protocol.
 
 The results below were measured on the project's build machine with Rumur
-2025.02.02. The whole target, generation and compilation included, took
-2 min 33 s.
+2025.02.02, while other jobs kept its load average near 20 on 15 cores.
+The whole target, generation and compilation included, took 6 min 3 s.
+The pipeline model is the one closest to the limit, with 59 s to spare.
 
 =================  ===========  =============  =========  =======
 Model              States       Rules fired    Wall time  Threads
 =================  ===========  =============  =========  =======
-``ahq_messages``   1,339,170    4,084,728      23 s       4
-``ahq_pipeline``   3,982,740    9,711,839      74 s       4
+``ahq_messages``   2,440,962    7,151,178      52 s       4
+``ahq_pipeline``   10,950,831   31,575,061     241 s      4
 =================  ===========  =============  =========  =======
 
 3 Message model
@@ -85,7 +86,7 @@ traversal unit         open, up to three candidates, finish, then waits for
                        the commit before the next life of the ray
 input link             open, candidates and finish in order (6 entries)
 slice                  ray state, bound, two slots, outstanding-offer flops,
-                       one upstream credit
+                       an offer not yet sent, one upstream credit
 upstream link          offers and cancels in order (3 entries)
 batch former           present and cancel bits, landing buffer of one offer,
                        one batch entry, dispatch register
@@ -96,6 +97,10 @@ shader                 holds up to two records and returns them in any
 result link            results in order (2 entries)
 credit and commit      one landing credit, one commit entry
 =====================  ======================================================
+
+An offer stays inside the slice until a separate event sends it onto the
+upstream link, so a prune can meet it there. Such an offer is withdrawn,
+and a cancel is sent only for an offer that is already on the link.
 
 A candidate's distance is 0, 1 or 2, and t-max is 2, so a candidate at
 t-max is culled. Each candidate carries the result that the shader will
@@ -133,6 +138,11 @@ order                              at most one committed hit, at most one
                                    entry of the ray in the batch former, no
                                    live entry at or beyond the bound, a
                                    committed bound that only shrinks
+upstream order                     a cancel reaches the batch former only
+                                   after the offer that it cancels, and
+                                   every offer that reaches it is the
+                                   slice's outstanding offer (a withdrawn
+                                   offer never does)
 unexpected messages                open of an open ray, candidate or second
                                    finish after finish, result or outcome
                                    for a slot that is not waiting for it,
@@ -142,11 +152,11 @@ deadlock                           stuttering mode, and the liveness
                                    property that the run can always complete
 =================================  =========================================
 
-Cover properties show that the model reaches a result before its
-``issued`` outcome, a cancelled offer that is issued, a cancel that meets
-the offer in the landing buffer, an accept held behind a nearer entry, a
-full list stalling the input, a candidate arriving behind a terminate, and
-a shader holding dispatch while the next entry waits.
+Cover properties show that the model reaches a withdrawn offer, a result
+before its ``issued`` outcome, a cancelled offer that is issued, a cancel
+that meets the offer in the landing buffer, an accept held behind a nearer
+entry, a full list stalling the input, a candidate arriving behind a
+terminate, and a shader holding dispatch while the next entry waits.
 
 3.4 What it leaves out
 ----------------------
@@ -156,6 +166,9 @@ input queue, the batch former or the dispatch port. It has no cycle timing
 (rule 10 is left to the testbench), no malformed input, no counters and no
 reset in mid-traffic. Batches are reduced to one entry, so closing by
 timeout, size or key is not modeled, and the landing buffer has one entry.
+How long an offer stays inside the slice is a free choice here. The S3
+and S4 window that decides withdrawal in the RTL is checked by the pipeline
+model.
 
 4 Pipeline model
 ================
@@ -165,20 +178,23 @@ timeout, size or key is not modeled, and the landing buffer has one entry.
 
 The pipeline model (``ahq_pipeline.m``) fires one rule for each core clock
 edge. Each rule computes S2 from the state before the edge, selects the S0
-op, writes the word in S3 to the macro, and moves the pipeline on. The
-stages and their timing follow the Bytownite-AHQ specification, section 3.2.
+op, writes the word in S3 to the macro, and moves the pipeline and the
+upstream link on. The stages and their timing follow the Bytownite-AHQ
+specification, section 3.2.
 
 =====  ======================================================================
 Stage  Model
 =====  ======================================================================
-S0     selects a result, an input entry, an offer or a commit, in that order,
-       from the flops as they were before the edge. The macro word of the
-       op's ray is read at the end of S0, before the write of S3 at the same
-       edge, so it is the old word.
+S0     selects a result, a due commit, an input entry or an offer, in that
+       order, from the flops as they were before the edge. A result also
+       reserves its ray's next offer when the ray asks for one and a landing
+       credit is free. The macro word of the op's ray is read at the end of
+       S0, before the write of S3 at the same edge, so it is the old word.
 S1     registers the newest of the words in S3 and S4 of the same ray, or
        the macro word
 S2     takes the word in S3 of the same ray, if any, merges a pending
-       outcome, and performs the op
+       outcome, and performs the op. A result that holds an offer
+       reservation then offers the first queued entry.
 S3     writes the word to the macro. A pending outcome that this word merged
        is cleared at this edge.
 S4     holds the last written word
@@ -186,30 +202,48 @@ S4     holds the last written word
 
 The per-ray flops are the open bit, the free-slot count, the ready-to-offer
 and ready-to-commit bits, the outstanding offer (none, reserved by S0, or
-sent) with its slot and result-seen bit, and the pending outcome. Offers
-reach the upstream link two cycles after their S2 and cancels at once, but
-both leave in S2 order. The batch former registers each upstream message
-for one cycle before it applies it, and drops an issuing entry when its
-cancel bit is set or a cancel for its ray is in that input register.
+sent) with its slot and result-seen bit, and the pending outcome. The slice
+holds one landing credit. S0 takes it for every offer reservation, and it
+returns when S2 makes no offer, when S2 withdraws the offer, or when the
+batch former takes the offer from its upstream input register.
+
+The upstream link follows the Bytownite-AHQ specification, section 3.3. A
+message made in S2 loads the link register at the end of the same cycle or
+one or two cycles later. An offer always takes the third position, because
+its record is read in S3. A cancel takes the first position that is free, so it can
+pass an older offer of another ray. When S2 prunes its ray's offer while
+the op that made the offer is in S3 or S4, the offer is removed from its
+position, the slot is freed, the outstanding offer ends and the credit
+returns. The batch former registers each message for one cycle before it
+applies it, and drops an issuing entry when its cancel bit is set or a
+cancel for its ray is in that input register.
 
 The environment chooses, in every cycle, at most one of these: the
 traversal unit sends one input, the batch former issues one entry, or the
 shader returns one result. Independently it may deliver the oldest
-notification. Ray 0 gets up to three candidates (distances 0 and 1, any
-result, the third only at distance 0 with ignore) and ray 1 gets one
-candidate sent before its open, which reaches a closed ray, then an open
-and a finish.
+notification. Ray 0 gets candidates at distances 0 and 1 with any result.
+Ray 1 takes one of two paths. On the first it sends a candidate before its
+open, which reaches a closed ray, then an open and a finish, and ray 0 gets
+up to three candidates (the third only at distance 0 with ignore). On the
+second, ray 1 gets an open, one candidate of its own (distance 0, ignore)
+and a finish, and ray 0 gets up to two candidates.
 
 4.2 Size
 --------
 
 Two rays are the fewest for which the forwarding compare can pick the
-wrong ray's word, and for which another ray's ops can sit between two ops
-of one ray. Two slots and three candidates on ray 0 are the fewest at which
-the free-slot count stalls a candidate and at which an accept meets an
-offered entry. With one terminate candidate added to ray 1, a run explored
-14.9 million states in 280 s without finishing (and without an error in
-that part), so ray 1 carries no candidate of its own life (section 4.4).
+wrong ray's word, for which another ray's ops can sit between two ops of
+one ray, and for which a cancel can pass an offer on the upstream link. One
+landing credit is the fewest at which the two rays' offers compete for it.
+Two slots and two candidates on ray 0 are the fewest at which an accept
+meets an offered entry, and a third candidate makes the free-slot count
+stall the input.
+
+With both of ray 1's paths allowed together and three candidates on ray 0,
+a run explored 31.2 million states in 600 s without finishing (and without
+an error in that part). Ray 1 therefore takes only one of its paths
+between two restarts, and ray 0's third candidate goes with the first path
+(section 4.4).
 
 4.3 Properties
 --------------
@@ -231,6 +265,13 @@ closed rays                        an op on a closed ray never reads the
 upstream order                     a cancel never reaches the batch former
                                    before the offer that it cancels, and a
                                    ray never has two entries there
+withdrawal                         every offer that reaches the batch former
+                                   is its ray's outstanding offer, so a
+                                   withdrawn offer never does, and every
+                                   withdrawn offer is found in a link
+                                   position before the link register
+landing credits                    never more than one, and the credit is
+                                   back when the run ends
 outcomes                           every notification finds its offer
                                    outstanding, no second outcome arrives
                                    before the first is written, and
@@ -240,25 +281,42 @@ data                               each commit carries the first accepted
 deadlock                           stuttering mode
 =================================  =========================================
 
+Every offer that reaches the batch former gets exactly one notification,
+because the batch former sends one for each entry that it issues or drops,
+a ray never commits with an offer outstanding, and a run restarts only when
+every queue is empty.
+
 Cover properties show that S2 takes the word in S3, that S1 takes the
-words in S3 and in S4, that a cancel waits behind an older offer, that a
-cancel in the batch former's input register meets the issue of its entry,
-that a result arrives before its ``issued`` outcome, that the free-slot
-count stalls a candidate, that a candidate with a reservation follows a
-commit of its ray, and that a candidate reaches a closed ray.
+words in S3 and in S4, that an offer is withdrawn while its op is in S3 and
+while it is in S4, that a result op makes the offer, that a cancel passes
+an offer of the other ray, that a cancel in the batch former's input
+register meets the issue of its entry, that a result arrives before its
+``issued`` outcome, that the free-slot count stalls a candidate, that a
+candidate with a reservation follows a commit of its ray, and that a
+candidate reaches a closed ray.
 
 4.4 What it leaves out
 ----------------------
 
 The model has one life of each ray, so an open that follows a commit of
-the same ray through the pipeline is not checked here. Ray 1 has no
-candidate of its own life, so two rays' offers and cancels are never on the
-upstream link together, and the result queue never holds results of two
-rays. The environment takes at most one of its three actions in a cycle,
-so two results, or a result and a candidate, never arrive in the same
-cycle. The batch former has no batches, no landing credit and no dispatch
-back-pressure, and the input queue has one entry. Record data, counters,
-the record banks and the commit link are not modeled.
+the same ray through the pipeline is not checked here, and neither is the
+wait of such an open at the head of the input queue. Ray 1's candidate is
+always ignored, so ray 1 never cancels, and two cancels are never on the
+link together. A cancel of ray 1 passing an offer of ray 0 is the mirror of
+the case that is checked, because the link positions do not depend on the
+ray. The free-slot stall of ray 0 and ray 1's own offers never occur in the
+same run, and the candidate before the open never meets ray 1's own
+candidate.
+
+The environment takes at most one of its three actions in a cycle, so two
+results, or a result and a candidate, never arrive in the same cycle. The
+batch former has no landing buffer, no batches and no dispatch
+back-pressure, and it returns the landing credit as soon as it takes the
+offer. The input queue has one entry. Record data, counters, the record
+banks, the commit link and its credits are not modeled. Traffic is finite,
+so the model cannot show offers held back by an input queue that never
+empties, which is a question of throughput (Bytownite-AHQ specification,
+section 3.5).
 
 5 Rules decided by the models
 =============================
@@ -339,6 +397,31 @@ must cover it.
    the merged word is written, finds nothing to change.
    Test: the pipeline model (the word check catches a double merge).
 
+9. Messages of one ray leave on the upstream link in S2 order, and messages
+   of different rays may pass each other. An offer loads the link register
+   at the end of the second cycle after its S2, and a cancel at the end of
+   its own S2 or one or two cycles later, in the first free position. When
+   an op prunes its ray's offer while the op that made the offer is in S3
+   or S4, the offer is withdrawn: it is removed from the link positions,
+   its slot is freed, the outstanding offer ends with no notification, and
+   its landing credit returns in the same cycle. A cancel is sent only for
+   an offer that has reached the link register, so it cannot reach the
+   batch former ahead of that offer.
+   Test: an offer and an accept for the same ray in adjacent cycles, with
+   the accept one, two and three cycles after the offer's S2 and with an
+   offer of another ray in S3 at the time, swept over the shader latency.
+   The pruned entry must never be dispatched after its cancel, a withdrawn
+   offer must never appear on the link, and the sweep must show at least
+   one cancel that leaves ahead of the other ray's older offer.
+
+10. S0 takes a result, then a due commit, then the head of the input
+    queue, then an offer. A result also reserves its ray's next offer when
+    the ray asks for one and a landing credit is free, and S2 offers the
+    first queued entry after the result has been applied. The credit
+    returns at once when S2 finds no entry to offer. Test: the pipeline
+    model, and a ray with two queued entries whose first result must carry
+    the second offer while the input queue is busy.
+
 Each check was also shown to fail on a model with one of the plan's fixes
 taken out. The mutants below were run once and are not kept.
 
@@ -348,6 +431,23 @@ Fix taken out                                              Check that failed
 nearer accept frees the replaced committed hit             one committed hit (message model)
 result for the outstanding offer counts as its issue       result for a slot that is not dispatched
 S1 takes the word in S4                                    S2 read a stale list word (pipeline model)
-cancel waits behind older offers                           cancel reached the batch former before its offer
 outcome merged after forwarding, not into the macro word   result for a slot that is not dispatched
+withdrawn offer removed from the link                      offer reached the batch former with no
+                                                           outstanding offer (both models)
+offer inside the slice withdrawn, not cancelled            cancel reached the batch former before its
+                                                           offer (both models)
+withdrawal while the offer's op is in S3                   cancel reached the batch former before its
+                                                           offer (pipeline model)
+landing credit returned at withdrawal                      deadlock (pipeline model)
+outstanding offer ended at withdrawal                      deadlock (pipeline model)
+result op offers only with a landing credit                landing credit overflow (pipeline model)
 =========================================================  ==============================================
+
+Taking out the withdrawal while the offer's op is in S4 breaks no
+property. The cancel then takes the second position, behind the offer that
+is loading the link register, so the order holds. That run reached the
+300 s limit after 14.65 million states without an error, so it is not a
+complete check, and the cover of a withdrawal in S4 can no longer be
+reached. The withdrawal in S4 saves a
+batch-former entry and a ``dropped`` notification, but the upstream order
+does not depend on it.

@@ -30,7 +30,7 @@ type
   held_t    : 0..SLOTS;
 
   verdict_t : enum { IGNORE, ACCEPT, TERMINATE };
-  state_t   : enum { FREE, QUEUED, OFFERED, WITHDRAWN, DISPATCHED, PRUNED,
+  state_t   : enum { FREE, QUEUED, OFFERED, CANCELLED, DISPATCHED, PRUNED,
                      HELD, COMMITTED };
   ray_t     : enum { CLOSED, OPEN, FINISHED, TERMINATED };
   phase_t   : enum { IDLE, SENDING, WAITING };
@@ -120,6 +120,7 @@ var
   offer_valid  : boolean;
   offer_slot   : slot_t;
   offer_result : boolean;
+  offer_unsent : boolean;
   up_credit : 0..1;
 
   -- batch former, one ray
@@ -128,6 +129,7 @@ var
   bf_land    : holder_t;
   bf_batch   : holder_t;
   bf_disp    : holder_t;
+  bf_last    : record_t;
 
   -- shader
   shader_hold : boolean;
@@ -277,10 +279,22 @@ begin
   return b;
 end;
 
+-- An offer that has not left the slice is withdrawn: the batch former never
+-- sees it, no outcome follows, and the slot and landing credit return at once.
 procedure cancel_offer(s: slot_t);
 begin
-  slot[s].state := WITHDRAWN;
-  up_push(UP_CANCEL, s);
+  if offer_unsent then
+    cover "offer withdrawn" true;
+    free_slot(s);
+    offer_valid := false;
+    undefine offer_slot;
+    offer_result := false;
+    offer_unsent := false;
+    up_credit := up_credit + 1;
+  else
+    slot[s].state := CANCELLED;
+    up_push(UP_CANCEL, s);
+  end;
 end;
 
 procedure prune_after(x: slot_t);
@@ -365,6 +379,7 @@ begin
   offer_valid := false;
   undefine offer_slot;
   offer_result := false;
+  offer_unsent := false;
   up_credit := 1;
   bf_present := false;
   bf_cancel := false;
@@ -374,6 +389,7 @@ begin
   undefine bf_batch.rec;
   bf_disp.valid := false;
   undefine bf_disp.rec;
+  undefine bf_last;
   shader_hold := hold;
   for s: slot_t do
     shader[s].valid := false;
@@ -536,8 +552,16 @@ begin
   offer_valid := true;
   offer_slot := first;
   offer_result := false;
+  offer_unsent := true;
   up_credit := up_credit - 1;
-  up_push(UP_OFFER, first);
+end;
+
+rule "slice sends the offer"
+  offer_unsent
+==>
+begin
+  up_push(UP_OFFER, offer_slot);
+  offer_unsent := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -556,7 +580,7 @@ begin
 
   -- a result for the outstanding offer counts as its issue
   if offer_valid & offer_slot = s
-     & (slot[s].state = OFFERED | slot[s].state = WITHDRAWN) then
+     & (slot[s].state = OFFERED | slot[s].state = CANCELLED) then
     offer_result := true;
     if slot[s].state = OFFERED then
       slot[s].state := DISPATCHED;
@@ -600,7 +624,7 @@ begin
     case OFFERED:
       assert kind = ISSUED "dropped outcome of an offer that was not cancelled";
       slot[s].state := DISPATCHED;
-    case WITHDRAWN:
+    case CANCELLED:
       if kind = ISSUED then
         slot[s].state := PRUNED;
       else
@@ -637,7 +661,7 @@ rule "slice commit"
         endforall)
      | (ray = TERMINATED
       & forall s: slot_t do
-          slot[s].state != OFFERED & slot[s].state != WITHDRAWN
+          slot[s].state != OFFERED & slot[s].state != CANCELLED
           & slot[s].state != DISPATCHED & slot[s].state != PRUNED
         endforall))
 ==>
@@ -667,14 +691,22 @@ rule "bf upstream"
 ==>
 begin
   if up_q[0].kind = UP_OFFER then
+    assert offer_valid & offer_slot = up_q[0].rec.slot & owns(offer_slot, up_q[0].rec)
+      "offer reached the batch former with no outstanding offer";
     assert !bf_present "second entry for one ray";
     assert !bf_land.valid "offer without a landing credit";
     bf_land.valid := true;
     bf_land.rec := up_q[0].rec;
+    bf_last := up_q[0].rec;
     bf_present := true;
     bf_cancel := false;
-  elsif bf_present then
-    bf_cancel := true;
+  else
+    assert !isundefined(bf_last.cand) & bf_last.cand = up_q[0].rec.cand
+           & bf_last.life = up_q[0].rec.life
+      "cancel reached the batch former before its offer";
+    if bf_present then
+      bf_cancel := true;
+    end;
   end;
   up_pop();
 end;
@@ -759,7 +791,7 @@ invariant "one committed hit"
 
 invariant "outstanding offer is one slot"
   forall s: slot_t do
-    (slot[s].state != OFFERED & slot[s].state != WITHDRAWN)
+    (slot[s].state != OFFERED & slot[s].state != CANCELLED)
     | (offer_valid & offer_slot = s)
   endforall;
 
@@ -767,7 +799,7 @@ invariant "no entry beyond the bound"
   ray = CLOSED
   | forall s: slot_t do
       slot[s].state = FREE | slot[s].state = COMMITTED
-      | slot[s].state = PRUNED | slot[s].state = WITHDRAWN
+      | slot[s].state = PRUNED | slot[s].state = CANCELLED
       | slot[s].dist < bound
     endforall;
 

@@ -14,9 +14,8 @@ const
   IN_DEPTH   : 1;
   RES_DEPTH  : 4;
   SHADERS    : 4;
-  UP_DEPTH   : 3;
   NOTE_DEPTH : 2;
-  OFFER_WAIT : 2;
+  LANDING    : 1;
 
 type
   ray_id_t   : 0..RAYS-1;
@@ -27,12 +26,12 @@ type
   count_t    : 0..CANDS;
   dist_t     : 0..INF;
   free_t     : 0..SLOTS;
-  wait_t     : 0..OFFER_WAIT;
+  credit_t   : 0..LANDING;
   shader_t   : 0..SHADERS-1;
   shader_sel_t : 0..SHADERS;
 
   verdict_t : enum { IGNORE, ACCEPT, TERMINATE };
-  state_t   : enum { FREE, QUEUED, OFFERED, WITHDRAWN, DISPATCHED, PRUNED,
+  state_t   : enum { FREE, QUEUED, OFFERED, CANCELLED, DISPATCHED, PRUNED,
                      HELD, COMMITTED };
   ray_t     : enum { CLOSED, OPEN, FINISHED, TERMINATED };
   kind_t    : enum { OP_RESULT, OP_OPEN, OP_CAND, OP_FINISH, OP_OFFER,
@@ -63,6 +62,7 @@ type
     verdict  : verdict_t;
     reserved : boolean;
     stale    : boolean;
+    offer    : boolean;
   end;
 
   -- S1: the op and the macro word read at the end of its S0
@@ -79,6 +79,7 @@ type
     ray    : ray_id_t;
     word   : word_t;
     merged : boolean;
+    offer  : boolean;
   end;
 
   up_msg_t : record
@@ -87,7 +88,6 @@ type
     slot    : slot_t;
     cand    : cand_t;
     verdict : verdict_t;
-    wait    : wait_t;
   end;
 
   up_reg_t : record
@@ -162,9 +162,12 @@ var
   s2      : read_stage_t;
   s3      : write_stage_t;
   s4      : write_stage_t;
-  up_q    : array [0..UP_DEPTH-1] of up_msg_t;
-  up_n    : 0..UP_DEPTH;
-  up_reg  : up_reg_t;
+  credits : credit_t;
+
+  -- upstream link: positions due in one and two cycles, then the link register
+  due_now  : up_reg_t;
+  due_next : up_reg_t;
+  up_reg   : up_reg_t;
 
   -- batch former and shader
   bf_in   : up_reg_t;
@@ -172,6 +175,10 @@ var
   note_q  : array [0..NOTE_DEPTH-1] of note_msg_t;
   note_n  : 0..NOTE_DEPTH;
   shader  : array [shader_t] of job_t;
+
+  -- upstream message and withdrawal made by S2 in this cycle
+  link_new    : up_reg_t;
+  link_squash : ray_sel_t;
 
   -- ghost: last word written by S2 for each ray
   latest  : array [ray_id_t] of word_t;
@@ -251,7 +258,7 @@ begin
     endforall;
   elsif w.ray = TERMINATED then
     return forall s: slot_t do
-      w.slot[s].state != OFFERED & w.slot[s].state != WITHDRAWN
+      w.slot[s].state != OFFERED & w.slot[s].state != CANCELLED
       & w.slot[s].state != DISPATCHED & w.slot[s].state != PRUNED
     endforall;
   else
@@ -279,26 +286,45 @@ end;
 -- ----------------------------------------------------------------------------
 -- Upstream order
 -- ----------------------------------------------------------------------------
-procedure up_push(cancel: boolean; r: ray_id_t; var w: word_t; s: slot_t);
+procedure up_send(cancel: boolean; r: ray_id_t; var w: word_t; s: slot_t);
 begin
-  assert up_n < UP_DEPTH "upstream queue overflow";
-  up_q[up_n].cancel := cancel;
-  up_q[up_n].ray := r;
-  up_q[up_n].slot := s;
-  up_q[up_n].cand := w.slot[s].cand;
-  if cancel then
-    up_q[up_n].wait := 0;
-  else
-    up_q[up_n].verdict := w.slot[s].verdict;
-    up_q[up_n].wait := OFFER_WAIT;
+  assert !link_new.valid "two upstream messages from one op";
+  link_new.valid := true;
+  link_new.msg.cancel := cancel;
+  link_new.msg.ray := r;
+  link_new.msg.slot := s;
+  link_new.msg.cand := w.slot[s].cand;
+  if !cancel then
+    link_new.msg.verdict := w.slot[s].verdict;
   end;
-  up_n := up_n + 1;
 end;
 
+-- The offer has not left the slice while the op that made it is in S3 or S4.
+function offer_unsent(r: ray_id_t): boolean;
+begin
+  return (s3.valid & s3.offer & s3.ray = r) | (s4.valid & s4.offer & s4.ray = r);
+end;
+
+-- An offer still inside the slice is withdrawn: it never reaches the link,
+-- needs no outcome, and its slot and landing credit return at once.
 procedure cancel_offer(r: ray_id_t; var w: word_t; s: slot_t);
 begin
-  w.slot[s].state := WITHDRAWN;
-  up_push(true, r, w, s);
+  assert flops[r].offer = O_OUT & flops[r].offer_slot = s
+    "pruned offer is not the outstanding offer";
+  if offer_unsent(r) then
+    cover "offer withdrawn in S3" s3.valid & s3.offer & s3.ray = r;
+    cover "offer withdrawn in S4" s4.valid & s4.offer & s4.ray = r;
+    free_entry(w, s);
+    flops[r].offer := O_NONE;
+    undefine flops[r].offer_slot;
+    flops[r].offer_result := false;
+    assert credits < LANDING "landing credit overflow";
+    credits := credits + 1;
+    link_squash := r;
+  else
+    w.slot[s].state := CANCELLED;
+    up_send(true, r, w, s);
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -311,13 +337,13 @@ begin
   if flops[r].note_kind = ISSUED then
     switch w.slot[s].state
     case OFFERED:   w.slot[s].state := DISPATCHED;
-    case WITHDRAWN: w.slot[s].state := PRUNED;
+    case CANCELLED: w.slot[s].state := PRUNED;
     else
     end;
   else
     switch w.slot[s].state
     case OFFERED:   error "dropped outcome of an offer that was not cancelled";
-    case WITHDRAWN: free_entry(w, s);
+    case CANCELLED: free_entry(w, s);
     else
     end;
   end;
@@ -410,15 +436,38 @@ end;
 -- ----------------------------------------------------------------------------
 -- S2: one list update
 -- ----------------------------------------------------------------------------
+-- The next offer of the ray, made by an offer op or by a result op that
+-- holds a landing credit. Without a queued entry the credit returns.
+procedure make_offer(r: ray_id_t; var w: word_t; var out: write_stage_t);
+var f: slot_sel_t;
+begin
+  assert flops[r].offer = O_PENDING "offer op without its reservation";
+  f := first_queued(w);
+  if f = SLOTS then
+    flops[r].offer := O_NONE;
+    assert credits < LANDING "landing credit overflow";
+    credits := credits + 1;
+  else
+    w.slot[f].state := OFFERED;
+    flops[r].offer := O_OUT;
+    flops[r].offer_slot := f;
+    flops[r].offer_result := false;
+    up_send(false, r, w, f);
+    out.offer := true;
+    cover "result op makes the offer" s2.op.kind = OP_RESULT;
+  end;
+end;
+
 procedure stage2(var out: write_stage_t; var free_back: free_t);
 var op: op_t; r: ray_id_t; w: word_t; before: free_t; s: slot_t;
-    placed: boolean; f: slot_sel_t;
+    placed: boolean;
 begin
   op := s2.op;
   r := op.ray;
   free_back := 0;
   undefine out;
   out.valid := false;
+  out.offer := false;
 
   -- closed ray: the macro word is not read
   -- A candidate taken by S0 in the cycle of a terminated ray's commit still
@@ -491,7 +540,7 @@ begin
     assert w.slot[s].state != FREE & w.slot[s].cand = op.cand
       "result for a slot that another candidate owns";
     if flops[r].offer = O_OUT & flops[r].offer_slot = s
-       & (w.slot[s].state = OFFERED | w.slot[s].state = WITHDRAWN) then
+       & (w.slot[s].state = OFFERED | w.slot[s].state = CANCELLED) then
       flops[r].offer_result := true;
       if w.slot[s].state = OFFERED then
         w.slot[s].state := DISPATCHED;
@@ -513,19 +562,12 @@ begin
     else
       error "result for a slot that is not dispatched";
     end;
+    if op.offer then
+      make_offer(r, w, out);
+    end;
 
   case OP_OFFER:
-    assert flops[r].offer = O_PENDING "offer op without its reservation";
-    f := first_queued(w);
-    if f = SLOTS then
-      flops[r].offer := O_NONE;
-    else
-      w.slot[f].state := OFFERED;
-      flops[r].offer := O_OUT;
-      flops[r].offer_slot := f;
-      flops[r].offer_result := false;
-      up_push(false, r, w, f);
-    end;
+    make_offer(r, w, out);
 
   case OP_COMMIT:
     flops[r].commit_busy := false;
@@ -554,6 +596,12 @@ begin
   out.ray := r;
   out.word := w;
   if isundefined(out.merged) then out.merged := false; end;
+end;
+
+function asks_offer(var f: flops_t): boolean;
+begin
+  return f.open & f.offer = O_NONE
+         & (f.has_queued | (f.note_valid & f.note_kind = DROPPED));
 end;
 
 -- ----------------------------------------------------------------------------
@@ -596,9 +644,12 @@ begin
   undefine s2; s2.valid := false;
   undefine s3; s3.valid := false;
   undefine s4; s4.valid := false;
-  undefine up_q;
-  up_n := 0;
+  credits := LANDING;
+  undefine due_now; due_now.valid := false;
+  undefine due_next; due_next.valid := false;
   undefine up_reg; up_reg.valid := false;
+  undefine link_new; link_new.valid := false;
+  link_squash := RAYS;
   undefine bf_in; bf_in.valid := false;
   undefine note_q;
   note_n := 0;
@@ -623,11 +674,13 @@ procedure clock(push: ray_sel_t; cand: boolean; d: dist_t; v: verdict_t;
                 pick: ray_id_t);
 var
   op: op_t; sel: boolean; r: ray_id_t; old: array [ray_id_t] of flops_t;
-  out: write_stage_t; free_back: free_t; msg: up_msg_t; next_up: up_reg_t;
-  word: word_t; k: 0..SHADERS;
+  out: write_stage_t; free_back: free_t; msg: up_msg_t;
+  position0: up_reg_t; position1: up_reg_t; position2: up_reg_t;
+  found: boolean; word: word_t; k: 0..SHADERS; old_credits: credit_t;
 begin
   -- S0 and the notification link decide on the flops before this edge
   old := flops;
+  old_credits := credits;
 
   -- S2 update (reads the flops before this edge)
   undefine out;
@@ -641,7 +694,7 @@ begin
     end;
   end;
 
-  -- S0 selection: result, input entry, offer, commit
+  -- S0 selection: result, due commit, input entry, offer
   sel := false;
   undefine op;
   if res_n > 0 then
@@ -650,6 +703,22 @@ begin
     undefine res_q[RES_DEPTH-1];
     res_n := res_n - 1;
     sel := true;
+    r := op.ray;
+    op.offer := asks_offer(old[r]) & old_credits > 0;
+    if op.offer then
+      flops[r].offer := O_PENDING;
+      credits := credits - 1;
+    end;
+  end;
+  for j := 0 to 1 do
+    if j = 0 then r := pick; else r := RAYS - 1 - pick; end;
+    if !sel & old[r].open & old[r].commit_ready & !old[r].commit_busy
+       & old[r].offer = O_NONE then
+      op.kind := OP_COMMIT;
+      op.ray := r;
+      flops[r].commit_busy := true;
+      sel := true;
+    end;
   end;
   if !sel & in_n > 0 then
     r := in_q[0].ray;
@@ -674,22 +743,11 @@ begin
   end;
   for j := 0 to 1 do
     if j = 0 then r := pick; else r := RAYS - 1 - pick; end;
-    if !sel & old[r].open & old[r].offer = O_NONE
-       & (old[r].has_queued
-          | (old[r].note_valid & old[r].note_kind = DROPPED)) then
+    if !sel & asks_offer(old[r]) & old_credits > 0 then
       op.kind := OP_OFFER;
       op.ray := r;
       flops[r].offer := O_PENDING;
-      sel := true;
-    end;
-  end;
-  for j := 0 to 1 do
-    if j = 0 then r := pick; else r := RAYS - 1 - pick; end;
-    if !sel & old[r].open & old[r].commit_ready & !old[r].commit_busy
-       & old[r].offer = O_NONE then
-      op.kind := OP_COMMIT;
-      op.ray := r;
-      flops[r].commit_busy := true;
+      credits := credits - 1;
       sel := true;
     end;
   end;
@@ -761,7 +819,14 @@ begin
         "cancel reached the batch former before its offer";
       if bf[r].present then bf[r].cancel := true; end;
     else
+      assert old[r].offer = O_OUT & old[r].offer_slot = msg.slot
+             & (latest[r].slot[msg.slot].state = OFFERED
+                | latest[r].slot[msg.slot].state = CANCELLED)
+             & latest[r].slot[msg.slot].cand = msg.cand
+        "offer reached the batch former with no outstanding offer";
       assert !bf[r].present "second entry for one ray";
+      assert credits < LANDING "landing credit overflow";
+      credits := credits + 1;
       bf[r].present := true;
       bf[r].cancel := false;
       bf[r].entry.valid := true;
@@ -773,25 +838,47 @@ begin
     end;
   end;
 
-  -- upstream link: S2 order, offers wait for their record read
+  -- upstream link
+  -- A cancel takes the first free position and an offer the last, so a cancel
+  -- can pass an older offer of another ray. A withdrawn offer is removed from
+  -- its position before it reaches the link register.
   bf_in := up_reg;
-  undefine next_up;
-  next_up.valid := false;
-  if up_n > 0 then
-    if up_q[0].wait = 0 then
-      next_up.valid := true;
-      next_up.msg := up_q[0];
-      for i := 0 to UP_DEPTH-2 do up_q[i] := up_q[i+1]; end;
-      undefine up_q[UP_DEPTH-1];
-      up_n := up_n - 1;
+  position0 := due_now;
+  position1 := due_next;
+  undefine position2;
+  position2.valid := false;
+  if link_squash != RAYS then
+    found := false;
+    if position0.valid & !position0.msg.cancel & position0.msg.ray = link_squash then
+      undefine position0;
+      position0.valid := false;
+      found := true;
     end;
-  end;
-  for i := 0 to UP_DEPTH-1 do
-    if i < up_n then
-      if up_q[i].wait > 0 then up_q[i].wait := up_q[i].wait - 1; end;
+    if position1.valid & !position1.msg.cancel & position1.msg.ray = link_squash then
+      undefine position1;
+      position1.valid := false;
+      found := true;
     end;
+    assert found "withdrawn offer was not inside the slice";
   end;
-  up_reg := next_up;
+  if link_new.valid then
+    if !link_new.msg.cancel | (due_now.valid & due_next.valid) then
+      position2 := link_new;
+    elsif due_now.valid then
+      position1 := link_new;
+    else
+      position0 := link_new;
+    end;
+    cover "cancel passes an offer of another ray"
+      link_new.msg.cancel & position1.valid & !position1.msg.cancel
+      & position1.msg.ray != link_new.msg.ray & !due_now.valid;
+  end;
+  up_reg := position0;
+  due_now := position1;
+  due_next := position2;
+  undefine link_new;
+  link_new.valid := false;
+  link_squash := RAYS;
 
   -- notification link into the outstanding-offer flops
   if deliver then
@@ -864,9 +951,7 @@ end;
 
 function offer_ready(r: ray_id_t): boolean;
 begin
-  return flops[r].open & flops[r].offer = O_NONE
-         & (flops[r].has_queued
-            | (flops[r].note_valid & flops[r].note_kind = DROPPED));
+  return asks_offer(flops[r]) & credits > 0;
 end;
 
 function commit_ready(r: ray_id_t): boolean;
@@ -878,18 +963,27 @@ end;
 -- The second choice of S0 priority only matters when both rays wait.
 function pick_matters(): boolean;
 begin
-  return res_n = 0
-         & (in_n = 0
-            | (in_q[0].kind = OP_CAND & flops[in_q[0].ray].free_valid
-               & flops[in_q[0].ray].free = 0))
-         & ((offer_ready(0) & offer_ready(1))
-            | (!offer_ready(0) & !offer_ready(1)
-               & commit_ready(0) & commit_ready(1)));
+  if res_n > 0 then return false; end;
+  if commit_ready(0) | commit_ready(1) then
+    return commit_ready(0) & commit_ready(1);
+  end;
+  return (in_n = 0
+          | (in_q[0].kind = OP_CAND & flops[in_q[0].ray].free_valid
+             & flops[in_q[0].ray].free = 0))
+         & offer_ready(0) & offer_ready(1);
 end;
 
+-- Ray 0 gets its third candidate only in runs where ray 1 sends the early
+-- candidate instead of one of its own, to keep the run under five minutes.
 function cand_limit(r: ray_id_t): count_t;
 begin
-  if r = 0 then return CANDS; else return 0; end;
+  if r = 1 then
+    return 1;
+  elsif tu[1].stale then
+    return CANDS;
+  else
+    return CANDS - 1;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -926,7 +1020,8 @@ ruleset d: 0..1; v: verdict_t do
 rule "cycle, candidate"
   (!deliver | note_n > 0) & (pick = 0 | pick_matters())
   & in_n < IN_DEPTH & tu[r].phase = T_SENDING & tu[r].sent < cand_limit(r)
-  & (r = 0 | d = 0) & (tu[r].sent < 2 | (d = 0 & v = IGNORE))
+  & (r = 0 | (d = 0 & v = IGNORE & !tu[r].stale))
+  & (tu[r].sent < 2 | (d = 0 & v = IGNORE))
 ==>
 begin
   clock(r, true, d, v, RAYS, SHADERS, deliver, pick);
@@ -955,10 +1050,12 @@ end;
 -- every transition stutters.
 rule "restart"
   forall r: ray_id_t do tu[r].phase = T_DONE endforall
-  & in_n = 0 & res_n = 0 & up_n = 0 & note_n = 0 & !up_reg.valid
+  & in_n = 0 & res_n = 0 & note_n = 0 & !due_now.valid & !due_next.valid
+  & !up_reg.valid
   & !bf_in.valid & !s1.valid & !s2.valid & !s3.valid & !s4.valid
 ==>
 begin
+  assert credits = LANDING "landing credit lost";
   reset_all();
 end;
 
@@ -985,9 +1082,6 @@ cover "S1 takes the word in S3"
 cover "S1 takes the word in S4"
   s1.valid & s1.op.kind != OP_OPEN & s4.valid & s4.ray = s1.op.ray
   & !(s3.valid & s3.ray = s1.op.ray);
-
-cover "cancel waits behind an older offer"
-  up_n = 2 & !up_q[0].cancel & up_q[1].cancel;
 
 cover "cancel in the input register meets the issue"
   bf_in.valid & bf_in.msg.cancel & bf[bf_in.msg.ray].present;
