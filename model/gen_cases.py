@@ -26,8 +26,11 @@ SLICES = 6
 USABLE_LOCAL = 127
 
 
-def all_rays(slices=SLICES):
-    return [ray_id(s, local) for local in range(USABLE_LOCAL) for s in range(slices)]
+def all_rays(slices=SLICES, every=False):
+    """Ray IDs spread over the slices; every=True adds local ray 127, for runs that send no
+    results to closed rays."""
+    locals_used = 128 if every else USABLE_LOCAL
+    return [ray_id(s, local) for local in range(locals_used) for s in range(slices)]
 
 
 # -----------------------------------------------------------------------------
@@ -222,9 +225,9 @@ def gen_lists(path, seed):
     sc.set("active", 1024)
     sc.set("lat_min", 2)
     sc.set("lat_max", 12)
-    for ray in all_rays():
+    for ray in all_rays(every=True):
         simple_life(sc, ray, [(float(10 - i), IGNORE) for i in range(9)], key=ray % 3, schedules=2)
-    for ray in all_rays():
+    for ray in all_rays(every=True):
         simple_life(sc, ray, [(2.0, ACCEPT)], key=ray % 5, schedules=2)
     sc.run()
     sc.check_counters()
@@ -305,6 +308,29 @@ def gen_prune(path, seed):
     sc.command("expect_rule10", 100)
     sc.check_counters()
 
+    sc.comment("every ray: an entry cancelled while its batch stays open is dropped, never dispatched")
+    # Sixteen accepts share one key and fill their batch at once; each ray's second entry
+    # has a key of its own and waits for the 200-cycle timeout. The accepts return after
+    # 24 cycles, once every second entry has been offered, and cancel it in its batch.
+    sc.command("apb_write", CONFIG, 200, 0)
+    sc.set("hush_pct", 0)
+    sc.set("active", 16)
+    sc.set("per_life", 2)
+    sc.set("lat_min", 24)
+    sc.set("lat_max", 24)
+    rays = all_rays(every=True)
+    groups = (len(rays) + 15) // 16
+    for group in range(groups):
+        for n in range(16):
+            ray = rays[(group * 16 + n) % len(rays)]
+            life = sc.new_life()
+            ops = [("O", INF), sc.candidate(life, 0, fp(1.0), ACCEPT, key=0x7000),
+                   sc.candidate(life, 1, fp(2.0), IGNORE, key=0x7100 + n), ("F",)]
+            sc.life(ray, ops, life, schedules=2, dispatches=1)
+        sc.run()
+    sc.command("apb_write", CONFIG, 64, 0)
+    sc.check_counters()
+
     sc.comment("accepts and terminates returning out of distance order, equal distances")
     sc.command("apb_write", CONFIG, 6, 0)
     sc.set("hush_pct", 25)
@@ -380,6 +406,9 @@ def gen_terminate(path, seed):
             ray = ray_id(slice_index, 13 + slow // 30)
             specs = [(1.0, ACCEPT, slow), (2.0, TERMINATE, 1), (1.5, IGNORE, 1)]
             simple_life(sc, ray, specs)
+            # no finish: only the held terminate can end this ray and let it commit
+            ray = ray_id(slice_index, 16 + slow // 30)
+            simple_life(sc, ray, [(1.0, IGNORE, slow), (2.0, TERMINATE, 1), (3.0, IGNORE, 1)], finish=False)
     sc.run()
     sc.check_counters()
 

@@ -94,8 +94,12 @@ class Scenario:
         check = self.rng.getrandbits(32)
         return ("C", make_record(life, index, distance, key, kind, check, latency))
 
-    def life(self, ray, ops, life=None, schedules=24):
-        """Add one ray life; ops are in port order and the first is normally an open."""
+    def life(self, ray, ops, life=None, schedules=24, dispatches=None):
+        """Add one ray life; ops are in port order and the first is normally an open.
+
+        dispatches fixes the number of dispatches where the scenario's timing margins
+        decide a race that the model leaves open.
+        """
         if life is None:
             life = self.new_life()
         seed = self.rng.getrandbits(32)
@@ -109,7 +113,9 @@ class Scenario:
             index = (record >> INDEX_LSB) & 0x3FFF
         counters = self.structural(ops, counters)
         dispatched = counters[m.CNT_DISPATCHED]
-        if dispatched is None:
+        if dispatches is not None:
+            dispatched = dispatches
+        elif dispatched is None:
             dispatched = -1
         self.lines.append("life %d %d %d %d %d %d" % (life, ray, expect, index, dispatched, len(ops)))
         for op in ops:

@@ -437,9 +437,11 @@ module ahq_bench (
 
     if (row_taken || dispatch_taken || commit_taken[0] || commit_taken[1] || any_result)
       last_progress = cycle;
+    // a stuck run ends here, so a hang costs seconds and not the run's time limit
     if (engine_on && cycle - last_progress > longint'(watchdog_cycles)) begin
       fail($sformatf("watchdog: no transfer for %0d cycles", watchdog_cycles));
-      last_progress = cycle;
+      $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
     end
 
     if (verbose > 0 && cycle % 1000 == 0)
