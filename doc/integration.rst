@@ -93,21 +93,22 @@ measured from the bumps, of which 2.5% is spent in the top and 0.5% in each
 slice. The drop outside the bumps belongs to the chip.
 
 The SRAMs are estimated at 184 mW (29 mW in each slice and 10 mW in the
-spine head), which is 292 mA at 0.63 V before any logic power.
+spine head), which is 292 mA at 0.63 V before any logic power. The analysis
+of the routed slice with the workload's activity gave 90.7 mW for a slice,
+an estimate because the macros have typical views only. The top's power has
+not been analysed yet.
 
 6 Reset sequencing
 ==================
 
-Both clocks must run while either reset is low. Each of ``rst_n`` and
-``apb_presetn`` must be held low for at least four APB periods and two core
-periods (21.7 ns at speed, 60 ns in scan shift mode), alone or together, and
-the two may be released in either order. Both reset ports are asynchronous
-and are synchronized inside the block. The block's ready outputs toward the
-traversal unit and the shader scheduler fall at the 3rd core clock edge
-after ``rst_n`` falls and rise at the 7th after it rises, one edge later
-when the synchronizer's first sample is metastable. Its valid outputs fall
-by the 7th edge after ``rst_n`` falls. A transfer that a neighbour completes
-in those first cycles of the reset is lost.
+Both clocks must run while either reset is low. Each reset must be held
+low for its minimum length, alone or together with the other, and the two
+may be released in either order. Both reset ports are asynchronous and are
+synchronized inside the block. The block's ready outputs toward the
+traversal unit and the shader scheduler fall a few core cycles after
+``rst_n`` falls, and a transfer that a neighbour completes in those cycles
+is lost. The minimum lengths and the cycle counts are given in the
+Bytownite-AHQ interface, section 6.
 
 A core reset forgets the block's dispatched entries and open rays. The
 shader scheduler and the traversal unit must be reset or drained together

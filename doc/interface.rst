@@ -191,11 +191,15 @@ in a core reset. The block does not require the same of its neighbours, and
 an input's valid may fall without a transfer.
 
 The traversal unit may open a ray ID again once the ray's commit has been
-taken at a commit port. An earlier open is not allowed. The block drops and
-counts it while the ray still holds entries (rule 9), and holds it until the
-commit has left when the commit is already due. Each ray's commit is sent
-once, on one of the two commit ports. The order of commits of different rays
-is not fixed.
+taken at a commit port. An open that arrives earlier is handled as follows.
+If the ray's commit is already due, the open waits at the head of its
+slice's input queue, and the entries behind it wait too, until the commit
+has left the slice, and then opens the ray. If the ray still holds entries,
+or has not been finished or ended, the open is dropped and counted (rule 9).
+The testbench does not yet cover the open that waits for a due commit.
+
+Each ray's commit is sent once, on one of the two commit ports. The order of
+commits of different rays is not fixed.
 
 5 Registers
 ===========

@@ -114,14 +114,14 @@ models check. Cycle t is the cycle in which a transfer is taken at a port.
    of the bound and the distance of the nearest held entry. A candidate that
    ties a held entry is later in list order and is culled like one beyond
    it. A culled candidate is counted. The committed hit is not a candidate
-   and is never pruned. Because of this rule and rule 6, every live entry is
+   and is never pruned. Because of this rule and rule 6, all live entries lie
    strictly below the bound.
 
 4. A ray's list holds at most eight entries, the committed hit and held
    entries included. A candidate for a full ray waits at the head of its
    slice's input queue until a slot frees, and the entries behind it in that
-   queue wait too. It is never dropped for lack of a slot and never displaces
-   an entry. Slots free on ignore, on prune (at once for queued and held
+   queue wait too. It is not dropped for lack of a slot and does not
+   displace an entry. Slots free on ignore, on prune (at once for queued and held
    entries and withdrawn offers, at the result for pruned ones, at the ``dropped`` outcome or the
    result for a cancelled offer), when a newer committed hit replaces the
    old one, and at commit.
@@ -146,8 +146,8 @@ models check. Cycle t is the cycle in which a transfer is taken at a port.
    X commits when the last earlier live entry resolves, unless an earlier
    accept has pruned it by then. Committing sets the bound to X's distance,
    makes X the committed hit and frees the slot of the hit that it replaces.
-   The committed hit therefore never depends on the order in which results
-   return.
+   The committed hit therefore does not depend on the order in which
+   results return.
 
 7. Terminate is an accept that also ends the ray when it commits. A
    terminate that is pruned before it commits has no effect on the ray.
@@ -157,11 +157,11 @@ models check. Cycle t is the cycle in which a transfer is taken at a port.
 
 8. Finish marks the end of traversal. The commit of a finished ray leaves
    once no slot is queued, offered, cancelled, dispatched, pruned or held
-   and no offer is outstanding, so a slot is never reused while a result or
+   and no offer is outstanding, so a slot is not reused while a result or
    notification for it can still arrive. The commit carries the committed
-   hit's record with the ray ID, or, with no committed hit, a distance of
-   +infinity (0x7F800000) and zeros in every other record bit. The ray is
-   closed once the commit has left the slice.
+   hit's record, or the record of a ray without a hit (Bytownite-AHQ
+   interface, section 3). The ray is closed once the commit has left the
+   slice.
 
 9. An open for a ray that is not closed, and an open whose t-max has the
    sign bit set or is a NaN, is dropped and counted. An open for a ray whose
@@ -295,7 +295,7 @@ in that order of priority. A result op also makes its ray's next offer when
 the ray has one to make and a landing credit is free, because a result needs
 no record access of its own. Offers therefore need few S0 slots of their
 own, and the input queue can go ahead of them. A candidate is taken only for
-a ray whose free-slot count is above zero, so S2 never meets a full list.
+a ray whose free-slot count is above zero, so S2 does not meet a full list.
 
 =====  =======================================================================
 Stage  Work
@@ -337,7 +337,7 @@ never into the raw macro word, before the op itself acts. The flops keep it
 until the word that contains it has been written in S3, and a copy in S1 is
 dropped when an older op on the ray has already merged it. An outcome merged
 earlier, in S1, would be lost whenever the word came from a later stage, and
-the ray would never commit.
+the ray could not commit.
 
 S0 decides on the per-ray flops as they were before the clock edge. It
 reserves a slot of the free-slot count for each candidate that it takes,
@@ -352,7 +352,7 @@ cycle is discarded, and a candidate that reaches S2 for a closed ray is
 dropped and counted with nothing returned to the count.
 
 An open waits at the head of the input queue while its ray has a commit due
-or any op in S1 to S3, so that it never meets a ray whose commit has not yet
+or any op in S1 to S3, so that it does not meet a ray whose commit has not yet
 left. A result reaches S0 directly from the slice's port register when the
 result queue is empty.
 
@@ -396,27 +396,27 @@ offer op unless the result of the ray's previous record carried the offer.
 Each ray adds three more ops (open, finish, commit). With eight candidates
 per ray and every offer on an op of its own, that is 3 + 3/8 = 3.375 ops per
 record, or 0.296 records per cycle in each slice. Offers carried by results
-raise one slice alone to about 0.355. Offers are also limited by the
-slice's landing-buffer credits, which return about 12 cycles after the
-offer's S2, so four credits allow 4/12 = 0.33 offers per cycle.
+raise one slice alone to about 0.355. Offers are also limited by the slice's
+landing-buffer credits, which return about 12 cycles after the offer's S2,
+so four credits allow 4/12 = 0.33 offers per cycle.
 
 With both ingress ports busy, each of four slices must also take half a
-candidate per cycle, and the S0 budget no longer covers both the ingress
-and the dispatch goal. The weightings of S0 that were measured trade one
-goal against the other, and the order of section 3.2 keeps the ingress goal
-(Bytownite-AHQ design review, R19). Six slices meet both. Peak insertion is
-one candidate per cycle per slice, so two candidates per cycle at the ports
-need the rays spread over at least two slices.
+candidate per cycle, and the S0 budget no longer covers both the ingress and
+the dispatch goal. The weightings of S0 that were measured trade one goal
+against the other, and the order of section 3.2 keeps the ingress goal
+(Bytownite-AHQ design review, section 5). Six slices meet both. Peak
+insertion is one candidate per cycle per slice, so two candidates per cycle
+at the ports need the rays spread over at least two slices.
 
 4 Batch former
 ==============
 
 The batch former sits in the spine head. It registers each slice's upstream
-link on entry (the upstream input register) and takes every message in the
+link on entry (the upstream input register) and takes each message in the
 cycle that it arrives. An offer lands in a landing buffer of its slice,
 which holds four offers and for which the slice holds the credits. A cancel
 needs no credit. Cancels and results therefore never wait for dispatch, even
-while ``dispatch_ready`` is low and every batch is full.
+while ``dispatch_ready`` is low and all batches are full.
 
 An offer and a dispatched record pass the stages below. Cycle u is the cycle
 in which the offer is in the upstream input register, and cycle r the cycle
@@ -564,13 +564,14 @@ An entry loaded into the dispatch register at the end of t+5 can still be
 taken in t+6, so t+6 is the last cycle in which a pruned entry can be
 dispatched. That is two cycles ahead of t+8, the first cycle that rule 10
 forbids. When offers of other rays are due on the link, the cancel can leave
-up to two cycles later, which the idle condition of rule 10 excludes. A station on the result lanes or the upstream link would add a
-cycle each, which is why those links have none. The count holds for a held
-accept too, because it prunes the later entries at once.
+up to two cycles later, which the idle condition of rule 10 excludes. A
+station on the result lanes or the upstream link would add a cycle each,
+which is why those links have none. The count holds for a held accept too,
+because it prunes the later entries at once.
 
 The longest link runs from row 0 to the spine head, at least 460 um in y
 alone. The link budget of section 7.4 allows 800 um of repeated M7, so one
-cycle serves every link.
+cycle serves all links.
 
 6 Floorplan
 ===========
@@ -614,7 +615,7 @@ their credit lie south of the clock pin (314 pins), and the reset, scan,
 result lanes, notifications, upstream link, commit link and event pulses
 north of it (335 pins). Macro pins lie on the macros' west edges on M4, and
 the macros block M1 to M4, so only north-south routes on M5 cross them. The
-macros therefore face west toward the logic that uses them and never stand
+macros therefore face west toward the logic that uses them and do not stand
 between that logic and the ports.
 
 The record macros form two blocks against the east edge, at y = 0.576 and
@@ -666,7 +667,7 @@ die area             0.179 mm2
 The plan's first estimate, with eight 100 x 194 um slices in four rows, a
 40 um spine, 10 um channels and a 95 um head, was 240 x 901 um.
 
-No macro of the top faces a slice's pin edge, so every slice pin can be
+No macro of the top faces a slice's pin edge, so each slice pin can be
 reached on M4 from the spine strip. The head's four macros stand at its east
 end in one row, facing west with an 8 um pin channel each, and the batch
 logic fills the head west of them, up to about x = 187 um. Rows stand only
@@ -723,17 +724,18 @@ budget is given below.
 ========================================  ============  ==============
 Segment                                   Plan (ps)     Limit (ps)
 ========================================  ============  ==============
-port to slice tap, with the common delay  390 to 410
-slice, tap to flop or SRAM clock pin      210 to 230
+port to slice tap, with the common delay  about 400
+slice, tap to flop or SRAM clock pin      211 to 233
 insertion, port to any clock pin          about 620     640
 port registers                            600 to 640
 arrival spread across the slice taps                    20
 skew across the hierarchy                               120
 ========================================  ============  ==============
 
-The slice's own tree is built and routed. It gives 210 to 230 ps from the
-slice clock pin to its registers and macros at the slow corner, 19.8 ps of
-skew, so the top has at most 410 ps from the port to a slice tap. The
+The slice's own tree is built and routed. At the slow corner it gives a
+mean of 222 ps from the slice clock pin to its registers and macros, with
+22.1 ps of skew, so the top has at most about 405 ps from the port to a
+slice tap. The
 common delay is set once the top's tree is built, so that the latest
 endpoint stays at or under 640 ps, and the earliest endpoint must lie within
 120 ps of the latest.
@@ -776,8 +778,8 @@ synchronizers, so they are bounded at one core period inside the block and
 have no hold check. The registers that cross between the two clock domains
 are bounded at one core period, which covers their skew against the
 synchronizers, and have no hold check either, since hold between unrelated
-clocks has no meaning. In scan shift mode every clock runs at 10 ns and every
-port has 4.0 ns of external delay.
+clocks has no meaning. In scan shift mode both clocks run at 10 ns and all
+ports have 4.0 ns of external delay.
 
 The kit's macros have typical timing views only. Their cell delays are
 therefore derated by 10% each way instead of the 5% used elsewhere, and every
@@ -809,8 +811,8 @@ The slice's inputs and outputs are therefore constrained with 600 ps of
 external delay against the mean clock arrival at its port registers, which
 leaves the top 139 ps of margin on its longest link. Hold is checked with
 20 ps on the inputs, the fast-corner clock-to-Q of the launching register
-without wire, and 0 ps on the outputs. In scan shift mode every slice port
-carries 4,000 ps. Inputs are driven by a ``BUFx4_ASAP7_75t_L``, the spine's
+without wire, and 0 ps on the outputs. In scan shift mode the slice ports
+carry 4,000 ps. Inputs are driven by a ``BUFx4_ASAP7_75t_L``, the spine's
 link repeater, and outputs drive 5 fF.
 
 8 Power
@@ -831,8 +833,9 @@ total                        64               184
 
 That is 29 mW in each slice and 10 mW in the head, 1.0 W/mm2 over the die
 and 292 mA at 0.63 V before any logic power. With eight slices, the plan's
-count, the total would be 242 mW. Logic power will come from the activity of
-the workload run, which has not been made yet.
+count, the total would be 242 mW. The power of the routed slice with the
+workload's activity is given below. The top's power has not been analysed
+yet.
 
 The static drop limit of 3% of 0.63 V (18.9 mV) is shared between the two
 levels, because their drops add. The top carries the whole block's current
@@ -843,14 +846,16 @@ one sixth of it from straps directly above, so the top takes 2.5%
 Slices carry M1 and M2 rails, M3 straps 0.09 um wide at a 5.4 um pitch and
 M5 straps 0.12 um wide at a 2.7 um pitch for each pair of nets, and the M5
 straps are their supply pins. The macros' M4 supply bars connect to the M5
-straps. The M5 pitch is half the usual one because an estimate on the
-placed slice, at the timer's default activity, gave 0.89% drop at 5.4 um
-and 0.60% at 2.7 um, still above the slice's 0.5% share. That estimate drew
-105 mW for the slice, 52 mW of it in the macros by their Liberty views, well
-above the 29 mW of the SRAM estimate above, so the share is judged on the
-routed slice with the activity of the workload run. The sign-off analysis
-has not yet given a drop figure for either level. The top's grid is listed
-below.
+straps. The M5 pitch is half the usual one because an estimate on the placed
+slice, at the timer's default activity, gave 0.89% drop at 5.4 um and 0.60%
+at 2.7 um, still above the slice's 0.5% share. That estimate drew 105 mW for
+the slice, 52 mW of it in the macros by their Liberty views, well above the
+29 mW of the SRAM estimate above, so the share is judged on the routed slice
+with the activity of the workload run. The sign-off analysis of the routed
+slice with that activity gave 90.7 mW, 81.2 mW of it in the macros, and a
+static drop of 0.27% (1.86 mV), inside the slice's share. Its macro figures
+are estimates, because the macros have typical views only. The top's drop
+has not been analysed yet. The top's grid is listed below.
 
 =======  ==============  ==========  =========================================
 Layer    Width (um)      Pitch (um)  Use
@@ -858,7 +863,7 @@ Layer    Width (um)      Pitch (um)  Use
 M1, M2   rails                       rows of the spine strip and the head
 M5       0.12            5.4         spine strip and head only, since the
                                      slices own M5
-M6       0.288           5.4         everywhere, onto every M5 strap of the
+M6       0.288           5.4         everywhere, onto the M5 straps of the
                                      slices below
 M7       0.544           10.8        everywhere
 M8, M9   1.6             10          each rail, VDD and VSS 5 um apart
@@ -877,7 +882,7 @@ VSS bump.
 
 A Python reference model follows this specification. The self-checking
 top-level testbench is written from the specification and the interface
-document by someone other than the RTL's authors, and compares every port
+document by someone other than the RTL's authors, and compares all ports
 against the model. The slice is tested where it stands, inside the top. The
 testbench asserts rule 10 in every run and checks the throughput figures
 below in a sustained workload, which also gives the activity for power.
@@ -923,7 +928,7 @@ Run                 Content
                     length, stale results after a core reset, traffic from the
                     first cycles after each reset
 ``reset_sweep``     a random start state, each reset at the minimum length at
-                    every cycle of a configuration write and read, the first
+                    each cycle of a configuration write and read, the first
                     access after each reset
 ``random1``,        random ray lives and port timing
 ``random2``
@@ -935,10 +940,10 @@ valid, ready or APB response output is unknown after each reset.
 
 Two Murphi models check the protocol before the list pipeline's RTL: a
 message model (ray lifecycle, offer, cancel, outcome, result and commit for
-one ray with two slots, independent delays on every link, and a shader that
+one ray with two slots, independent delays on each link, and a shader that
 may hold dispatch until it has returned results) and a pipeline model (the
 list pipeline cycle by cycle with its forwarding, the outstanding-offer
-flops and the upstream order, two rays, every op kind). Their results and
+flops and the upstream order, two rays, all op kinds). Their results and
 what they leave out are given in the Bytownite-AHQ protocol models document.
 Each counterexample becomes a directed testbench case.
 
@@ -947,5 +952,5 @@ specification's locked limits. The project's own scripts measure what the
 sign-off command does not: flat timing across both levels in both modes,
 clock insertion, skew across the hierarchy and tap spread on the routed
 block, slice utilization, the SLVT share (at most 32% of cells), hold-buffer
-area (under 7%), a scan-shift simulation through every chain, and a
+area (under 7%), a scan-shift simulation through each chain, and a
 four-state simulation in which no control output is unknown after reset.
