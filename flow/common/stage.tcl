@@ -21,6 +21,13 @@ proc read_timing_setup {sdc_file} {
     source $::rc_script
 }
 
+# The functional SDC holds scan_en at 0, which leaves its buffer tree out of
+# slew repair. The flow frees it, so the tree meets the limits in every mode,
+# while sign-off still holds it in each mode.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 # Tool-specific settings stay with the tool's make include: a stage sources
 # PNR_HOOKS/NAME.tcl where that file exists.
 proc run_hook {name} {

@@ -13,7 +13,7 @@ source $rc_script
 set ::clock_tree_built 1
 read_sdc $build_dir/ahq_slice_view.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rcx_rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 
 write_timing_model -library_name ahq_slice_$load_corner -cell_name ahq_slice \
     $build_dir/ahq_slice_$load_corner.lib

@@ -8,6 +8,7 @@ source flow/common/load.tcl
 source flow/common/stage.tcl
 open_stage 3_place
 read_timing_setup constraints/ahq_slice_func.sdc
+free_scan_enable
 set_dont_use $dont_use_cells
 
 # ------------------------------------------------------------------------------
@@ -25,6 +26,7 @@ set_propagated_clock [all_clocks]
 # now that the tree is built, so the SDC is read again.
 set ::clock_tree_built 1
 read_sdc constraints/ahq_slice_func.sdc
+free_scan_enable
 
 # ------------------------------------------------------------------------------
 # Repair

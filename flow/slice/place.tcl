@@ -7,6 +7,7 @@ source flow/common/stage.tcl
 source flow/common/scan.tcl
 open_stage 2_power
 read_timing_setup constraints/ahq_slice_func.sdc
+free_scan_enable
 
 # ------------------------------------------------------------------------------
 # Scan flops
@@ -17,13 +18,11 @@ global_connect
 # ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------
-# Every switching port gets its own buffer. buffer_ports passes over scan_en,
-# which case analysis holds, so that one is buffered by hand.
+# Every switching port gets its own buffer, scan_en too, since the flow has
+# freed it from case analysis.
 set_dont_use $dont_use_cells
 run_hook place
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L \
-    -buffer_name scan_en_buffer -net_name scan_en_buffered
 
 # ------------------------------------------------------------------------------
 # Global placement

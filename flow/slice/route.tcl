@@ -8,9 +8,11 @@ source flow/common/load.tcl
 source flow/common/stage.tcl
 open_stage 4_cts
 read_timing_setup constraints/ahq_slice_func.sdc
+free_scan_enable
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/ahq_slice_func.sdc
+free_scan_enable
 set_dont_use $dont_use_cells
 
 # ------------------------------------------------------------------------------
@@ -22,6 +24,7 @@ run_hook route
 global_route -congestion_report_file $report_dir/congestion.rpt
 
 estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -hold_margin 5
 detailed_placement
 global_route -start_incremental
@@ -40,7 +43,7 @@ check_placement -verbose
 # Timing
 # ------------------------------------------------------------------------------
 save_stage 5_route
-extract_parasitics -ext_model_file $rcx_rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -57,7 +60,10 @@ set violations [regexp -all {violation type:} [read $drc_file]]
 close $drc_file
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
-puts [format "route: %d violations, setup %.1f ps, hold %.1f ps" $violations $setup $hold]
-if {$violations > 0 || $setup < 0 || $hold < 0} {
-    error "route: the routed slice has violations or negative slack"
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+puts [format "route: %d violations, setup %.1f ps, hold %.1f ps, %d slew and %d load limits over" \
+    $violations $setup $hold $slews $loads]
+if {$violations > 0 || $setup < 0 || $hold < 0 || $slews > 0 || $loads > 0} {
+    error "route: the routed slice has violations, negative slack or limits over"
 }

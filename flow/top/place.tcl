@@ -18,17 +18,16 @@ set block [ord::get_db_block]
 swap_scan_flops $scan_swap scan_en
 global_connect
 read_timing_setup constraints/ahq_func.sdc
+free_scan_enable
 
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# buffer_ports passes over scan_en, which case analysis holds, so that one is
-# buffered by hand.
+# Every switching port gets its own buffer, scan_en too, since the flow has
+# freed it from case analysis and repair then builds its tree.
 set_dont_use $dont_use_cells
 run_hook place
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L \
-    -buffer_name scan_en_buffer -net_name scan_en_buffered
 
 # ----------------------------------------------------------------------------
 # Batch former in the head
@@ -111,6 +110,11 @@ set place_density 0.75
 global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
 source flow/top/pins.tcl
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# The head region has done its work once the batch former is placed. Kept, it
+# would also bar repair buffers from the head, and the legalizer would push
+# the drivers of head nets down into the spine.
+odb::dbRegion_destroy $head
 
 # ----------------------------------------------------------------------------
 # Scan chains
