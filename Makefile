@@ -20,7 +20,7 @@ RUN_LIMIT       := timeout 3600
 
 FORCE:
 
-.PHONY: all FORCE synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice abstract-slice picture-slice \
+.PHONY: all check FORCE synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice abstract-slice picture-slice \
         check-floorplan early-slice signoff ci clean
 
 # ------------------------------------------------------------------------------
@@ -190,6 +190,9 @@ signoff: gds-slice abstract-slice place-top
 	$(SIGNOFF) run signoff/ahq_slice.toml
 	$(MAKE) early-top
 	@echo "signoff: the top stops after placement; its clock tree, routing, GDS and full sign-off are not run"; exit 1
+
+check:
+	bash scripts/checks.sh
 
 ci:
 	bash .ci/run
