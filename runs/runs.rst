@@ -46,6 +46,13 @@ S7   01:24  ahq_slice  sign-off   +33.0     0         +5.1       --        0    
 2 Other records
 ===============
 
+A clean clone of commit 6e3bcd8 ran the project's checks (``.ci/run``) in
+29 minutes with an empty HOME and ended "8 passed, 0 failed": both levels'
+sign-off source checks with mutants (the top's draw passed, the slice's is
+open at 20 of 30 and listed), the slice through routing, the top through
+placement, the early sign-off of each placed level and the floorplan
+checker (16 of 16).
+
 The choice of six slices is recorded in sizing.rst, with the cell counts of
 the first runs and of S7 and T5. The pictures are the placed top of T5
 (ahq_place.png, placement density over the floorplan) and the placed slice

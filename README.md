@@ -8,7 +8,7 @@ The picture is the placed top level of run T5: placement density over the floorp
 
 ## Status
 
-**Not signed off.** RTL freeze has not been declared. The RTL, the testbench, the protocol models and the documents cover the whole design at full size with six slices (runs/sizing.rst). The slice is routed with no router violation, and its whole sign-off run S7 passes every check but the mutant bar (20 of 30 caught in the slice's own draw, bar 26). The top is placed and meets the placement goal. The top's H-tree, routing, GDS and whole sign-off, flat timing across both levels, and the project's own checks of clock insertion, hierarchy skew, tap spread, hold-buffer and SLVT share on the routed block are not built yet. Open items stand with their figures in `signoff/pending`.
+**Not signed off.** RTL freeze has not been declared. The RTL, the testbench, the protocol models and the documents cover the whole design at full size with six slices (runs/sizing.rst). The slice is routed with no router violation, and its whole sign-off run S7 passes every check but the mutant bar (20 of 30 caught in the slice's own draw, bar 26). The top is placed and meets the placement goal. The top's H-tree, routing, GDS and whole sign-off, flat timing across both levels, and the project's own checks of clock insertion, hierarchy skew, tap spread, hold-buffer and SLVT share on the routed block are not built yet. Open items stand with their figures in `signoff/pending`. The project's checks passed on a clean clone of commit 6e3bcd8 in 29 minutes (runs/runs.rst, section 2).
 
 The table below sets the specification's targets against what has been measured. Runs are those of runs/runs.rst, each with the commit of its inputs.
 
