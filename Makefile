@@ -20,7 +20,7 @@ RUN_LIMIT       := timeout 3600
 
 FORCE:
 
-.PHONY: all check FORCE synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice abstract-slice picture-slice \
+.PHONY: all check FORCE synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice gds-slice abstract-slice picture-slice \
         check-floorplan early-slice signoff ci clean
 
 # ------------------------------------------------------------------------------
@@ -42,8 +42,11 @@ SLICE_LIB_TYPICAL := $(SLICE_BUILD)/ahq_slice_typical.lib
 SLICE_LIB_FAST    := $(SLICE_BUILD)/ahq_slice_fast.lib
 SLICE_DEF         := $(SLICE_BUILD)/3_place.def
 SLICE_ROUTED_DEF  := $(SLICE_BUILD)/5_route.def
+SLICE_FINAL_DEF   := $(SLICE_BUILD)/6_final.def
 SLICE_GDS         := $(SLICE_BUILD)/ahq_slice.gds
 SLICE_PICTURE     := $(SLICE_BUILD)/ahq_slice_place.png
+SLICE_NETLIST     := $(SLICE_BUILD)/ahq_slice.v
+SLICE_SPEF        := $(SLICE_BUILD)/ahq_slice.spef
 
 # ------------------------------------------------------------------------------
 # Slice: synthesis
@@ -129,9 +132,23 @@ $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/route.stamp
 
 $(SLICE_ROUTED_DEF): $(SLICE_BUILD)/5_route.odb ;
 
-$(SLICE_GDS): $(SLICE_ROUTED_DEF) flow/slice/gds.py
+# The last repairs run on extracted wires, in a stage of their own on the
+# routed database.
+eco-slice: $(SLICE_BUILD)/6_final.odb
+
+$(SLICE_BUILD)/eco.stamp: FORCE | $(SLICE_BUILD)/5_route.odb
+	@$(STAMP) $@ $(SLICE_BUILD)/5_route.odb $(SLICE_SDC) flow/slice/eco.tcl $(FLOW_COMMON) -- $(PNR) $(TOOL_VERSIONS)
+
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/eco.stamp
 	@mkdir -p $(SLICE_LOGS)
-	$(RUN_LIMIT) $(LAYOUT_STREAMER) -r flow/slice/gds.py -rd def=$(SLICE_ROUTED_DEF) -rd gds=$@ -rd top=ahq_slice \
+	$(PNR_SLICE) flow/slice/eco.tcl > $(SLICE_LOGS)/6_final.log 2>&1 || { tail -20 $(SLICE_LOGS)/6_final.log; exit 1; }
+	@grep -E '^eco:|^final:' $(SLICE_LOGS)/6_final.log
+
+$(SLICE_FINAL_DEF): $(SLICE_BUILD)/6_final.odb ;
+
+$(SLICE_GDS): $(SLICE_FINAL_DEF) flow/slice/gds.py
+	@mkdir -p $(SLICE_LOGS)
+	$(RUN_LIMIT) $(LAYOUT_STREAMER) -r flow/slice/gds.py -rd def=$(SLICE_FINAL_DEF) -rd gds=$@ -rd top=ahq_slice \
 	    > $(SLICE_LOGS)/gds.log 2>&1 || { tail -20 $(SLICE_LOGS)/gds.log; exit 1; }
 	@grep -E '^gds:' $(SLICE_LOGS)/gds.log
 
@@ -145,11 +162,11 @@ abstract-slice: $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_
 $(SLICE_BUILD)/ahq_slice_view.sdc: $(SLICE_SDC)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(SLICE_BUILD)/ahq_slice_%.lib: $(SLICE_BUILD)/5_route.odb $(SLICE_BUILD)/ahq_slice_view.sdc flow/slice/abstract.tcl
+$(SLICE_BUILD)/ahq_slice_%.lib: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/ahq_slice_view.sdc flow/slice/abstract.tcl
 	@mkdir -p $(SLICE_LOGS)
 	VIEW_CORNER=$* $(PNR_SLICE) flow/slice/abstract.tcl > $(SLICE_LOGS)/abstract_$*.log 2>&1 || { tail -20 $(SLICE_LOGS)/abstract_$*.log; exit 1; }
 
-$(SLICE_LEF): $(SLICE_LIB_SLOW) ;
+$(SLICE_LEF) $(SLICE_NETLIST) $(SLICE_SPEF): $(SLICE_LIB_SLOW) ;
 
 # ------------------------------------------------------------------------------
 # Slice: checks
@@ -166,6 +183,8 @@ early-slice: $(SLICE_DEF)
 # ------------------------------------------------------------------------------
 -include flow/top/top.mk
 -include tb/bench.mk
+-include tb/scan/scan.mk
+-include scripts/checks.mk
 -include model/murphi/model.mk
 
 ifeq ($(wildcard tb/bench.mk),)

@@ -19,7 +19,8 @@ from pathlib import Path
 # Targets
 # ------------------------------------------------------------------------------
 UTILIZATION_MAX_PCT = 62.0     # cells, taps and macros over the core
-OUTLINE_GRID_UM = 2.16         # rows (0.27) and M4 tracks (0.048) both divide it
+OUTLINE_WIDTH_GRID_UM = 0.432  # sites (0.054), M3 (0.036) and M5 (0.048) tracks divide it
+OUTLINE_HEIGHT_GRID_UM = 2.16  # rows (0.27) and M4 tracks (0.048) both divide it
 PIN_BAND_UM = 140.0            # signal pins within the middle of the west edge
 PIN_LAYER = "M4"
 SUPPLY_PIN_LAYER = "M5"
@@ -144,9 +145,11 @@ def box_overlap(a, b):
 def check_outline(design, report):
     left, bottom, right, top = design.die
     width, height = right - left, top - bottom
-    on_grid = all(abs(value / OUTLINE_GRID_UM - round(value / OUTLINE_GRID_UM)) < 1e-6 for value in (width, height))
+    on_grid = all(abs(value / grid - round(value / grid)) < 1e-6
+                  for value, grid in ((width, OUTLINE_WIDTH_GRID_UM), (height, OUTLINE_HEIGHT_GRID_UM)))
     report.check("outline", on_grid and height > width,
-                 f"die {width:.3f} x {height:.3f} um, on the {OUTLINE_GRID_UM} um grid and taller than wide")
+                 f"die {width:.3f} x {height:.3f} um, on the {OUTLINE_WIDTH_GRID_UM} x {OUTLINE_HEIGHT_GRID_UM} um grid "
+                 "and taller than wide")
 
 
 def macro_boxes(design, sizes):

@@ -7,7 +7,7 @@ design  = "designs/ahq_slice.json"
 
 [files]
 synth = "build/ahq_slice/synth.v"
-def   = "build/ahq_slice/5_route.def"
+def   = "build/ahq_slice/6_final.def"
 gds   = "build/ahq_slice/ahq_slice.gds"
 
 # ------------------------------------------------------------------------------

@@ -12,9 +12,9 @@ read_timing_setup constraints/ahq_slice_func.sdc
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# East orientation: the spine lies to the west. The die is 2,000 sites by 720
+# East orientation: the spine lies to the west. The die is 1,896 sites by 720
 # rows, and the core keeps 0.54 um on every side for the rails' ends.
-set die_width  108.0
+set die_width  102.384
 set die_height 194.4
 set margin     0.54
 set core_left   $margin

@@ -1,0 +1,108 @@
+# ==============================================================================
+# eco.tcl   Slice repair on extracted wires after routing
+# ==============================================================================
+
+# Hold is repaired at the fast corner as well as the slow one.
+set load_corners {slow fast}
+source flow/common/load.tcl
+source flow/common/stage.tcl
+open_stage 5_route
+read_timing_setup constraints/ahq_slice_func.sdc
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc constraints/ahq_slice_func.sdc
+free_scan_enable
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M5 -clock M2-M5
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Cells before the repair
+# ------------------------------------------------------------------------------
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+remove_fillers
+set before [cell_states]
+
+# ------------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ------------------------------------------------------------------------------
+# The global-route estimate priced a few long nets of small drivers below
+# their extracted load, so slews and hold are checked again on real wires.
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -hold -hold_margin 5
+detailed_placement
+
+# Nets on a new, moved or resized cell lose their wires, so the router
+# connects them to the new pins.
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $changed cells new, moved or resized, [dict size $nets] nets to route again"
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+file delete -force $report_dir/eco_drc.rpt
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------------------
+save_stage 6_final
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/final_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/final_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/final_electrical.rpt
+report_design_area
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+set drc_file [open $report_dir/eco_drc.rpt]
+set violations [regexp -all {violation type:} [read $drc_file]]
+close $drc_file
+set setup [worst_slack -max]
+set hold  [worst_slack -min]
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+puts [format "final: %d violations, setup %.1f ps, hold %.1f ps, %d slew and %d load limits over" \
+    $violations $setup $hold $slews $loads]
+if {$violations > 0 || $setup < 0 || $hold < 0 || $slews > 0 || $loads > 0} {
+    error "final: the slice has violations, negative slack or limits over"
+}
