@@ -595,17 +595,31 @@ core at 62% utilization             (7,303 + 4,700) / 0.62 = 19,360 um2
 outline                             100 x 194 um = 19,400 um2
 ==================================  ==========================================
 
-The outline is drawn on a 2.16 um grid, which both the 0.27 um row height and
-the 0.048 um M4 pitch divide, so that the mirrored copies land on track, and
-the core is inset by 0.54 um on each side. The first full-size placement of
-the slice put 4,898 um2 of standard cells and taps beside the macros, which
-was 64.2% of the 99.36 x 194.4 um outline nearest the estimate. Allowing 15%
-more to routing, 62% needs a core of about 20,900 um2, and the outline was
-widened to 108.0 x 194.4 um (50 by 90 grid steps). Its core of 106.92 x
-193.32 um (20,670 um2) is placed at 58.5% with 4,789 um2 of cells and taps,
-and it holds 62% as long as routing adds no more than 15% to that area. The
-height is unchanged, so the rows of the top keep their pitch. The outline is
-fixed from the measured routed area at RTL freeze.
+The outline was fixed at RTL freeze from the measured routed area of the
+trial outline of 108.0 x 194.4 um (run S7 of the runs table). There the
+routed standard cells, taps and macros covered 58.6% of the 20,670 um2 core,
+which is 12,113 um2. The derivation is given below.
+
+==================================  ==========================================
+Item                                Value
+==================================  ==========================================
+routed cells, taps and macros       0.586 x 20,670 = 12,113 um2 (S7)
+core at 62% utilization             12,113 / 0.62 = 19,537 um2
+core height                         194.4 - 2 x 0.54 = 193.32 um
+core width                          19,537 / 193.32 = 101.06 um
+outline width                       101.06 + 2 x 0.54 = 102.14 um, rounded up
+                                    to the 0.432 um grid: 102.384 um
+outline                             102.384 x 194.4 um, core 19,584 um2
+==================================  ==========================================
+
+The outline's height is a multiple of 2.16 um, which both the 0.27 um row
+height and the 0.048 um M4 pitch divide, so that the mirrored copies land on
+track. Its width is a multiple of 0.432 um, which the site width and the M3
+and M5 pitches divide, so that the top's x grid holds the east copies. The
+core is inset by 0.54 um on each side. The slice routed at this outline
+(run S8) holds 12,153 um2 of cells, taps and macros, which is 62.1% of the
+core, and it was placed at 60.2%. The height is unchanged from the plan, so
+the rows of the top keep their pitch.
 
 The slice is described here in its east orientation, with the spine to its
 west. Its 650 pins, the clock included, are on M4 at the west edge, on every

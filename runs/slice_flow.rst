@@ -91,22 +91,60 @@ slice's 0.5% share), utilization 58.6%. The mutant survivors are per-ray
 decodes and the notification-request flops of ``ahq_offer_sched``, which the
 top bench reaches for a few rays only; they are listed in signoff/pending.
 
-5 Figures before and after
+5 Outline at 62% and repair on extracted wires (S8, S9)
+=======================================================
+
+The outline was fixed from S7's routed area: 12,113 um2 of cells, taps and
+macros at 62% needs a core of 19,537 um2, so the slice became 102.384 x
+194.4 um (the derivation is in the Bytownite-AHQ specification, section 6.1).
+The flow at that outline placed at 60.2% with +0.8 ps, built its tree at
+212.1 to 228.4 ps, and routed with no router violation, but two nets came out
+over the slew limit once extracted:
+
+.. code-block:: text
+
+   _25487_/A        320.00  348.39  -28.39 (VIOLATED)   BUFx2_ASAP7_75t_R, 31.7 fF, one load
+   rebuffer6958/A   320.00  335.07  -15.07 (VIOLATED)   INVx2_ASAP7_75t_SL, 33.4 fF, one load
+
+Both are single-load nets of about 35 um along the south edge whose drivers
+timing repair had sized down after the slew repair. A second slew repair at
+global route found nothing, because the estimate priced them within the
+limit. A new stage (``flow/slice/eco.tcl``, database 6_final) therefore
+repairs slew, setup and hold on the extracted wires, takes the wires off
+every net of a new, moved or resized cell, and routes those nets again:
+
+.. code-block:: text
+
+   eco: 756 cells new, moved or resized, 1507 nets to route again
+   final: 0 violations, setup 24.0 ps, hold 8.3 ps, 0 slew and 0 load limits over
+
+The whole sign-off run S9 (04:29, on the working tree after commit 74dc7e5)
+passed every layout check: placement, grid, structure, lvs, equiv, rtl,
+crossings, electrical, slack, corners, routing, macros, power, ir, drc,
+clocks and sdc. Its figures were setup +33.4 ps, hold +5.8 ps, power
+90.8 mW, IR drop 0.27%, utilization 62.05% and 32,344 placed cells. Its
+bench, coverage and gate-level simulation failed, and its mutant figure
+(26 of 30) is not taken as a result, because the run read testbench scenario
+files that were being rewritten at the time (``unknown scenario command:
+apb_chain 6``). Those checks are run again on the finished testbench.
+
+6 Figures before and after
 ==========================
 
-The table below compares the first and the last slice runs.
+The table below compares the first slice run with the last two.
 
-=================================  ===========  ==========
-Figure                             S1           S7
-=================================  ===========  ==========
-Setup WNS (slow, ps)               -514.9       +33.0
-Setup TNS (ns)                     -76.6        0
-Hold WNS (ps)                      --           +5.1
-Router violations                  --           0
-Utilization                        --           58.6%
-=================================  ===========  ==========
+=================================  ===========  ==========  ==========
+Figure                             S1           S7          S9
+=================================  ===========  ==========  ==========
+Outline (um)                       99.36        108.0       102.384
+Setup WNS (slow, ps)               -514.9       +33.0       +33.4
+Setup TNS (ns)                     -76.6        0           0
+Hold WNS (ps)                      --           +5.1        +5.8
+Router violations                  --           0           0
+Utilization                        --           58.6%       62.05%
+=================================  ===========  ==========  ==========
 
-6 Not checked here
+7 Not checked here
 ==================
 
 The slice is timed alone with its clock pin as the root, so the top's clock
