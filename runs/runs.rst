@@ -42,7 +42,7 @@ S6   00:53  ahq_slice  route      +22.7     0         +7.9       85 edges  0    
 T5   01:13  ahq (6)    placement  +59.7     0         +5.6       --        --   --          top_placement.rst
 S7   01:24  ahq_slice  sign-off   +33.0     0         +5.1       --        0    4,668       slice_flow.rst
 S8   03:25  ahq_slice  final      +24.0     0         +8.3       126 edges 0    --          slice_flow.rst
-S9   04:29  ahq_slice  sign-off   +33.4     0         +5.8       --        0    4,708       slice_flow.rst
+S9   04:09  ahq_slice  sign-off   +33.4     0         +5.8       --        0    4,708       slice_flow.rst
 ===  =====  =========  =========  ========  ========  =========  ========  ===  ==========  =================
 
 2 Other records

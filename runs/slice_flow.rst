@@ -118,7 +118,7 @@ every net of a new, moved or resized cell, and routes those nets again:
    eco: 756 cells new, moved or resized, 1507 nets to route again
    final: 0 violations, setup 24.0 ps, hold 8.3 ps, 0 slew and 0 load limits over
 
-The whole sign-off run S9 (04:29, on the working tree after commit 74dc7e5)
+The whole sign-off run S9 (04:09, on the working tree after commit 74dc7e5)
 passed every layout check: placement, grid, structure, lvs, equiv, rtl,
 crossings, electrical, slack, corners, routing, macros, power, ir, drc,
 clocks and sdc. Its figures were setup +33.4 ps, hold +5.8 ps, power
