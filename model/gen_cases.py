@@ -14,6 +14,7 @@ IGNORE = m.KIND_IGNORE
 ACCEPT = m.KIND_ACCEPT
 TERMINATE = m.KIND_TERMINATE
 INF = m.DIST_INFINITY
+SLOTS = m.SLOTS
 
 CONFIG = 0x004
 CNT_ISSUE_DROPPED = m.CNT_ISSUE_DROPPED
@@ -100,6 +101,140 @@ def random_life(sc, rng, ray, max_count=12, p_accept=0.25, p_terminate=0.0, leve
     if rng.random() < p_extra:
         ops.append(("F",))
     return sc.life(ray, ops, life)
+
+
+# -----------------------------------------------------------------------------
+# Sweeps over every local ray
+# -----------------------------------------------------------------------------
+# The per-ray flops and decodes are alike in every slice, so a sweep needs each
+# local ray only once and may spread the rays over the slices. Ops are timed with
+# ("W", n), n cycles after the start of the block.
+LOCAL_BITS = 7
+LOCAL_RAYS = 1 << LOCAL_BITS
+
+
+def spread_ray(local):
+    return ray_id(local % SLICES, local)
+
+
+def neighbor_walks():
+    """Closed walks that flip bits 0 to 6 in turn, fourteen steps each.
+
+    Together they take every step from a local ray to a ray one bit away exactly once,
+    and no walk comes back to a ray within fourteen steps.
+    """
+    taken = set()
+    walks = []
+    for start in range(LOCAL_RAYS):
+        if (start, 0) in taken:
+            continue
+        walk = [start]
+        for step in range(2 * LOCAL_BITS - 1):
+            walk.append(walk[-1] ^ (1 << (step % LOCAL_BITS)))
+        for step, local in enumerate(walk):
+            taken.add((local, step % LOCAL_BITS))
+        walks.append(walk)
+    return walks
+
+
+def neighbor_triples(apart=6):
+    """The walks cut into runs of three rays, each run sharing its last ray with the
+    next run of its walk, in an order in which no ray comes back within apart runs.
+    Where no run fits, the slot stays empty."""
+    runs = []
+    for walk in neighbor_walks():
+        closed = walk + [walk[0]]
+        runs += [closed[2 * k:2 * k + 3] for k in range(LOCAL_BITS)]
+    ordered = [runs.pop(0)]
+    while runs:
+        recent = set(local for run in ordered[-apart:] for local in run)
+        for index, run in enumerate(runs):
+            if not set(run) & recent:
+                ordered.append(runs.pop(index))
+                break
+        else:
+            ordered.append([])
+    return ordered
+
+
+def sweep_finish_chains(sc, first_slice=0, lanes=4, period=32):
+    """Finish of every ray four cycles after the finish of a ray one bit away.
+
+    A ray with no candidate is due to commit two cycles after its finish leaves S3,
+    which is the cycle after the next ray's finish, so that finish is in S3 while the
+    commit is in S2. Each ray is opened two cycles before its finish. A slice has two
+    commit credits, so the finishes come in runs of three, and a run starts only when
+    both credits of the run before are back. The slices take the runs in turn, on
+    their own cycles of the ray port.
+    """
+    for number, run in enumerate(neighbor_triples()):
+        lane = number % lanes
+        for step, local in enumerate(run):
+            finish_at = 8 + period * (number // lanes) + (period // 2) * (lane // 2) + lane % 2 + 4 * step
+            sc.life(ray_id((first_slice + lane) % SLICES, local),
+                    [("W", finish_at - 2), ("O", INF), ("W", finish_at), ("F",)], schedules=1)
+
+
+def sweep_fill_in_turn(sc, turn_cycles=24):
+    """Lists filled one ray after another while every other ray stands open and idle.
+
+    Each ray takes eight candidates in eight cycles, so its free-slot count falls to
+    one before the last. The first candidate is the nearest and terminates the ray
+    when its result returns, which prunes the rest without dispatching them. The rays
+    take their turns in rising order in even slices and in falling order in odd ones.
+    A turn lasts long enough for a slice to finish the previous ray's ops, so that no
+    two turns overlap in its input queue, and the slices fill in pairs within a turn,
+    two candidates a cycle.
+    """
+    start = 8 + SLICES * LOCAL_RAYS
+    for slice_index in range(SLICES):
+        rising = slice_index % 2 == 0
+        order = range(LOCAL_RAYS) if rising else range(LOCAL_RAYS - 1, -1, -1)
+        for turn, local in enumerate(order):
+            life = sc.new_life()
+            fill_at = start + turn_cycles * turn + SLOTS * (slice_index // 2)
+            ops = [("W", SLICES * local + slice_index), ("O", INF), ("W", fill_at)]
+            for index in range(SLOTS):
+                kind = TERMINATE if index == 0 else IGNORE
+                ops.append(sc.candidate(life, index, fp(float(index + 1)), kind, key=local % 4))
+            ops += [("W", fill_at + SLOTS + slice_index % 2), ("F",)]
+            sc.life(ray_id(slice_index, local), ops, life, schedules=2)
+
+
+def sweep_slots_on_notes(sc):
+    """Eight entries on every local ray, each offered on the outcome notification of the
+    one before, with no result returned until all have been dispatched."""
+    for local in range(LOCAL_RAYS):
+        life = sc.new_life()
+        ops = [("O", INF)]
+        for index in range(SLOTS):
+            ops.append(sc.candidate(life, index, fp(float(index + 1)), IGNORE, key=index))
+        ops.append(("F",))
+        sc.life(spread_ray(local), ops, life, schedules=2)
+    return LOCAL_RAYS * SLOTS
+
+
+def sweep_drops(sc):
+    """A dropped notification on every local ray.
+
+    The nearer entry accepts and prunes the farther one while that waits in a batch of
+    fifteen, so the batch former drops it.
+    """
+    for local in range(LOCAL_RAYS):
+        life = sc.new_life()
+        ops = [("O", INF), sc.candidate(life, 0, fp(1.0), ACCEPT, key=0x7000 + local // 16),
+               sc.candidate(life, 1, fp(2.0), IGNORE, key=0x7100 + local // 15), ("F",)]
+        sc.life(spread_ray(local), ops, life, schedules=2, dispatches=1)
+
+
+def sweep_reopens(sc):
+    """Every local ray reopened with its nearer entry in the slot of the drop before, so
+    that the entry is offered there and the finish reaches the ray before its outcome."""
+    for local in range(LOCAL_RAYS):
+        life = sc.new_life()
+        ops = [("O", INF), sc.candidate(life, 0, fp(3.0), IGNORE, key=local % 4),
+               sc.candidate(life, 1, fp(2.0), IGNORE, key=local % 4), ("F",)]
+        sc.life(spread_ray(local), ops, life, schedules=2)
 
 
 # -----------------------------------------------------------------------------
@@ -252,6 +387,20 @@ def gen_lists(path, seed):
     simple_life(sc, ray_id(1, 5), [(float(9 - i), TERMINATE if i == 7 else ACCEPT) for i in range(8)])
     sc.run()
     sc.set("gap", 0)
+    sc.check_counters()
+
+    sc.comment("free-slot count of every ray: lists filled in turn while the other rays stand open")
+    # A candidate held at the head for a ray with free slots stops the whole run, so a
+    # short watchdog ends it.
+    sc.command("apb_write", CONFIG, 1, 0)
+    sc.set("active", 1024)
+    sc.set("per_life", 1)
+    sc.set("lat_min", 30)
+    sc.set("lat_max", 30)
+    sc.set("watchdog", 2000)
+    sweep_fill_in_turn(sc)
+    sc.run()
+    sc.set("watchdog", 20000)
     sc.check_counters()
     sc.write(path)
 
@@ -470,6 +619,14 @@ def gen_terminate(path, seed):
         sc.run()
         sc.command("delta", CNT_ISSUE_DROPPED, 0)
     sc.check_counters()
+
+    sc.comment("finish of every ray four cycles after the finish of a ray one bit away")
+    sc.set("active", 1024)
+    sc.set("watchdog", 2000)
+    sweep_finish_chains(sc, first_slice=SLICES - 2)
+    sc.run()
+    sc.set("watchdog", 20000)
+    sc.check_counters()
     sc.write(path)
 
 
@@ -594,6 +751,36 @@ def gen_backpressure(path, seed):
         sc.command("delta", CNT_ISSUE_DROPPED, 0)
     sc.set("dr_low_len", 0)
     sc.check_counters()
+
+    sc.comment("every slot of every ray offered on notifications alone, results held until all are dispatched")
+    sc.command("apb_write", CONFIG, 16, 0)
+    sc.set("active", 1024)
+    sc.set("per_life", 2)
+    sc.set("lat_min", 2)
+    sc.set("lat_max", 20)
+    sc.set("hold", sweep_slots_on_notes(sc))
+    sc.run()
+    sc.set("hold", 0)
+    sc.check_counters()
+
+    sc.comment("every ray: a dropped notification, then a reopen whose first offer waits while its finish arrives")
+    # dispatch_ready stays low while the reopened rays take their ops, so that no
+    # outcome reaches a ray before its finish
+    sc.command("apb_write", CONFIG, 200, 0)
+    sc.set("lat_min", 24)
+    sc.set("lat_max", 24)
+    sweep_drops(sc)
+    sc.run()
+    sc.check_counters()
+    sc.command("apb_write", CONFIG, 16, 0)
+    sc.set("dr_low_start", 0)
+    sc.set("dr_low_len", 300)
+    sc.set("gap", 40)
+    sweep_reopens(sc)
+    sc.run()
+    sc.set("dr_low_len", 0)
+    sc.set("gap", 0)
+    sc.check_counters()
     sc.write(path)
 
 
@@ -618,6 +805,9 @@ def gen_apb(path, seed):
     for k in range(16):
         sc.command("apb_write", 0x100 + 4 * k, 0x5A5A5A5A, 1)
     sc.command("apb_write", CONFIG, 64, 0)
+
+    sc.comment("back-to-back reads, each set up in the cycle after the one before completes")
+    sc.command("apb_chain", 6)
 
     sc.comment("counters follow traffic only after a snapshot")
     sc.set("active", 16)
@@ -722,6 +912,8 @@ def gen_reset_sweep(path, seed):
     for kind in ("core", "apb", "both"):
         sc.command("sweep", kind, "write")
         sc.command("sweep", kind, "read")
+    sc.comment("core reset at every cycle of two back-to-back reads")
+    sc.command("sweep", "core", "chain")
     sc.command("held_sweep")
     sc.counters = [0] * m.COUNTERS
     sc.command("reset", "core", 0)

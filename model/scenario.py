@@ -98,12 +98,14 @@ class Scenario:
         """Add one ray life; ops are in port order and the first is normally an open.
 
         dispatches fixes the number of dispatches where the scenario's timing margins
-        decide a race that the model leaves open.
+        decide a race that the model leaves open. An op ("W", n) holds the ops after it
+        until n cycles after the start of the block; the model does not see it.
         """
         if life is None:
             life = self.new_life()
+        port_ops = [op for op in ops if op[0] != "W"]
         seed = self.rng.getrandbits(32)
-        record, counters = self.outcome(ray, ops, schedules, seed)
+        record, counters = self.outcome(ray, port_ops, schedules, seed)
         if record is None:
             expect, index = EXPECT_NONE, 0
         elif record == m.DIST_INFINITY:
@@ -111,15 +113,17 @@ class Scenario:
         else:
             expect = EXPECT_HIT
             index = (record >> INDEX_LSB) & 0x3FFF
-        counters = self.structural(ops, counters)
+        counters = self.structural(port_ops, counters)
         dispatched = counters[m.CNT_DISPATCHED]
         if dispatches is not None:
             dispatched = dispatches
         elif dispatched is None:
             dispatched = -1
-        self.lines.append("life %d %d %d %d %d %d" % (life, ray, expect, index, dispatched, len(ops)))
+        self.lines.append("life %d %d %d %d %d %d" % (life, ray, expect, index, dispatched, len(port_ops)))
         for op in ops:
-            if op[0] == "O":
+            if op[0] == "W":
+                self.lines.append("W %d" % op[1])
+            elif op[0] == "O":
                 self.lines.append("O %08x" % op[1])
             elif op[0] == "C":
                 self.lines.append("C %032x" % op[1])

@@ -174,6 +174,7 @@ module ahq_bench (
   int           op_kind   [MAX_OPS];
   logic [31:0]  op_tmax   [MAX_OPS];
   int           op_cand   [MAX_OPS];
+  int           op_start  [MAX_OPS];
 
   logic [127:0] cand_data       [MAX_CANDS];
   bit           cand_taken      [MAX_CANDS];
@@ -847,6 +848,7 @@ module ahq_bench (
       pair_candidate[0] = 1'b0;
       while (life_next[life] < life_ops[life]) begin
         op = life_first_op[life] + life_next[life];
+        if (cycle - run_start < longint'(op_start[op])) break;
         if (op_kind[op] == OP_OPEN) begin
           if (ray_used || placed_any) break;
           row_ray_valid = 1'b1;
@@ -1126,6 +1128,8 @@ module ahq_bench (
   bit          apb_bg_active;
   bit          apb_hold_in_reset;
   int          apb_bg_count;
+  int          apb_chain;
+  int          apb_chain_errors;
 
   always @(posedge apb_pclk) begin : apb_side
     if (!apb_presetn) apb_reset_cycles++;
@@ -1176,7 +1180,18 @@ module ahq_bench (
         end
         default: begin
           apb_length++;
-          if (apb_pready) begin
+          if (apb_pready && apb_chain > 0) begin
+            // the next ID read starts in the cycle after this one completes, with psel held high
+            if (apb_pslverr ? apb_prdata !== 32'h0 : apb_prdata !== ID_VALUE)
+              fail($sformatf("back-to-back read of ID returned %h, pslverr %0d", apb_prdata, apb_pslverr));
+            if (apb_pslverr) apb_chain_errors++;
+            apb_chain--;
+            apb_penable <= 1'b0;
+            apb_pwrite <= 1'b0;
+            apb_paddr <= ADDR_ID;
+            apb_length = 1;
+            apb_state = 1;
+          end else if (apb_pready) begin
             apb_psel <= 1'b0;
             apb_penable <= 1'b0;
             apb_rdata = apb_prdata;
@@ -1307,6 +1322,7 @@ module ahq_bench (
     bit ok;
     bit error;
     bit write;
+    bit chain;
     bit error_after;
     logic [31:0] rdata;
     logic [31:0] old_value;
@@ -1316,17 +1332,21 @@ module ahq_bench (
     int steps;
     int core_steps_per_apb;
     write = (kind == "write");
+    chain = (kind == "chain");
     apb_access(1'b1, ADDR_CONFIG, 32'h0011, error, rdata);
     length = apb_length;
     core_steps_per_apb = int'($ceil(5.0 / period_ns));
     // core-cycle steps only where the core handshake is swept on its own
-    steps = (which == "core" && write) ? (length + 2) * core_steps_per_apb : length + 2;
+    if (which == "core" && write) steps = (length + 2) * core_steps_per_apb;
+    else if (chain) steps = 2 * length + 4;
+    else steps = length + 2;
     $display("sweep %s reset over an APB %s: %0d steps, access length %0d APB cycles",
              which, kind, steps, length);
     for (int step = 0; step < steps; step++) begin
       old_value = 32'h0100 + 32'(step);
       apb_access(1'b1, ADDR_CONFIG, old_value, error, rdata);
       if (error) fail("sweep: set-up write ended with pslverr");
+      apb_chain = chain ? 1 : 0;
       apb_start(write, write ? ADDR_CONFIG : ADDR_ID, 32'h0200 + 32'(step));
       while (!apb_started) @(negedge apb_pclk);
       fork
@@ -1359,12 +1379,13 @@ module ahq_bench (
         end
         apb_wait(ok, error, rdata);
       join
+      apb_chain = 0;
 
       if (ok && !write && !error && rdata !== ID_VALUE)
         fail($sformatf("sweep %s step %0d: ID read returned %h", which, step, rdata));
       if (ok && which == "apb" && error)
         fail($sformatf("sweep apb step %0d: access ended with pslverr without a core reset", step));
-      if (which == "core" && step == 0 && (!ok || !error))
+      if (which == "core" && step == 0 && !chain && (!ok || !error))
         fail("sweep core step 0: an access pending at the core reset must end with pslverr");
       if (which == "core" && ok && error && rdata !== 32'h0)
         fail($sformatf("sweep core step %0d: failed access returned data %h", step, rdata));
@@ -1539,6 +1560,7 @@ module ahq_bench (
     op_kind[PROBE_OP+1] = OP_CAND;
     op_cand[PROBE_OP+1] = PROBE_CAND;
     op_kind[PROBE_OP+2] = OP_FINISH;
+    for (int k = PROBE_OP; k < PROBE_OP + 3; k++) op_start[k] = 0;
     cand_data[PROBE_CAND] = {32'h5EED_0001, 32'(PROBE_LIFE), 14'd0, 2'd0, 16'h7777, 32'h3F80_0000};
     cand_taken[PROBE_CAND] = 1'b0;
     cand_dispatched[PROBE_CAND] = 1'b0;
@@ -1582,6 +1604,8 @@ module ahq_bench (
     int ops;
     string op_word;
     logic [127:0] value;
+    int start;
+    int read;
     void'($sscanf(line_text, "%s %d %d %d %d %d %d", word, id, ray, expect_kind, index, ndisp, ops));
     if (id >= PROBE_LIFE || op_total + ops >= PROBE_OP) begin
       fail("scenario too large for the testbench tables");
@@ -1598,9 +1622,18 @@ module ahq_bench (
     reset_life(id);
     life_has_tmax[id] = 1'b0;
     life_tmax[id] = 32'h0;
-    for (int i = 0; i < ops; i++) begin
+    // a line "W n" holds the ops after it until n cycles after the start of the block
+    start = 0;
+    read = 0;
+    while (read < ops) begin
       void'($fgets(line, file));
       void'($sscanf(line, "%s %h", op_word, value));
+      if (op_word == "W") begin
+        void'($sscanf(line, "%s %d", op_word, start));
+        continue;
+      end
+      op_start[op_total] = start;
+      read++;
       if (op_word == "O") begin
         op_kind[op_total] = OP_OPEN;
         op_tmax[op_total] = value[31:0];
@@ -1774,6 +1807,8 @@ module ahq_bench (
     apb_bg_active = 1'b0;
     apb_hold_in_reset = 1'b0;
     apb_bg_count = 0;
+    apb_chain = 0;
+    apb_chain_errors = 0;
     for (k = 0; k < RAYS; k++) begin
       ray_life[k] = -1;
       ray_busy_until[k] = 0;
@@ -1869,6 +1904,15 @@ module ahq_bench (
         int expect_error;
         void'($sscanf(line, "%s %d %d %d", word, address, data_word, expect_error));
         apb_check(word == "apb_write", 12'(address), data_word, expect_error != 0);
+      end else if (word == "apb_chain") begin
+        void'($sscanf(line, "%s %d", word, value));
+        settle_apb();
+        apb_chain = value - 1;
+        apb_chain_errors = 0;
+        apb_check(1'b0, ADDR_ID, ID_VALUE, 1'b0);
+        if (apb_chain != 0) fail($sformatf("%0d back-to-back reads were not made", apb_chain));
+        if (apb_chain_errors != 0) fail($sformatf("%0d back-to-back reads ended with pslverr", apb_chain_errors));
+        apb_chain = 0;
       end else if (word == "reset") begin
         void'($sscanf(line, "%s %s %d", word, which, value));
         settle_apb();
