@@ -49,7 +49,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ------------------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------------------
-synthesize -effort medium
+# The stages guide the equivalence check through the netlist that this run writes.
+synthesize -effort medium -stages $out_dir/stages
 
 report_results               > $out_dir/synth_results.rpt
 report_cell_usage            > $out_dir/synth_cells.rpt

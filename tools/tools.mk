@@ -23,7 +23,13 @@ export PNR_HOOKS
 # Simulation and equivalence
 # ------------------------------------------------------------------------------
 SIM   := poppy sim
-EQUIV := eqcheck --threads $(THREADS)
+EQUIV := eqcheck
+
+# Gate-level run: $(call SIM_GATES,INCLUDE_DIR,FILES,CELL_MODELS,TOP). The
+# cell models run without their timing, so no cell or wire has a delay.
+SIM_GATES = $(SIM) -nospecify --timescale 1ns/1ps --threads $(THREADS) +incdir+$(1) $(2) $(addprefix -v ,$(3)) --top-module $(4)
+
+include tools/equiv.mk
 
 # ------------------------------------------------------------------------------
 # Versions, for the stamps
