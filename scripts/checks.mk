@@ -1,0 +1,76 @@
+# ==============================================================================
+# checks.mk   The project's own checks of the routed design
+# ==============================================================================
+
+.PHONY: own-checks flat-timing clock-check check-utilization check-slvt check-hold-buffers
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+# The checks build nothing. A missing input fails the check that reads it.
+SLICE_BUILD ?= build/ahq_slice
+TOP_BUILD   ?= build/ahq
+
+CHECK_DIR           := build/own_checks
+CHECK_SLICE_NETLIST ?= $(SLICE_BUILD)/ahq_slice.v
+CHECK_SLICE_SPEF    ?= $(SLICE_BUILD)/ahq_slice.spef
+CHECK_SLICE_DEF     ?= $(firstword $(wildcard $(SLICE_BUILD)/6_final.def) $(SLICE_BUILD)/5_route.def)
+CHECK_SLICE_LEF     ?= $(SLICE_BUILD)/ahq_slice.lef
+CHECK_TOP_NETLIST   ?= $(TOP_BUILD)/ahq.v
+CHECK_TOP_SPEF      ?= $(TOP_BUILD)/ahq.spef
+CHECK_TOP_DEF       ?= $(TOP_BUILD)/6_final.def
+
+CHECK_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS    := $(addprefix $(CHECK_LEF_DIR)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+                     asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef fakeram7_256x32.lef) \
+                 $(CHECK_SLICE_LEF)
+CHECK_CELLS   := $(PYTHON) scripts/check_cells.py --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) \
+                     $(addprefix --lef ,$(CHECK_LEFS))
+
+CHECK_LIMIT := timeout 900
+FLAT_INPUTS := TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
+               TOP_SPEF=$(CHECK_TOP_SPEF) SLICE_SPEF=$(CHECK_SLICE_SPEF) CHECK_DIR=$(CHECK_DIR)
+
+# ------------------------------------------------------------------------------
+# Flat timing and clock
+# ------------------------------------------------------------------------------
+# One session for each corner and mode, run one after the other. A session
+# that stops before its closing count fails, whatever it printed before.
+define flat_session
+log=$(CHECK_DIR)/$(1)_$(2)_$(3).log; \
+$(FLAT_INPUTS) FLAT_SDC=constraints/ahq_$(2).sdc FLAT_CORNER=$(3) \
+    $(CHECK_LIMIT) $(PNR) scripts/$(1).tcl > $$log 2>&1 || status=1; \
+grep -E '^(PASS|FAIL|INFO) |^[0-9]+ passed, ' $$log; \
+grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $$log || { \
+    status=1; echo "FAIL  $(1) $(2) $(3): stopped without a verdict, see $$log"; grep -m3 -E 'Error|ERROR' $$log; };
+endef
+
+flat-timing:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(call flat_session,flat_timing,func,slow) \
+	$(call flat_session,flat_timing,func,fast) \
+	$(call flat_session,flat_timing,shift,slow) \
+	$(call flat_session,flat_timing,shift,fast) \
+	exit $$status
+
+clock-check:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(call flat_session,clock_check,func,slow) \
+	$(call flat_session,clock_check,func,fast) \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Cell shares
+# ------------------------------------------------------------------------------
+# Make's shell runs with pipefail, so tee keeps the check's status.
+check-utilization check-slvt check-hold-buffers:
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_CELLS) $(patsubst check-%,%,$@) | tee $(CHECK_DIR)/$@.txt
+
+# ------------------------------------------------------------------------------
+# All of them
+# ------------------------------------------------------------------------------
+own-checks:
+	@$(MAKE) --no-print-directory -k flat-timing clock-check check-utilization check-slvt check-hold-buffers
