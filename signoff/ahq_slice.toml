@@ -69,3 +69,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched after global placement; the RTL ties scan_out low until then"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+# An exclusion matches the whole line, so the line's other arm, which the
+# bench reaches, is left out with it.
+[[coverage.exclude]]
+module = "ahq_list_update"
+text   = ["note_dropped ? QUEUED : DISPATCHED"]
+reason = "a dropped outcome reaches only a cancelled slot, because the batch former drops an entry only after a cancel of its ray that came after the entry's offer, and the slice marks the slot cancelled when it sends that cancel"
