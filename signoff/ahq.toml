@@ -7,10 +7,15 @@ include  = ["signoff/ahq.limits.toml", "flow/top/power_sources.toml"]
 design   = "design.json"
 patience = 3
 
+# The build folders can be moved for a trial run (-D top_build=...).
+[vars]
+top_build   = "build/ahq"
+slice_build = "build/ahq_slice"
+
 [files]
-synth = "build/ahq/synth.v"
-def   = "build/ahq/6_final.def"
-gds   = "build/ahq/ahq.gds"
+synth = "$top_build/synth.v"
+def   = "$top_build/6_final.def"
+gds   = "$top_build/ahq.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -30,9 +35,9 @@ sdc  = ["constraints/ahq_shift.sdc"]
 # from the slice build.
 [[macro]]
 name = "ahq_slice"
-lef  = "build/ahq_slice/ahq_slice.lef"
-gds  = "build/ahq_slice/ahq_slice.gds"
-lib  = { slow = "build/ahq_slice/ahq_slice_slow.lib", typical = "build/ahq_slice/ahq_slice_typical.lib", fast = "build/ahq_slice/ahq_slice_fast.lib" }
+lef  = "$slice_build/ahq_slice.lef"
+gds  = "$slice_build/ahq_slice.gds"
+lib  = { slow = "$slice_build/ahq_slice_slow.lib", typical = "$slice_build/ahq_slice_typical.lib", fast = "$slice_build/ahq_slice_fast.lib" }
 
 # The kit's models of these memories are wrong for this use, so the project's
 # own stand in. The register file sits inside the slice.
@@ -58,10 +63,11 @@ modes  = ["func"]
 reason = "both resets are asynchronous at the port and enter a two-stage synchronizer in each clock domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "apb_presetn"]
-modes  = ["shift"]
-reason = "in shift mode the synchronizer stages are links of their domain's scan chain"
+scheme = "static"
+from   = ["scan_in"]
+to     = ["g_slice[*].u_slice.scan_in"]
+modes  = ["func"]
+reason = "in functional mode scan_en is held at 0, so every slice flop takes its functional input and a change on a slice's scan input reaches no register; the slice's timing view cannot show that selection"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -79,6 +85,16 @@ from   = ["u_apb_regs.response_data*", "u_apb_regs.response_error$*"]
 reason = "response held in the core domain while the acknowledge is high, taken on the APB side after the synchronized acknowledge"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+          "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+          "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "an APB access starts on psel alone, so that one whose setup phase fell in a reset is still served, and only the CONFIG register takes write data, in its low 16 bits; the interface document lists both"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]
@@ -86,3 +102,18 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the spine's chains are stitched and the slice chains joined to their ports after global placement; the RTL ties scan_out low until then"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+# An exclusion matches the whole line, so the line's other arm, which the
+# bench reaches, is left out with it.
+[[coverage.exclude]]
+module = "ahq_list_update"
+text   = ["note_dropped ? QUEUED : DISPATCHED"]
+reason = "a dropped outcome reaches only a cancelled slot, because the batch former drops an entry only after a cancel of its ray that came after the entry's offer, and the slice marks the slot cancelled when it sends that cancel"
+
+[[coverage.exclude]]
+module = "ahq_apb_regs"
+text   = ["end else if (!acknowledge_apb) begin"]
+reason = "at the specified clocks (core 847 ps, APB 5 ns) the core drops its acknowledge within three core cycles of the request, so the APB side leaves the wait state after one cycle, and staying in it needs a core clock slower than about 2.5 ns"

@@ -55,9 +55,10 @@ set row_tops     [lsort -unique -integer $slice_tops]
 # ----------------------------------------------------------------------------
 # The clock enters at the middle of the south edge, under the H-tree's root.
 # Traversal inputs lie west of it, and commit, reset and scan east of it, all
-# within the spine.
+# within the spine. The clock pin keeps the minimum M7 width, because 0.064 um
+# is not in the layer's width table.
 set clock_x [expr {0.016 + round(($spine_middle - 0.016) / 0.064) * 0.064}]
-place_pin -pin_name clk -layer M7 -location [list $clock_x 0.0] -pin_size {0.064 0.512} -force_to_die_boundary
+place_pin -pin_name clk -layer M7 -location [list $clock_x 0.0] -pin_size {0.032 0.512} -force_to_die_boundary
 
 set south_gap 1.0
 set_io_pin_constraint -region bottom:[format %.3f-%.3f [expr {$spine_left + 0.5}] [expr {$clock_x - $south_gap}]] \
@@ -86,5 +87,46 @@ set apb_top     [expr {[lindex $row_bottoms [expr {$apb_channel + 1}]] / $pin_db
 set_io_pin_constraint -region right:[format %.3f-%.3f $apb_bottom $apb_top] \
     -pin_names [pins_matching {apb_*}]
 
+# ----------------------------------------------------------------------------
+# Supply straps
+# ----------------------------------------------------------------------------
+# Once the grid is built, its M5 and M7 straps end a few tenths of a micron
+# inside the south and north edges, and the M6 straps inside the east edge,
+# too far for the pin placer to see them over its slots. A pin under a strap
+# can only be left sideways along the edge, where the pins stand one track
+# apart, and the router then leaves shorts there. The straps' spans are kept
+# free of pins.
+set strap_margin 0.1
+set edge_reach [expr {round(1.0 * $pin_dbu)}]
+set keep_free {}
+foreach net_name {VDD VSS} {
+    set net [$pin_block findNet $net_name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            set x0 [format %.3f [expr {[$box xMin] / $pin_dbu - $strap_margin}]]
+            set x1 [format %.3f [expr {[$box xMax] / $pin_dbu + $strap_margin}]]
+            set y0 [format %.3f [expr {[$box yMin] / $pin_dbu - $strap_margin}]]
+            set y1 [format %.3f [expr {[$box yMax] / $pin_dbu + $strap_margin}]]
+            if {$layer in {M5 M7}} {
+                if {[$box yMin] <= [$pin_die yMin] + $edge_reach} {
+                    lappend keep_free -exclude bottom:$x0-$x1
+                }
+                if {[$box yMax] >= [$pin_die yMax] - $edge_reach} {
+                    lappend keep_free -exclude top:$x0-$x1
+                }
+            } elseif {$layer eq "M6" && [$box xMax] >= [$pin_die xMax] - $edge_reach} {
+                lappend keep_free -exclude right:$y0-$y1
+            }
+        }
+    }
+}
+
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} \
-    -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
+    -min_distance 1 -min_distance_in_tracks -corner_avoidance 0 {*}$keep_free

@@ -180,6 +180,36 @@ global_connect
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
+
+# Repair can take a port's buffer away and join the port straight to its
+# logic, as it did on rst_n. Such a port gets a buffer again, and every input
+# port's own net is then kept as it is through the later stages.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        lassign [$bterm getFirstPinLocation] found x y
+        set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] \
+                           [expr {max(1.0, $y / double([$block getDbUnitsPerMicron]))}]]
+        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -location $location -buffer_name port_buffer
+        puts "place: [$bterm getName] buffered again"
+    }
+    $net setDoNotTouch 1
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,5 +1,5 @@
 # ==============================================================================
-# top.mk   Synthesis, floorplan, power grid and placement of the top
+# top.mk   Top flow from synthesis to GDS and views
 # ==============================================================================
 
 .PHONY: synth-top floorplan-top power-top bumps-top place-top check-scan-top picture-top early-top
@@ -11,7 +11,8 @@ TOP_FLOW       := flow/top/views.tcl $(FLOW_COMMON)
 TOP_PLACED_DEF := $(TOP_BUILD)/3_place.def
 TOP_PICTURE    := $(TOP_BUILD)/ahq_place.png
 TOP_SOURCES    := flow/top/power_sources.toml
-PNR_TOP        := BUILD_DIR=$(TOP_BUILD) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB_SLOW) $(RUN_LIMIT) $(PNR)
+PNR_TOP        := BUILD_DIR=$(TOP_BUILD) SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) \
+                  SLICE_LIB_TYPICAL=$(SLICE_LIB_TYPICAL) SLICE_LIB_FAST=$(SLICE_LIB_FAST) $(RUN_LIMIT) $(PNR)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -93,3 +94,93 @@ picture-top: $(TOP_PICTURE)
 
 early-top: $(TOP_PLACED_DEF)
 	$(SIGNOFF) run signoff/ahq.toml --early $(TOP_PLACED_DEF)
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+.PHONY: cts-top route-top final-top gds-top views-top picture-routed-top
+
+TOP_CTS_FLOW := flow/top/cts.tcl flow/top/htree.tcl flow/top/port_margin.tcl
+
+cts-top: $(TOP_BUILD)/4_cts.odb
+
+$(TOP_BUILD)/cts.stamp: FORCE | $(TOP_BUILD)/3_place.odb
+	@$(STAMP) $@ $(TOP_BUILD)/3_place.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC) $(TOP_CTS_FLOW) flow/top/clock_report.tcl \
+	    $(wildcard $(PNR_HOOKS)/top_cts.tcl) $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
+	@mkdir -p $(TOP_LOGS)
+	$(PNR_TOP) flow/top/cts.tcl > $(TOP_LOGS)/4_cts.log 2>&1 || { tail -20 $(TOP_LOGS)/4_cts.log; exit 1; }
+	@grep -E '^htree:|^worst slack|^tns' $(TOP_LOGS)/4_cts.log
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+route-top: $(TOP_BUILD)/5_route.odb
+
+$(TOP_BUILD)/route.stamp: FORCE | $(TOP_BUILD)/4_cts.odb
+	@$(STAMP) $@ $(TOP_BUILD)/4_cts.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC) flow/top/route.tcl flow/top/port_margin.tcl \
+	    $(wildcard $(PNR_HOOKS)/route.tcl) $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
+	@mkdir -p $(TOP_LOGS)
+	$(PNR_TOP) flow/top/route.tcl > $(TOP_LOGS)/5_route.log 2>&1 || { tail -20 $(TOP_LOGS)/5_route.log; exit 1; }
+	@grep -E '^groute:|^route:|DRT-9910' $(TOP_LOGS)/5_route.log
+
+# ------------------------------------------------------------------------------
+# ECO and final database
+# ------------------------------------------------------------------------------
+# Timing still missed after routing is repaired on the routed database. The
+# final verdict fails on router violations; slack and limits that stay over
+# are printed and left to sign-off.
+TOP_FINAL_DEF := $(TOP_BUILD)/6_final.def
+
+final-top: $(TOP_BUILD)/6_final.odb
+
+$(TOP_BUILD)/final.stamp: FORCE | $(TOP_BUILD)/5_route.odb
+	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC) flow/top/final.tcl flow/top/port_margin.tcl flow/top/clock_report.tcl \
+	    $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.stamp
+	@mkdir -p $(TOP_LOGS)
+	$(PNR_TOP) flow/top/final.tcl > $(TOP_LOGS)/6_final.log 2>&1 || { tail -20 $(TOP_LOGS)/6_final.log; exit 1; }
+	@grep -E '^final:' $(TOP_LOGS)/6_final.log
+
+$(TOP_FINAL_DEF): $(TOP_BUILD)/6_final.odb ;
+
+# ------------------------------------------------------------------------------
+# GDS and picture
+# ------------------------------------------------------------------------------
+TOP_GDS            := $(TOP_BUILD)/ahq.gds
+TOP_ROUTED_PICTURE := $(TOP_BUILD)/ahq_route.png
+
+gds-top: $(TOP_GDS)
+
+$(TOP_GDS): $(TOP_FINAL_DEF) $(SLICE_GDS) $(SLICE_LEF) flow/top/gds.py
+	@mkdir -p $(TOP_LOGS)
+	$(RUN_LIMIT) $(LAYOUT_STREAMER) -r flow/top/gds.py -rd def=$(TOP_FINAL_DEF) -rd gds=$@ -rd top=ahq \
+	    -rd slice_lef=$(SLICE_LEF) -rd slice_gds=$(SLICE_GDS) > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
+	@grep -E '^gds:' $(TOP_LOGS)/gds.log
+
+picture-routed-top: $(TOP_ROUTED_PICTURE)
+
+$(TOP_ROUTED_PICTURE): $(TOP_FINAL_DEF) flow/top/picture_routed.tcl
+	@mkdir -p $(TOP_LOGS)
+	PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_PNG=$@ SLICE_LEF=$(SLICE_LEF) QT_QPA_PLATFORM=offscreen \
+	    $(RUN_LIMIT) $(VIEWER) flow/top/picture_routed.tcl > $(TOP_LOGS)/picture_routed.log 2>&1 || { tail -20 $(TOP_LOGS)/picture_routed.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Each corner's view is written in a session of its own, from the functional
+# SDC without set_driving_cell.
+views-top: $(TOP_BUILD)/ahq_slow.lib $(TOP_BUILD)/ahq_typical.lib $(TOP_BUILD)/ahq_fast.lib
+
+$(TOP_BUILD)/ahq_view.sdc: $(TOP_SDC)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(TOP_BUILD)/ahq_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/ahq_view.sdc flow/top/handoff.tcl
+	@mkdir -p $(TOP_LOGS)
+	VIEW_CORNER=$* $(PNR_TOP) flow/top/handoff.tcl > $(TOP_LOGS)/views_$*.log 2>&1 || { tail -20 $(TOP_LOGS)/views_$*.log; exit 1; }
+
+$(TOP_BUILD)/ahq.lef $(TOP_BUILD)/ahq.v $(TOP_BUILD)/ahq.spef $(TOP_BUILD)/ahq.sdc: $(TOP_BUILD)/ahq_slow.lib ;

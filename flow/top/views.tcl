@@ -4,5 +4,12 @@
 
 source flow/common/load.tcl
 
+# Slice timing views by corner
 read_lef $::env(SLICE_LEF)
-read_liberty $::env(SLICE_LIB)
+if {[llength $load_corners] == 1} {
+    read_liberty $::env(SLICE_LIB_[string toupper $load_corners])
+} else {
+    foreach corner $load_corners {
+        read_liberty -corner $corner $::env(SLICE_LIB_[string toupper $corner])
+    }
+}

@@ -1,0 +1,87 @@
+# ============================================================================
+# final.tcl  Timing ECO on the routed top and final database
+# ============================================================================
+
+set load_corners {slow fast}
+source flow/top/views.tcl
+source flow/common/stage.tcl
+open_stage 5_route
+read_timing_setup constraints/ahq_func.sdc
+set ::clock_tree_built 1
+read_sdc constraints/ahq_func.sdc
+free_scan_enable
+source flow/top/port_margin.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+proc route_misses {} {
+    list [worst_slack -max] [worst_slack -min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+}
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+lassign [route_misses] setup hold slews loads
+puts [format "final: routed setup %.1f ps, hold %.1f ps, %d slew and %d load limits over" \
+    $setup $hold $slews $loads]
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# A round on the routed database, run only where extraction shows a miss:
+# fillers out, repair on extracted parasitics, legalize, route again what the
+# edits touched, fillers back.
+set rounds 0
+while {($setup < 0 || $hold < 0 || $slews > 0 || $loads > 0) && $rounds < 2} {
+    incr rounds
+    remove_fillers
+    global_route -start_incremental
+    if {$slews > 0 || $loads > 0} {
+        repair_design -slew_margin 10 -cap_margin 10
+    }
+    repair_timing -setup -hold -hold_margin 3
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/final_drc.rpt -droute_end_iter 64
+    filler_placement $filler_cells
+    global_connect
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
+    lassign [route_misses] setup hold slews loads
+    puts [format "final: ECO round %d, setup %.1f ps, hold %.1f ps, %d slew and %d load limits over" \
+        $rounds $setup $hold $slews $loads]
+}
+check_placement -verbose
+save_stage 6_final
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+source flow/top/clock_report.tcl
+clock_tap_report $report_dir/htree_taps_routed.rpt
+report_clock_skew
+report_clock_latency -include_internal_latency -corner slow -digits 1
+report_clock_latency -include_internal_latency -corner fast -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/final_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $report_dir/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+report_design_area
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+set drc_report [expr {$rounds > 0 ? "$report_dir/final_drc.rpt" : "$report_dir/route_drc.rpt"}]
+set drc_file [open $drc_report]
+set violations [regexp -all {violation type:} [read $drc_file]]
+close $drc_file
+puts [format "final: %d ECO rounds, %d violations, setup %.1f ps, hold %.1f ps, %d slew and %d load limits over" \
+    $rounds $violations $setup $hold $slews $loads]
+if {$violations > 0} {
+    error "final: the top has router violations"
+}
