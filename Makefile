@@ -200,15 +200,20 @@ endif
 # ------------------------------------------------------------------------------
 # Whole runs
 # ------------------------------------------------------------------------------
-all: gds-slice abstract-slice place-top
+# Every hand-off view of both levels: GDS, LEF, Liberty per corner, netlist,
+# SPEF and SDC, in build/ahq_slice and build/ahq.
+all: gds-slice abstract-slice gds-top views-top picture-routed-top
 
-# The slice runs through routing and the whole sign-off. The top's flow ends at
-# placement for now, so it gets the early checks, and the target then fails.
-signoff: gds-slice abstract-slice place-top
-	$(MAKE) check-floorplan
-	$(SIGNOFF) run signoff/ahq_slice.toml
-	$(MAKE) early-top
-	@echo "signoff: the top stops after placement; its clock tree, routing, GDS and full sign-off are not run"; exit 1
+# Sign-off of both levels and the project's own checks. Each runs even when an
+# earlier one fails, and the target fails if any of them did.
+signoff: all
+	@status=0; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(SIGNOFF) run signoff/ahq_slice.toml || status=1; \
+	$(SIGNOFF) run signoff/ahq.toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks equiv-slice equiv-top scan-shift-slice scan-shift-top \
+	    bench-fourstate || status=1; \
+	exit $$status
 
 check:
 	bash scripts/checks.sh
@@ -217,7 +222,7 @@ ci:
 	bash .ci/run
 
 clean:
-	rm -rf $(SLICE_BUILD)
+	rm -rf $(SLICE_BUILD) $(TOP_BUILD) build/own_checks build/equiv build/scan
 
 print-%:
 	@echo $($*)
