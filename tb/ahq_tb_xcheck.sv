@@ -213,8 +213,8 @@ module ahq_tb_xcheck;
     apb_paddr = '0;
     apb_pwdata = '0;
 
-    // both domains from power-up
-    repeat (16) @(posedge clk);
+    // both domains from power-up, each reset at least its minimum length
+    repeat (26) @(posedge clk);
     core_checking = 1'b1;
     apb_checking = 1'b1;
     rst_n = 1'b1;
@@ -226,7 +226,7 @@ module ahq_tb_xcheck;
 
     // core reset alone
     rst_n = 1'b0;
-    repeat (16) @(posedge clk);
+    repeat (26) @(posedge clk);
     rst_n = 1'b1;
     repeat (40) @(posedge clk);
     traffic();
