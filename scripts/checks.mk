@@ -2,7 +2,7 @@
 # checks.mk   The project's own checks of the routed design
 # ==============================================================================
 
-.PHONY: own-checks flat-timing clock-check check-utilization check-slvt check-hold-buffers
+.PHONY: own-checks flat-timing clock-check check-utilization check-slvt check-hold-buffers check-slice-feed
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -70,7 +70,20 @@ check-utilization check-slvt check-hold-buffers:
 	@$(CHECK_CELLS) $(patsubst check-%,%,$@) | tee $(CHECK_DIR)/$@.txt
 
 # ------------------------------------------------------------------------------
+# Supply joints of the slices
+# ------------------------------------------------------------------------------
+# Stands in for the top's static drop at the slices, which sign-off judges with
+# each slice's current drawn along one line across its middle.
+check-slice-feed:
+	@mkdir -p $(CHECK_DIR)
+	@FEED_DEF=$(CHECK_TOP_DEF) FEED_SLICE_LEF=$(CHECK_SLICE_LEF) \
+	    $(CHECK_LIMIT) $(PNR) scripts/check_slice_feed.tcl > $(CHECK_DIR)/$@.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) |^[0-9]+ passed, ' $(CHECK_DIR)/$@.log; \
+	test $$status -eq 0 && grep -qE '^[0-9]+ passed, 0 failed$$' $(CHECK_DIR)/$@.log
+
+# ------------------------------------------------------------------------------
 # All of them
 # ------------------------------------------------------------------------------
 own-checks:
-	@$(MAKE) --no-print-directory -k flat-timing clock-check check-utilization check-slvt check-hold-buffers
+	@$(MAKE) --no-print-directory -k flat-timing clock-check check-utilization check-slvt check-hold-buffers \
+	    check-slice-feed
