@@ -95,6 +95,13 @@ names  = ["apb_penable", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "
 reason = "an APB access starts on psel alone, so that one whose setup phase fell in a reset is still served, and only the CONFIG register takes write data, in its low 16 bits; the interface document lists both"
 
 # ------------------------------------------------------------------------------
+# Registers moved by synthesis
+# ------------------------------------------------------------------------------
+[[retimed]]
+registers = ["u_counters.*"]
+reason    = "synthesis moves state between the registered carry, the high half and the snapshot of each event counter, so 528 of their registers hold other next states than the RTL's register by register; the equivalence check proves the top's outputs equal to the RTL with free registers, and the bench's APB run reads the counters and their snapshots"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]
