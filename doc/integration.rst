@@ -10,10 +10,10 @@ Bytownite-AHQ integration notes
 =======
 
 Bytownite-AHQ is placed once in each ray-tracing core, between the traversal
-unit to its south and the shader scheduler to its north. It is a hard block
-of 256.2 x 699.8 um with two levels: the top, ``ahq``, and six placements of
-the partition ``ahq_slice`` in three rows of pairs, whose west copies are
-mirrored. The block routes signals on M1 to M7 and its power mesh on M8 and
+unit to its south and the shader scheduler to its north. It is a hard
+block of 244.944 x 699.84 um with two levels: the top, ``ahq``, and six
+placements of the partition ``ahq_slice`` in three rows of pairs, whose west
+copies are mirrored. The block routes signals on M1 to M7 and its power mesh on M8 and
 M9, so no chip signal can cross it. Its ports, registers and resets are
 specified in the Bytownite-AHQ interface document.
 
@@ -45,13 +45,30 @@ spine, and the traversal unit's wiring must reach them within the spine's
 3 Timing at the ports
 =====================
 
-The block expects its neighbours' port registers to be clocked about 640 ps
-after the chip's clock edge reaches the block's ``clk`` pin, and it places
-its own port registers between 600 and 640 ps. The chip's clock must
-therefore reach the ``clk`` pin aligned with the clock entry points of the
-traversal unit and the shader scheduler. The external delays below are
-measured from the neighbour's clock edge at 640 ps and are the part of the
-847 ps cycle that the neighbour owns.
+The block's port delays are constrained against the mean clock arrival of
+its own registers, and its neighbours are expected to launch and capture at
+that arrival. On the routed block (run C7 of the Bytownite-AHQ runs table)
+the core clock reaches the block's registers at the times below after the
+edge at the ``clk`` pin.
+
+=====================================  =================  =================
+Arrival after the ``clk`` pin          SS (ps)            FF (ps)
+=====================================  =================  =================
+port registers, 799 of them            542.6 to 575.4     337.1 to 361.1
+port registers, mean                   554.3              349.4
+mean over the top's own clock pins     552.3              348.3
+latest clock pin of the block          577.3              368.4
+=====================================  =================  =================
+
+The plan placed the port registers between 600 and 640 ps, next to the
+neighbours' 640 ps, but the latest register of the spine's local trees
+limits the common delay. The chip's clock should therefore reach the
+neighbours' port registers about 555 ps (SS) after it reaches the ``clk``
+pin. A neighbour clocked at 640 ps instead would take about 85 ps from the
+block's input paths and give as much to its output paths, and an output of
+the block could then change before the neighbour's hold window has closed.
+The external delays below count from the neighbour's edge and are the part
+of the 847 ps cycle that the neighbour owns.
 
 =============================================  =========  ====================
 Ports                                          Clock      External delay (ps)
@@ -65,20 +82,31 @@ all ports, scan shift                          10 ns      4,000
 
 Each input is timed as driven by a ``BUFx4_ASAP7_75t_L`` and each output
 into 5 fF. Minimum external delays are 0 ps, so a neighbour's output must
-not change before its own clock edge at 640 ps plus the 8 ps hold
-uncertainty. The block's clock tree has not been built yet, and the
-insertion figures will be measured on the routed block.
+not change before its own clock edge plus the 8 ps hold uncertainty. Flat
+timing of both levels meets setup and hold in both modes (C7).
 
 4 Clocks
 ========
 
 The core clock is 1.18 GHz (847 ps) at SS, 0.63 V and 100 C, with 25 ps of
 setup and 8 ps of hold uncertainty. Inside the block it is a scripted H-tree
-from the ``clk`` pin to one tap per slice, with at most 640 ps from the pin
-to any flop or SRAM clock pin, at most 20 ps of spread across the slice taps
-and at most 120 ps of skew across the two levels. The APB clock is 200 MHz
-and asynchronous to the core clock. In scan shift mode both clocks run at
-10 ns.
+on M6 and M7 from the ``clk`` pin to one tap buffer beside each slice clock
+pin, with local trees for the spine's registers hung on the row taps. The
+limits and the figures measured on the routed block (run C7, SS) are given
+below. The structure of the tree is given in the Bytownite-AHQ
+specification, section 7.
+
+========================================  ==========  ==========
+Figure                                    Limit       Measured
+========================================  ==========  ==========
+``clk`` pin to any flop or SRAM clock     640 ps      577.3 ps
+pin
+spread across the six slice taps          20 ps       6.2 ps
+skew across the two levels                120 ps      70.3 ps
+========================================  ==========  ==========
+
+The APB clock is 200 MHz and asynchronous to the core clock, with a tree of
+its own from ``apb_pclk``. In scan shift mode both clocks run at 10 ns.
 
 5 Power
 =======
@@ -126,40 +154,58 @@ run from the top's scan ports to the slice and back through buffers only, so
 they need no lockup latch. The spine's ten chains follow, and the last of
 them holds the APB-domain registers and is timed on the APB clock. Clock
 gates are held open while ``scan_en`` is high. The slice chains are stitched
-in the slice's placement. The spine's chains are stitched in the top's
-placement, and until that is in place their ``scan_out`` bits are tied low.
+in the slice's placement and the spine's chains in the top's placement,
+which writes the chain report ``reports/scan_chains.txt`` of each level. The
+RTL ties the ``scan_out`` bits low, so only the layout's netlists shift.
 
 8 Hand-off views
 ================
 
-The hand-off views are built by make from a clean checkout. The slice runs
-through clock tree, routing and extraction, and its views come from the
-routed slice. The top's flow ends at placement, so its routed views do not
-exist yet. The state of each view is given below.
+The hand-off views are built by make from a clean checkout into the build
+folder of each level, ``build/ahq_slice`` for the slice and ``build/ahq`` for
+the top. Each level runs through clock tree, routing, extraction and a final
+ECO stage on the routed database (``6_final``), and every view is written
+from that database. Each corner's timing view is written in a session of
+its own, because with several corners loaded the fast view would take the
+slow clock-to-output. The timing views are written against the functional
+SDC without ``set_driving_cell``, whose slow-corner driver would otherwise
+be counted into every input arc. The views are listed below.
 
-=======================  =====================  ==================================================
-View                     Make target            State
-=======================  =====================  ==================================================
-slice LEF                ``abstract-slice``     from the routed slice
-slice Liberty, slow,     ``abstract-slice``     from the routed, extracted slice
-typical and fast
-slice GDS                ``gds-slice``          from the routed slice with the kit's cell layouts.
-                                                The kit has no layout for the SRAM macros, which
-                                                stay empty cells.
-slice budgets                                   the slice port constraints of functional and
-                                                scan shift mode
-constraints                                     SDC of each level for functional and scan shift
-                                                mode
-placed top               ``place-top``          DEF of the placed top, from the slice views above
-top LEF and Liberty                             not built yet
-top GDS                                         not built yet (needs the top's routing)
-flat netlist                                    not built yet
-SPEF                                            not built yet for the top
-H-tree script and tap                           not built yet (the top's clock tree is not built)
-report
-=======================  =====================  ==================================================
+=========================  ======================  ==============================================
+View                       Make target             File
+=========================  ======================  ==============================================
+slice LEF                  ``abstract-slice``      ``build/ahq_slice/ahq_slice.lef``
+slice Liberty, slow,       ``abstract-slice``      ``build/ahq_slice/ahq_slice_slow.lib``,
+typical and fast                                   ``_typical.lib``, ``_fast.lib``
+slice netlist and SPEF     ``abstract-slice``      ``build/ahq_slice/ahq_slice.v``,
+                                                   ``ahq_slice.spef``
+slice GDS                  ``gds-slice``           ``build/ahq_slice/ahq_slice.gds``
+slice DEF                  ``eco-slice``           ``build/ahq_slice/6_final.def``
+top LEF                    ``views-top``           ``build/ahq/ahq.lef``
+top Liberty, slow,         ``views-top``           ``build/ahq/ahq_slow.lib``, ``ahq_typical.lib``,
+typical and fast                                   ``ahq_fast.lib``
+top netlist and SPEF       ``views-top``           ``build/ahq/ahq.v``, ``ahq.spef``
+top SDC as timed           ``views-top``           ``build/ahq/ahq.sdc``
+top GDS                    ``gds-top``             ``build/ahq/ahq.gds``, with the slice merged
+top DEF                    ``final-top``           ``build/ahq/6_final.def``
+H-tree script                                      ``flow/top/htree.tcl``
+H-tree tap report          ``cts-top``,            ``build/ahq/reports/htree_taps.rpt``
+                           ``final-top``           (estimate, with the buffer places),
+                                                   ``htree_taps_routed.rpt`` (routed)
+constraints                                        ``constraints/ahq_func.sdc``,
+                                                   ``ahq_shift.sdc``, ``ahq_slice_func.sdc``,
+                                                   ``ahq_slice_shift.sdc``
+=========================  ======================  ==============================================
 
-``make all`` builds the slice through GDS and its views, and the placed
-top. ``make signoff`` adds the floorplan check, the slice's full sign-off
-and the top's early checks, and then fails, because the top's clock tree,
-routing, GDS and full sign-off are not run yet.
+The flat netlist is the top's netlist together with the slice's. The top
+instantiates the module ``ahq_slice`` six times, and the slice's netlist
+and SPEF belong in each of those places, as the project's flat timing
+reads them. The slice budgets are the slice's port constraints of
+functional and scan shift mode. The kit has no layout for the SRAM
+macros, which stay empty cells in both GDS files. Every figure through an
+SRAM rests on the kit's typical-only SRAM timing views and is an estimate.
+
+The routed views above were made in the top's development build (runs T9
+and T12 of the Bytownite-AHQ runs table). The build of the top in
+``build/ahq`` from the committed scripts, and the whole sign-off of the
+top, had not been run when these notes were written.

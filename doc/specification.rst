@@ -53,7 +53,7 @@ Open batches               32, of 16 records each
 Macros                     64 (10 in each slice, 4 in the spine head)
 Standard cells             about 28,400 per slice and 39,500 in the spine
                            (synthesis)
-Die                        256.2 x 699.8 um (section 6)
+Die                        244.9 x 699.8 um (section 6)
 =========================  =================================================
 
 The ports, data formats, registers, resets and the latencies seen at the
@@ -673,9 +673,9 @@ channel              10.8 um between slice rows, the first grid step above
 slice rows           at y = 0, 205.2 and 410.4 um
 spine head           95.04 um tall across the die, from y = 604.8 um: batch
                      former, its four macros, dispatch and result ports
-die width            2 x 108.0 + 40.176 = 256.176 um
+die width            2 x 102.384 + 40.176 = 244.944 um
 die height           3 x 194.4 + 2 x 10.8 + 95.04 = 699.84 um
-die area             0.179 mm2
+die area             0.171 mm2
 ===================  =========================================================
 
 The plan's first estimate, with eight 100 x 194 um slices in four rows, a
@@ -684,7 +684,7 @@ The plan's first estimate, with eight 100 x 194 um slices in four rows, a
 No macro of the top faces a slice's pin edge, so each slice pin can be
 reached on M4 from the spine strip. The head's four macros stand at its east
 end in one row, facing west with an 8 um pin channel each, and the batch
-logic fills the head west of them, up to about x = 187 um. Rows stand only
+logic fills the head west of them. Rows stand only
 in the spine strip and the head, and the spine's cells fill them to about
 23%. The channels between slice rows carry wires only, because rows
 that short would get no tap cells.
@@ -705,54 +705,138 @@ the spine buses on M6 and M7 over the slices. M8 and M9 carry power only.
 7.1 H-tree
 ----------
 
-The core clock enters at the south mid-edge, under the spine. The top's
-clock is a scripted H-tree on M6 and M7 that runs up the spine and then east
-and west on M6 to one tap at each slice clock pin. Every port-to-tap path has
-the same length and the same buffers, and all buffers sit in the spine. The
-plan's tree for four rows split twice, north and south, to the row centers.
-With three rows the branch structure has not been fixed yet. The slice clock
-pins lie at y = 97.2, 302.4 and 507.6 um, 20.1 um east and west of the spine
-middle, so the path to row 2 (527.7 um from the port) sets the length that
-every branch must match.
+The core clock enters on M7 at the middle of the south edge
+(x = 122.448 um) and is distributed by a scripted H-tree
+(``flow/top/htree.tcl``). The tree runs up the spine to the height of the
+middle slice row, splits there into three branches of equal length, one
+for each row, and ends in one tap buffer beside each slice clock pin. The
+script finds the clock port, the spine's edges, each slice and its clock
+pin, and the head by query, and places every buffer at a computed
+coordinate in the spine. Every buffer of the tree is fixed and kept from
+timing repair. The stages of each port-to-tap path are listed below, from
+the port.
 
-The spine head hangs on the tap of the top row. Other spine registers hang
-on the row tap nearest them through local trees matched to the slice's
-internal insertion, so a short path between a station and its own slice
-pair shares the clock path down to its row tap. Long spine-to-slice paths
-carry several hundred um of wire, which covers hold at the fast corner. SRAM
-clock pins are clocked from the register tree, not from a separate macro
-tree. The clock tree has not been built yet, so the figures in section 7.2
-are the plan.
+=================  =======================  =====================================
+Stage              Cell                     Place (um)
+=================  =======================  =====================================
+root               ``BUFx4_ASAP7_75t_L``    at the port, y = 0.54
+common delay       ``BUFx4_ASAP7_75t_L``    two stages in a column above the root
+trunk              ``BUFx12f_ASAP7_75t_L``  three repeaters on the spine middle,
+                                            y = 4.32, 103.68 and 203.04
+split              ``BUFx12f_ASAP7_75t_L``  one for each row at y = 302.4, the
+                                            middle row's clock pin height,
+                                            4.32 um apart in x
+turning repeater   ``BUFx12f_ASAP7_75t_L``  halfway along each branch, y = 199.8
+                                            for rows 0 and 1 and 405.0 for row 2
+row buffer         ``BUFx12f_ASAP7_75t_L``  spine middle, at the row's clock pin
+                                            height (y = 97.2, 302.4 and 507.6)
+tap                ``BUFx12f_ASAP7_75t_L``  1.5 um from the slice clock pin, which
+                                            it drives alone
+=================  =======================  =====================================
 
-7.2 Insertion budget
---------------------
+Every path therefore has the same ten buffers and the same wire: 302.4 um
+from the port to the split, a branch of 205.2 um and about 17 um from the
+row buffer to the tap. The branches to rows 0 and 2 run straight to their
+rows. The branch to the middle row has the same length, because it runs
+102.6 um south to its turning repeater and comes back. The trunk and the
+branches are on M7 and the row wires on M6. The tree's nets above the taps
+carry a non-default rule of double width and spacing on M6 and M7, which
+the router narrows to the minimum width near pins and vias. Clock nets that
+reach no register or macro clock pin are routed on M6 and M7 only.
+
+The common delay stands between the root and the trunk, ahead of the first
+split, so that it delays every endpoint alike. Its length is set after the
+local trees are built. Stages of about 29 ps (estimate) are added until the
+mean tap arrival reaches 395 ps or the latest spine register reaches
+595 ps in the estimate, whichever comes first. The estimate is held 45 ps
+inside the 640 ps limit because routing made the latest spine register
+about 40 ps later than the estimate in the first routed run (T7). The
+tree took two stages, limited by the latest register.
+
+The spine's registers hang on the row tap nearest them, and the head hangs
+on the top row. Each row buffer drives a local root
+(``BUFx12f_ASAP7_75t_L``) beside it as well as its two taps. Below each local
+root the clock tree builder grows a local tree on that net alone, so the
+H-tree is not buffered again. Every clock gate that drives more than five
+registers first gets a tree of its own (74 gates), so that the local trees
+see the delay behind each gate and balance the gated registers against the
+others. The four SRAM clock pins of the head are taken off the clock before
+the trees are built. Each of them then gets a ``BUFx8_ASAP7_75t_L`` beside
+its pin, driven from two levels above the nearest ungated leaf of the top
+row's tree, so that its 25 fF pin sees about the leaf's arrival without
+loading a leaf.
+
+The local trees are matched to one latency after the tap by
+``BUFx12f_ASAP7_75t_L`` stages between each local root and its tree. The aim
+is the slice's own insertion as its timing view gives it (215.4 ps) or the
+slowest local tree where that is later. A stage is kept only if it brings
+the tree's mean nearer the aim. The slowest tree is row 2, with the head,
+at 246.4 ps (estimate), so all three were matched to that. The local trees
+of the last run (T12) are listed below. The APB clock has its own tree from
+the ``apb_pclk`` port.
+
+=====  ===================================  =======  ===============
+Row    Registers and macro clock pins       Sinks    Matching stages
+=====  ===================================  =======  ===============
+0      south spine, south ports             641      3
+1      middle spine                         4,468    2
+2      upper spine, head, four SRAMs        9,807    0
+=====  ===================================  =======  ===============
+
+The spine's local trees end 24 to 44 ps later after the tap than the
+slice's own tree, because the head's tree reaches 9,800 sinks 100 to 190 um
+from its tap and its gated branches cannot be made shorter. The spine's
+registers therefore sit about 30 ps after the slices' registers, which
+costs hold buffers on paths from the slices into the spine. Delaying the
+six taps by the same amount was tried (T10). It doubled the routed tap
+spread to 15.7 ps and saved only 44 um2 of hold buffers, so the taps are
+left as they are.
+
+7.2 Insertion and skew
+----------------------
 
 The block's port registers talk directly to the traversal unit and the
-shader scheduler, whose clock insertion is near 640 ps. The tree therefore
-puts the port registers close to that arrival, and not only close to each
-other. A common delay is added ahead of the H-tree's first split, so that it
-delays every endpoint alike. The plan for four rows had about 250 ps in the
-H-tree itself and would have placed the port registers near 450 ps. The
-budget is given below.
+shader scheduler, whose clock insertion is near 640 ps. The tree was
+therefore planned to put the port registers close to that arrival, and not
+only close to each other, by a common delay ahead of the H-tree's first
+split. The slice's own tree, built and routed in run S7, gave a mean of
+222 ps from the slice clock pin to its registers and macros at the slow
+corner, so the plan left the top about 405 ps from the port to a slice
+tap.
 
-========================================  ============  ==============
-Segment                                   Plan (ps)     Limit (ps)
-========================================  ============  ==============
-port to slice tap, with the common delay  about 400
-slice, tap to flop or SRAM clock pin      211 to 233
-insertion, port to any clock pin          about 620     640
-port registers                            600 to 640
-arrival spread across the slice taps                    20
-skew across the hierarchy                               120
-========================================  ============  ==============
+The table below sets the plan against the measured figures. The taps and
+the local trees were measured by the flow on the final routed top T14
+(latest arrival at SS with the 5% late derate, the slice as its timing
+view). The insertion, skew and port-register figures are from the
+project's clock check C7 on the same routed top, flat across both levels
+with extracted parasitics, which takes the arrival midway between early and
+late so that the derates cancel, and reads each tap at the slice's root
+clock buffer. The slice's own tree is from the slice run S8.
 
-The slice's own tree is built and routed. At the slow corner it gives a
-mean of 222 ps from the slice clock pin to its registers and macros, with
-22.1 ps of skew, so the top has at most about 405 ps from the port to a
-slice tap. The
-common delay is set once the top's tree is built, so that the latest
-endpoint stays at or under 640 ps, and the earliest endpoint must lie within
-120 ps of the latest.
+========================================  ============  =====================  ==========
+Segment                                   Plan (ps)     Measured (ps)          Limit (ps)
+========================================  ============  =====================  ==========
+port to slice tap, with the common delay  about 400     341.0 to 347.4 (T14)
+slice, tap to flop or SRAM clock pin      211 to 233    212.1 to 228.4 (S8)
+spine, tap to register or SRAM clock      211 to 233    239.6 to 259.6, mean
+pin                                                     of each row (T14)
+latest spine register or SRAM pin                       618.4 (T14)
+insertion, port to any clock pin          about 620     577.3, late derated    640
+                                                        618.5 (C7)
+port registers                            600 to 640    542.6 to 575.4 (C7)
+arrival spread across the slice taps                    6.4 (T14), 6.2 (C7)    20
+skew across the hierarchy                               70.3 (C7)              120
+========================================  ============  =====================  ==========
+
+At the fast corner C7 measured the latest pin at 368.4 ps, a skew of
+50.8 ps and a tap spread of 4.5 ps. The taps of rows 0 and 2 arrive
+together and the middle row about 6 ps later, because its branch doubles
+back on itself.
+
+The port registers are clocked 543 to 575 ps after the port (C7), 25 to
+97 ps earlier than the plan, because the common delay is limited by the
+latest register of the local trees. One more delay stage of about 29 ps
+would put the latest spine register near 650 ps, over the limit.
 
 7.3 Port timing
 ---------------
@@ -782,9 +866,18 @@ registers at 600 ps, an output needs 48 ps of clock-to-Q and wire to hold
 against the neighbour's edge plus the 8 ps hold uncertainty.
 
 The constraints reference the port delays to the mean clock arrival of the
-block's own registers. The common delay puts that mean near the neighbours'
-edge, so the constraints match the table within the gap between the two,
-which is 20 ps in the plan and is measured on the routed block.
+block's own registers. The common delay was meant to put that mean within
+20 ps of the neighbours' edge, so that the constraints match the table. In
+C5 the mean over the top's own 14,916 clock pins was 553.8 ps at SS, 86 ps
+before the neighbours' 640 ps, so the port delays of the routed block are
+timed against a neighbour edge at about 554 ps, and the table above holds
+for port registers at that time rather than at 620 ps. Read flat, the mean takes in the
+34,692 slice registers as well and falls to 533.6 ps, which moves every
+port delay 20.2 ps earlier than in the top's own timing (section 9.5). At the fast corner the gap is 15 ps.
+The layout flow therefore repairs hold on the core inputs against a
+reference 25 ps earlier than the constraints give (``flow/top/port_margin.tcl``),
+and flat hold at the fast corner is met with 10.3 ps to spare (C7). Sign-off
+reads the constraints unchanged.
 
 APB inputs and outputs are timed on the APB clock with 2.0 ns of external
 delay in its 5 ns period. The reset ports are asynchronous and enter
@@ -963,8 +1056,148 @@ Each counterexample becomes a directed testbench case.
 
 Sign-off covers the two levels, ``ahq`` and ``ahq_slice``, against the
 specification's locked limits. The project's own scripts measure what the
-sign-off command does not: flat timing across both levels in both modes,
-clock insertion, skew across the hierarchy and tap spread on the routed
-block, slice utilization, the SLVT share (at most 32% of cells), hold-buffer
-area (under 7%), a scan-shift simulation through each chain, and a
-four-state simulation in which no control output is unknown after reset.
+sign-off command does not. They are flat timing across both levels in both
+modes, clock insertion, skew across the hierarchy and tap spread on the
+routed block, slice utilization, the SLVT share, the hold-buffer share, a
+scan-shift simulation through each chain, and a four-state simulation in
+which no control output is unknown after reset (sections 9.4 and 9.5).
+
+9.1 RTL freeze
+--------------
+
+The RTL and the macro models were frozen on 2026-12-24 at commit 6cb2665,
+the last commit that changed them, and the slice outline was fixed with them
+(section 6.1). After the freeze an RTL change needs a reason from a report, a
+review or a failing test, and the run record that follows the change gives
+that reason.
+
+9.2 Coverage and mutants
+------------------------
+
+Line and branch coverage of the sign-off bench is measured by the sign-off
+command at both levels. With the final bench (run B8 of the runs table)
+every line and every branch is covered at both levels, with two branches
+excluded in the sign-off configurations for the reasons below. An exclusion
+matches the text of a line, so it takes out both arms of that line.
+
+=========  ===========  ==========  ============================
+Level      Lines        Branches    Points left out
+=========  ===========  ==========  ============================
+ahq_slice  562 of 562   185 of 185  2 of 280
+ahq        1320 of      461 of 461  4 of 703
+           1320
+=========  ===========  ==========  ============================
+
+The branch of ``ahq_list_update`` that applies a dropped outcome to an
+offered slot cannot be reached. The batch former drops an entry only after
+a cancel of its ray that came after the entry's offer, and the slice marks
+the slot cancelled when it sends that cancel, so a dropped outcome reaches
+only a cancelled slot. The branch of ``ahq_apb_regs`` that holds the APB
+wait state for a second cycle cannot be reached at the specified clocks,
+because the core drops its acknowledge within three core cycles of the
+request (about 2.5 ns), inside one APB cycle.
+
+Mutants are drawn and judged by the sign-off command against the bench.
+The final bench caught 26 of the 30 mutants of the slice's draw (bar 26)
+and 18 of 20 in its control draw (bar 14), in run B5. The top's draw caught
+27 of 30 and 16 of 20 in run B4, which ran before the last widening of the
+bench. Every survivor of the slice's draw changes only which op carries an
+offer, the order of outcomes or a term that the ports cannot reach. Of the
+top's survivors, two in the control draw change the room update of one ray
+in one slice and have not been explained. The run records list each
+survivor.
+
+9.3 Equivalence
+---------------
+
+The equivalence check proves the last netlist of each level equal to its
+RTL, with registers matched freely and the synthesis run's stages as hints.
+``scan_en`` is held at 0, and ``scan_out`` is left out of both sides,
+because the RTL ties it low until the layout stitches the chains. Macros,
+and at the top the slices, are compared at their pins, the slice read from
+its slow timing view. The top has two clocks, so glitches on clocks and
+resets and the clock-domain crossings are left to the timing and crossing
+checks. An x in the RTL may take any value in the netlist. A check that
+does not finish within 270 s fails. The slice netlist of S8 and the routed
+top netlists of T9, T12 and T14 were proved equal, each in 11 to 22 s, and a
+single ``AND2x2`` changed to ``OR2x2`` failed the check at either level.
+
+9.4 Scan shift and four-state simulation
+----------------------------------------
+
+The scan-shift simulation runs the final netlist of each level (the top
+flat, with the slice netlist in all six places) on the kit's cell models
+without timing. ``scan_en`` is high and both clocks run at 10 ns in phase.
+Each chain is shifted with its own pseudo-random stream, once with both
+resets deasserted and once with both asserted, and each ``scan_out`` is
+compared on every cycle with the input delayed by the chain's length in the
+flow's chain report and inverted as the netlist counts it. Before the
+shift, the chains traced in the netlist are compared link by link with the
+report. The slice of S8 (four chains) and the routed tops of T9, T12 and T14
+(34 chains) passed with no wrong bit. Two scan inputs swapped, or one tied
+low, failed both the chain comparison and the shift. Hold on the chain
+links is left to the shift-mode timing.
+
+The four-state simulation runs the RTL of the top from unknown registers
+through the power-up reset of both domains, a core reset alone and an APB
+reset alone. From 12 cycles after each release it checks on every cycle
+that every valid and ready output and ``apb_pready`` and ``apb_pslverr`` are
+known. Each reset is held for at least its minimum length of the
+Bytownite-AHQ interface, section 6.4 (the core reset for 26 core cycles), and
+no netlist runs in four states.
+
+9.5 Flat timing, clock and cell shares
+--------------------------------------
+
+The project's own checks (``make own-checks``) measure the rest of the
+targets on the routed design. Flat timing links the top's netlist with the
+slice netlist in each of its six places, reads the top's SPEF and the
+slice's SPEF once for each instance, and times each mode's constraints with
+propagated clocks. Each corner is timed in a session of its own, because
+with several corners loaded the latencies of one corner leak into the other
+corner's clock paths. Setup is judged at SS and hold at SS and FF, in both
+modes. A driver with a load but without full parasitics fails the session,
+and so does a session that ends without its closing count.
+
+The clock check takes every rising-edge register clock pin of ``core_clk``
+(clock gates left out) and every SRAM clock input, 49,508 flop and 100 SRAM
+pins, at the arrival midway between early and late. It judges the latest
+pin against 640 ps, the spread between the earliest and the latest against
+120 ps, and the spread of the six tap arrivals, read at each slice's root
+clock buffer, against 20 ps, all at SS. The cell shares are counted from
+the DEFs with the cell classes of the LEFs, each slice counted once for
+each instance in the top:
+
+- Slice utilization is standard cells, taps and macros over the core (the
+  bounding box of the rows), fillers and decaps left out, and must lie
+  between 61 and 63%.
+- The SLVT share is the cells whose master ends in ``_ASAP7_75t_SL`` over
+  all standard cells, fillers, decaps and taps left out.
+- Hold buffers are the cells that timing repair's hold pass names
+  ``holdN``. Their area is taken over all standard-cell area. A cell of
+  that name that is not a buffer fails the check.
+
+The figures on the routed tops of T12 (run C5) and of the final T14 (run
+C7) with the slice of S8 are listed below. Every check was also seen to fail
+once on a bad input, as the run record of the project's checks gives.
+
+=====================================  ==========  =============  =============
+Check                                  Limit       C5 (T12)       C7 (T14)
+=====================================  ==========  =============  =============
+setup, SS, functional                  >= 0        +16.8 ps       +20.6 ps
+setup, SS, scan shift                  >= 0        +295.3 ps      +310.4 ps
+hold, SS, both modes                   >= 0        +8.9 ps        +25.6 ps
+hold, FF, both modes                   >= 0        -9.9 ps        +10.3 ps
+insertion, latest clock pin            <= 640 ps   579.6 ps       577.3 ps
+skew across the hierarchy              <= 120 ps   70.7 ps        70.3 ps
+tap spread                             <= 20 ps    5.1 ps         6.2 ps
+slice utilization                      62%         62.05%         62.05%
+SLVT share                             <= 32%      10.40%         10.47%
+hold buffers                           < 7%        6.10%          6.33%
+=====================================  ==========  =============  =============
+
+Flat hold at FF was missed in C5 by 9.9 ps on 21 input port registers of
+``u_ingress`` and of the batch former's issue stage, for the reason given in
+section 7.3. With the port margin of the layout flow every check passes in
+C7. The top's own hold buffers are 8.97% of its cell area in C7, while the
+whole design is within the limit.

@@ -64,3 +64,171 @@ Bytownite-AHQ specification leaves free, so no test at the ports can tell.
 An open sent while the ray's commit is still in the slice is not driven by
 the bench, and the prune of an offer not yet sent on slice 4 is not reached
 with the mutant's timing.
+
+4 Slice mutants (B2 to B5)
+==========================
+
+The slice's whole sign-off run S7 caught 20 of the 30 mutants of its own
+draw, against a bar of 26. Every survivor sat in ``ahq_offer_sched`` and
+touched one local ray or one pair of rays, read from the mutated netlist
+of S7. The top bench had reached each ray only a few times, and never in
+these exact hazards.
+
+======  ==============================================  ===========  ==========================================
+Mutant  Change                                          Rays         Missing from the bench
+======  ==============================================  ===========  ==========================================
+0       note request of a ray held one cycle only       70           a ray that must offer on its notification
+                                                                     alone, with no other op on it
+14      S2 commit decode of ray 69 matches ray 5        69, 5        a finish in S3 while a commit of a ray one
+                                                                     bit away is in S2
+24      S2 commit decode of ray 18 with ``s2_ray[2]``   18, 22       the same
+        inverted
+15      S0 candidate decode of ray 55 matches ray 39    55, 39       a list filled to its last slot while
+                                                                     another ray stands open and idle
+27      note-valid flop stuck at 1                      47           a dropped outcome followed by a reopen
+                                                                     whose offer sits in the same slot
+29      note-valid flop never cleared                   105          the same
+17      note-request lookup with ``result_ray[2]`` 0    half         none (section 6)
+25      S2 term of the S1 note-merge check lost         any          none (section 6)
+26      S1 offer decode of ray 119 never matches        119          none (section 6)
+28      commit-pending term of the S3 room lost         any          none (section 6)
+======  ==============================================  ===========  ==========================================
+
+The bench reads a new scenario line ``W n``, which holds a ray's next ops
+until n cycles after the start of its block, so that ops reach a slice at
+exact cycles. Four sweeps now cover every local ray (0 to 127) by
+construction:
+
+- ``lists``: every ray of every slice is opened, and each then takes eight
+  candidates in eight cycles while the others stand open, in rising order
+  in even slices and falling order in odd ones. The first candidate
+  terminates the ray, so the rest are pruned without dispatch. A wrong room
+  decode leaves a later ray at zero room, and its first candidate then
+  holds the queue head until the watchdog (2,000 cycles). All 768 rays
+  reached a full list in a traced run.
+- ``terminate``: finishes four cycles apart. A ray with no candidate is
+  due to commit two cycles after its finish leaves S3, so the next ray's
+  finish is in S3 while that commit is in S2. Walks that flip bits 0 to 6
+  in turn, cut into runs of three finishes (two commit credits), take every
+  ordered pair of rays one bit apart. All 896 pairs were seen in the hazard
+  in a traced run, on four slices.
+- ``backpressure``: eight entries on every local ray, each offered on the
+  notification of the one before, with all results held until 1,024 are
+  out.
+- ``backpressure``: a dropped outcome on every local ray, then a reopen
+  with ``dispatch_ready`` low, so that the finish reaches the ray while its
+  nearer entry waits in the slot of the drop. A stale notification turns
+  that entry back to queued, and its second offer is dispatched twice.
+
+Each kill was first checked on a scratch copy of ``ahq_offer_sched.sv``
+with the survivors selectable at run time, outside the project. The first
+sign-off run with the new tests (B2) caught 24 of 30, because the finish
+runs had been one chain four cycles apart, and the commit credits of slices
+4 and 5 come back later than those of slices 0 and 1, so the chain lost its
+timing there. Runs of three, 32 cycles apart, fixed it (B3). The fill
+sweep then moved from two slices to all six. The last slice run
+(``signoff run signoff/ahq_slice.toml --only mutants``, B5) reported:
+
+.. code-block:: text
+
+   PASS all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   FAIL pending/* nothing fails under the pending row ahq_slice:mutants: remove the row
+
+The pending row has since been removed from signoff/pending. The runs are
+set side by side below.
+
+=====  =====  =====  ===============  ================
+Run    Time   Draw   All (bar 26)     Control (bar 14)
+=====  =====  =====  ===============  ================
+S7     01:24  slice  20 of 30         18 of 20
+B2     03:36  slice  24 of 30         18 of 20
+B3     03:47  slice  26 of 30         18 of 20
+B4     04:35  top    27 of 30         16 of 20
+B5     04:49  slice  26 of 30         18 of 20
+=====  =====  =====  ===============  ================
+
+B4, the top's draw, keeps the survivors 2, 12 and 26 of section 3, and its
+control draw leaves 94, 95, 107 and 110. Mutants 95 and 110 disturb the
+room update of one ray in one slice. On the scratch copy the fill sweep on
+all six slices did not catch them either, and why they pass was not traced
+further. B4 ran before the fill sweep moved to all six slices.
+
+5 Coverage (B6 to B8)
+=====================
+
+The line and branch coverage of the bench, as the sign-off command
+measures it, is given below. B6 is the bench before the APB changes below,
+B7 the bench after them, and B8 the final bench with the two exclusions
+that follow, in scratch copies of the two configurations.
+
+=====  =====  =========  ===========  ==========  ==============================================
+Run    Time   Level      Lines        Branches    Not reached or left out
+=====  =====  =========  ===========  ==========  ==============================================
+B6     03:50  slice      562 of 562   186 of 187  ``ahq_list_update.sv:144``
+B6     03:52  top        1319 of      462 of 465  ``ahq_apb_regs.sv:116`` to ``119`` and the
+                         1323                     else of ``120``, ``ahq_list_update.sv:144``
+B7     04:06  top        1323 of      463 of 465  the else of ``ahq_apb_regs.sv:120``,
+                         1323                     ``ahq_list_update.sv:144``
+B8     04:48  slice      562 of 562   185 of 185  2 of 280 points left out
+B8     04:51  top        1320 of      461 of 461  4 of 703 points left out
+                         1320
+=====  =====  =========  ===========  ==========  ==============================================
+
+The APB slave's wait state, an access that starts while the acknowledge of
+the one before is still high, was not reached, because the bench's master
+left a cycle between accesses. The bench now makes back-to-back reads with
+``psel`` held high, and sweeps a core reset over every APB cycle of two such
+reads, which reaches the wait state and the core reset inside it (B7).
+
+Two branches stay unreached, and each is excluded in the sign-off
+configuration with its reason. An exclusion matches the text of a line, so
+each takes out both arms of its line, the reached one too.
+
+- ``ahq_list_update.sv:144``, a dropped outcome on an offered slot. The
+  batch former drops an entry only after a cancel of its ray that came
+  after the entry's offer, and the slice marks the slot cancelled when it
+  sends that cancel, so a dropped outcome reaches only a cancelled slot.
+  Mutant 25 sits on the same arm.
+- The else of ``ahq_apb_regs.sv:120``, the wait state held for a second
+  APB cycle. At the specified clocks the core drops its acknowledge within
+  three core cycles of the request, about 2.5 ns, so the wait state lasts
+  exactly one APB cycle.
+
+6 Survivors left
+================
+
+Four mutants of the slice's draw and two of its control draw survive B5,
+and none of them can be seen at the ports:
+
+- 17 and 26 change only which op carries an offer (a result op or an offer
+  op of its own). The outcome at the ports is the same, and the workload's
+  figures with 17 were 1913, 990 and 2000.
+- 28 drops the commit-pending term from the room of a ray. A commit-pending
+  ray holds at most one committed slot, and every candidate op on it
+  recomputes the room in S3, so the room never reaches zero.
+- 25 merges a notification a second time in the op behind. That changes a
+  slot only if the first merge turned an offered slot back to queued, which
+  needs a dropped outcome for an offer that was never cancelled, the arm
+  that section 5 excludes.
+- 93 (control) is an offer op without a landing credit while a
+  notification is pending, which then does nothing, and 107 (control)
+  holds the commit round-robin pointer. Both change order or performance
+  only.
+
+The slice's draw therefore sits exactly at its bar of 26.
+
+7 Bench and what was not run
+============================
+
+``make bench`` passed all eleven runs in 18 to 24 s together, depending on
+the machine's load, with ``FIGURE ingress_rate 1910``, ``dispatch_rate 987``
+and ``result_rate 1995``. The bench's cycles rose from about 172,000 to
+190,000 over the eleven runs. The sign-off bench on the top (B7 and B8)
+passed 15 of 15 items. ``make bench-slices4`` still fails on its dispatch
+figure alone (937 against 950, design review R6), which signoff/pending
+lists.
+
+The gate-level runs were not repeated with the new bench, which runs about
+10% more cycles and lengthens that check by about as much. B4, the top's
+draw, was not repeated after the fill sweep moved to all six slices.

@@ -9,41 +9,64 @@ Bytownite-AHQ runs
 1 Runs
 ======
 
-Each row below is one run of the flow or of the sign-off command, on
-2026-12-23 and 2026-12-24 (times in UTC). WNS and TNS are setup at the slow
-corner with 5% derates and 25 ps uncertainty, hold is the worst hold slack
-over the corners that the run timed, overflow is from global routing, DRC
-is the router's violation count, and area is the standard-cell area. A dash
-means that the run did not produce the figure. Rows S5 and S7 are whole
-sign-off runs of the slice on extracted parasitics; S4 and S6 are the flow's
-own reports after routing (S4 on the router's wire estimate); top rows are
-placement estimates with an ideal clock and the slice's timing view, and
-T5's hold is that placement's. S6's global route left 85 gcell edges over
-their adjusted capacity by 143 tracks in all, each with free physical
-tracks, and detailed routing finished with no violation. S7 ran on commit a85844b, and its figures are
-in signoff.csv; the earlier runs used the working tree between the commits
+Each row below is one run of the flow, of the sign-off command or of the
+project's own checks, on 2026-12-23 and 2026-12-24 (times in UTC, the time a
+run ended). WNS and TNS are setup at the slow corner with 5% derates and
+25 ps uncertainty, hold is the worst hold slack over the corners that the
+run timed, overflow is from global routing, DRC is the router's violation
+count, and area is the standard-cell area (both levels for the C rows). A
+dash means that the run did not produce the figure. S rows are the slice,
+T rows the top (the slice as its timing view), C rows the project's flat
+checks of both levels, and B rows testbench, mutant and coverage runs. Rows
+S5, S7, S9, S10 and T15 are whole sign-off runs on extracted parasitics.
+S10 ran on commit bdd42b7 and T15 on commit a66f5bc, and their figures are
+in signoff.csv. The other runs used the working tree between the commits
 named in their records. The record named in the last column gives each
 run's cause, fix and report lines.
 
-===  =====  =========  =========  ========  ========  =========  ========  ===  ==========  =================
-Run  Time   Level      Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)  Record
-===  =====  =========  =========  ========  ========  =========  ========  ===  ==========  =================
-S1   22:08  ahq_slice  placement  -514.9    -76.6     --         --        --   --          slice_flow.rst
-S2   22:11  ahq_slice  placement  +4.7      0         --         --        --   --          slice_flow.rst
-T1   22:15  ahq (8)    placement  -97.8     -2.8      --         --        --   --          top_placement.rst
-S3   22:17  ahq_slice  placement  +16.5     0         --         --        --   --          slice_flow.rst
-S4   23:20  ahq_slice  route      +16.4     0         +6.5       --        0    --          slice_flow.rst
-S5   23:25  ahq_slice  sign-off   +40.6     0         +6.5       --        0    4,686       slice_flow.rst
-T2   23:55  ahq (6)    placement  -82.3     -0.2      --         none      --   --          top_placement.rst
-B1   00:05  ahq        bench      --        --        --         --        --   --          bench.rst
-T3   00:19  ahq (6)    placement  +54.5     0         --         --        --   --          top_placement.rst
-T4   00:50  ahq (6)    placement  +47.9     0         --         none      --   --          top_placement.rst
-S6   00:53  ahq_slice  route      +22.7     0         +7.9       85 edges  0    --          slice_flow.rst
-T5   01:13  ahq (6)    placement  +59.7     0         +5.6       --        --   --          top_placement.rst
-S7   01:24  ahq_slice  sign-off   +33.0     0         +5.1       --        0    4,668       slice_flow.rst
-S8   03:25  ahq_slice  final      +24.0     0         +8.3       126 edges 0    --          slice_flow.rst
-S9   04:09  ahq_slice  sign-off   +33.4     0         +5.8       --        0    4,708       slice_flow.rst
-===  =====  =========  =========  ========  ========  =========  ========  ===  ==========  =================
+===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
+Run  Time   Level       Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow   DRC  Area (um2)  Record
+===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
+S1   22:08  ahq_slice   placement    -514.9    -76.6     --         --         --   --          slice_flow.rst
+S2   22:11  ahq_slice   placement    +4.7      0         --         --         --   --          slice_flow.rst
+T1   22:15  ahq (8)     placement    -97.8     -2.8      --         --         --   --          top_placement.rst
+S3   22:17  ahq_slice   placement    +16.5     0         --         --         --   --          slice_flow.rst
+S4   23:20  ahq_slice   route        +16.4     0         +6.5       --         0    --          slice_flow.rst
+S5   23:25  ahq_slice   sign-off     +40.6     0         +6.5       --         0    4,686       slice_flow.rst
+T2   23:55  ahq (6)     placement    -82.3     -0.2      --         none       --   --          top_placement.rst
+B1   00:05  ahq         bench        --        --        --         --         --   --          bench.rst
+T3   00:19  ahq (6)     placement    +54.5     0         --         --         --   --          top_placement.rst
+T4   00:50  ahq (6)     placement    +47.9     0         --         none       --   --          top_placement.rst
+S6   00:53  ahq_slice   route        +22.7     0         +7.9       85 edges   0    --          slice_flow.rst
+T5   01:13  ahq (6)     placement    +59.7     0         +5.6       --         --   --          top_placement.rst
+S7   01:24  ahq_slice   sign-off     +33.0     0         +5.1       --         0    4,668       slice_flow.rst
+C1   03:19  both        flat checks  -3,073    --        --         --         --   --          own_checks.rst
+T6   03:20  ahq (6)     clock tree   +2.2      0         +7.4       --         --   --          top_route.rst
+S8   03:25  ahq_slice   final        +24.0     0         +8.3       126 edges  0    --          slice_flow.rst
+C2   03:30  both        flat checks  +7.3      0         -8.0       --         --   --          own_checks.rst
+T7   03:31  ahq (6)     route        +10.4     0         +7.0       none       2    --          top_route.rst
+B2   03:36  ahq_slice   mutants      --        --        --         --         --   --          bench.rst
+B3   03:47  ahq_slice   mutants      --        --        --         --         --   --          bench.rst
+B6   03:52  both        coverage     --        --        --         --         --   --          bench.rst
+T8   03:53  ahq (6)     route        +40.6     0         +8.8       none       1    --          top_route.rst
+B7   04:06  ahq         coverage     --        --        --         --         --   --          bench.rst
+C3   04:06  both        flat checks  -5.7      --        -7.7       --         --   --          own_checks.rst
+S9   04:09  ahq_slice   sign-off     +33.4     0         +5.8       --         0    4,708       slice_flow.rst
+T9   04:15  ahq (6)     final        +19.4     0         +10.4      none       0    11,496      top_route.rst
+C4   04:32  both (T9)   flat checks  -16.0     -0.137    -5.3       --         --   39,746      own_checks.rst
+B4   04:35  ahq         mutants      --        --        --         --         --   --          bench.rst
+B5   04:49  ahq_slice   mutants      --        --        --         --         --   --          bench.rst
+T10  04:50  ahq (6)     final        +21.8     0         +4.3       none       0    --          top_route.rst
+B8   04:51  both        coverage     --        --        --         --         --   --          bench.rst
+T12  04:55  ahq (6)     final        +17.7     0         +6.4       none       0    11,473      top_route.rst
+C5   05:16  both (T12)  flat checks  +16.8     0         -9.9       --         --   39,724      own_checks.rst
+S10  05:34  ahq_slice   sign-off     +33.4     0         +5.8       --         0    4,708       slice_flow.rst
+T13  06:02  ahq (6)     final        +17.7     0         +6.4       none       0    11,473      top_route.rst
+C6   06:08  both (T13)  flat checks  +16.8     0         -9.9       --         --   39,724      own_checks.rst
+T14  06:19  ahq (6)     final        +21.0     0         +4.0       none       0    11,580      top_route.rst
+C7   06:23  both (T14)  flat checks  +20.6     0         +10.3      --         --   39,830      own_checks.rst
+T15  07:35  ahq (6)     sign-off     +34.0     0         +11.6      --         0    11,580      top_route.rst
+===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records
 ===============
@@ -56,6 +79,7 @@ placement, the early sign-off of each placed level and the floorplan
 checker (16 of 16).
 
 The choice of six slices is recorded in sizing.rst, with the cell counts of
-the first runs and of S7 and T5. The pictures are the placed top of T5
-(ahq_place.png, placement density over the floorplan) and the placed slice
-of S6's flow run (ahq_slice_place.png).
+the first runs and of S7 and T5. The pictures are the routed top of T14
+with only its clock nets on M6 and M7 drawn (ahq_route.png), the placed top
+of T5 (ahq_place.png, placement density over the floorplan) and the placed
+slice of S8 at its fixed outline (ahq_slice_place.png).
