@@ -66,17 +66,29 @@ C6   06:08  both (T13)  flat checks  +16.8     0         -9.9       --         -
 T14  06:19  ahq (6)     final        +21.0     0         +4.0       none       0    11,580      top_route.rst
 C7   06:23  both (T14)  flat checks  +20.6     0         +10.3      --         --   39,830      own_checks.rst
 T15  07:35  ahq (6)     sign-off     +34.0     0         +11.6      --         0    11,580      top_route.rst
+T16  07:44  ahq (6)     rtl check    --        --        --         --         --   --          top_route.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records
 ===============
 
-A clean clone of commit 6e3bcd8 ran the project's checks (``.ci/run``) in
-29 minutes with an empty HOME and ended "8 passed, 0 failed": both levels'
-sign-off source checks with mutants (the top's draw passed, the slice's is
-open at 20 of 30 and listed), the slice through routing, the top through
-placement, the early sign-off of each placed level and the floorplan
-checker (16 of 16).
+A clean clone of commit b711aa2 ran the project's checks (``.ci/run``) in
+29 minutes (07:39) with an empty HOME, beside the last part of sign-off run
+T15, and ended "13 passed, 0 failed":
+
+.. code-block:: text
+
+   PASS sources-slice (384 s)      PASS route-slice (724 s)     PASS early-top (271 s)
+   PASS sources-top (1054 s)       PASS equiv-slice (26 s)      PASS route-top (230 s)
+   PASS flow-slice (61 s)          PASS scan-shift-slice (13 s) PASS equiv-top (20 s)
+   PASS check-floorplan (10 s)     PASS flow-top (105 s)        PASS scan-shift-top (15 s)
+   PASS early-slice (278 s)
+
+The sources steps are the sign-off checks lock, design, bench, mutants and
+coverage of each level; the route steps take each level through detailed
+routing, its final stage and its views. An earlier clean clone, of commit
+6e3bcd8, had ended "8 passed, 0 failed" in 29 minutes with the top only
+placed.
 
 The choice of six slices is recorded in sizing.rst, with the cell counts of
 the first runs and of S7 and T5. The pictures are the routed top of T14

@@ -251,8 +251,13 @@ The 528 registers of the rtl check all belong to the event counters
 state between the registered carry, the high half and the snapshot of each
 counter, so they do not match the RTL register by register, while the
 equivalence checks prove the outputs equal. They are now listed as moved by
-synthesis in the configuration. A run of the rtl check alone with that
-entry is recorded in the runs table.
+synthesis in the configuration, and the rtl check alone then passed on the
+same layout (T16, 07:44):
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 155 s
+   SIGNOFF PARTIAL ahq (not signed off): 1 passed; not run: lock, design, ...
 
 The drop check draws each slice's whole current, about 130 mA, at the
 nodes nearest the slice's middle. The M6-M7 vias on the line across the

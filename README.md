@@ -2,31 +2,47 @@
 
 Bytownite-AHQ is the ordered any-hit candidate queue of a GPU ray-tracing core, in ASAP7 at 1.18 GHz (847 ps). The traversal unit opens rays and sends candidate hits on two ingress ports. The block keeps up to eight candidates per ray in distance order, offers them nearest first to a batch former that groups them by hit-group key, dispatches one record per cycle to the shader scheduler, takes results two per cycle, prunes and commits in distance order, and sends each ray's closest accepted hit on a commit port. It has two levels: the top `ahq` (spine, batch former, ports, APB registers) and six mirrored copies of the hardened slice partition `ahq_slice`, each holding 128 rays and ten SRAM macros.
 
-<img src="runs/ahq_place.png" alt="Placed top level: six slices in three mirrored rows around the spine, the batch former's head at the north edge" height="420">
+<img src="runs/ahq_route.png" alt="Routed top level: the clock H-tree on M6 and M7 over the six slices, the spine and the head" height="420">
 
-The picture is the placed top level of run T5: placement density over the floorplan, with the six slice views in red, the spine between them and the head with the batch former's four macros at the north edge.
+The picture is the routed top level of run T14 with only its clock nets on M6 and M7 drawn: the H-tree from the clock port at the south edge up the spine to its three row branches and six slice taps, the spine's local trees, and the outlines of the six slices and of the head with the batch former's four macros.
 
 ## Status
 
-**Not signed off.** RTL freeze has not been declared. The RTL, the testbench, the protocol models and the documents cover the whole design at full size with six slices (runs/sizing.rst). The slice is routed with no router violation, and its whole sign-off run S7 passes every check but the mutant bar (20 of 30 caught in the slice's own draw, bar 26). The top is placed and meets the placement goal. The top's H-tree, routing, GDS and whole sign-off, flat timing across both levels, and the project's own checks of clock insertion, hierarchy skew, tap spread, hold-buffer and SLVT share on the routed block are not built yet. Open items stand with their figures in `signoff/pending`. The project's checks passed on a clean clone of commit 6e3bcd8 in 29 minutes (runs/runs.rst, section 2).
+**Not signed off.** The slice passes its whole sign-off; the top's whole sign-off fails on two checks (below). Figures are from the runs named in runs/runs.rst, all on commit a66f5bc or, for S10, bdd42b7.
 
-The table below sets the specification's targets against what has been measured. Runs are those of runs/runs.rst, each with the commit of its inputs.
+- RTL freeze is declared: the RTL and macro models are frozen as of commit 6cb2665 (Bytownite-AHQ specification, section 9.1), and the slice outline is fixed at 102.384 x 194.4 um from the measured routed area at 62% utilization (section 6.1).
+- `ahq_slice` is signed off: the whole sign-off run S10 ends **SIGNOFF PASS ahq_slice** (27 checks passed, coverage and mutants included).
+- `ahq` is routed to GDS with its hand-off views (T14: 0 router violations, setup +21.0 ps, hold +4.0 ps in the flow). Its whole sign-off run T15 ends SIGNOFF FAIL with 27 checks passed (lvs, drc, slack, clocks, bench, coverage, mutants, gatesim and levels among them) and two failed: `ir` and `rtl`. The `ir` check draws each slice's whole current along one line across the slice's middle and reads 5.88% against the top's 2.5%, while the top's own cells read 1.84%; it stays open as a tool item in `signoff/pending`, with `make check-slice-feed` standing in. The `rtl` check found 528 event-counter registers whose state synthesis moves; they are now listed as moved by synthesis, and that check alone then passed on the same layout (T16, 6 of 6 items).
+- The project's own checks (flat timing across both levels in both modes, clock insertion, skew, tap spread, utilization, SLVT and hold-buffer share) all pass on T14 (run C7), and so do the equivalence checks and the scan-shift simulations of both final netlists.
+- `make signoff` was not run as one command from a clean checkout; its parts ran one by one on the same build (S10, T15, C7, the equivalence checks, the scan-shift simulations and the four-state run).
+- The project's checks (`make check`, as CI runs them) passed on a clean clone of commit b711aa2 in 29 minutes: 13 passed, 0 failed, both levels routed (runs/runs.rst, section 2).
+- Open items stand with their figures in `signoff/pending`; weaknesses that no check fails are listed under "Known weaknesses" below.
 
-| Target | Limit | Measured | Run, commit |
+The table below sets the specification's targets against what has been measured.
+
+| Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, SS, both modes, flat, extracted | slack >= 0 | not run flat; slice alone +33.0 ps (extracted, every corner and mode); top placement estimate +59.7 ps | S7 a85844b; T5 a85844b |
-| Hold, SS and FF, both modes, flat | slack >= 0 | not run flat; slice alone +8.3 ps SS, +5.1 ps FF | S7 a85844b |
-| Clock insertion, port to any flop or SRAM pin | <= 640 ps | top tree not built; slice alone 219.6 ps at SS | S7 a85844b |
-| Skew across the hierarchy | <= 120 ps | top tree not built; slice alone 24.7 ps | S7 a85844b |
-| Arrival spread across slice taps | <= 20 ps | not built | -- |
-| Hold buffers | < 7% of cell area | not measured | -- |
-| SLVT cells | <= 32% | 4.2% of the routed slice's cells, 6.0% of the placed spine's (counted from the DEFs by hand; the project's own check is not written yet) | S7, T5 a85844b |
-| Slice utilization | 62% | 58.6% (outline 108.0 x 194.4 um, not frozen) | S7 a85844b |
-| Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.27%; top not run by sign-off | S7 a85844b |
-| Ingress rate | >= 1,900 per 1,000 cycles | 1910 | S7 a85844b |
-| Dispatch rate | >= 950 per 1,000 cycles | 987; with SLICES = 4 (design review R6) 937, open | S7 a85844b; bench-slices4 6cb2665 |
-| Result rate | >= 1,900 per 1,000 cycles | 1995 | S7 a85844b |
-| Placed cells | about 270,000 | 6 x 31,406 + 53,073 = 241,509 | S7, T5 a85844b |
+| Setup, SS, both modes, flat, extracted | slack >= 0 | +20.6 ps func, +310.4 ps shift | C7 on T14 and S8 |
+| Hold, SS and FF, both modes, flat | slack >= 0 | +25.6 ps SS, +10.3 ps FF (both modes) | C7 |
+| Clock insertion, port to any flop or SRAM pin | <= 640 ps | 577.3 ps (618.5 ps with the late derate) | C7 |
+| Skew across the hierarchy | <= 120 ps | 70.3 ps | C7 |
+| Arrival spread across slice taps | <= 20 ps | 6.2 ps | C7 |
+| Hold buffers | < 7% of cell area | 6.33% of the whole design (the top alone 8.97%) | C7 |
+| SLVT cells | <= 32% | 10.47% | C7 |
+| Slice utilization | 62% | 62.05% (outline 102.384 x 194.4 um, fixed) | C7, S10 |
+| Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.27%; top 5.84% VDD and 5.88% VSS at the slices as sign-off models them (open, tool item), 1.84% at the top's own cells | S10; T15 |
+| Ingress rate | >= 1,900 per 1,000 cycles | 1910 | S10 |
+| Dispatch rate | >= 950 per 1,000 cycles | 987; with SLICES = 4 (design review R6) 937, open | S10; bench-slices4 |
+| Result rate | >= 1,900 per 1,000 cycles | 1995 | S10 |
+| Cells | about 270,000 | 277,703 standard cells (6 slices and the top, fillers, decaps and taps left out) | C7 |
+
+## Known weaknesses
+
+- The port registers are clocked 543 to 575 ps after the clock port (C7), earlier than the plan's 600 to 640 ps, because the latest register of the spine's local trees limits the common delay; the integration notes give the arrival that the neighbours should expect.
+- The spine's local trees end about 30 ps after the slices' own trees, because the head's tree reaches 9,800 sinks far from its tap. The layout flow therefore repairs input hold against a reference 25 ps earlier than the constraints give, which costs the top hold buffers: 8.97% of its own cell area, while the whole design is at 6.33%.
+- The flow scripts call the router's own extraction option for timing (`extract_parasitics -for_timing`) outside `tools/`; portable scripts would write and read the SPEF instead.
+- Two mutants of the top's control draw (95 and 110, the room update of one ray in one slice) survive without an explanation, and four survivors of the slice's draw change nothing at the ports (runs/bench.rst).
+- The bench does not drive an open sent while the ray's commit is still inside the slice.
 
 ## Using it
 
@@ -34,14 +50,17 @@ The project needs the machine's sign-off command `signoff` (its verdict SIGNOFF 
 
 | Command | What it does |
 | --- | --- |
-| `make check` | the test command (`scripts/checks.sh`, which CI's `.ci/run` calls after its installs): sign-off source checks and mutants at both levels, both flows through slice routing and top placement, early sign-off, floorplan checker |
-| `make` | every result from committed files, through the slice's GDS and views and the top's placement |
+| `make check` | the test command (`scripts/checks.sh`, which CI's `.ci/run` calls after its installs): sign-off source checks with mutants and coverage at both levels, beside both layout flows through routing and the final stage, equivalence and scan shift of both final netlists, early sign-off and the floorplan checker |
+| `make` | every hand-off view of both levels from committed files: GDS, LEF, Liberty per corner, netlist, SPEF and SDC, in `build/ahq_slice` and `build/ahq` |
+| `make signoff` | `make`, then the floorplan checker, `signoff run` of `ahq_slice` and of `ahq`, the project's own checks, the equivalence checks, the scan-shift simulations and the four-state run; run it in a clean checkout |
+| `make own-checks` | flat timing across both levels, clock insertion, skew and tap spread, slice utilization, SLVT and hold-buffer share (`scripts/checks.mk`) |
+| `make equiv-slice`, `make equiv-top` | equivalence of each level's final netlist with its RTL |
+| `make scan-shift-slice`, `make scan-shift-top` | scan-shift simulation of each level's final netlist through every chain |
 | `make bench` | the eleven testbench runs in Verilator, as sign-off runs them |
 | `make bench-slices4` | the workload with four slices (design review R6) |
-| `make bench-fourstate` | four-state run: no control output unknown after reset |
+| `make bench-fourstate` | four-state run: no control output unknown after each reset |
 | `make model` | both protocol models (outside CI) |
-| `make place-slice`, `make route-slice`, `make place-top` | layout stages; each is redone when the content of its inputs changes |
-| `make signoff` | the whole sign-off as far as the levels are built; fails while the top is unrouted |
+| `make place-slice`, `route-slice`, `eco-slice`, `place-top`, `cts-top`, `route-top`, `final-top`, `gds-top`, `views-top` | layout stages; each is redone when the content of its inputs changes |
 
 `build/` is a scratch folder and is never committed.
 
