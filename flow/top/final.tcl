@@ -82,6 +82,6 @@ set violations [regexp -all {violation type:} [read $drc_file]]
 close $drc_file
 puts [format "final: %d ECO rounds, %d violations, setup %.1f ps, hold %.1f ps, %d slew and %d load limits over" \
     $rounds $violations $setup $hold $slews $loads]
-if {$violations > 0} {
-    error "final: the top has router violations"
+if {$violations > 0 || $setup < 0 || $hold < 0 || $slews > 0 || $loads > 0} {
+    error "final: the top has router violations, negative slack or limits over"
 }

@@ -131,8 +131,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 # ECO and final database
 # ------------------------------------------------------------------------------
 # Timing still missed after routing is repaired on the routed database. The
-# final verdict fails on router violations; slack and limits that stay over
-# are printed and left to sign-off.
+# final verdict fails on router violations, negative slack and limits over.
 TOP_FINAL_DEF := $(TOP_BUILD)/6_final.def
 
 final-top: $(TOP_BUILD)/6_final.odb
