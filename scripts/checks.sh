@@ -41,7 +41,8 @@ step() {
 # Lanes
 # ------------------------------------------------------------------------------
 # The sign-off source checks and the layout flow share no files, so they run
-# side by side. A layout step that fails stops the steps that read its result.
+# side by side. A step after a failed layout step runs the failed stage again
+# through make, and fails with it.
 sources() {
     step sources-slice 3600 signoff run signoff/ahq_slice.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff-slice
     step sources-top   3600 signoff run signoff/ahq.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff-top

@@ -18,23 +18,23 @@ The picture is the routed top level of run T14 with only its clock nets on M6 an
 - The project's checks (`make check`, as CI runs them) passed on a clean clone of commit b711aa2 in 29 minutes: 13 passed, 0 failed, both levels routed (runs/runs.rst, section 2).
 - Open items stand with their figures in `signoff/pending`; weaknesses that no check fails are listed under "Known weaknesses" below.
 
-The table below sets the specification's targets against what has been measured.
+The table below sets the specification's targets against what has been measured, with the run (runs/runs.rst) and the commit of its inputs.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, SS, both modes, flat, extracted | slack >= 0 | +20.6 ps func, +310.4 ps shift | C7 on T14 and S8 |
-| Hold, SS and FF, both modes, flat | slack >= 0 | +25.6 ps SS, +10.3 ps FF (both modes) | C7 |
-| Clock insertion, port to any flop or SRAM pin | <= 640 ps | 577.3 ps (618.5 ps with the late derate) | C7 |
-| Skew across the hierarchy | <= 120 ps | 70.3 ps | C7 |
-| Arrival spread across slice taps | <= 20 ps | 6.2 ps | C7 |
-| Hold buffers | < 7% of cell area | 6.33% of the whole design (the top alone 8.97%) | C7 |
-| SLVT cells | <= 32% | 10.47% | C7 |
-| Slice utilization | 62% | 62.05% (outline 102.384 x 194.4 um, fixed) | C7, S10 |
-| Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.27%; top 5.84% VDD and 5.88% VSS at the slices as sign-off models them (open, tool item), 1.84% at the top's own cells | S10; T15 |
-| Ingress rate | >= 1,900 per 1,000 cycles | 1910 | S10 |
-| Dispatch rate | >= 950 per 1,000 cycles | 987; with SLICES = 4 (design review R6) 937, open | S10; bench-slices4 |
-| Result rate | >= 1,900 per 1,000 cycles | 1995 | S10 |
-| Cells | about 270,000 | 277,703 standard cells (6 slices and the top, fillers, decaps and taps left out) | C7 |
+| Setup, SS, both modes, flat, extracted | slack >= 0 | +20.6 ps func, +310.4 ps shift | C7 on T14 and S8, a66f5bc |
+| Hold, SS and FF, both modes, flat | slack >= 0 | +25.6 ps SS, +10.3 ps FF (both modes) | C7, a66f5bc |
+| Clock insertion, port to any flop or SRAM pin | <= 640 ps | 577.3 ps (618.5 ps with the late derate) | C7, a66f5bc |
+| Skew across the hierarchy | <= 120 ps | 70.3 ps | C7, a66f5bc |
+| Arrival spread across slice taps | <= 20 ps | 6.2 ps | C7, a66f5bc |
+| Hold buffers | < 7% of cell area | 6.33% of the whole design (the top alone 8.97%) | C7, a66f5bc |
+| SLVT cells | <= 32% | 10.47% | C7, a66f5bc |
+| Slice utilization | 62% | 62.05% (outline 102.384 x 194.4 um, fixed) | C7, a66f5bc; S10, bdd42b7 |
+| Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.27%; top 5.84% VDD and 5.88% VSS at the slices as sign-off models them (open, tool item), 1.84% at the top's own cells | S10, bdd42b7; T15, a66f5bc |
+| Ingress rate | >= 1,900 per 1,000 cycles | 1910 | S10, bdd42b7 |
+| Dispatch rate | >= 950 per 1,000 cycles | 987; with SLICES = 4 (design review R6) 937, open | S10, bdd42b7; bench-slices4, d84051a |
+| Result rate | >= 1,900 per 1,000 cycles | 1995 | S10, bdd42b7 |
+| Cells | about 270,000 | 277,703 standard cells (6 slices and the top, fillers, decaps and taps left out) | C7, a66f5bc |
 
 ## Known weaknesses
 
