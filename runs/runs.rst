@@ -20,7 +20,8 @@ T rows the top (the slice as its timing view), C rows the project's flat
 checks of both levels, and B rows testbench, mutant and coverage runs. Rows
 S5, S7, S9, S10 and T15 are whole sign-off runs on extracted parasitics.
 S10 ran on commit bdd42b7 and T15 on commit a66f5bc, and their figures are
-in signoff.csv. The other runs used the working tree between the commits
+in signoff.csv. The two M1 rows are one ``make signoff`` run of a clean
+clone of commit f84377e (make_signoff.rst). The other runs used the working tree between the commits
 named in their records. The record named in the last column gives each
 run's cause, fix and report lines.
 
@@ -67,6 +68,8 @@ T14  06:19  ahq (6)     final        +21.0     0         +4.0       none       0
 C7   06:23  both (T14)  flat checks  +20.6     0         +10.3      --         --   39,830      own_checks.rst
 T15  07:35  ahq (6)     sign-off     +34.0     0         +11.6      --         0    11,580      top_route.rst
 T16  07:44  ahq (6)     rtl check    --        --        --         --         --   --          top_route.rst
+M1   14:02  ahq_slice   sign-off     +33.4     0         +5.8       --         0    4,708       make_signoff.rst
+M1   14:02  ahq (6)     sign-off     +34.0     0         +11.6      --         0    11,580      make_signoff.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records

@@ -8,17 +8,16 @@ The picture is the routed top level of run T14 with only its clock nets on M6 an
 
 ## Status
 
-**Not signed off.** The slice passes its whole sign-off; the top's whole sign-off fails on two checks (below). Figures are from the runs named in runs/runs.rst, all on commit a66f5bc or, for S10, bdd42b7.
+**Not signed off.** One `make signoff` run from a clean clone of commit f84377e (run M1, runs/make_signoff.rst) ends **SIGNOFF PASS ahq_slice** and **SIGNOFF OPEN ahq**: every check of the top passes but the static IR drop, which stays open as a tool item in `signoff/pending`. The project's own checks, both equivalence checks, both scan-shift simulations and the four-state run passed in the same run. Figures below are from M1 unless the table names another run.
 
 - RTL freeze is declared: the RTL and macro models are frozen as of commit 6cb2665 (Bytownite-AHQ specification, section 9.1), and the slice outline is fixed at 102.384 x 194.4 um from the measured routed area at 62% utilization (section 6.1).
-- `ahq_slice` is signed off: the whole sign-off run S10 ends **SIGNOFF PASS ahq_slice** (27 checks passed, coverage and mutants included).
-- `ahq` is routed to GDS with its hand-off views (T14: 0 router violations, setup +21.0 ps, hold +4.0 ps in the flow). Its whole sign-off run T15 ends SIGNOFF FAIL with 27 checks passed (lvs, drc, slack, clocks, bench, coverage, mutants, gatesim and levels among them) and two failed: `ir` and `rtl`. The `ir` check draws each slice's whole current along one line across the slice's middle and reads 5.88% against the top's 2.5%, while the top's own cells read 1.84%; it stays open as a tool item in `signoff/pending`, with `make check-slice-feed` standing in. The `rtl` check found 528 event-counter registers whose state synthesis moves; they are now listed as moved by synthesis, and that check alone then passed on the same layout (T16, 6 of 6 items).
-- The project's own checks (flat timing across both levels in both modes, clock insertion, skew, tap spread, utilization, SLVT and hold-buffer share) all pass on T14 (run C7), and so do the equivalence checks and the scan-shift simulations of both final netlists.
-- `make signoff` was not run as one command from a clean checkout; its parts ran one by one on the same build (S10, T15, C7, the equivalence checks, the scan-shift simulations and the four-state run).
+- `ahq_slice`: SIGNOFF PASS, 29 checks passed (coverage and mutants included), in M1 as in S10 before it.
+- `ahq`: 29 checks passed (lvs, drc, slack, clocks, bench, coverage, mutants, gatesim, rtl and levels among them) and `ir` open. The `ir` check draws each slice's whole current along one line across the slice's middle and reads 5.88% against the top's 2.5%, while the top's own cells read 1.84%; it stays open as a tool item in `signoff/pending`, with `make check-slice-feed` standing in. It was tried again with sign-off 1.6d on 2026-12-24 and read the same figures.
+- M1 rebuilt both layouts from committed files, and its final DEF and netlist of each level are the same byte for byte as those of S10 and T14.
 - The project's checks (`make check`, as CI runs them) passed on a clean clone of commit b711aa2 in 29 minutes: 13 passed, 0 failed, both levels routed (runs/runs.rst, section 2).
 - Open items stand with their figures in `signoff/pending`; weaknesses that no check fails are listed under "Known weaknesses" below.
 
-The table below sets the specification's targets against what has been measured, with the run (runs/runs.rst) and the commit of its inputs.
+The table below sets the specification's targets against what has been measured, with the run (runs/runs.rst) and the commit of its inputs. M1, on commit f84377e, gave the same figures as C7, S10 and T15 in every row that it measures. The four-slice dispatch rate and the 1.84% at the top's own cells come only from the runs named beside them.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
