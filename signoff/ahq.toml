@@ -99,7 +99,7 @@ reason = "an APB access starts on psel alone, so that one whose setup phase fell
 # ------------------------------------------------------------------------------
 [[retimed]]
 registers = ["u_counters.*"]
-reason    = "synthesis moves state between the registered carry, the high half and the snapshot of each event counter, so 528 of their registers hold other next states than the RTL's register by register; the equivalence check proves the top's outputs equal to the RTL with free registers, and the bench's APB run reads the counters and their snapshots"
+reason    = "synthesis moves state between the registered carry, the high half and the snapshot of each event counter, so the next states of 528 registers (count_carry, count_high, frozen) differ from the RTL's register by register, although registers keep their names; what is proved about them is sequential and at the outputs only: make equiv-top proves the final netlist's outputs, apb_prdata included, equal to the RTL's for every input sequence with registers not paired (each power-up state of the netlist acts as some power-up state of the RTL); the rtl check proves each output equal as a function of the paired registers and leaves these next states to its random runs; the bench's APB runs compare counter and snapshot values with the events seen at the ports, but no run was measured to carry a counter into its high half, so the high halves rest on the equivalence proof alone"
 
 # ------------------------------------------------------------------------------
 # Scan
