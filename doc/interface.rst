@@ -427,7 +427,216 @@ dispatch (rule 10)
 The derivation of t+6 is given in the Bytownite-AHQ specification,
 section 5.2.
 
-8 Modes
+8 Requests that meet
+====================
+
+The tables below give the outcome wherever two requests can meet on one
+ray, slot, batch or register, as it is seen at the ports and registers.
+Where the block fixes no order, the table says that the order is free, and
+every outcome listed for it is correct. Rules are those of the
+Bytownite-AHQ specification, section 2.2, and cycle t is the cycle in which
+a transfer is taken at a port.
+
+8.1 Rays
+--------
+
+The requests below meet on one ray ID.
+
+================================  ============================================
+Requests                          Outcome
+================================  ============================================
+two candidates for one ray in     both are taken as if in consecutive cycles,
+one cycle                         ``ingress0_`` first. With equal distances
+                                  the ``ingress0_`` candidate is earlier in
+                                  list order and is offered first (rules 1
+                                  and 2).
+an open and candidates for one    the open is taken first, and the candidates
+ray in one cycle                  go to the ray it opens. If the open is
+                                  dropped because the ray is not closed, they
+                                  go to the ray's present life.
+candidates and a finish for one   the candidates are taken first, and the
+ray in one cycle                  finish covers them.
+an open for a ray that is open    the open is dropped and counted in
+and has no commit due             ``RAY_OP_DROP`` (rule 9).
+an open for a ray whose commit    the open waits at the head of its slice's
+is due or still inside the slice  input queue, with the entries behind it,
+                                  until the commit has left the slice, and
+                                  then opens the ray (section 4). The old
+                                  commit can still be waiting in the spine
+                                  when the new life begins.
+a finish for a ray that is        the finish is dropped and counted in
+finished, ended or waiting for    ``RAY_OP_DROP`` (rule 7). Once the commit
+its commit                        has left the slice the ray is closed, and a
+                                  finish is dropped and counted the same way
+                                  (rule 9).
+a candidate after its ray's       not allowed of the traversal unit. The slice
+finish                            inserts it while the ray still holds
+                                  entries, and drops and counts it in
+                                  ``CAND_CLOSED`` once the ray waits only for
+                                  its commit.
+a candidate for a ray with a      the candidate waits at the head of its
+full list                         slice's input queue until a slot frees, and
+                                  the entries behind it wait too (rule 4).
+a result and a candidate or       the order is free, because the two take
+finish for one ray in nearby      different paths. The committed hit is the
+cycles                            same in either order. A terminate that has
+                                  ended the ray first drops the candidate
+                                  (``CAND_CLOSED``) or the finish
+                                  (``RAY_OP_DROP``). An accept that commits
+                                  first culls a candidate at or beyond it
+                                  (``CULL``), and one that comes second prunes
+                                  it, so the candidate may be dispatched in
+                                  between.
+================================  ============================================
+
+8.2 Results, offers and cancels
+-------------------------------
+
+The requests below meet on one slot of a ray or on the ray's entry in the
+batch former.
+
+================================  ============================================
+Requests                          Outcome
+================================  ============================================
+two results for one ray in one    ``result0_`` takes effect first. A second
+cycle                             result for the same slot then finds it
+                                  free, held or committed and is dropped and
+                                  counted in ``RESULT_DROP``.
+a result and ``issued`` for the   the first to arrive counts as the issue. The
+ray's outstanding offer           commit waits for the notification in either
+                                  order.
+an accept and a later entry of    the offer is withdrawn inside the slice. It
+the ray whose offer has not left  never reaches the dispatch port, gets no
+the slice                         notification and is not counted in
+                                  ``ISSUE_DROPPED``.
+an accept and a later entry of    the slice sends a cancel. The entry is
+the ray in the batch former       dropped at the last issue stage and counted
+                                  in ``ISSUE_DROPPED`` if the cancel reaches
+                                  the batch former's upstream input register
+                                  no later than the cycle in which the entry
+                                  leaves that stage, and is dispatched
+                                  otherwise. With the spine and the slice
+                                  otherwise idle and ``dispatch_ready`` high,
+                                  it is not taken at the dispatch port in
+                                  cycle t+8 or later (rule 10, section 7).
+a result for an entry whose       the result frees the slot and has no other
+offer was cancelled, or that was  effect. It is not counted in
+pruned after its dispatch         ``RESULT_DROP``. An ``issued`` that arrives
+                                  after it only ends the wait for it.
+a cancel and the ray's entry      the entry is dropped when it reaches the
+waiting in a landing buffer       last issue stage.
+a cancel after the ray's entry    the cancel has no effect. The slice receives
+has left the last issue stage     ``issued`` and frees the pruned slot when
+                                  the entry's result returns.
+an outcome notification and an    the outcome is never lost. It is merged into
+op on the same ray in nearby      the ray's list after any newer word, so the
+cycles                            ray offers again and commits
+                                  (Bytownite-AHQ specification,
+                                  section 3.2).
+a result that returns after a     dropped and counted while the ray is
+core reset for an entry           closed, and taken as the answer to a new
+dispatched before it              entry once the ray has been opened again,
+                                  so it is not allowed (section 6.1).
+================================  ============================================
+
+8.3 Batches and dispatch
+------------------------
+
+The requests below meet on one batch or on the batch former's memories.
+
+================================  ============================================
+Requests                          Outcome
+================================  ============================================
+offers with one key from          each enters the batch in the order of the
+several slices                    batch former's round-robin grant, and a
+                                  batch that has 16 records closes. The order
+                                  of the records of one batch at the dispatch
+                                  port is free. Batches issue in closing
+                                  order.
+an offer whose key matches a      the record joins the batch, and the batch
+batch in the cycle in which that  closes with it.
+batch times out
+an offer whose key matched a      the offer opens a new batch with its key,
+batch that closed before the      or waits while no batch is free.
+record is written
+the 16th record of a batch in     the batch closes once, as filled, and is
+the cycle in which it times out   not counted in ``TIMEOUT_CLOSE``.
+a batch that fills in the cycle    both close. The filled batch closes first
+in which another times out        and issues first.
+an offer with a new key while     the timed-out batch closes, the oldest batch
+all 32 batches are open and one   is not displaced, and the offer waits until
+times out                         a batch is free.
+several batches due in one cycle  they close one per cycle, lowest batch index
+after a change of the timeout     first.
+a batch write and an issue read   the write goes to the bank of the pair that
+in one cycle                      the read is not using, so one offer and one
+                                  dispatch fit in each cycle.
+cancels and results while         neither waits for the dispatch port.
+``dispatch_ready`` is low
+================================  ============================================
+
+8.4 Commits
+-----------
+
+Commits meet on the two commit ports.
+
+================================  ============================================
+Requests                          Outcome
+================================  ============================================
+commits from several slices in    up to two leave in one cycle, one on each
+one cycle                         port. Which slice takes which port is not
+                                  fixed, and the order of commits of
+                                  different rays is free.
+a commit that waits for its       the commit stays on its port until it is
+port's ready                      taken (section 4). Later commits can leave
+                                  on the other port meanwhile.
+commits of two lives of one ray   when the ray was opened again before its
+ID                                first commit was taken (section 4), the two
+                                  commits can leave on different ports, and
+                                  the second can be taken first while the
+                                  first waits for its port's ready. A
+                                  traversal unit that opens a ray only after
+                                  its commit has been taken never sees this.
+================================  ============================================
+
+8.5 Registers
+-------------
+
+The requests below meet on a register. An APB access reaches the core
+domain as one request at a time, so two APB accesses never meet each other.
+
+================================  ============================================
+Requests                          Outcome
+================================  ============================================
+a write to ``SNAPSHOT`` and       all 16 counters are copied at one core clock
+counter events                    edge. An event is in every snapshot taken
+                                  after it has reached its counter and in none
+                                  taken before. No event is lost or counted
+                                  twice, and the snapshot is exact under the
+                                  condition of section 5.1.
+a read of ``COUNTER`` after a     the read returns the new copy, because the
+write to ``SNAPSHOT``             copy is taken before the write ends with
+                                  ``apb_pready``.
+counter events while ``COUNTER``  the read returns the copy, never the running
+is read                           counter, and the counters count on.
+a write to ``CONFIG`` and         a batch takes its timeout when it opens,
+batches that are open or opening  from ``CONFIG.TIMEOUT`` as it stood three
+                                  core cycles before. Batches already open
+                                  keep their deadline. Every batch that opens
+                                  after the write has ended with
+                                  ``apb_pready`` takes the new value, because
+                                  the core applies the write at least two APB
+                                  cycles earlier. A batch that opens while the
+                                  write is pending may take either value.
+a read of ``CONFIG`` after a      the read returns the low 16 bits of the last
+write                             write that ended without an error since the
+                                  last core reset, or 64 if there was none.
+an APB access and a reset         section 6.3.
+port transfers and a core reset   section 6.1. A transfer taken at the first
+                                  two edges after ``rst_n`` falls is lost.
+================================  ============================================
+
+9 Modes
 =======
 
 The block has two modes. In functional mode (``func``) both clocks run at

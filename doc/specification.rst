@@ -660,16 +660,15 @@ the spine widens into a head across the north edge. With six slices there
 are three rows. Slice k sits in row k/2 (row 0 is south), west for even k
 and east for odd k, and the west copy is mirrored about the y-axis (MY). The
 top keeps y on the 2.16 um grid and x on a 0.432 um grid, which holds sites
-and the M3 and M5 tracks. The sizes below follow from the slice outline.
+and the M3 and M5 tracks. The sizes are listed below and derived in
+sections 6.3 to 6.5.
 
 ===================  =========================================================
 Item                 Value
 ===================  =========================================================
-spine strip          40.176 um wide (40 um rounded up so that the east slices
-                     start on the x grid): stations, H-tree buffers, south port
+spine strip          40.176 um wide: stations, H-tree buffers, south port
                      logic, APB
-channel              10.8 um between slice rows, the first grid step above
-                     9 um (the limit is 12 um)
+channel              10.8 um between slice rows (the limit is 12 um)
 slice rows           at y = 0, 205.2 and 410.4 um
 spine head           95.04 um tall across the die, from y = 604.8 um: batch
                      former, its four macros, dispatch and result ports
@@ -682,22 +681,94 @@ The plan's first estimate, with eight 100 x 194 um slices in four rows, a
 40 um spine, 10 um channels and a 95 um head, was 240 x 901 um.
 
 No macro of the top faces a slice's pin edge, so each slice pin can be
-reached on M4 from the spine strip. The head's four macros stand at its east
-end in one row, facing west with an 8 um pin channel each, and the batch
-logic fills the head west of them. Rows stand only
-in the spine strip and the head, and the spine's cells fill them to about
-23%. The channels between slice rows carry wires only, because rows
-that short would get no tap cells.
-
-The south edge carries 676 pins within the spine: the traversal inputs
-(325) west of the clock pin, and the commits, reset and scan ports (350)
-east of it. Each half is 18.6 um wide and holds 387 M5 and 290 M7 tracks, so
-at most 52% of the tracks carry a pin. The north edge carries the 177
-dispatch and result pins over the head logic, and the 83 APB pins lie on the
-east edge on M4 and M6 in the channel between rows 1 and 2.
+reached on M4 from the spine strip. Rows stand only in the spine strip and
+the head. The north edge carries the 177 dispatch and result pins over the
+head logic, and the 83 APB pins lie on the east edge on M4 and M6 in the
+channel between rows 1 and 2.
 
 Slices route on M1 to M5. The top routes up to M7 and runs the H-tree and
 the spine buses on M6 and M7 over the slices. M8 and M9 carry power only.
+
+6.3 Spine width
+---------------
+
+The spine's width is set by two needs, the south edge's pins and the links
+that run along the spine, and each of them comes to about 40 um. The
+floorplan rounds 40 um up so that the east slices start on the x grid,
+which gives 40.176 um.
+
+The south edge carries 676 pins within the spine: the traversal inputs
+(325) west of the clock pin, and the commits, reset and scan ports (350)
+east of it. They lie on M5 and M7, whose pitches of 0.048 and 0.064 um give
+36.5 tracks for each micrometre of edge. A pin on every second track leaves
+each pin a free track beside it to leave the edge by, so the east half needs
+350 x 2 / 36.5 = 19.2 um. With 1 um kept free on each side of the clock pin
+and 0.5 um at each end of the spine, each half of the 40.176 um spine is
+18.6 um wide and holds 387 M5 and 290 M7 tracks, of which the east half's
+pins take 52%.
+
+The links of section 5.1 run along the spine between the south ports, the
+rows and the head. Their widths give about 1,260 signal wires across the
+spine between rows 0 and 1. Most of them are the input lanes to rows 1 and 2
+(322 wires), the upstream links of row 0 (280) and the commit links of rows 1
+and 2 (544). Across its width the strip holds 1,116 M3, 837 M5 and 627 M7
+tracks, so the links take about half of the vertical tracks and leave the
+rest to the cells' own wiring and the supply straps. The routed top of T14
+has 1,202 wires on these layers across the strip at y = 200 um and 1,295 at
+the middle of row 1, which is 47% and 50% of the tracks. Its last global
+route left 75 gcell edges in the strip above their adjusted capacity, all
+with free tracks, against 962 in the head.
+
+The cells need far less room. The routed top of T14 holds 5,725 um2 of
+standard cells in the strip, 24% of its rows, so a narrower spine would be
+set by its pins and its wiring, not by its cells.
+
+6.4 Channels
+------------
+
+The channels between slice rows carry wires only, because rows that short
+would get no tap cells. In the routed top of T14 the only wires that cross
+a channel are the APB port's, in the channel between rows 1 and 2 (66 wires
+on M4 and M6 cross x = 200 um there), and wires that step out of the spine
+strip by a few micrometres. At a pin on every second track of M4 and M6
+(36.5 tracks for each micrometre), the 83 APB pins need 83 x 2 / 36.5 =
+4.6 um of edge, and 5.6 um with 0.5 um at each end.
+
+The floorplan takes the first 2.16 um step above 9 um, which gives 10.8 um.
+That is inside the limit of 12 um and twice the APB port's need. Nothing in
+the routed top needs more than the 5.6 um, so channels of 6.48 um (the first
+grid step above it) would also serve and would make the die 8.64 um shorter.
+That has not been tried.
+
+6.5 Head
+--------
+
+The head's height is set by its macros. The two ``fakeram_256x128`` stand
+84 um tall, and the two ``fakeram7_256x32`` (42 um each) share one column,
+one above the other, so that all four stand in one row and face west with
+their pins on M4, as the slice's macros do. The row starts 4.32 um above the
+last row of slices (the first grid step above 4 um), so the macros need
+88.32 um. The head is 95.04 um tall, the first grid step above the plan's
+95 um, which leaves 6.72 um above the macros.
+
+The macros stand at the east end of the head, each with an 8 um pin channel
+to its west, and their left edge is 62 um east of the spine's middle. The
+dispatch and result pins lie over the logic from x = 72.5 to 172.5 um, which
+ends 12 um west of the macros. Global placement holds the batch former to
+the head, and its cells settle between the spine, the north pins and the
+macros, where all of their connections are.
+
+The logic needs much less than the head's area. The placed top of T14
+holds 4,874 um2 of standard cells in the head (5,855 um2 after the clock
+tree and repair), which at the placement density of 0.75 fills a band about
+37 um tall across the 176 um of the head west of the macros' pin channels.
+The west part of the head holds no cells in the placed tops of T5 and T14
+(none west of x = 60 um in T14), because nothing there connects to the batch
+former and the placer spreads cells only as far as its density needs. That
+part, about 60 x 95 um (5,700 um2) in T14, could be used. It is free because
+the upright macros, not the logic, set the head's height. Macros turned to
+lie along the north edge would let the head come down toward the logic's
+need, which has not been tried.
 
 7 Clocking
 ==========
@@ -898,29 +969,129 @@ timing figure through a macro is an estimate.
 Every link between spine and slice is registered at both ends, so its cycle
 is shared between the top (the spine register, the repeated wire and the
 skew between the two trees) and the slice (the path between its pin and its
-port register). The split below gives the top 600 ps for its longest link.
+port register). Of the 822 ps left after the setup uncertainty, the top
+takes 600 ps and the slice the remaining 222 ps. The plan's estimate of the
+top's need on its longest link is set beside the worst link of the routed
+top below. That link is the input lane from the ingress registers to slice 2,
+measured flat at SS on the inputs of run C7 (top T14, slice S8).
 
-===============================================  ==========
-Item                                             ps
-===============================================  ==========
-cycle less setup uncertainty                     822
-spine register clock-to-Q at SS                  50
-repeated M7 wire, up to 800 um                   320
-5% late derate on the two above                  19
-port-register skew, 5% of the period             42
-spine port buffering                             30
-top's need                                       461
-top's budget                                     600
-slice's budget                                   222
-===============================================  ==========
+=================================================  ==========  =============
+Item                                               Plan (ps)   Worst link
+                                                               (ps)
+=================================================  ==========  =============
+cycle less setup uncertainty                       822         822
+spine register clock-to-Q at SS                    50          122.7
+repeated wire to the slice pin, up to 800 um on    320         447.0
+M7, and the spine's port buffering                 + 30
+5% late derate on the two above                    19          in the above
+skew between the spine register and the slice's    42          78.4
+register, with the derates
+top's need                                         461         648.1
+top's budget                                       600         600
+slice's budget                                     222         222
+=================================================  ==========  =============
 
-The slice's inputs and outputs are therefore constrained with 600 ps of
-external delay against the mean clock arrival at its port registers, which
-leaves the top 139 ps of margin on its longest link. Hold is checked with
-20 ps on the inputs, the fast-corner clock-to-Q of the launching register
-without wire, and 0 ps on the outputs. In scan shift mode the slice ports
-carry 4,000 ps. Inputs are driven by a ``BUFx4_ASAP7_75t_L``, the spine's
-link repeater, and outputs drive 5 fF.
+The budgets of every slice port are listed below. Each counts from the mean
+clock arrival at the slice's registers. The top owns the maximum external
+delay, and the slice owns the rest of the 822 ps. The minimum delay, the
+earliest time at which the other side may change a signal, is 20 ps on
+every input and 0 ps on every output.
+
+=============  ==========================================  =====  =====  ======  ======
+Link           Slice ports                                 In     Out    Top     Slice
+                                                                         (ps)    (ps)
+=============  ==========================================  =====  =====  ======  ======
+input lanes    ``row_ray_*``, ``row_cand0_*``,             313    1      600     222
+               ``row_cand1_*`` in, ``row_credit`` out
+result lanes   ``res0_*``, ``res1_*`` in, ``res_credit``   26     1      600     222
+               out
+upstream       ``up_credit`` in, ``up_valid``,             1      140    600     222
+               ``up_cancel``, ``up_ray``, ``up_slot``,
+               ``up_record`` out
+notification   ``note_*`` in                               12     0      600     222
+commit         ``commit_credit`` in, ``commit_valid``,     1      136    600     222
+               ``commit_ray``, ``commit_record`` out
+events         ``event_pulse`` out                         0      8      600     222
+reset          ``rst_n`` in                                1      0      600     222
+scan           ``scan_in`` in, ``scan_out`` out            4      4      600     222
+=============  ==========================================  =====  =====  ======  ======
+
+``clk`` is the slice's clock pin, and ``scan_en`` is held at 0 in functional
+mode. The input minimum of 20 ps is the fast-corner clock-to-Q of the
+launching register without wire. In scan shift mode every slice port
+carries 4,000 ps at 10 ns. Inputs are driven by a ``BUFx4_ASAP7_75t_L``, the
+spine's link repeater, and outputs drive 5 fF.
+
+The budgets assume that the spine register at the far end of a link is
+clocked within 42 ps (5% of the period) of the slice's mean. The slice's own
+tree puts its registers 212.1 to 228.4 ps after its clock pin (S8), and
+215.4 ps in its timing view. In T14 the top's H-tree reaches the six slice
+clock pins 341.0 to 347.4 ps after the block's clock port (SS, late
+derated), and the means of the spine's local trees lie 239.6 to 259.6 ps
+after their taps, 24.2 to 44.2 ps later than the slice's timing view.
+
+The split that the routed design uses is measured below at SS on the inputs
+of run C7, with the slack of the worst path of each group. For an input the
+top's part runs from the clock edge at the slice's capturing register to the
+slice's first cell, and the slice's part is the rest of the 822 ps less the
+slack. For an output the slice's part runs from its launching register's
+clock to its last cell. The last column is the earliest change at the slice
+pin after the slice register's clock edge at FF, against the minimum
+delay.
+
+==================  ==============  ==============  ===========  ===========
+Link and side       Top (ps)        Slice (ps)      Slack (ps)   Earliest at
+                                                                 FF (ps)
+==================  ==============  ==============  ===========  ===========
+input lanes, in     360.5 to 648.1  77.3 to 115.6   73.5         53.9
+result lanes, in    268.2 to 632.1  87.3 to 107.8   100.1        51.7
+notification, in    435.9 to 619.7  99.6 to 109.0   100.4        101.3
+upstream credit,    419.9 to 608.7  100.4 to 110.2  112.9        151.8
+in
+commit credit, in   294.8 to 563.9  86.9 to 89.6    169.7        92.9
+upstream, out       412.6 to 632.0  116.8 to 140.9  63.3         46.4
+commit, out         178.9 to 537.1  112.8 to 134.9  156.3        46.2
+input credit, out   120.1 to 302.2  136.4 to 146.3  383.4        58.3
+result credit, out  123.8 to 498.0  123.2 to 128.6  195.4        53.1
+events, out         172.2 to 448.8  120.9 to 127.4  248.1        51.2
+==================  ==============  ==============  ===========  ===========
+
+The top takes more than its 600 ps on five of these groups, by up to
+48.1 ps on the input lanes to row 1, because the spine's registers are
+clocked later than the slice's and the lane registers drive long loads. The
+slice takes at most 115.6 ps on its inputs and 146.3 ps on its outputs of
+its 222 ps, so every link still closes flat with at least 63.3 ps, and
+flat timing (section 9.5) is what judges the links. A split of 660 ps to the
+top and 162 ps to the slice would hold both sides as measured, with 11.9 and
+15.7 ps to spare, but it would take a new run of the slice's layout.
+
+The hand-off gives these budgets link by link in ``ahq_slice_budgets.sdc``,
+which ``scripts/slice_budgets.py`` writes into the slice's build folder from
+the slice's functional SDC, its LEF and the routed top's tap report. The
+script takes every budget from the slice's own SDC, against which the slice
+was built and signed off, and stops when a signal pin of the LEF belongs to
+no link or has no maximum or minimum delay there. The file sets the clock's
+source latency to the mean tap arrival (343.3 ps in T14), which moves the
+registers and the reference alike and changes no slack. Read in the timer
+with the routed slice of S8, it gives the same worst setup and hold slack as
+the slice's own SDC (+23.7 and +9.2 ps at SS).
+
+7.5 Hold margin
+---------------
+
+Timing repair in the layout flow keeps a hold margin of 5 ps at the clock
+tree and routing stages of both levels and in the slice's ECO stage, and
+3 ps in the top's ECO rounds on the routed database. The margin covers what
+the flow's own timing does not see. The flow loads the slow and fast
+corners in one session, and that reads hold 2.3 ps (T12) and 4.3 ps (T9)
+better than one corner a session on the same database. Repair at the clock
+tree stage also works on estimated wires. The slice's repair reached
++5.0 ps at the clock tree stage, +6.7 ps after routing and +8.3 ps after its
+ECO stage (S8), and sign-off read +5.8 ps at FF (S10), 2.5 ps below the
+flow's last figure. The top's ECO rounds repair on extracted wires, so only
+the session difference remains, and their 3 ps covers the 2.3 ps of T12 but
+not the 4.3 ps of T9. A larger margin costs hold buffers, whose share is
+6.33% of the design against the limit of 7% (C7).
 
 8 Power
 =======
@@ -941,14 +1112,39 @@ total                        64               184
 That is 29 mW in each slice and 10 mW in the head, 1.0 W/mm2 over the die
 and 292 mA at 0.63 V before any logic power. With eight slices, the plan's
 count, the total would be 242 mW. The power of the routed slice with the
-workload's activity is given below. The top's power has not been analysed
-yet.
+workload's activity is given below. The sign-off run of the routed top (T15)
+gave 589.4 mW for the block, each slice counted at its own 90.8 mW, which is
+936 mA at 0.63 V.
 
 The static drop limit of 3% of 0.63 V (18.9 mV) is shared between the two
-levels, because their drops add. The top carries the whole block's current
-from the bump grid down M9 to M6 onto the slice pins, while a slice carries
-one sixth of it from straps directly above, so the top takes 2.5%
-(15.8 mV) and each slice 0.5% (3.2 mV).
+levels, because a slice's cells see the top's drop at the slice's supply
+joints and the slice's own drop on top of it. The split follows from the
+length of each level's current path, as listed below.
+
+===================  ===========================  ===========================
+Item                 Top                          Slice
+===================  ===========================  ===========================
+current carried      the whole block, 936 mA      its own, 144 mA (90.8 mW,
+                     (T15)                        S10)
+fed from             bumps 50 um apart for each   M5-M6 joints every 2.7 um
+                     rail                         in x and 5.4 um in y, 1,330
+                                                  to 1,368 for each supply
+longest lateral      about 35 um on M9 and M8     a few um on M5, M3 and the
+path                 (half a bump diagonal)       rails
+share of the limit   2.5% (15.8 mV)               0.5% (3.2 mV)
+measured             1.84% VDD and 1.64% VSS at   0.27% (1.86 mV, S10)
+                     the top's own cells (T15)
+===================  ===========================  ===========================
+
+The slice's current enters from the top's straps directly above its cells, so
+its drop stays local, while the top spreads six and a half times that current
+over tens of micrometres from each bump. With single feed points at the plan's
+242 mW of SRAM power the top alone reached about 2.2% (Bytownite-AHQ design
+review, R11), which is why the top takes five sixths of the limit. The slice
+uses 54% of its share and the top's own cells 74% of theirs. The top's drop at
+the slice joints, which adds to the slice's own, has not been measured with
+each slice's current spread over its joints, and stands as an open sign-off
+item.
 
 Slices carry M1 and M2 rails, M3 straps 0.09 um wide at a 5.4 um pitch and
 M5 straps 0.12 um wide at a 2.7 um pitch for each pair of nets, and the M5
@@ -961,8 +1157,8 @@ the slice, 52 mW of it in the macros by their Liberty views, well above the
 with the activity of the workload run. The sign-off analysis of the routed
 slice with that activity gave 90.7 mW, 81.2 mW of it in the macros, and a
 static drop of 0.27% (1.86 mV), inside the slice's share. Its macro figures
-are estimates, because the macros have typical views only. The top's drop
-has not been analysed yet. The top's grid is listed below.
+are estimates, because the macros have typical views only. The top's grid
+is listed below.
 
 =======  ==============  ==========  =========================================
 Layer    Width (um)      Pitch (um)  Use
