@@ -20,8 +20,8 @@ RUN_LIMIT       := timeout 3600
 
 FORCE:
 
-.PHONY: all check FORCE synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice gds-slice abstract-slice picture-slice \
-        check-floorplan early-slice signoff ci clean
+.PHONY: all check FORCE synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice gds-slice abstract-slice views-slice \
+        picture-slice check-floorplan early-slice signoff ci clean
 
 # ------------------------------------------------------------------------------
 # Slice: inputs
@@ -31,6 +31,7 @@ SLICE_LOGS  := $(SLICE_BUILD)/logs
 SLICE_RTL   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/ahq_slice.json"))["files"]))')
 SLICE_SDC   := constraints/ahq_slice_func.sdc
 FLOW_COMMON := flow/common/platform.tcl flow/common/load.tcl flow/common/stage.tcl
+LEVEL_FLOW  := flow/common/level.tcl $(FLOW_COMMON)
 PNR_SLICE   := BUILD_DIR=$(SLICE_BUILD) $(RUN_LIMIT) $(PNR)
 
 # ------------------------------------------------------------------------------
@@ -47,6 +48,7 @@ SLICE_GDS         := $(SLICE_BUILD)/ahq_slice.gds
 SLICE_PICTURE     := $(SLICE_BUILD)/ahq_slice_place.png
 SLICE_NETLIST     := $(SLICE_BUILD)/ahq_slice.v
 SLICE_SPEF        := $(SLICE_BUILD)/ahq_slice.spef
+SLICE_MODE_SDC    := $(SLICE_BUILD)/ahq_slice_func.sdc $(SLICE_BUILD)/ahq_slice_shift.sdc
 
 # ------------------------------------------------------------------------------
 # Slice: synthesis
@@ -98,7 +100,7 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/place.stamp
 
 $(SLICE_DEF): $(SLICE_BUILD)/3_place.odb ;
 
-$(SLICE_PICTURE): $(SLICE_DEF) flow/slice/picture.tcl
+$(SLICE_PICTURE): $(SLICE_DEF) flow/slice/picture.tcl flow/common/picture_views.tcl
 	@mkdir -p $(SLICE_LOGS)
 	PICTURE_DEF=$(SLICE_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    $(RUN_LIMIT) $(VIEWER) flow/slice/picture.tcl > $(SLICE_LOGS)/picture.log 2>&1 || { tail -20 $(SLICE_LOGS)/picture.log; exit 1; }
@@ -123,7 +125,7 @@ $(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/cts.stamp
 
 $(SLICE_BUILD)/route.stamp: FORCE | $(SLICE_BUILD)/4_cts.odb
 	@$(STAMP) $@ $(SLICE_BUILD)/4_cts.odb $(SLICE_SDC) flow/slice/route.tcl \
-	    $(wildcard $(PNR_HOOKS)/route.tcl) $(FLOW_COMMON) -- $(PNR) $(TOOL_VERSIONS)
+	    $(wildcard $(PNR_HOOKS)/route.tcl) $(LEVEL_FLOW) -- $(PNR) $(TOOL_VERSIONS)
 
 $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/route.stamp
 	@mkdir -p $(SLICE_LOGS)
@@ -137,36 +139,45 @@ $(SLICE_ROUTED_DEF): $(SLICE_BUILD)/5_route.odb ;
 eco-slice: $(SLICE_BUILD)/6_final.odb
 
 $(SLICE_BUILD)/eco.stamp: FORCE | $(SLICE_BUILD)/5_route.odb
-	@$(STAMP) $@ $(SLICE_BUILD)/5_route.odb $(SLICE_SDC) flow/slice/eco.tcl $(FLOW_COMMON) -- $(PNR) $(TOOL_VERSIONS)
+	@$(STAMP) $@ $(SLICE_BUILD)/5_route.odb $(SLICE_SDC) flow/slice/eco.tcl $(LEVEL_FLOW) -- $(PNR) $(TOOL_VERSIONS)
 
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/eco.stamp
 	@mkdir -p $(SLICE_LOGS)
 	$(PNR_SLICE) flow/slice/eco.tcl > $(SLICE_LOGS)/6_final.log 2>&1 || { tail -20 $(SLICE_LOGS)/6_final.log; exit 1; }
 	@grep -E '^eco:|^final:' $(SLICE_LOGS)/6_final.log
 
-$(SLICE_FINAL_DEF): $(SLICE_BUILD)/6_final.odb ;
+$(SLICE_FINAL_DEF) $(SLICE_SPEF): $(SLICE_BUILD)/6_final.odb ;
 
-$(SLICE_GDS): $(SLICE_FINAL_DEF) flow/slice/gds.py
+$(SLICE_GDS): $(SLICE_FINAL_DEF) flow/common/gds.py
 	@mkdir -p $(SLICE_LOGS)
-	$(RUN_LIMIT) $(LAYOUT_STREAMER) -r flow/slice/gds.py -rd def=$(SLICE_FINAL_DEF) -rd gds=$@ -rd top=ahq_slice \
+	$(RUN_LIMIT) $(LAYOUT_STREAMER) -r flow/common/gds.py -rd def=$(SLICE_FINAL_DEF) -rd gds=$@ -rd top=ahq_slice \
 	    > $(SLICE_LOGS)/gds.log 2>&1 || { tail -20 $(SLICE_LOGS)/gds.log; exit 1; }
 	@grep -E '^gds:' $(SLICE_LOGS)/gds.log
 
 # ------------------------------------------------------------------------------
-# Slice: abstract and timing views
+# Slice: hand-off views
 # ------------------------------------------------------------------------------
-# The views come from the routed slice. Each corner's view is written in a
-# session of its own, from the functional SDC without set_driving_cell.
+# The views come from the final slice and the final stage's SPEF. Each corner's
+# timing view is written in a session of its own, from the functional SDC
+# without set_driving_cell, and so is each mode's SDC.
+HANDOFF_FLOW := flow/common/handoff.tcl $(LEVEL_FLOW)
+MODE_FLOW    := flow/common/mode_sdc.tcl $(LEVEL_FLOW)
+
 abstract-slice: $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST)
+views-slice: abstract-slice $(SLICE_NETLIST) $(SLICE_SPEF) $(SLICE_MODE_SDC)
 
 $(SLICE_BUILD)/ahq_slice_view.sdc: $(SLICE_SDC)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(SLICE_BUILD)/ahq_slice_%.lib: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/ahq_slice_view.sdc flow/slice/abstract.tcl
+$(SLICE_BUILD)/ahq_slice_%.lib: $(SLICE_BUILD)/6_final.odb $(SLICE_SPEF) $(SLICE_BUILD)/ahq_slice_view.sdc $(HANDOFF_FLOW)
 	@mkdir -p $(SLICE_LOGS)
-	VIEW_CORNER=$* $(PNR_SLICE) flow/slice/abstract.tcl > $(SLICE_LOGS)/abstract_$*.log 2>&1 || { tail -20 $(SLICE_LOGS)/abstract_$*.log; exit 1; }
+	VIEW_LEVEL=slice VIEW_CORNER=$* $(PNR_SLICE) flow/common/handoff.tcl > $(SLICE_LOGS)/abstract_$*.log 2>&1 || { tail -20 $(SLICE_LOGS)/abstract_$*.log; exit 1; }
 
-$(SLICE_LEF) $(SLICE_NETLIST) $(SLICE_SPEF): $(SLICE_LIB_SLOW) ;
+$(SLICE_LEF) $(SLICE_NETLIST): $(SLICE_LIB_SLOW) ;
+
+$(SLICE_BUILD)/ahq_slice_%.sdc: constraints/ahq_slice_%.sdc $(SLICE_BUILD)/6_final.odb $(SLICE_SPEF) $(MODE_FLOW)
+	@mkdir -p $(SLICE_LOGS)
+	VIEW_LEVEL=slice VIEW_MODE=$* $(PNR_SLICE) flow/common/mode_sdc.tcl > $(SLICE_LOGS)/sdc_$*.log 2>&1 || { tail -20 $(SLICE_LOGS)/sdc_$*.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Slice: checks
@@ -187,6 +198,20 @@ early-slice: $(SLICE_DEF)
 -include scripts/checks.mk
 -include model/murphi/model.mk
 
+# ------------------------------------------------------------------------------
+# Slice budgets
+# ------------------------------------------------------------------------------
+# The slice's port budgets link by link, with the clock arrival at the slice
+# pins read from the routed top's tap report.
+SLICE_BUDGETS := $(SLICE_BUILD)/ahq_slice_budgets.sdc
+
+.PHONY: budgets-slice
+budgets-slice: $(SLICE_BUDGETS)
+
+$(SLICE_BUDGETS): scripts/slice_budgets.py $(SLICE_SDC) $(SLICE_LEF) $(TOP_BUILD)/6_final.odb
+	$(PYTHON) scripts/slice_budgets.py --sdc $(SLICE_SDC) --lef $(SLICE_LEF) \
+	    --taps $(TOP_BUILD)/reports/htree_taps_routed.rpt --out $@
+
 ifeq ($(wildcard tb/bench.mk),)
 bench:
 	@echo "bench: tb/bench.mk is missing, so the testbench cannot run"; exit 1
@@ -200,9 +225,9 @@ endif
 # ------------------------------------------------------------------------------
 # Whole runs
 # ------------------------------------------------------------------------------
-# Every hand-off view of both levels: GDS, LEF, Liberty per corner, netlist,
-# SPEF and SDC, in build/ahq_slice and build/ahq.
-all: gds-slice abstract-slice gds-top views-top picture-routed-top
+# Every hand-off view of both levels: GDS, LEF, Liberty per corner, netlists,
+# SPEF and SDC per mode, in build/ahq_slice and build/ahq.
+all: gds-slice views-slice budgets-slice gds-top views-top netlist-top tap-report picture-routed-top
 
 # Sign-off of both levels and the project's own checks. Each runs even when an
 # earlier one fails, and the target fails if any of them did.

@@ -99,7 +99,7 @@ ID    Severity  Failing case                                Fix or reason for no
 R14   high      The port registers were clocked at about    A common delay ahead of the H-tree's first  insertion and port-register
                 450 ps and balanced only against each       split puts the port registers at 600 to     measurement on the routed block, and
                 other, while the traversal unit and the     640 ps, with every endpoint at or under     flat timing with the port constraints.
-                shader scheduler clock theirs near 640 ps.  640 ps. The port budgets are timed against  The clock tree has not been built yet.
+                shader scheduler clock theirs near 640 ps.  640 ps. The port budgets are timed against  Neighbour check on routed K6 (K7).
                 An output launched at 450 ps changed at     a neighbour arrival of 640 ps.
                 the port near 510 ps, before the
                 neighbour's capture at 640 ps, and failed

@@ -80,50 +80,42 @@ slice (S10) and 1.84% on VDD and 1.64% on VSS at the top's own cells (T15).
 The top's drop at the slices' supply joints has no figure yet (Bytownite-AHQ
 specification, section 8).
 
-4 Clock arrival at the neighbours (placeholder)
-===============================================
+4 Clock arrival
+===============
 
-This section keeps its earlier text until it is drawn again from the runs
-of the reworked clock tree.
+The core clock is 1.18 GHz (847 ps) at SS, 0.63 V and 100 C, with 25 ps of
+setup and 8 ps of hold uncertainty. Inside the block it is a scripted H-tree
+on M6 and M7 from the ``clk`` pin, with a common delay ahead of its first
+split, one tap beside each slice clock pin and local trees for the top's
+registers. The tree places every register as late as the 640 ps insertion
+limit allows, and the port registers at the late end of the spread, so that
+they meet neighbours clocked near 640 ps. The structure is given in the
+Bytownite-AHQ specification, section 7.
 
-The block's port delays are constrained against the mean clock arrival of
-its own registers, and its neighbours are expected to launch and capture at
-that arrival. On the routed block (run C7 of the Bytownite-AHQ runs table)
-the core clock reaches the block's registers at the times below after the
-edge at the ``clk`` pin.
+The chip's clock should reach the neighbours' port registers 640 ps (SS)
+after it reaches the ``clk`` pin. The table below gives the arrival of the
+core clock at the block's registers after the edge at the ``clk`` pin, on
+the routed block (runs K6 and K7 of the Bytownite-AHQ runs table), midway
+between the early and the late arrival.
 
 =====================================  =================  =================
 Arrival after the ``clk`` pin          SS (ps)            FF (ps)
 =====================================  =================  =================
-port registers, 799 of them            542.6 to 575.4     337.1 to 361.1
-port registers, mean                   554.3              349.4
-mean over the top's own clock pins     552.3              348.3
-latest clock pin of the block          577.3              368.4
+port registers, 799 of them            595.1 to 620.0     367.5 to 390.8
+port registers, mean                   603.7              378.2
+mean over all registers and SRAMs      584.2              363.0
+latest clock pin of the block          620.0              390.8
 =====================================  =================  =================
 
-The plan placed the port registers between 600 and 640 ps, next to the
-neighbours' 640 ps, but the latest register of the spine's local trees
-limits the common delay. The chip's clock should therefore reach the
-neighbours' port registers about 555 ps (SS) after it reaches the ``clk``
-pin. A neighbour clocked at 640 ps instead would take about 85 ps from the
-block's input paths and give as much to its output paths, and an output of
-the block could then change before the neighbour's hold window has closed.
-
-The core clock is 1.18 GHz (847 ps) at SS, 0.63 V and 100 C, with 25 ps of
-setup and 8 ps of hold uncertainty. Inside the block it is a scripted H-tree
-on M6 and M7 from the ``clk`` pin to one tap buffer beside each slice clock
-pin, with local trees for the spine's registers hung on the row taps. The
-limits and the figures measured on the routed block (run C7, SS) are given
-below. The structure of the tree is given in the Bytownite-AHQ
-specification, section 7.
+The limits and the other figures of the tree are as follows (K7, SS).
 
 ========================================  ==========  ==========
 Figure                                    Limit       Measured
 ========================================  ==========  ==========
-``clk`` pin to any flop or SRAM clock     640 ps      577.3 ps
+``clk`` pin to any flop or SRAM clock     640 ps      620.0 ps
 pin
-spread across the six slice taps          20 ps       6.2 ps
-skew across the two levels                120 ps      70.3 ps
+spread across the six slice taps          20 ps       5.3 ps
+skew across the two levels                120 ps      55.2 ps
 ========================================  ==========  ==========
 
 The APB clock is 200 MHz and asynchronous to the core clock, with a tree of
@@ -153,9 +145,31 @@ not change before its own clock edge plus the 8 ps hold uncertainty. Every
 ready, valid and data output comes straight from a register. ``rst_n`` and
 ``apb_presetn`` are asynchronous and enter synchronizers, so they carry no
 port budget and no hold check. Flat timing of both levels with extracted
-parasitics meets setup at SS (+20.6 ps in functional mode, +310.4 ps in scan
-shift mode) and hold in both modes (+25.6 ps at SS, +10.3 ps at FF), in
-run C7.
+parasitics meets setup at SS (+23.7 ps in functional mode, +187.1 ps in scan
+shift mode) and hold in both modes (+31.3 ps at SS, +10.3 ps at FF), in
+run K7.
+
+Every core-clock port was timed flat across both levels against a neighbour
+edge at 640 ps at SS, and at FF at 397.7 ps, which is 640 ps scaled by the
+block's mean insertion at FF over that at SS (K7). Setup and hold pass at
+every port in both modes at both corners. The worst slacks are listed below.
+
+=======  ======  =======================================  =======================================
+Mode     Corner  Setup                                    Hold
+=======  ======  =======================================  =======================================
+func     SS      +15.7 ps, ``dispatch_ready``             +48.9 ps, ``dispatch_data[139]``
+func     FF      +189.4 ps, ``result1_data[14]``          +18.6 ps, ``dispatch_data[33]``
+shift    SS      over 4 ns                                +45.3 ps, ``scan_out[25]``
+shift    FF      over 5 ns                                +18.6 ps, ``dispatch_data[33]``
+=======  ======  =======================================  =======================================
+
+A neighbour whose clock arrives earlier than 640 ps gives the block's inputs
+that much more time and takes as much from its outputs. One whose clock
+arrives later takes time from the inputs and moves the outputs' hold
+check later. The block's outputs hold against a neighbour edge up to
+48.9 ps later than assumed at SS and 18.6 ps later at FF (K7). The block's
+sign-off constraints reference the same external delays to the mean arrival
+of its own registers (584.2 ps flat at SS in K7).
 
 6 Resets
 ========

@@ -780,18 +780,19 @@ The core clock enters on M7 at the middle of the south edge
 (x = 122.448 um) and is distributed by a scripted H-tree
 (``flow/top/htree.tcl``). The tree runs up the spine to the height of the
 middle slice row, splits there into three branches of equal length, one
-for each row, and ends in one tap buffer beside each slice clock pin. The
-script finds the clock port, the spine's edges, each slice and its clock
-pin, and the head by query, and places every buffer at a computed
-coordinate in the spine. Every buffer of the tree is fixed and kept from
-timing repair. The stages of each port-to-tap path are listed below, from
-the port.
+for each row, and ends in one tap buffer beside each slice clock pin. A
+second branch leaves the root ahead of the common delay and runs up the
+spine to the head. The script finds the clock port, the spine's edges, each
+slice and its clock pin, the head and the port registers by query, and
+places every buffer at a computed coordinate. Every buffer of the tree is
+fixed and kept from timing repair. The stages of each port-to-tap path are
+listed below, from the port.
 
 =================  =======================  =====================================
 Stage              Cell                     Place (um)
 =================  =======================  =====================================
 root               ``BUFx4_ASAP7_75t_L``    at the port, y = 0.54
-common delay       ``BUFx4_ASAP7_75t_L``    two stages in a column above the root
+common delay       ``BUFx4_ASAP7_75t_L``    four stages in a column above the root
 trunk              ``BUFx12f_ASAP7_75t_L``  three repeaters on the spine middle,
                                             y = 4.32, 103.68 and 203.04
 split              ``BUFx12f_ASAP7_75t_L``  one for each row at y = 302.4, the
@@ -805,7 +806,7 @@ tap                ``BUFx12f_ASAP7_75t_L``  1.5 um from the slice clock pin, whi
                                             it drives alone
 =================  =======================  =====================================
 
-Every path therefore has the same ten buffers and the same wire: 302.4 um
+Every path therefore has the same buffers and the same wire: 302.4 um
 from the port to the split, a branch of 205.2 um and about 17 um from the
 row buffer to the tap. The branches to rows 0 and 2 run straight to their
 rows. The branch to the middle row has the same length, because it runs
@@ -815,140 +816,141 @@ carry a non-default rule of double width and spacing on M6 and M7, which
 the router narrows to the minimum width near pins and vias. Clock nets that
 reach no register or macro clock pin are routed on M6 and M7 only.
 
+The head branch starts at the root's output, ahead of the common delay, and
+runs 8.64 um west of the spine middle with seven ``BUFx12f_ASAP7_75t_L``
+repeaters (at most 110 um apart) to the centre of the head's registers
+(x = 105.3, y = 664.8). The head's tree, with 8,464 sinks and four SRAMs,
+is the deepest of the block. Starting ahead of the common delay lets it end
+with the other trees instead of setting their aim.
+
+Every other register, clock gate and SRAM clock pin of the top hangs on one
+of six local trees. Each has a local root (``BUFx12f_ASAP7_75t_L``) below
+which the clock tree builder grows a tree on that net alone, so the H-tree
+is not buffered again. Every clock gate that drives more than five
+registers first gets a tree of its own, so that the local trees see the
+delay behind each gate. The port registers are the registers that meet a
+data port through logic alone (clock, reset and scan ports left out). They
+and the clock gates that clock any of them, or whose enable a port drives,
+are taken into a port tree for each edge, so that they are balanced against
+each other rather than against the spine. The four SRAM clock pins of the head are taken off the clock
+before the trees are built. Each of them then gets a ``BUFx8_ASAP7_75t_L``
+beside its pin, driven from two levels above the nearest ungated leaf of the
+head's tree, so that its 25 fF pin sees about the leaf's arrival without
+loading a leaf. The local trees of the final run (K6) are listed below.
+
+=========  ==================================  ===================  ======  ========
+Tree       Registers                           Driven from          Sinks   Stages
+=========  ==================================  ===================  ======  ========
+row 0      south spine                         row 0 buffer         319     2
+row 1      middle spine                        row 1 buffer         3,911   0
+row 2      upper spine                         row 2 buffer         1,147   3
+south      ingress, ray and commit port        row 0 buffer, root   879     2
+           registers                           beside it
+head       head, batch former, four SRAMs      head branch          8,464   5
+north      dispatch and result port registers  head branch          196     8
+=========  ==================================  ===================  ======  ========
+
+The row trees and the head's tree are matched to the slice's own insertion
+as its timing view gives it (215.4 ps after the mean tap arrival), by
+``BUFx12f_ASAP7_75t_L`` stages between each local root and its tree. A stage
+is kept only if it brings the tree's mean nearer the aim. The head's tree is
+matched after the common delay is set, to the same arrival. The two port
+trees are matched last, so that their latest register ends with the latest
+register of the block, because the outputs must hold past the neighbours'
+later edge (section 7.3). The APB clock has its own tree from the
+``apb_pclk`` port.
+
 The common delay stands between the root and the trunk, ahead of the first
-split, so that it delays every endpoint alike. Its length is set after the
-local trees are built. Stages of about 29 ps (estimate) are added until the
-mean tap arrival reaches 395 ps or the latest spine register reaches
-595 ps in the estimate, whichever comes first. The estimate is held 45 ps
-inside the 640 ps limit because routing made the latest spine register
-about 40 ps later than the estimate in the first routed run (T7). The
-tree took two stages, limited by the latest register.
-
-The spine's registers hang on the row tap nearest them, and the head hangs
-on the top row. Each row buffer drives a local root
-(``BUFx12f_ASAP7_75t_L``) beside it as well as its two taps. Below each local
-root the clock tree builder grows a local tree on that net alone, so the
-H-tree is not buffered again. Every clock gate that drives more than five
-registers first gets a tree of its own (74 gates), so that the local trees
-see the delay behind each gate and balance the gated registers against the
-others. The four SRAM clock pins of the head are taken off the clock before
-the trees are built. Each of them then gets a ``BUFx8_ASAP7_75t_L`` beside
-its pin, driven from two levels above the nearest ungated leaf of the top
-row's tree, so that its 25 fF pin sees about the leaf's arrival without
-loading a leaf.
-
-The local trees are matched to one latency after the tap by
-``BUFx12f_ASAP7_75t_L`` stages between each local root and its tree. The aim
-is the slice's own insertion as its timing view gives it (215.4 ps) or the
-slowest local tree where that is later. A stage is kept only if it brings
-the tree's mean nearer the aim. The slowest tree is row 2, with the head,
-at 246.4 ps (estimate), so all three were matched to that. The local trees
-of the last run (T12) are listed below. The APB clock has its own tree from
-the ``apb_pclk`` port.
-
-=====  ===================================  =======  ===============
-Row    Registers and macro clock pins       Sinks    Matching stages
-=====  ===================================  =======  ===============
-0      south spine, south ports             641      3
-1      middle spine                         4,468    2
-2      upper spine, head, four SRAMs        9,807    0
-=====  ===================================  =======  ===============
-
-The spine's local trees end 24 to 44 ps later after the tap than the
-slice's own tree, because the head's tree reaches 9,800 sinks 100 to 190 um
-from its tap and its gated branches cannot be made shorter. The spine's
-registers therefore sit about 30 ps after the slices' registers, which
-costs hold buffers on paths from the slices into the spine. Delaying the
-six taps by the same amount was tried (T10). It doubled the routed tap
-spread to 15.7 ps and saved only 44 um2 of hold buffers, so the taps are
-left as they are.
+split, so that it delays the taps and every tree below them alike. It is
+derived from the latest register, which must stay within 640 ps. Below the
+common delay, the latest register of the block lies a fixed time after the
+mean tap arrival: the slice's insertion plus 12 ps inside a slice, the
+latest register of each row tree, and for the head trees the slice's
+insertion plus the spread between their mean and their latest register,
+which their matching keeps (24 ps in K6). The largest of these was 239.4 ps
+in K6. Stages are added one at a time while the mean tap arrival plus that
+time stays within 625 ps in the clock tree stage's estimate. The 15 ps kept
+inside the limit cover routing, which moved the latest register 3 ps
+earlier than the estimate in T14 and up to 16 ps later in K4. The tree took
+four stages, for a mean tap arrival of 370.2 ps and a latest register of
+609.6 ps in the estimate.
 
 7.2 Insertion and skew
 ----------------------
 
 The block's port registers talk directly to the traversal unit and the
-shader scheduler, whose clock insertion is near 640 ps. The tree was
-therefore planned to put the port registers close to that arrival, and not
-only close to each other, by a common delay ahead of the H-tree's first
-split. The slice's own tree, built and routed in run S7, gave a mean of
-222 ps from the slice clock pin to its registers and macros at the slow
-corner, so the plan left the top about 405 ps from the port to a slice
-tap.
+shader scheduler, whose clock insertion is near 640 ps. The tree therefore
+puts every register as late as the 640 ps limit allows, and the port
+registers at the late end of the block's spread, by the common delay ahead
+of the H-tree's first split. The spine's trees end with the slices' own
+trees, so paths between the levels see no skew by design.
 
-The table below sets the plan against the measured figures. The taps and
-the local trees were measured by the flow on the final routed top T14
-(latest arrival at SS with the 5% late derate, the slice as its timing
-view). The insertion, skew and port-register figures are from the
-project's clock check C7 on the same routed top, flat across both levels
-with extracted parasitics, which takes the arrival midway between early and
-late so that the derates cancel, and reads each tap at the slice's root
-clock buffer. The slice's own tree is from the slice run S8.
+The table below sets the plan against the measured figures. The taps, the
+local trees and the port registers are from the tap report of the routed
+top K6 (``make tap-report``), which reads the top alone with the slice as
+its timing view. The insertion, skew and slice figures are from the
+project's clock check on the same layout (K7), flat across both levels with
+extracted parasitics. Both take the arrival midway between early and late,
+so that the derates cancel. The slice's own tree is from the slice run S8.
 
 ========================================  ============  =====================  ==========
-Segment                                   Plan (ps)     Measured (ps)          Limit (ps)
+Segment                                   Plan (ps)     Measured at SS (ps)    Limit (ps)
 ========================================  ============  =====================  ==========
-port to slice tap, with the common delay  about 400     341.0 to 347.4 (T14)
+port to slice tap, with the common delay  about 400     377.6 to 382.8 (K6)
 slice, tap to flop or SRAM clock pin      211 to 233    212.1 to 228.4 (S8)
-spine, tap to register or SRAM clock      211 to 233    239.6 to 259.6, mean
-pin                                                     of each row (T14)
-latest spine register or SRAM pin                       618.4 (T14)
-insertion, port to any clock pin          about 620     577.3, late derated    640
-                                                        618.5 (C7)
-port registers                            600 to 640    542.6 to 575.4 (C7)
-arrival spread across the slice taps                    6.4 (T14), 6.2 (C7)    20
-skew across the hierarchy                               70.3 (C7)              120
+slice registers, flat                                   564.8 to 595.8 (K7)
+spine trees, mean of each                               577.6 to 593.6 (K6)
+port registers, 799                       600 to 640    595.1 to 620.0, mean
+                                                        603.7 (K6, K7)
+insertion, port to any clock pin          about 620     620.0, late derated    640
+                                                        660.5 (K7)
+arrival spread across the slice taps                    5.3 (K6, K7)           20
+skew across the hierarchy                               55.2 (K7)              120
 ========================================  ============  =====================  ==========
 
-At the fast corner C7 measured the latest pin at 368.4 ps, a skew of
-50.8 ps and a tap spread of 4.5 ps. The taps of rows 0 and 2 arrive
-together and the middle row about 6 ps later, because its branch doubles
-back on itself.
-
-The port registers are clocked 543 to 575 ps after the port (C7), 25 to
-97 ps earlier than the plan, because the common delay is limited by the
-latest register of the local trees. One more delay stage of about 29 ps
-would put the latest spine register near 650 ps, over the limit.
+The latest pin is a register of the north port tree (``u_result_steer``).
+At FF the port registers lie at 367.5 to 390.8 ps, the latest pin at
+390.8 ps, and the taps spread by 3.5 ps (K7). The taps of the middle row
+arrive about 4 ps after the others, because its branch doubles back on
+itself.
 
 7.3 Port timing
 ---------------
 
-The neighbours launch and capture at about 640 ps. An input launched by a
+The neighbours launch and capture at 640 ps at SS. An input launched by a
 neighbour arrives at the port at 640 ps plus its input delay, and must reach
 a port register before that register's next edge, less the 25 ps setup
 uncertainty. An output must leave its register and reach the port before the
-neighbour's next edge less its output delay and the uncertainty. With the
-port registers at 620 ps, the time left inside the block is as follows.
+neighbour's next edge less its output delay and the uncertainty, and must
+not change before the neighbour's edge plus the 8 ps hold uncertainty. With
+the port registers at 595 to 620 ps (K6), the time left inside the block is
+as follows.
 
 ============================  ==========  ===============  ================
 Interface                     Delay (ps)  Input path (ps)  Output path (ps)
 ============================  ==========  ===============  ================
-``ingress*_``, ``ray_``       340         462              502
-``commit*_``                  380         422              462
-``dispatch_``, ``result*_``   425         377              417
+``ingress*_``, ``ray_``       340         437 to 462       502 to 527
+``commit*_``                  380         397 to 422       462 to 487
+``dispatch_``, ``result*_``   425         352 to 377       417 to 442
 ============================  ==========  ===============  ================
 
-The input path is 620 + 847 - 25 - 640 - delay, and the output path is
-640 + 847 - 25 - delay - 620, each including the register's own clock-to-Q
-or setup time. Had the port registers been left at the 450 ps of a tree
-balanced only within the block, the input paths would be 170 ps shorter, and
-an output launched at 450 ps would change at the port near 510 ps, well
-before the neighbour's capture at 640 ps, and fail hold. With the port
-registers at 600 ps, an output needs 48 ps of clock-to-Q and wire to hold
-against the neighbour's edge plus the 8 ps hold uncertainty.
+The input path is register + 847 - 25 - 640 - delay, and the output path is
+640 + 847 - 25 - delay - register, each including the register's own
+clock-to-Q or setup time. An output launched at 620 ps holds against the
+neighbour's edge if its clock-to-Q and wire take at least 28 ps.
 
 The constraints reference the port delays to the mean clock arrival of the
-block's own registers. The common delay was meant to put that mean within
-20 ps of the neighbours' edge, so that the constraints match the table. In
-C5 the mean over the top's own 14,916 clock pins was 553.8 ps at SS, 86 ps
-before the neighbours' 640 ps, so the port delays of the routed block are
-timed against a neighbour edge at about 554 ps, and the table above holds
-for port registers at that time rather than at 620 ps. Read flat, the mean takes in the
-34,692 slice registers as well and falls to 533.6 ps, which moves every
-port delay 20.2 ps earlier than in the top's own timing (section 9.5). At the fast corner the gap is 15 ps.
-The layout flow therefore repairs hold on the core inputs against a
-reference 25 ps earlier than the constraints give (``flow/top/port_margin.tcl``),
-and flat hold at the fast corner is met with 10.3 ps to spare (C7). Sign-off
-reads the constraints unchanged.
+block's registers. Flat at SS that mean is 584.2 ps in K7, 56 ps before the
+neighbours' edge, so the constraints give the inputs 56 ps less and the
+outputs 56 ps more than the table. The project's neighbour check
+(``make neighbour-timing``) times every core-clock port flat against the
+neighbours' edge itself, with the budgets above, minimum delays of 0 ps and
+the constraints' uncertainties and derates. At FF the neighbours' edge is
+taken at 640 ps scaled by the block's mean insertion at FF over that at SS
+(397.7 ps in K7). In K7 every port passes in both modes at both corners,
+with 15.7 ps of setup (``dispatch_ready``, SS) and 18.6 ps of hold
+(``dispatch_data``, FF) in the worst case. The layout flow repairs hold
+against the constraints as they stand.
 
 APB inputs and outputs are timed on the APB clock with 2.0 ns of external
 delay in its 5 ns period. The reset ports are asynchronous and enter
@@ -1141,10 +1143,32 @@ its drop stays local, while the top spreads six and a half times that current
 over tens of micrometres from each bump. With single feed points at the plan's
 242 mW of SRAM power the top alone reached about 2.2% (Bytownite-AHQ design
 review, R11), which is why the top takes five sixths of the limit. The slice
-uses 54% of its share and the top's own cells 74% of theirs. The top's drop at
-the slice joints, which adds to the slice's own, has not been measured with
-each slice's current spread over its joints, and stands as an open sign-off
-item.
+uses 54% of its share and the top's own cells 74% of theirs.
+
+The sign-off analysis draws each slice's whole current along one line across
+the slice's middle, so the top's drop at the slice joints is computed by the
+project's own static analysis (``make check-ir-top``). It takes the top's
+straps and vias from the routed layout with the kit's resistances, feeds the
+grid at the bump points of the sign-off configuration, and loads it with the
+power of both sign-off runs at the typical corner (0.7 V). Each slice cell
+loads the nearest of the slice's M5-M6 joints, each slice macro the joints
+over its footprint, and the top's cells their rails. With the layout of T15
+the top's drop is 3.00% (VDD) and 6.27% (VSS) at the bottom edge of slices 0
+and 1, above its 2.5% share. The lowest VSS bump row lies 50 um above that
+edge and the lowest VSS M8 strap 15 um above it, while the three register
+files along the bottom of each slice draw about 50 mA of its 130 mA within
+40 um of the edge. Slices 2 to 5 read 1.80 to 2.06% (VDD) and 2.40 to 2.52%
+(VSS). The grid therefore misses its share at the die's bottom edge, and the
+miss is an open item. The table below gives the drop of each level and their
+sum.
+
+=============  =========  ==========  ===========================================
+Level          VDD        VSS         Run
+=============  =========  ==========  ===========================================
+slice          0.27%      0.27%       S10, sign-off (worse rail)
+top            3.00%      6.27%       check-ir-top, layout and power of T15
+sum            3.26%      6.53%       limit 3%
+=============  =========  ==========  ===========================================
 
 Slices carry M1 and M2 rails, M3 straps 0.09 um wide at a 5.4 um pitch and
 M5 straps 0.12 um wide at a 2.7 um pitch for each pair of nets, and the M5
@@ -1377,23 +1401,26 @@ The figures on the routed tops of T12 (run C5) and of the final T14 (run
 C7) with the slice of S8 are listed below. Every check was also seen to fail
 once on a bad input, as the run record of the project's checks gives.
 
-=====================================  ==========  =============  =============
-Check                                  Limit       C5 (T12)       C7 (T14)
-=====================================  ==========  =============  =============
-setup, SS, functional                  >= 0        +16.8 ps       +20.6 ps
-setup, SS, scan shift                  >= 0        +295.3 ps      +310.4 ps
-hold, SS, both modes                   >= 0        +8.9 ps        +25.6 ps
-hold, FF, both modes                   >= 0        -9.9 ps        +10.3 ps
-insertion, latest clock pin            <= 640 ps   579.6 ps       577.3 ps
-skew across the hierarchy              <= 120 ps   70.7 ps        70.3 ps
-tap spread                             <= 20 ps    5.1 ps         6.2 ps
-slice utilization                      62%         62.05%         62.05%
-SLVT share                             <= 32%      10.40%         10.47%
-hold buffers                           < 7%        6.10%          6.33%
-=====================================  ==========  =============  =============
+=====================================  ==========  =============  =============  =============
+Check                                  Limit       C5 (T12)       C7 (T14)       K7 (K6)
+=====================================  ==========  =============  =============  =============
+setup, SS, functional                  >= 0        +16.8 ps       +20.6 ps       +23.7 ps
+setup, SS, scan shift                  >= 0        +295.3 ps      +310.4 ps      +187.1 ps
+hold, SS, both modes                   >= 0        +8.9 ps        +25.6 ps       +31.3 ps
+hold, FF, both modes                   >= 0        -9.9 ps        +10.3 ps       +10.3 ps
+insertion, latest clock pin            <= 640 ps   579.6 ps       577.3 ps       620.0 ps
+skew across the hierarchy              <= 120 ps   70.7 ps        70.3 ps        55.2 ps
+tap spread                             <= 20 ps    5.1 ps         6.2 ps         5.3 ps
+slice utilization                      62%         62.05%         62.05%         62.05%
+SLVT share                             <= 32%      10.40%         10.47%         10.57%
+hold buffers                           < 7%        6.10%          6.33%          6.30%
+neighbour ports, both modes            >= 0        --             --             +15.7 ps
+=====================================  ==========  =============  =============  =============
 
 Flat hold at FF was missed in C5 by 9.9 ps on 21 input port registers of
 ``u_ingress`` and of the batch former's issue stage, for the reason given in
-section 7.3. With the port margin of the layout flow every check passes in
-C7. The top's own hold buffers are 8.97% of its cell area in C7, while the
-whole design is within the limit.
+section 7.3. A port margin in the layout flow made every check pass in C7.
+The clock structure of section 7.1 removed the cause, and the margin with it,
+and every check passes in K7 on the routed top K6, the neighbour check of
+section 7.3 included. The top's own hold buffers are 8.89% of its cell area
+in K7 (8.97% in C7), while the whole design is within the limit.

@@ -21,7 +21,10 @@ checks of both levels, and B rows testbench, mutant and coverage runs. Rows
 S5, S7, S9, S10 and T15 are whole sign-off runs on extracted parasitics.
 S10 ran on commit bdd42b7 and T15 on commit a66f5bc, and their figures are
 in signoff.csv. The two M1 rows are one ``make signoff`` run of a clean
-clone of commit f84377e (make_signoff.rst). The other runs used the working tree between the commits
+clone of commit f84377e (make_signoff.rst). K rows are the top's new clock
+tree and its checks, on the working tree after f84377e; the times of the K
+rows are approximate, read from the run folders. Hold in the K check rows
+is the worst of flat hold and the neighbour check. The other runs used the working tree between the commits
 named in their records. The record named in the last column gives each
 run's cause, fix and report lines.
 
@@ -70,6 +73,13 @@ T15  07:35  ahq (6)     sign-off     +34.0     0         +11.6      --         0
 T16  07:44  ahq (6)     rtl check    --        --        --         --         --   --          top_route.rst
 M1   14:02  ahq_slice   sign-off     +33.4     0         +5.8       --         0    4,708       make_signoff.rst
 M1   14:02  ahq (6)     sign-off     +34.0     0         +11.6      --         0    11,580      make_signoff.rst
+K1   14:45  both (T14)  neighbour    -18.3     --        -22.8      --         --   39,830      top_clock.rst
+K4   15:00  ahq (6)     final        --        0         --         none       0    --          top_clock.rst
+K5   15:05  both (K4)   flat checks  +21.2     0         -1.2       --         --   --          top_clock.rst
+K6   15:14  ahq (6)     final        +37.4     0         +8.1       none       0    --          top_clock.rst
+K7   15:17  both (K6)   flat checks  +23.7     0         +10.3      --         --   39,808      top_clock.rst
+K10  15:35  both (K9)   flat checks  +17.8     0         +2.5       --         --   --          top_clock.rst
+K12  15:47  both (K11)  flat checks  +23.7     0         +10.3      --         --   39,808      top_clock.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records

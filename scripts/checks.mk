@@ -2,7 +2,7 @@
 # checks.mk   The project's own checks of the routed design
 # ==============================================================================
 
-.PHONY: own-checks flat-timing clock-check check-utilization check-slvt check-hold-buffers check-slice-feed
+.PHONY: own-checks flat-timing neighbour-timing clock-check check-utilization check-slvt check-hold-buffers check-slice-feed check-ir-top
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -54,6 +54,18 @@ flat-timing:
 	$(call flat_session,flat_timing,shift,fast) \
 	exit $$status
 
+# The fast session of each mode reads the slow session's mean insertion, so
+# slow runs first and a mean left from an earlier run is removed.
+neighbour-timing:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/neighbour_*_slow_mean.txt
+	@status=0; \
+	$(call flat_session,neighbour_timing,func,slow) \
+	$(call flat_session,neighbour_timing,func,fast) \
+	$(call flat_session,neighbour_timing,shift,slow) \
+	$(call flat_session,neighbour_timing,shift,fast) \
+	exit $$status
+
 clock-check:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
@@ -72,8 +84,7 @@ check-utilization check-slvt check-hold-buffers:
 # ------------------------------------------------------------------------------
 # Supply joints of the slices
 # ------------------------------------------------------------------------------
-# Stands in for the top's static drop at the slices, which sign-off judges with
-# each slice's current drawn along one line across its middle.
+# Every joint between the top grid and each slice's M5 straps is present.
 check-slice-feed:
 	@mkdir -p $(CHECK_DIR)
 	@FEED_DEF=$(CHECK_TOP_DEF) FEED_SLICE_LEF=$(CHECK_SLICE_LEF) \
@@ -82,8 +93,27 @@ check-slice-feed:
 	test $$status -eq 0 && grep -qE '^[0-9]+ passed, 0 failed$$' $(CHECK_DIR)/$@.log
 
 # ------------------------------------------------------------------------------
+# Static drop of the top
+# ------------------------------------------------------------------------------
+# Each slice's current, from the slice's own power report, enters the top grid
+# at its M5-M6 joints. The sign-off analysis draws it along one line across
+# the slice instead.
+CHECK_TOP_RUN   ?= build/signoff/ahq
+CHECK_SLICE_RUN ?= build/signoff/ahq_slice
+CHECK_IR_TOP    := $(PYTHON) scripts/ir_top.py --top-def $(CHECK_TOP_DEF) --slice-def $(CHECK_SLICE_DEF) \
+                       $(addprefix --lef ,$(CHECK_LEFS)) --tech-lef $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
+                       --layer-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+                       --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib \
+                       --top-config signoff/ahq.toml --slice-config signoff/ahq_slice.toml \
+                       --top-run $(CHECK_TOP_RUN) --slice-run $(CHECK_SLICE_RUN) --drops $(CHECK_DIR)/ir_top
+
+check-ir-top:
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_LIMIT) $(CHECK_IR_TOP) | tee $(CHECK_DIR)/$@.txt
+
+# ------------------------------------------------------------------------------
 # All of them
 # ------------------------------------------------------------------------------
 own-checks:
-	@$(MAKE) --no-print-directory -k flat-timing clock-check check-utilization check-slvt check-hold-buffers \
-	    check-slice-feed
+	@$(MAKE) --no-print-directory -k flat-timing neighbour-timing clock-check check-utilization check-slvt check-hold-buffers \
+	    check-slice-feed check-ir-top

@@ -2,17 +2,11 @@
 # eco.tcl   Slice repair on extracted wires after routing
 # ==============================================================================
 
+source flow/common/level.tcl
+
 # Hold is repaired at the fast corner as well as the slow one.
-set load_corners {slow fast}
-source flow/common/load.tcl
-source flow/common/stage.tcl
-open_stage 5_route
-read_timing_setup constraints/ahq_slice_func.sdc
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc constraints/ahq_slice_func.sdc
-free_scan_enable
-set_dont_use $dont_use_cells
+start_stage slice 5_route {slow fast}
+read_sdc_after_tree slice
 set_routing_layers -signal M2-M5 -clock M2-M5
 
 set block [ord::get_db_block]
@@ -35,7 +29,7 @@ set before [cell_states]
 # ------------------------------------------------------------------------------
 # The global-route estimate priced a few long nets of small drivers below
 # their extracted load, so slews and hold are checked again on real wires.
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_extraction $build_dir/ahq_slice.spef
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -hold_margin 5
@@ -81,7 +75,7 @@ check_placement -verbose
 # Timing
 # ------------------------------------------------------------------------------
 save_stage 6_final
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_extraction $build_dir/ahq_slice.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -94,13 +88,8 @@ report_design_area
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
-set drc_file [open $report_dir/eco_drc.rpt]
-set violations [regexp -all {violation type:} [read $drc_file]]
-close $drc_file
-set setup [worst_slack -max]
-set hold  [worst_slack -min]
-set slews [sta::max_slew_violation_count]
-set loads [sta::max_capacitance_violation_count]
+set violations [router_violations $report_dir/eco_drc.rpt]
+lassign [timing_misses] setup hold slews loads
 puts [format "final: %d violations, setup %.1f ps, hold %.1f ps, %d slew and %d load limits over" \
     $violations $setup $hold $slews $loads]
 if {$violations > 0 || $setup < 0 || $hold < 0 || $slews > 0 || $loads > 0} {

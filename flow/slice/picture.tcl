@@ -2,13 +2,7 @@
 # picture.tcl   Layout picture of a stage's DEF
 # ==============================================================================
 
-source flow/common/platform.tcl
-
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-read_def $::env(PICTURE_DEF)
+source flow/common/picture_views.tcl
 
 # Supply wires would hide the cells, so the picture leaves them out.
 save_image -resolution 0.1 \

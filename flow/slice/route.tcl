@@ -2,18 +2,11 @@
 # route.tcl   Slice global and detailed routing
 # ==============================================================================
 
+source flow/common/level.tcl
+
 # Hold is repaired at the fast corner as well as the slow one.
-set load_corners {slow fast}
-source flow/common/load.tcl
-source flow/common/stage.tcl
-open_stage 4_cts
-read_timing_setup constraints/ahq_slice_func.sdc
-free_scan_enable
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc constraints/ahq_slice_func.sdc
-free_scan_enable
-set_dont_use $dont_use_cells
+start_stage slice 4_cts {slow fast}
+read_sdc_after_tree slice
 
 # ------------------------------------------------------------------------------
 # Global route
@@ -43,7 +36,7 @@ check_placement -verbose
 # Timing
 # ------------------------------------------------------------------------------
 save_stage 5_route
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_extraction $build_dir/5_route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -56,11 +49,10 @@ report_design_area
 # Verdict
 # ------------------------------------------------------------------------------
 # Slack and electrical limits on extracted wires are the next stage's work.
-set drc_file [open $report_dir/route_drc.rpt]
-set violations [regexp -all {violation type:} [read $drc_file]]
-close $drc_file
+set violations [router_violations $report_dir/route_drc.rpt]
+lassign [timing_misses] setup hold slews loads
 puts [format "route: %d violations, setup %.1f ps, hold %.1f ps, %d slew and %d load limits over" \
-    $violations [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    $violations $setup $hold $slews $loads]
 if {$violations > 0} {
     error "route: the router left violations"
 }

@@ -38,7 +38,7 @@ foreach inst [$htree_block getInsts] {
     }
 }
 lappend gated_nets [[[$htree_block findBTerm apb_pclk] getNet] getName]
-set local_names [lmap net [dict values $local_nets] { $net getName }]
+set local_names [lmap net [concat [dict values $local_nets] [dict values $head_nets]] { $net getName }]
 puts "cts: [llength $gated_nets] gated and APB nets, local trees on $local_names"
 
 # The stage's hook may add the router's own options to tree_options.
@@ -57,11 +57,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # The slice's view gives the delay of its own tree from the clock pin at the
 # sharpest edge, within a few ps of the mean over its registers and macros,
-# whose latest lie about 12 ps later. The local trees are matched to that
-# mean or to the slowest of them. The common delay then moves the taps
-# toward 395 ps, as far as the latest register stays inside the 640 ps
-# limit. Routing made the latest register 40 ps later than this estimate, so
-# it is held to 595 ps here.
+# whose latest lie about 12 ps later. Every local tree but the port trees is
+# matched to that mean. The common delay then moves every register as late
+# as the latest stays at 625 ps in this estimate, 15 ps inside the limit,
+# which routing used up to 16 ps of (K4). The port trees are matched last so
+# that their latest register ends with the latest of the others, because the
+# neighbours' edge at 640 ps is later than every register.
 set view_file [open $::env(SLICE_LIB_SLOW)]
 set view_text [read $view_file]
 close $view_file
@@ -69,10 +70,12 @@ if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*val
         $view_text -> slice_tree]} {
     error "cts: no max_clock_tree_path for the clock pin in $::env(SLICE_LIB_SLOW)"
 }
-set slice_latest [expr {$slice_tree + 12.0}]
 puts "cts: slice tree $slice_tree ps from the slice view"
-htree_match_local $slice_tree
-htree_common_delay 395.0 595.0 $slice_latest
+set port_nets [dict create south [dict get $local_nets south] north [dict get $head_nets north]]
+htree_match [dict remove $local_nets south] [expr {[htree_tap_mean] + $slice_tree}]
+htree_common_delay 625.0 $slice_tree 12.0
+htree_match [dict remove $head_nets north] [expr {[htree_tap_mean] + $slice_tree}]
+htree_match $port_nets [expr {[htree_tap_mean] + $latest_offset}] htree_latest
 htree_write_report $report_dir/htree_taps.rpt $slice_tree
 report_clock_latency -include_internal_latency -corner slow -digits 1
 report_clock_latency -include_internal_latency -corner fast -digits 1
@@ -85,7 +88,6 @@ report_clock_latency -include_internal_latency -corner fast -digits 1
 set ::clock_tree_built 1
 read_sdc constraints/ahq_func.sdc
 free_scan_enable
-source flow/top/port_margin.tcl
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement

@@ -2,29 +2,17 @@
 # final.tcl  Timing ECO on the routed top and final database
 # ============================================================================
 
-set load_corners {slow fast}
-source flow/top/views.tcl
-source flow/common/stage.tcl
-open_stage 5_route
-read_timing_setup constraints/ahq_func.sdc
-set ::clock_tree_built 1
-read_sdc constraints/ahq_func.sdc
-free_scan_enable
-source flow/top/port_margin.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
-set_routing_layers -signal M2-M7 -clock M6-M7
+source flow/common/level.tcl
 
-proc route_misses {} {
-    list [worst_slack -max] [worst_slack -min] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
-}
+start_stage top 5_route {slow fast}
+read_sdc_after_tree top
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $rcx_rules
-lassign [route_misses] setup hold slews loads
+read_extraction $build_dir/ahq.spef
+lassign [timing_misses] setup hold slews loads
 puts [format "final: routed setup %.1f ps, hold %.1f ps, %d slew and %d load limits over" \
     $setup $hold $slews $loads]
 
@@ -48,8 +36,8 @@ while {($setup < 0 || $hold < 0 || $slews > 0 || $loads > 0) && $rounds < 2} {
     detailed_route -output_drc $report_dir/final_drc.rpt -droute_end_iter 64
     filler_placement $filler_cells
     global_connect
-    extract_parasitics -for_timing -ext_model_file $rcx_rules
-    lassign [route_misses] setup hold slews loads
+    read_extraction $build_dir/ahq.spef
+    lassign [timing_misses] setup hold slews loads
     puts [format "final: ECO round %d, setup %.1f ps, hold %.1f ps, %d slew and %d load limits over" \
         $rounds $setup $hold $slews $loads]
 }
@@ -77,9 +65,7 @@ report_design_area
 # Verdict
 # ----------------------------------------------------------------------------
 set drc_report [expr {$rounds > 0 ? "$report_dir/final_drc.rpt" : "$report_dir/route_drc.rpt"}]
-set drc_file [open $drc_report]
-set violations [regexp -all {violation type:} [read $drc_file]]
-close $drc_file
+set violations [router_violations $drc_report]
 puts [format "final: %d ECO rounds, %d violations, setup %.1f ps, hold %.1f ps, %d slew and %d load limits over" \
     $rounds $violations $setup $hold $slews $loads]
 if {$violations > 0 || $setup < 0 || $hold < 0 || $slews > 0 || $loads > 0} {

@@ -9,10 +9,10 @@ set htree_dbu   [$htree_block getDbUnitsPerMicron]
 set htree_cells {}
 set local_stages {}
 
-# Fixed cells in the spine and head: taps, endcaps and macros
+# Fixed cells in the spine and head: taps, endcaps and SRAMs
 set htree_taken {}
 foreach inst [$htree_block getInsts] {
-    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    if {[$inst isFixed] && [[$inst getMaster] getName] ne "ahq_slice"} {
         set box [$inst getBBox]
         lappend htree_taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -184,14 +184,67 @@ foreach y $row_y {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Registers that meet a data port through logic alone, found by the timer.
+# Clock, reset and scan ports meet no neighbour and are left out.
+set port_excluded {clk apb_pclk rst_n apb_presetn scan_en scan_in* scan_out*}
+proc htree_data_ports {ports} {
+    set kept {}
+    foreach port $ports {
+        set data 1
+        foreach pattern $::port_excluded {
+            if {[string match $pattern [get_name $port]]} {
+                set data 0
+            }
+        }
+        if {$data} {
+            lappend kept $port
+        }
+    }
+    return $kept
+}
+set port_cells {}
+foreach pin [concat [get_fanout -from [htree_data_ports [all_inputs]] -endpoints_only] \
+                    [get_fanin -to [htree_data_ports [all_outputs]] -startpoints_only]] {
+    if {![get_property $pin is_port]} {
+        dict set port_cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+}
+
+# A register meets a port itself, and a clock gate through a register that it
+# clocks, so that gated port registers move with their gate.
+proc htree_meets_port {inst} {
+    if {[dict exists $::port_cells [$inst getName]]} {
+        return 1
+    }
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $::port_cells [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# ----------------------------------------------------------------------------
 # Sinks
 # ----------------------------------------------------------------------------
 # Slice pins go to the taps and SRAM clock pins wait for the register tree,
-# which the tree builder would otherwise give a macro tree of its own. Every
-# other sink joins the local tree of the nearest row, and the head joins the
-# top row.
-set sram_pins  {}
+# which the tree builder would otherwise give a macro tree of its own. The
+# port registers of each edge, with the clock gates that clock any of them,
+# get a local tree of their own, the head's registers another, and every
+# other sink joins the local tree of the nearest row.
+set die_middle_y [expr {[htree_um [[$htree_block getDieArea] yMax]] / 2.0}]
+set sram_pins   {}
 set local_sinks {}
+set head_sinks  {}
 foreach iterm [$clock_net getITerms] {
     set inst   [$iterm getInst]
     set master [$inst getMaster]
@@ -206,18 +259,51 @@ foreach iterm [$clock_net getITerms] {
     }
     lassign [$iterm getAvgXY] found x y
     set y [htree_um $y]
-    set nearest 0
-    if {$y >= $head_bottom} {
-        set nearest [expr {$rows - 1}]
+    if {[htree_meets_port $inst]} {
+        if {$y < $die_middle_y} {
+            dict lappend local_sinks south $iterm
+        } else {
+            dict lappend head_sinks north $iterm
+        }
+    } elseif {$y >= $head_bottom} {
+        dict lappend head_sinks head $iterm
     } else {
+        set nearest 0
         for {set row 1} {$row < $rows} {incr row} {
             if {abs($y - [lindex $row_y $row]) < abs($y - [lindex $row_y $nearest])} {
                 set nearest $row
             }
         }
+        dict lappend local_sinks $nearest $iterm
     }
-    dict lappend local_sinks $nearest $iterm
     $iterm disconnect
+}
+puts [format "htree: %d port registers on the south tree, %d on the north tree, %d head registers" \
+    [llength [dict get $local_sinks south]] [llength [dict get $head_sinks north]] [llength [dict get $head_sinks head]]]
+
+# Centre of a group of sinks, in um
+proc htree_centre {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    list [htree_um [expr {$sum_x / $count}]] [htree_um [expr {$sum_y / $count}]]
+}
+
+# Local root beside x y, driven from a net of the H-tree, with its sinks
+proc htree_local_root {key net x y sinks} {
+    set local [htree_buffer htree_local_$key $::drive_cell $x $y]
+    htree_load $local $net
+    set local_net [htree_net htree_local_${key}_net]
+    htree_drive $local $local_net
+    foreach iterm $sinks {
+        $iterm connect $local_net
+    }
+    return $local_net
 }
 
 # ----------------------------------------------------------------------------
@@ -284,17 +370,19 @@ for {set row 0} {$row < $rows} {incr row} {
         dict set tap_nets $index $tap_net
     }
 
-    set local [htree_buffer htree_local_$row $drive_cell [expr {$spine_middle + $cell_pitch}] $target]
-    htree_load $local $row_net
-    set local_net [htree_net htree_local_${row}_net]
-    htree_drive $local $local_net
-    foreach iterm [dict get $local_sinks $row] {
-        $iterm connect $local_net
-    }
-    dict set local_nets $row $local_net
+    dict set local_nets $row [htree_local_root $row $row_net [expr {$spine_middle + $cell_pitch}] $target \
+        [dict get $local_sinks $row]]
     puts [format "htree: row %d at y %.3f, turn at y %.3f, %d local sinks" \
         $row $target $turn_y [llength [dict get $local_sinks $row]]]
+    if {$row == 0} {
+        set south_row_net $row_net
+    }
 }
+
+# The south port registers hang on the row buffer of the first row, through
+# a local root beside it, so that their wire does not load the row's taps.
+dict set local_nets south [htree_local_root south $south_row_net [expr {$spine_middle - $cell_pitch}] \
+    [lindex $row_y 0] [dict get $local_sinks south]]
 
 # ----------------------------------------------------------------------------
 # Delay stage
@@ -314,6 +402,33 @@ set tap_pins [lmap net [dict values $tap_nets] {
 }]
 set delay_stages 1
 htree_splice htree_delay_0 $delay_cell $root_net
+set head_start_net [[[$htree_block findInst htree_delay_0] findITerm A] getNet]
+
+# ----------------------------------------------------------------------------
+# Head branch
+# ----------------------------------------------------------------------------
+# The head's tree is deeper than the others, so its branch leaves the root
+# ahead of the common delay and runs up the spine beside the trunk, with a
+# repeater at least every segment_max. Its own matching stages then bring the
+# head's registers to the others' arrival. The north port registers hang on
+# the same branch.
+lassign [htree_centre [dict get $head_sinks head]] head_x head_y
+set branch_x [expr {$spine_middle - 4 * $cell_pitch}]
+set segments [expr {int(ceil(($head_y - $trunk_start) / $segment_max))}]
+set previous_net $head_start_net
+for {set segment 0} {$segment < $segments} {incr segment} {
+    set y [expr {$trunk_start + $segment * ($head_y - $trunk_start) / $segments}]
+    set repeater [htree_buffer htree_head_$segment $drive_cell $branch_x $y]
+    htree_load $repeater $previous_net
+    set previous_net [htree_net htree_head_${segment}_net]
+    htree_drive $repeater $previous_net
+}
+set head_nets {}
+dict set head_nets head [htree_local_root head $previous_net $head_x $head_y [dict get $head_sinks head]]
+lassign [htree_centre [dict get $head_sinks north]] x y
+dict set head_nets north [htree_local_root north $previous_net $x $y [dict get $head_sinks north]]
+puts [format "htree: head branch of %d repeaters to x %.3f y %.3f" $segments $head_x $head_y]
+
 estimate_parasitics -placement
 set stage_delay [expr {[htree_arrival htree_delay_0/Y] - [htree_arrival htree_root/Y]}]
 puts [format "htree: tap arrival %.1f ps with one delay stage of %.1f ps" [htree_tap_mean] $stage_delay]
@@ -358,11 +473,10 @@ proc htree_ungated_leaves {net} {
 }
 
 # Each SRAM clock pin gets a buffer of its own beside it, driven from two
-# levels ahead of the nearest ungated leaf of the top row's local tree. Its
+# levels ahead of the nearest ungated leaf of the head's tree. Its
 # heavy clock pin then sees about the leaf's arrival without loading a leaf.
 proc htree_hang_srams {} {
-    set row [expr {$::rows - 1}]
-    set leaves [htree_ungated_leaves [dict get $::local_nets $row]]
+    set leaves [htree_ungated_leaves [dict get $::head_nets head]]
     set count 0
     foreach sram_pin $::sram_pins {
         lassign [$sram_pin getAvgXY] found sram_x sram_y
@@ -400,30 +514,26 @@ proc htree_hang_srams {} {
     }
 }
 
-# The local trees are delayed to one latency after the tap, the slice's own
-# mean insertion or the slowest local tree where that is later, by stages
-# between each local root and its tree. A stage stays only if it brings the
-# tree's mean nearer the aim. Delaying the taps as well, to meet a
-# slower local tree, was tried: the extra stages at the spine edges doubled
-# the routed tap spread, so the taps are left as they are.
-proc htree_match_local {slice_tree} {
-    set tap_mean [htree_tap_mean]
-    set aim $slice_tree
-    dict for {row net} $::local_nets {
-        set aim [expr {max($aim, [htree_mean [htree_sinks $net]] - $tap_mean)}]
-    }
-    set local_target [expr {$tap_mean + $aim}]
-    dict for {row net} $::local_nets {
+# Each local tree is delayed by stages between its local root and its tree,
+# until its mean, or its latest register for the port trees, reaches the
+# aim. A stage stays only if it brings the tree nearer the aim. The trees of
+# the head branch are matched once the common delay is in place.
+proc htree_latest {pins} {
+    tcl::mathfunc::max {*}[lmap pin $pins { htree_arrival $pin }]
+}
+
+proc htree_match {trees target {measure htree_mean}} {
+    dict for {key net} $trees {
         set sinks [htree_sinks $net]
         set stages 0
-        set deficit [expr {$local_target - [htree_mean $sinks]}]
-        while {$deficit > 0 && $stages < 12} {
-            set buffer [htree_splice htree_match_${row}_$stages $::drive_cell $net]
+        set deficit [expr {$target - [$measure $sinks]}]
+        while {$deficit > 0 && $stages < 16} {
+            set buffer [htree_splice htree_match_${key}_$stages $::drive_cell $net]
             set_dont_touch [get_cells [$buffer getName]]
             incr stages
             estimate_parasitics -placement
             set before $deficit
-            set deficit [expr {$local_target - [htree_mean $sinks]}]
+            set deficit [expr {$target - [$measure $sinks]}]
             if {-$deficit > $before} {
                 htree_unsplice $buffer $net
                 incr stages -1
@@ -431,10 +541,10 @@ proc htree_match_local {slice_tree} {
                 break
             }
         }
-        dict set ::local_stages $row $stages
+        dict set ::local_stages $key $stages
+        puts [format "htree: local tree %s matched with %d stages, %s %.1f ps against %.1f ps" \
+            $key $stages [string range $measure 6 end] [$measure $sinks] $target]
     }
-    set ::local_aim $aim
-    puts [format "htree: local trees matched to %.1f ps after the tap" $aim]
 }
 
 proc htree_write_report {file_name slice_tree} {
@@ -463,30 +573,30 @@ proc htree_write_report {file_name slice_tree} {
     puts $report ""
     puts $report "Local trees (slow corner, mean over registers and macro clock pins)"
     puts $report ""
-    puts $report [format "%-4s %7s %10s %10s %10s %12s %8s" row sinks "first" "mean" "last" "mean - tap" stages]
+    puts $report [format "%-6s %7s %10s %10s %10s %12s %8s" tree sinks "first" "mean" "last" "mean - tap" stages]
     set tap_mean [htree_tap_mean]
-    dict for {row net} $::local_nets {
+    dict for {row net} [dict merge $::local_nets $::head_nets] {
         set sinks [htree_sinks $net]
         set arrivals [lsort -real [lmap pin $sinks { htree_arrival $pin }]]
         set mean [htree_mean $sinks]
-        puts $report [format "%-4d %7d %10.1f %10.1f %10.1f %12.1f %8d" $row [llength $sinks] \
+        puts $report [format "%-6s %7d %10.1f %10.1f %10.1f %12.1f %8d" $row [llength $sinks] \
             [lindex $arrivals 0] $mean [lindex $arrivals end] [expr {$mean - $tap_mean}] \
             [dict get $::local_stages $row]]
     }
     puts $report ""
-    puts $report [format "slice tree %.1f ps after the tap, local trees matched to %.1f ps" $slice_tree $::local_aim]
+    puts $report [format "slice tree %.1f ps after the tap, every local tree matched to it" $slice_tree]
     puts $report ""
     puts $report "Latest local sinks (slow corner)"
     puts $report ""
     set latest {}
-    dict for {row net} $::local_nets {
+    dict for {row net} [dict merge $::local_nets $::head_nets] {
         foreach pin [htree_sinks $net] {
             lappend latest [list [htree_arrival $pin] $row $pin]
         }
     }
     foreach item [lrange [lsort -real -decreasing -index 0 $latest] 0 9] {
         lassign $item arrival row pin
-        puts $report [format "%10.1f  row %d  %s" $arrival $row $pin]
+        puts $report [format "%10.1f  %-6s %s" $arrival $row $pin]
     }
 
     puts $report ""
@@ -501,24 +611,35 @@ proc htree_write_report {file_name slice_tree} {
     close $report
 }
 
-# Completes the common delay, so that the mean tap arrival comes near the aim
-# while the latest register, inside a slice or on a local tree, stays within
-# the limit.
-proc htree_common_delay {tap_aim latest_allowed slice_latest} {
-    set latest [expr {[htree_tap_mean] + $slice_latest}]
-    dict for {row net} $::local_nets {
-        foreach pin [htree_sinks $net] {
-            set latest [expr {max($latest, [htree_arrival $pin])}]
-        }
+# Completes the common delay, one stage at a time, as far as the latest
+# register, inside a slice or on a local tree, stays within the allowed
+# arrival. The head branch leaves the root ahead of the delay, so its trees
+# count at the offset of their latest register from their mean, which their
+# matching will keep.
+proc htree_common_delay {latest_allowed slice_tree slice_spread} {
+    set aim_offset [expr {$slice_tree + $slice_spread}]
+    dict for {key net} $::local_nets {
+        set latest [tcl::mathfunc::max {*}[lmap pin [htree_sinks $net] { htree_arrival $pin }]]
+        set aim_offset [expr {max($aim_offset, $latest - [htree_tap_mean])}]
     }
-    set room  [expr {min($tap_aim - [htree_tap_mean], $latest_allowed - $latest)}]
-    set added [expr {max(0, int(floor($room / $::stage_delay)))}]
-    for {set stage 0} {$stage < $added} {incr stage} {
+    dict for {key net} $::head_nets {
+        set sinks [htree_sinks $net]
+        set latest [tcl::mathfunc::max {*}[lmap pin $sinks { htree_arrival $pin }]]
+        set aim_offset [expr {max($aim_offset, $slice_tree + $latest - [htree_mean $sinks])}]
+    }
+    while {[htree_tap_mean] + $aim_offset <= $latest_allowed && $::delay_stages < 24} {
         set buffer [htree_splice htree_delay_$::delay_stages $::delay_cell $::root_net]
-        set_dont_touch [get_cells [$buffer getName]]
         incr ::delay_stages
+        estimate_parasitics -placement
+        if {[htree_tap_mean] + $aim_offset > $latest_allowed} {
+            htree_unsplice $buffer $::root_net
+            incr ::delay_stages -1
+            estimate_parasitics -placement
+            break
+        }
+        set_dont_touch [get_cells [$buffer getName]]
     }
-    estimate_parasitics -placement
-    puts [format "htree: %d delay stages, tap arrival %.1f ps, latest register before them %.1f ps" \
-        $::delay_stages [htree_tap_mean] $latest]
+    set ::latest_offset $aim_offset
+    puts [format "htree: %d delay stages, tap arrival %.1f ps, latest register %.1f ps after the tap" \
+        $::delay_stages [htree_tap_mean] $aim_offset]
 }

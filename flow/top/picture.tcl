@@ -2,14 +2,7 @@
 # picture.tcl  Placement density picture of a stage's DEF
 # ============================================================================
 
-source flow/common/platform.tcl
-
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-read_lef $::env(SLICE_LEF)
-read_def $::env(PICTURE_DEF)
+source flow/common/picture_views.tcl
 
 # At a size that fits the page the spine's cells are smaller than a pixel, so
 # the picture shows placement density over the floorplan instead, and leaves

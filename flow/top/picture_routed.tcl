@@ -2,14 +2,7 @@
 # picture_routed.tcl  Routed top with its clock nets on M6 and M7
 # ============================================================================
 
-source flow/common/platform.tcl
-
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-read_lef $::env(SLICE_LEF)
-read_def $::env(PICTURE_DEF)
+source flow/common/picture_views.tcl
 
 # At this size the signal wires hide everything else, so the picture shows
 # the clock nets on M6 and M7 alone: the H-tree and the upper levels of the

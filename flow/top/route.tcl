@@ -2,18 +2,11 @@
 # route.tcl  Global and detailed routing of the top
 # ============================================================================
 
+source flow/common/level.tcl
+
 # Hold is repaired at the fast corner as well as the slow one.
-set load_corners {slow fast}
-source flow/top/views.tcl
-source flow/common/stage.tcl
-open_stage 4_cts
-read_timing_setup constraints/ahq_func.sdc
-set ::clock_tree_built 1
-read_sdc constraints/ahq_func.sdc
-free_scan_enable
-source flow/top/port_margin.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
+start_stage top 4_cts {slow fast}
+read_sdc_after_tree top
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -66,7 +59,7 @@ save_stage 5_route
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_extraction $build_dir/5_route.spef
 report_clock_skew
 report_clock_latency -include_internal_latency -corner slow -digits 1
 report_clock_latency -include_internal_latency -corner fast -digits 1
@@ -84,13 +77,8 @@ report_design_area
 # ----------------------------------------------------------------------------
 # Router violations stop the flow here. Timing and limits that are still
 # over go on to the final stage, which repairs them on the routed database.
-set drc_file [open $report_dir/route_drc.rpt]
-set violations [regexp -all {violation type:} [read $drc_file]]
-close $drc_file
-set setup [worst_slack -max]
-set hold  [worst_slack -min]
-set slews [sta::max_slew_violation_count]
-set loads [sta::max_capacitance_violation_count]
+set violations [router_violations $report_dir/route_drc.rpt]
+lassign [timing_misses] setup hold slews loads
 puts [format "route: %d violations, setup %.1f ps, hold %.1f ps, %d slew and %d load limits over" \
     $violations $setup $hold $slews $loads]
 if {$violations > 0} {

@@ -7,6 +7,8 @@
 TOP_BUILD      := build/ahq
 TOP_LOGS       := $(TOP_BUILD)/logs
 TOP_SDC        := constraints/ahq_func.sdc
+TOP_SPEF       := $(TOP_BUILD)/ahq.spef
+TOP_NETLIST    := $(TOP_BUILD)/ahq.v
 TOP_FLOW       := flow/top/views.tcl $(FLOW_COMMON)
 TOP_PLACED_DEF := $(TOP_BUILD)/3_place.def
 TOP_PICTURE    := $(TOP_BUILD)/ahq_place.png
@@ -85,9 +87,9 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
 
 $(TOP_PLACED_DEF): $(TOP_BUILD)/3_place.odb ;
 
-$(TOP_PICTURE): $(TOP_PLACED_DEF) flow/top/picture.tcl
+$(TOP_PICTURE): $(TOP_PLACED_DEF) flow/top/picture.tcl flow/common/picture_views.tcl
 	@mkdir -p $(TOP_LOGS)
-	PICTURE_DEF=$(TOP_PLACED_DEF) PICTURE_PNG=$@ SLICE_LEF=$(SLICE_LEF) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(TOP_PLACED_DEF) PICTURE_PNG=$@ PICTURE_LEF=$(SLICE_LEF) QT_QPA_PLATFORM=offscreen \
 	    $(RUN_LIMIT) $(VIEWER) flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 
 picture-top: $(TOP_PICTURE)
@@ -98,9 +100,9 @@ early-top: $(TOP_PLACED_DEF)
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-.PHONY: cts-top route-top final-top gds-top views-top picture-routed-top
+.PHONY: cts-top route-top final-top gds-top views-top picture-routed-top tap-report
 
-TOP_CTS_FLOW := flow/top/cts.tcl flow/top/htree.tcl flow/top/port_margin.tcl
+TOP_CTS_FLOW := flow/top/cts.tcl flow/top/htree.tcl
 
 cts-top: $(TOP_BUILD)/4_cts.odb
 
@@ -113,13 +115,27 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	$(PNR_TOP) flow/top/cts.tcl > $(TOP_LOGS)/4_cts.log 2>&1 || { tail -20 $(TOP_LOGS)/4_cts.log; exit 1; }
 	@grep -E '^htree:|^worst slack|^tns' $(TOP_LOGS)/4_cts.log
 
+# Taps, local trees and port registers of the routed top, one corner a
+# session, measured the way the project's clock check takes arrivals.
+TOP_TAP_REPORT := $(TOP_BUILD)/reports/tap_report.txt
+
+tap-report: $(TOP_TAP_REPORT)
+
+$(TOP_TAP_REPORT): $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/ahq.spef flow/top/tap_report.tcl flow/top/clock_report.tcl $(TOP_SDC)
+	@mkdir -p $(TOP_LOGS)
+	@for corner in slow fast; do \
+	    TAP_CORNER=$$corner $(PNR_TOP) flow/top/tap_report.tcl > $(TOP_LOGS)/tap_report_$$corner.log 2>&1 || \
+	        { tail -20 $(TOP_LOGS)/tap_report_$$corner.log; exit 1; }; \
+	done
+	cat $(TOP_BUILD)/reports/tap_report_slow.txt $(TOP_BUILD)/reports/tap_report_fast.txt > $@
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 route-top: $(TOP_BUILD)/5_route.odb
 
 $(TOP_BUILD)/route.stamp: FORCE | $(TOP_BUILD)/4_cts.odb
-	@$(STAMP) $@ $(TOP_BUILD)/4_cts.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC) flow/top/route.tcl flow/top/port_margin.tcl \
+	@$(STAMP) $@ $(TOP_BUILD)/4_cts.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC) flow/top/route.tcl flow/common/level.tcl \
 	    $(wildcard $(PNR_HOOKS)/route.tcl) $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
@@ -137,15 +153,15 @@ TOP_FINAL_DEF := $(TOP_BUILD)/6_final.def
 final-top: $(TOP_BUILD)/6_final.odb
 
 $(TOP_BUILD)/final.stamp: FORCE | $(TOP_BUILD)/5_route.odb
-	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC) flow/top/final.tcl flow/top/port_margin.tcl flow/top/clock_report.tcl \
-	    $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
+	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC) flow/top/final.tcl flow/top/clock_report.tcl \
+	    flow/common/level.tcl $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.stamp
 	@mkdir -p $(TOP_LOGS)
 	$(PNR_TOP) flow/top/final.tcl > $(TOP_LOGS)/6_final.log 2>&1 || { tail -20 $(TOP_LOGS)/6_final.log; exit 1; }
 	@grep -E '^final:' $(TOP_LOGS)/6_final.log
 
-$(TOP_FINAL_DEF): $(TOP_BUILD)/6_final.odb ;
+$(TOP_FINAL_DEF) $(TOP_SPEF): $(TOP_BUILD)/6_final.odb ;
 
 # ------------------------------------------------------------------------------
 # GDS and picture
@@ -155,31 +171,53 @@ TOP_ROUTED_PICTURE := $(TOP_BUILD)/ahq_route.png
 
 gds-top: $(TOP_GDS)
 
-$(TOP_GDS): $(TOP_FINAL_DEF) $(SLICE_GDS) $(SLICE_LEF) flow/top/gds.py
+$(TOP_GDS): $(TOP_FINAL_DEF) $(SLICE_GDS) $(SLICE_LEF) flow/common/gds.py
 	@mkdir -p $(TOP_LOGS)
-	$(RUN_LIMIT) $(LAYOUT_STREAMER) -r flow/top/gds.py -rd def=$(TOP_FINAL_DEF) -rd gds=$@ -rd top=ahq \
-	    -rd slice_lef=$(SLICE_LEF) -rd slice_gds=$(SLICE_GDS) > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
+	$(RUN_LIMIT) $(LAYOUT_STREAMER) -r flow/common/gds.py -rd def=$(TOP_FINAL_DEF) -rd gds=$@ -rd top=ahq \
+	    -rd block=ahq_slice -rd block_lef=$(SLICE_LEF) -rd block_gds=$(SLICE_GDS) \
+	    > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
 	@grep -E '^gds:' $(TOP_LOGS)/gds.log
 
 picture-routed-top: $(TOP_ROUTED_PICTURE)
 
-$(TOP_ROUTED_PICTURE): $(TOP_FINAL_DEF) flow/top/picture_routed.tcl
+$(TOP_ROUTED_PICTURE): $(TOP_FINAL_DEF) flow/top/picture_routed.tcl flow/common/picture_views.tcl
 	@mkdir -p $(TOP_LOGS)
-	PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_PNG=$@ SLICE_LEF=$(SLICE_LEF) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_PNG=$@ PICTURE_LEF=$(SLICE_LEF) QT_QPA_PLATFORM=offscreen \
 	    $(RUN_LIMIT) $(VIEWER) flow/top/picture_routed.tcl > $(TOP_LOGS)/picture_routed.log 2>&1 || { tail -20 $(TOP_LOGS)/picture_routed.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# Each corner's view is written in a session of its own, from the functional
-# SDC without set_driving_cell.
-views-top: $(TOP_BUILD)/ahq_slow.lib $(TOP_BUILD)/ahq_typical.lib $(TOP_BUILD)/ahq_fast.lib
+# As for the slice: one session for each corner's timing view and for each
+# mode's SDC, on the final database and the final stage's SPEF.
+.PHONY: netlist-top
+
+TOP_MODE_SDC := $(TOP_BUILD)/ahq_func.sdc $(TOP_BUILD)/ahq_shift.sdc
+
+views-top: $(TOP_BUILD)/ahq.lef $(TOP_BUILD)/ahq_slow.lib $(TOP_BUILD)/ahq_typical.lib $(TOP_BUILD)/ahq_fast.lib \
+           $(TOP_NETLIST) $(TOP_SPEF) $(TOP_MODE_SDC)
 
 $(TOP_BUILD)/ahq_view.sdc: $(TOP_SDC)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(TOP_BUILD)/ahq_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/ahq_view.sdc flow/top/handoff.tcl
+$(TOP_BUILD)/ahq_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_SPEF) $(TOP_BUILD)/ahq_view.sdc $(HANDOFF_FLOW) $(TOP_FLOW)
 	@mkdir -p $(TOP_LOGS)
-	VIEW_CORNER=$* $(PNR_TOP) flow/top/handoff.tcl > $(TOP_LOGS)/views_$*.log 2>&1 || { tail -20 $(TOP_LOGS)/views_$*.log; exit 1; }
+	VIEW_LEVEL=top VIEW_CORNER=$* $(PNR_TOP) flow/common/handoff.tcl > $(TOP_LOGS)/views_$*.log 2>&1 || { tail -20 $(TOP_LOGS)/views_$*.log; exit 1; }
 
-$(TOP_BUILD)/ahq.lef $(TOP_BUILD)/ahq.v $(TOP_BUILD)/ahq.spef $(TOP_BUILD)/ahq.sdc: $(TOP_BUILD)/ahq_slow.lib ;
+$(TOP_BUILD)/ahq.lef $(TOP_NETLIST): $(TOP_BUILD)/ahq_slow.lib ;
+
+$(TOP_BUILD)/ahq_%.sdc: constraints/ahq_%.sdc $(TOP_BUILD)/6_final.odb $(TOP_SPEF) $(MODE_FLOW) $(TOP_FLOW)
+	@mkdir -p $(TOP_LOGS)
+	VIEW_LEVEL=top VIEW_MODE=$* $(PNR_TOP) flow/common/mode_sdc.tcl > $(TOP_LOGS)/sdc_$*.log 2>&1 || { tail -20 $(TOP_LOGS)/sdc_$*.log; exit 1; }
+
+# The flat netlist holds the top's and the slice's final netlists in one file.
+# It is kept only if it links with the kit's cells and the SRAM macros alone.
+TOP_FLAT_NETLIST := $(TOP_BUILD)/ahq_flat.v
+
+netlist-top: $(TOP_FLAT_NETLIST)
+
+$(TOP_FLAT_NETLIST): $(SLICE_NETLIST) $(TOP_NETLIST) flow/common/link_flat.tcl flow/common/load.tcl flow/common/platform.tcl
+	@mkdir -p $(TOP_LOGS)
+	cat $(SLICE_NETLIST) $(TOP_NETLIST) > $@
+	FLAT_NETLIST=$@ FLAT_TOP=ahq $(RUN_LIMIT) $(PNR) flow/common/link_flat.tcl > $(TOP_LOGS)/link_flat.log 2>&1 || { tail -20 $(TOP_LOGS)/link_flat.log; exit 1; }
+	@grep -E '^link:' $(TOP_LOGS)/link_flat.log

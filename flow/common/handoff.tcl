@@ -1,0 +1,31 @@
+# ==============================================================================
+# handoff.tcl   Level abstract, netlist and one corner's timing view
+# ==============================================================================
+
+source flow/common/level.tcl
+set level  $::env(VIEW_LEVEL)
+set design [dict get $level_design $level]
+
+# One corner a session: with several loaded, the fast view takes the slow
+# clock-to-output. The view SDC is the functional one without set_driving_cell,
+# whose slow-library driver would be counted into every arc.
+set load_corner $::env(VIEW_CORNER)
+source [dict get $level_views $level]
+open_stage 6_final
+source $rc_script
+set ::clock_tree_built 1
+read_sdc $build_dir/${design}_view.sdc
+set_propagated_clock [all_clocks]
+
+# The kit has one set of extraction rules, so the final stage's SPEF of this
+# database serves every corner.
+read_spef $build_dir/$design.spef
+
+write_timing_model -library_name ${design}_$load_corner -cell_name $design \
+    $build_dir/${design}_$load_corner.lib
+
+# Abstract and netlist, the same at every corner
+if {$load_corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+    write_verilog $build_dir/$design.v
+}
