@@ -196,7 +196,7 @@ If the ray's commit is already due, the open waits at the head of its
 slice's input queue, and the entries behind it wait too, until the commit
 has left the slice, and then opens the ray. If the ray still holds entries,
 or has not been finished or ended, the open is dropped and counted (rule 9).
-The testbench does not yet cover the open that waits for a due commit.
+The testbench drives the open that waits for a due commit on every slice (run terminate).
 
 Each ray's commit is sent once, on one of the two commit ports. The order of
 commits of different rays is not fixed.

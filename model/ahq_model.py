@@ -341,7 +341,8 @@ def run_life(ops, rng, ray_id=0, model=None):
 
     ops is a list of ("O", tmax), ("C", record), ("F",) in port order. Offers, batch
     former outcomes, shader results and notifications interleave at random with the
-    inputs. Returns the model and the commits it made.
+    inputs. An op ("D",) waits until no offer, outcome or result is left and nothing
+    is queued. Returns the model and the commits it made.
     """
     model = model or Model()
     pending = list(ops)
@@ -353,7 +354,11 @@ def run_life(ops, rng, ray_id=0, model=None):
         assert steps < 100000, "life does not finish"
         ray = model.ray(ray_id)
         actions = []
-        if pending and (not model.present(ray_id) or model.can_take(ray_id, pending[0][0])):
+        queued = any(e.state == "queued" and e.live() for e in ray.entries.values())
+        if pending and pending[0][0] == "D":
+            if offered is None and not in_flight and not (ray.open and queued):
+                actions.append("input")
+        elif pending and (not model.present(ray_id) or model.can_take(ray_id, pending[0][0])):
             actions.append("input")
         if offered is None and ray.open and ray.offer is None and any(
                 e.state == "queued" and e.live() for e in ray.entries.values()):
@@ -367,7 +372,9 @@ def run_life(ops, rng, ray_id=0, model=None):
         action = rng.choice(actions)
         if action == "input":
             op = pending.pop(0)
-            if op[0] == "C":
+            if op[0] == "D":
+                pass
+            elif op[0] == "C":
                 if model.port_candidate(ray_id, op[1]):
                     model.candidate(ray_id, op[1])
             elif not model.port_ray_op(ray_id):

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import random
 import os
 import sys
 
@@ -201,6 +202,29 @@ def sweep_fill_in_turn(sc, turn_cycles=24):
             sc.life(ray_id(slice_index, local), ops, life, schedules=2)
 
 
+def sweep_full_wait(sc, turn_cycles=48):
+    """A ninth candidate that waits on a full list, on every ray of every slice.
+
+    The first candidate accepts and prunes the seven behind it, which frees their slots,
+    and the ninth is nearer still, so it commits only if it waited for a slot and was
+    then inserted. Its slot is free only after the first one's result, long after the
+    ninth candidate reaches the queue head. The slices fill in pairs within a turn, so
+    the rays of different slices wait at the same time.
+    """
+    start = 8 + SLICES * LOCAL_RAYS
+    for slice_index in range(SLICES):
+        for local in range(LOCAL_RAYS):
+            life = sc.new_life()
+            fill_at = start + turn_cycles * local + (SLOTS + 1) * (slice_index // 2)
+            ops = [("W", SLICES * local + slice_index), ("O", INF), ("W", fill_at),
+                   sc.candidate(life, 0, fp(1.0), ACCEPT, key=local % 4, latency=10)]
+            for index in range(1, SLOTS):
+                ops.append(sc.candidate(life, index, fp(float(index + 1)), IGNORE, key=local % 4))
+            ops.append(sc.candidate(life, SLOTS, fp(0.5), ACCEPT, key=local % 4, latency=2))
+            ops += [("W", fill_at + SLOTS + 1 + slice_index % 2), ("F",)]
+            sc.life(ray_id(slice_index, local), ops, life, schedules=2)
+
+
 def sweep_slots_on_notes(sc):
     """Eight entries on every local ray, each offered on the outcome notification of the
     one before, with no result returned until all have been dispatched."""
@@ -237,9 +261,54 @@ def sweep_reopens(sc):
         sc.life(spread_ray(local), ops, life, schedules=2)
 
 
+def open_behind_commit(sc, ray, open_at, finish_at, first_specs, second_specs, second_tmax=INF):
+    """Two lives of one ray, the second opened in the cycle after the first one's finish.
+
+    The first life's results are all back before its finish, so its commit is due at the
+    finish, and the open must wait in the slice until that commit has left and then
+    open the ray. The model plays both lives on one ray to give both commits.
+    """
+    first = sc.new_life()
+    first_cands = [sc.candidate(first, index, fp(distance), kind, latency=latency)
+                   for index, (distance, kind, latency) in enumerate(first_specs)]
+    second = sc.new_life()
+    second_cands = [sc.candidate(second, index, fp(distance), kind, latency=latency)
+                    for index, (distance, kind, latency) in enumerate(second_specs)]
+    first_ops = [("O", INF)] + first_cands + [("F",)]
+    second_ops = [("O", second_tmax)] + second_cands + [("F",)]
+
+    rng = random.Random(sc.rng.getrandbits(32))
+    for _ in range(8):
+        alone = [m.run_life(ops, rng, ray, m.Model(SLICES)).commits for ops in (first_ops, second_ops)]
+        model = m.run_life(first_ops[:-1] + [("D",)] + first_ops[-1:] + second_ops, rng, ray, m.Model(SLICES))
+        if model.commits != alone[0] + alone[1] or model.counters[m.CNT_SLICE_BASE + m.EV_RAY_OP_DROP]:
+            raise ValueError("%s: ray %d is not opened again behind its commit" % (sc.name, ray))
+
+    sc.life(ray, [("W", open_at)] + first_ops[:-1] + [("W", finish_at)] + first_ops[-1:], first)
+    sc.life(ray, [("W", finish_at)] + second_ops[:-1] + [("W", finish_at + 3)] + second_ops[-1:], second)
+
+
 # -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
+def sustained_dispatch(sc, rays, keys):
+    rng = sc.rng
+    sc.command("apb_write", CONFIG, 16, 0)
+    sc.set("measure_dispatch", 10000)
+    sc.set("lat_min", 4)
+    sc.set("lat_max", 40)
+    sc.set("active", 1024)
+    for n in range(1600):
+        ray = rays[n % len(rays)]
+        specs = [(float(rng.randrange(1, 1000)), IGNORE) for _ in range(9)]
+        farthest = max(range(9), key=lambda i: (specs[i][0], i))
+        specs[farthest] = (specs[farthest][0], ACCEPT)
+        simple_life(sc, ray, specs, key=rng.randrange(keys), tmax=fp(2000.0), schedules=4)
+    sc.run()
+    sc.set("measure_dispatch", 0)
+    sc.check_counters()
+
+
 def gen_workload(path, seed, slices=SLICES):
     sc = Scenario("workload" if slices == SLICES else "slices%d" % slices, seed, slices=slices)
     rng = sc.rng
@@ -264,20 +333,7 @@ def gen_workload(path, seed, slices=SLICES):
     sc.comment("sustained dispatch: nine candidates a ray, so a list is full only briefly")
     # A full list holds the south ports for every slice (rule 4), so nine candidates a
     # ray, two keys and a batch timeout of 16 keep the ports loaded without long stalls.
-    sc.command("apb_write", CONFIG, 16, 0)
-    sc.set("measure_dispatch", 10000)
-    sc.set("lat_min", 4)
-    sc.set("lat_max", 40)
-    sc.set("active", 1024)
-    for n in range(1600):
-        ray = rays[n % len(rays)]
-        specs = [(float(rng.randrange(1, 1000)), IGNORE) for _ in range(9)]
-        farthest = max(range(9), key=lambda i: (specs[i][0], i))
-        specs[farthest] = (specs[farthest][0], ACCEPT)
-        simple_life(sc, ray, specs, key=rng.randrange(2), tmax=fp(2000.0), schedules=4)
-    sc.run()
-    sc.set("measure_dispatch", 0)
-    sc.check_counters()
+    sustained_dispatch(sc, rays, keys=2)
 
     sc.comment("result burst: results held until 1000 are pending, then both lanes")
     sc.set("hold", 1000)
@@ -301,6 +357,16 @@ def gen_workload(path, seed, slices=SLICES):
         sc.run()
         sc.set("junk_absent", 0)
         sc.check_counters()
+    sc.write(path)
+
+
+def gen_keys(path, seed, keys=256):
+    """The sustained dispatch of the workload with keys drawn from many values."""
+    sc = Scenario("keys%d" % keys, seed)
+    sc.comment("sustained dispatch: as in the workload, with %d hit-group keys" % keys)
+    # no goal: with many keys the rate is bound by closing and freeing batches
+    sc.command("dispatch_figure", "dispatch_rate_keys%d" % keys, 0)
+    sustained_dispatch(sc, all_rays(), keys)
     sc.write(path)
 
 
@@ -399,6 +465,11 @@ def gen_lists(path, seed):
     sc.set("lat_max", 30)
     sc.set("watchdog", 2000)
     sweep_fill_in_turn(sc)
+    sc.run()
+    sc.check_counters()
+
+    sc.comment("a ninth candidate waits on a full list, every ray of every slice")
+    sweep_full_wait(sc)
     sc.run()
     sc.set("watchdog", 20000)
     sc.check_counters()
@@ -627,6 +698,50 @@ def gen_terminate(path, seed):
     sc.run()
     sc.set("watchdog", 20000)
     sc.check_counters()
+
+    sc.comment("open in the cycle after the finish, while the commit is still in the slice, every slice")
+    # The first lives stand idle for 300 cycles before their finish, so that every result
+    # is back and the finish makes the commit due.
+    sc.set("early_open", 1)
+    sc.set("per_life", 2)
+    sc.set("lat_min", 2)
+    sc.set("lat_max", 20)
+    variants = [
+        ([], [(3.0, ACCEPT, 2), (4.0, IGNORE, 2)], INF),
+        ([(2.0, ACCEPT, 2)], [], INF),
+        ([(2.0, ACCEPT, 2), (1.0, IGNORE, 2)], [(6.0, ACCEPT, 2), (7.0, IGNORE, 2)], fp(10.0)),
+    ]
+    pairs = len(variants) * SLICES
+    for number in range(pairs):
+        first_specs, second_specs, tmax = variants[number // SLICES]
+        open_behind_commit(sc, ray_id(number % SLICES, 48 + number // SLICES), 8 + 8 * number,
+                           308 + 16 * pairs + 8 * number, first_specs, second_specs, tmax)
+    sc.run()
+    sc.check_counters()
+
+    sc.comment("the same with the commit ports held, so that the opens wait for their commits")
+    pairs = 8 * SLICES
+    sc.set("cr_low_start", 0)
+    sc.set("cr_low_len", 8 * pairs + 200)
+    for number in range(pairs):
+        open_behind_commit(sc, ray_id(number % SLICES, 56 + number // SLICES), 8 + 8 * number,
+                           10 + 8 * number, [], [(1.0, ACCEPT, 2)])
+    sc.run()
+    sc.set("cr_low_len", 0)
+    sc.check_counters()
+
+    sc.comment("an open in the cycle after the finish on every ray of every slice")
+    rays = SLICES * LOCAL_RAYS
+    for number in range(rays):
+        open_behind_commit(sc, ray_id(number % SLICES, number // SLICES), 8 + 6 * number,
+                           10 + 6 * number, [], [])
+    sc.run()
+    sc.set("early_open", 0)
+    sc.check_counters()
+    # Once a slice's commit credits are used up, its waiting open holds the shared south
+    # ready low, so only the first opens of each slice are taken while the ports are held.
+    sc.command("expect_early_opens", len(variants) * SLICES + pairs // 2 + rays, len(variants) * SLICES + rays,
+               2 * SLICES)
     sc.write(path)
 
 
@@ -978,6 +1093,7 @@ GENERATORS = {
     "random1": lambda p: gen_random(p, 110, "random1", 1),
     "random2": lambda p: gen_random(p, 111, "random2", 2),
     "slices4": lambda p: gen_workload(p, 112, slices=4),
+    "keys256": lambda p: gen_keys(p, 113),
 }
 
 

@@ -232,3 +232,114 @@ lists.
 The gate-level runs were not repeated with the new bench, which runs about
 10% more cycles and lengthens that check by about as much. B4, the top's
 draw, was not repeated after the fill sweep moved to all six slices.
+
+8 Many keys, reopened rays and the room survivors (B9 to B12)
+=============================================================
+
+8.1 Sustained dispatch with 256 keys
+------------------------------------
+
+``make bench-keys256`` repeats the sustained dispatch of the workload with
+the hit-group key of each ray life drawn uniformly from 256 values, with
+every other setting unchanged (``CONFIG.TIMEOUT`` of 16, shader latency 4
+to 40, nine candidates a ray). It reports ``FIGURE dispatch_rate_keys256``
+and has no goal. The run is not part of the sign-off bench, but it checks
+every dispatch, commit and counter as the other runs do.
+
+It measured 987 per 1,000 cycles, the same as with two keys. With a
+timeout of 16 cycles a batch closes on its timeout before all 32 are open,
+so no batch is displaced. The timeout counter read 13,535 closes for
+14,400 dispatches, about one record a batch, and single records issue
+back to back. The bound of one record in four cycles with many keys
+therefore does not show in this run.
+
+8.2 Open behind a due commit
+----------------------------
+
+The ``terminate`` run now opens rays again in the cycle after their finish,
+while the commit of the life before is still in the slice. The open must
+wait at the head of the slice's input queue until that commit has left, and
+then open the ray (Bytownite-AHQ interface, section 4). The first lives
+take their results before the finish, so that the finish makes the commit
+due. The reference model plays both lives on one ray and gives both commits.
+The run drives three such pairs on every slice, one in which the new life
+must not see the old hit or bound, 48 pairs with the commit ports held low
+for 584 cycles, and one pair on every ray of every slice. It read:
+
+.. code-block:: text
+
+   opens ahead of the commit of the life before: 829, 810 in the cycle after its finish, 24 with commits held, 0 commits in the other order
+
+With the commit ports held, a waiting open holds the shared south ready low
+once its slice has used its two commit credits, so only 24 of the 48 opens
+were taken before the ports were released.
+
+8.3 Survivors
+-------------
+
+Mutants 95 and 110 of the top's control draw leave the free-slot count of
+ray 71 of slice 4 and ray 94 of slice 2 to follow the count of the queue
+head's ray. Such a count wraps through zero while the ray's own candidate
+waits at the head, and a candidate for a full list then reaches S2 and is
+culled. No run had a ninth candidate waiting on a full list. The ``lists``
+run now sends, on every ray of every slice, a ninth candidate that is the
+nearest of all while the first eight are still in the list, so the commit
+names the ninth only if it waited. Both mutants are caught by ``lists``
+(B10).
+
+The slice's survivors 17 and 93 move transfers at the ports to other
+cycles but change no outcome, and 25, 26, 28 and 107 changed nothing in the
+runs below. They were run in the sign-off command's mutated bench of the
+slice, with the scenarios of before this work. The first five columns are
+the workload's. No equivalence run was made for these mutants, so none of
+them is shown equal to the design.
+
+======  =======  ========  ======  ========  ================
+Mutant  Ingress  Dispatch  Result  Cycles    Cycles, random1
+======  =======  ========  ======  ========  ================
+none    1910     987       1995    21397     3208
+17      1913     990       2000    21610     3361
+93      1909     989       1995    21492     3390
+25      1910     987       1995    21397     3208
+26      1910     987       1995    21397     3208
+28      1910     987       1995    21397     3208
+107     1910     987       1995    21397     3208
+======  =======  ========  ======  ========  ================
+
+8.4 Results
+-----------
+
+The three testbench tops now share one file of signals and DUT wiring,
+``tb/ahq_tb_wiring.svh``. Only the four-slice top sets a parameter. The
+runs before and after are compared below.
+
+============================  ==========================  ==========================
+Run                           Before                      After
+============================  ==========================  ==========================
+``make bench``                11 of 11 pass, 20 s         11 of 11 pass (B9)
+workload figures              1910, 987, 1995             1910, 987, 1995
+``lists`` cycles              26,798                      34,292
+``terminate`` cycles          23,225                      31,303
+other runs, cycles            unchanged                   unchanged
+``make bench-slices4``        937, fails on goal 950      937, fails on goal 950
+``make bench-fourstate``      pass, 819 cycles checked    pass, 819 cycles checked
+``make bench-keys256``        none                        987, pass
+coverage, lines               1320 of 1320                1325 of 1325 (B12)
+coverage, branches            461 of 461                  463 of 463 (B12)
+mutants, top, all             27 of 30                    27 of 30 (B10)
+mutants, top, control         16 of 20                    18 of 20 (B10)
+mutants, slice, all           26 of 30                    26 of 30 (B11)
+mutants, slice, control       18 of 20                    18 of 20 (B11)
+============================  ==========================  ==========================
+
+The top's survivors are now 2, 12 and 26 of its draw and 94 and 107 of its
+control draw, and the slice's 17, 25, 26 and 28 and 93 and 107. The bench of
+B9 to B12 ran with the batch former's table changed in the working tree
+(``ahq_batch_table.sv``), which adds the five lines and two branches of
+B12. The before column was taken on the RTL of the last commit. B9 took
+37 s, with a mutant run beside it on the same two cores.
+
+The top's survivor 2, a commit in S1 that fails to hold off its ray's
+commit request, was not reached by the reopened rays either. The two commits of one ray were
+always taken in the order of its lives, and an open behind an ended ray was
+not driven.

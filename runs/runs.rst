@@ -80,6 +80,10 @@ K6   15:14  ahq (6)     final        +37.4     0         +8.1       none       0
 K7   15:17  both (K6)   flat checks  +23.7     0         +10.3      --         --   39,808      top_clock.rst
 K10  15:35  both (K9)   flat checks  +17.8     0         +2.5       --         --   --          top_clock.rst
 K12  15:47  both (K11)  flat checks  +23.7     0         +10.3      --         --   39,808      top_clock.rst
+B9   15:41  ahq         bench        --        --        --         --         --   --          bench.rst
+B10  15:38  ahq         mutants      --        --        --         --         --   --          bench.rst
+B11  15:55  ahq_slice   mutants      --        --        --         --         --   --          bench.rst
+B12  15:51  ahq         coverage     --        --        --         --         --   --          bench.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records

@@ -125,6 +125,9 @@ module ahq_bench (
   int      dr_low_start;
   int      dr_low_len;
   int      cr_pct;
+  int      cr_low_start;
+  int      cr_low_len;
+  int      early_open;
   int      in_pct;
   int      lat_min;
   int      lat_max;
@@ -139,6 +142,8 @@ module ahq_bench (
   int      measure_ingress;
   int      measure_dispatch;
   int      measure_result;
+  string   dispatch_figure;
+  int      dispatch_goal;
   int      reset_kind;
   int      reset_at;
   int      apb_background;
@@ -182,6 +187,8 @@ module ahq_bench (
   longint       cand_taken_at   [MAX_CANDS];
 
   int           ray_life       [RAYS];
+  int           ray_prev_life  [RAYS];
+  longint       ray_finish_at  [RAYS];
   longint       ray_busy_until [RAYS];
   bit           slot_out       [RAYS*8];
 
@@ -256,6 +263,11 @@ module ahq_bench (
   int      ray_stale [RAYS];
   int      results_while_low;
   int      stale_results;
+  int      early_opens;
+  int      early_opens_stalled;
+  int      early_swapped;
+  int      early_opens_next;
+  bit      commits_held;
 
   bit      prev_dispatch_hold;
   logic [140:0] prev_dispatch_data;
@@ -477,6 +489,7 @@ module ahq_bench (
     ray_valid <= 1'b0;
     for (k = 0; k < RAYS; k++) begin
       ray_life[k] = -1;
+      ray_prev_life[k] = -1;
       for (int s = 0; s < 8; s++) slot_out[k*8+s] = 1'b0;
     end
     foreach (result_q[i]) begin
@@ -544,14 +557,32 @@ module ahq_bench (
   // --------------------------------------------------------------------------
   // Commit
   // --------------------------------------------------------------------------
+  function automatic logic [127:0] expected_commit(int life);
+    if (life_expect[life] == EXPECT_HIT) return cand_data[life_cand_first[life] + life_index[life]];
+    return {96'b0, INFINITY};
+  endfunction
+
   function automatic void take_commit(logic [137:0] data);
     int ray;
     int life;
+    bit previous;
     logic [127:0] record;
     logic [127:0] expected;
     ray = int'(data[137:128]);
     record = data[127:0];
     life = ray_life[ray];
+    previous = 1'b0;
+    // the commits of two lives of one ray may leave in either order
+    if (ray_prev_life[ray] >= 0) begin
+      previous = 1'b1;
+      if (life >= 0 && life_finished[life] && !life_committed[life]
+          && record !== expected_commit(ray_prev_life[ray]) && record === expected_commit(life)) begin
+        previous = 1'b0;
+        early_swapped++;
+      end else begin
+        life = ray_prev_life[ray];
+      end
+    end
     seen_commits++;
     if (ray == trace_ray) $display("trace [%0d] commit ray %0d distance %h", cycle, ray, record[31:0]);
     if (life < 0) begin
@@ -566,17 +597,18 @@ module ahq_bench (
     if (life_expect[life] == EXPECT_NONE) begin
       fail($sformatf("commit of ray %0d (life %0d), whose open was dropped", ray, life));
     end else begin
-      if (life_expect[life] == EXPECT_HIT) expected = cand_data[life_cand_first[life] + life_index[life]];
-      else expected = {96'b0, INFINITY};
+      expected = expected_commit(life);
       if (record !== expected)
         fail($sformatf("commit of ray %0d (life %0d): record %h, expected %h", ray, life, record, expected));
     end
     if (!life_finished[life] && !life_terminates[life])
       fail($sformatf("commit of ray %0d (life %0d) before its finish", ray, life));
-    for (int s = 0; s < 8; s++) begin
+    // slots of a ray that was opened again belong to its next life
+    for (int s = 0; s < 8 && !previous && ray_prev_life[ray] < 0; s++) begin
       if (slot_out[ray*8+s])
         fail($sformatf("commit of ray %0d while slot %0d still waits for its result", ray, s));
     end
+    if (previous) ray_prev_life[ray] = -1;
     if (life_ndisp[life] >= 0 && life_dispatches[life] != life_ndisp[life])
       fail($sformatf("ray %0d (life %0d): %0d dispatches, expected %0d", ray, life,
                      life_dispatches[life], life_ndisp[life]));
@@ -769,6 +801,11 @@ module ahq_bench (
         $display("trace [%0d] ray port %s ray %0d", cycle, op_kind[op] == OP_OPEN ? "open" : "finish", life_ray[life]);
       if (op_kind[op] == OP_OPEN && !life_opened[life] && legal_tmax(op_tmax[op])) begin
         life_opened[life] = 1'b1;
+        if (ray_prev_life[life_ray[life]] >= 0) begin
+          early_opens++;
+          if (ray_finish_at[life_ray[life]] == cycle - 1) early_opens_next++;
+          if (commits_held) early_opens_stalled++;
+        end
       end
       if (op_kind[op] == OP_FINISH && life_opened[life]) life_finished[life] = 1'b1;
       note_op_taken(life);
@@ -786,7 +823,28 @@ module ahq_bench (
     life_taken[life]++;
     if (life_taken[life] == life_ops[life] && life_state[life] != LIFE_LOST) begin
       if (life_committed[life] || life_expect[life] == EXPECT_NONE) finish_life(life);
+      else if (early_open != 0) open_early(life);
     end
+  endfunction
+
+  // The next life of a finished ray may open before the commit of this one has
+  // been taken, provided no result of this life is still out.
+  function automatic void open_early(int life);
+    int ray;
+    ray = life_ray[life];
+    if (!life_finished[life] || life_terminates[life] || ray_prev_life[ray] >= 0 || ray_life[ray] != life
+        || ray_lives[ray].size() == 0)
+      return;
+    for (int s = 0; s < 8; s++) begin
+      if (slot_out[ray*8+s]) begin
+        fail($sformatf("early open of ray %0d (life %0d) while slot %0d still waits for its result", ray, life, s));
+        return;
+      end
+    end
+    ray_prev_life[ray] = life;
+    ray_finish_at[ray] = cycle;
+    ray_life[ray] = -1;
+    ready_rays.push_back(ray);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1038,6 +1096,11 @@ module ahq_bench (
     dr_q = dr;
     cr_q[0] = chance(cr_pct);
     cr_q[1] = chance(cr_pct);
+    commits_held = engine_on && cr_low_len > 0 && since >= cr_low_start && since < cr_low_start + cr_low_len;
+    if (commits_held) begin
+      cr_q[0] = 1'b0;
+      cr_q[1] = 1'b0;
+    end
     dispatch_ready <= dr;
     commit0_ready <= cr_q[0];
     commit1_ready <= cr_q[1];
@@ -1077,13 +1140,13 @@ module ahq_bench (
       end
       if (cycle == window_dispatch_start + measure_dispatch - 1) begin
         window_dispatch_done = 1'b1;
-        report_rate("dispatch_rate", window_dispatch_count, measure_dispatch, 950, window_dispatch_short);
-        $display("dispatch_rate: idle runs of 1, 2, 3, 4, 5+ cycles: %0d %0d %0d %0d %0d",
-                 window_dispatch_gaps[0], window_dispatch_gaps[1], window_dispatch_gaps[2],
+        report_rate(dispatch_figure, window_dispatch_count, measure_dispatch, dispatch_goal, window_dispatch_short);
+        $display("%s: idle runs of 1, 2, 3, 4, 5+ cycles: %0d %0d %0d %0d %0d",
+                 dispatch_figure, window_dispatch_gaps[0], window_dispatch_gaps[1], window_dispatch_gaps[2],
                  window_dispatch_gaps[3], window_dispatch_gaps[4]);
         if (measure_dispatch > window_dispatch_count)
-          $display("dispatch_rate: rays holding taken, undispatched candidates in idle cycles: %0d on average",
-                   window_idle_waiting / (measure_dispatch - window_dispatch_count));
+          $display("%s: rays holding taken, undispatched candidates in idle cycles: %0d on average",
+                   dispatch_figure, window_idle_waiting / (measure_dispatch - window_dispatch_count));
       end
     end
 
@@ -1664,6 +1727,9 @@ module ahq_bench (
       "dr_low_start":         dr_low_start = value;
       "dr_low_len":           dr_low_len = value;
       "cr_pct":               cr_pct = value;
+      "cr_low_start":         cr_low_start = value;
+      "cr_low_len":           cr_low_len = value;
+      "early_open":           early_open = value;
       "in_pct":               in_pct = value;
       "lat_min":              lat_min = value;
       "lat_max":              lat_max = value;
@@ -1731,6 +1797,9 @@ module ahq_bench (
     dr_low_start = 0;
     dr_low_len = 0;
     cr_pct = 100;
+    cr_low_start = 0;
+    cr_low_len = 0;
+    early_open = 0;
     in_pct = 100;
     lat_min = 2;
     lat_max = 20;
@@ -1745,6 +1814,8 @@ module ahq_bench (
     measure_ingress = 0;
     measure_dispatch = 0;
     measure_result = 0;
+    dispatch_figure = "dispatch_rate";
+    dispatch_goal = 950;
     reset_kind = 0;
     reset_at = 0;
     apb_background = 0;
@@ -1784,6 +1855,11 @@ module ahq_bench (
     rule10_latest = 0;
     results_while_low = 0;
     stale_results = 0;
+    early_opens = 0;
+    early_opens_stalled = 0;
+    early_swapped = 0;
+    early_opens_next = 0;
+    commits_held = 1'b0;
     prev_dispatch_hold = 1'b0;
     prev_commit_hold[0] = 1'b0;
     prev_commit_hold[1] = 1'b0;
@@ -1811,6 +1887,8 @@ module ahq_bench (
     apb_chain_errors = 0;
     for (k = 0; k < RAYS; k++) begin
       ray_life[k] = -1;
+      ray_prev_life[k] = -1;
+      ray_finish_at[k] = 0;
       ray_busy_until[k] = 0;
       ray_stale[k] = 0;
     end
@@ -1898,6 +1976,10 @@ module ahq_bench (
           apb_access(1'b0, 12'h100 + 12'(4 * k), 32'h0, error, rdata);
           if (error || rdata !== snapshot[k]) fail($sformatf("counter %0d changed without a snapshot", k));
         end
+      end else if (word == "dispatch_figure") begin
+        void'($sscanf(line, "%s %s %d", word, name, value));
+        dispatch_figure = name;
+        dispatch_goal = value;
       end else if (word == "apb_write" || word == "apb_read") begin
         logic [31:0] data_word;
         int address;
@@ -1941,6 +2023,13 @@ module ahq_bench (
         void'($sscanf(line, "%s %d", word, value));
         if (results_while_low < value)
           fail($sformatf("%0d results taken while dispatch_ready was low, %0d wanted", results_while_low, value));
+      end else if (word == "expect_early_opens") begin
+        int next;
+        int stalled;
+        void'($sscanf(line, "%s %d %d %d", word, value, next, stalled));
+        if (early_opens < value || early_opens_next < next || early_opens_stalled < stalled)
+          fail($sformatf("opens ahead of the commit of the life before: %0d, %0d in the cycle after its finish, %0d with commits held; %0d, %0d and %0d wanted",
+                         early_opens, early_opens_next, early_opens_stalled, value, next, stalled));
       end else if (word == "expect_stale") begin
         void'($sscanf(line, "%s %d", word, value));
         if (stale_results < value)
@@ -1958,6 +2047,9 @@ module ahq_bench (
              rule10_checked, rule10_latest);
     $display("stalled rows with a last candidate and its finish: %0d, results while dispatch_ready low: %0d, stale results: %0d",
              stalled_finish_rows, results_while_low, stale_results);
+    if (early_opens > 0)
+      $display("opens ahead of the commit of the life before: %0d, %0d in the cycle after its finish, %0d with commits held, %0d commits in the other order",
+               early_opens, early_opens_next, early_opens_stalled, early_swapped);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);

@@ -14,6 +14,7 @@ BENCH_RTL    := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.js
                   echo rtl/ahq_pkg.sv $(filter-out rtl/ahq_pkg.sv,$(wildcard rtl/*.sv)))
 BENCH_MODELS := $(wildcard models/*.sv)
 BENCH_FILES  := tb/ahq_bench.sv tb/ahq_tb.sv
+BENCH_WIRING := tb/ahq_tb_wiring.svh
 
 # Runs as listed in design.json
 BENCH_RUNS := \
@@ -32,7 +33,7 @@ BENCH_RUNS := \
 BENCH_VFLAGS := --binary --timing -j 4 --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
                 --timescale 1ns/1ps -v $(BENCH_CELLS)
 
-.PHONY: bench bench-build bench-slices4 bench-fourstate cases cases-check
+.PHONY: bench bench-build bench-slices4 bench-keys256 bench-fourstate cases cases-check
 
 # ------------------------------------------------------------------------------
 # Scenario files
@@ -48,7 +49,7 @@ cases-check:
 # ------------------------------------------------------------------------------
 # Sign-off bench in Verilator, every run
 # ------------------------------------------------------------------------------
-$(BENCH_BUILD)/ahq_tb/ahq_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+$(BENCH_BUILD)/ahq_tb/ahq_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_WIRING)
 	mkdir -p $(BENCH_BUILD)/ahq_tb
 	$(VERILATOR) $(BENCH_VFLAGS) --top-module ahq_tb -Mdir $(BENCH_BUILD)/ahq_tb -o ahq_tb \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_BUILD)/ahq_tb.build.log 2>&1
@@ -79,7 +80,7 @@ bench: $(BENCH_BUILD)/ahq_tb/ahq_tb
 # ------------------------------------------------------------------------------
 # Workload with four slices (not part of the sign-off bench)
 # ------------------------------------------------------------------------------
-$(BENCH_BUILD)/slices4/ahq_tb_slices4: $(BENCH_RTL) $(BENCH_MODELS) tb/ahq_bench.sv tb/ahq_tb_slices4.sv
+$(BENCH_BUILD)/slices4/ahq_tb_slices4: $(BENCH_RTL) $(BENCH_MODELS) tb/ahq_bench.sv tb/ahq_tb_slices4.sv $(BENCH_WIRING)
 	mkdir -p $(BENCH_BUILD)/slices4
 	$(VERILATOR) $(BENCH_VFLAGS) --top-module ahq_tb_slices4 -Mdir $(BENCH_BUILD)/slices4 -o ahq_tb_slices4 \
 	  $(BENCH_RTL) $(BENCH_MODELS) tb/ahq_bench.sv tb/ahq_tb_slices4.sv > $(BENCH_BUILD)/slices4.build.log 2>&1
@@ -92,11 +93,21 @@ bench-slices4: $(BENCH_BUILD)/slices4/ahq_tb_slices4
 	test "$$(grep -v '^- ' $(BENCH_BUILD)/logs/slices4.log | tail -1)" = "BENCH PASS"
 
 # ------------------------------------------------------------------------------
+# Sustained dispatch with 256 keys (not part of the sign-off bench)
+# ------------------------------------------------------------------------------
+bench-keys256: $(BENCH_BUILD)/ahq_tb/ahq_tb
+	mkdir -p $(BENCH_BUILD)/logs
+	$(BENCH_LIMIT) $(BENCH_BUILD)/ahq_tb/ahq_tb +verilator+seed+1 +test=keys256 +period_ns=0.847 \
+	  > $(BENCH_BUILD)/logs/keys256.log 2>&1
+	grep '^FIGURE' $(BENCH_BUILD)/logs/keys256.log
+	test "$$(grep -v '^- ' $(BENCH_BUILD)/logs/keys256.log | tail -1)" = "BENCH PASS"
+
+# ------------------------------------------------------------------------------
 # Four-state run in the simulator: no unknown control output after a reset
 # ------------------------------------------------------------------------------
-bench-fourstate: $(BENCH_RTL) $(BENCH_MODELS) tb/ahq_tb_xcheck.sv
+bench-fourstate: $(BENCH_RTL) $(BENCH_MODELS) tb/ahq_tb_xcheck.sv $(BENCH_WIRING)
 	mkdir -p $(BENCH_BUILD)/fourstate
-	cd $(BENCH_BUILD)/fourstate && $(BENCH_LIMIT) $(SIM) --timescale 1ns/1ps \
+	cd $(BENCH_BUILD)/fourstate && $(BENCH_LIMIT) $(SIM) --timescale 1ns/1ps +incdir+$(CURDIR) \
 	  $(addprefix $(CURDIR)/,$(BENCH_RTL) $(BENCH_MODELS) tb/ahq_tb_xcheck.sv) -v $(BENCH_CELLS) \
 	  --top-module ahq_tb_xcheck > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; test $$status -eq 0 && grep -q '^FOURSTATE PASS' run.log
