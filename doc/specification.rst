@@ -462,9 +462,15 @@ are held in two ``fakeram_256x128`` and ray ID and slot in two
 ``fakeram7_256x32``, 512 entries in each pair for 32 x 16 records. Each pair
 is two banks, and a write goes to the bank that the issue read is not using,
 so one offer and one dispatch fit in each cycle. With few keys the batch
-former sustains about 990 dispatches per 1,000 cycles. With many distinct
-keys the rate is bound by closing, issuing and freeing batches, at about one
-record in four cycles.
+former sustains about 990 dispatches per 1,000 cycles. With keys drawn from
+256 values and the workload's timeout of 16 cycles, batches close by timeout
+with about one record each and issue back to back, at 987 per 1,000 cycles
+(``make bench-keys256``). Once batches stay open until all 32 are open (a
+timeout of 64 cycles or more with many keys), each new key waits for the
+oldest batch to close, issue and be freed, about six cycles, and the rate
+falls to 515 per 1,000 cycles at a timeout of 64 and 180 at 256. These two
+figures come from the many-keys scenario with its timeout changed, outside
+the committed runs.
 
 The batch former keeps one cancel bit for each ray. A cancel sets it, the
 ray's next offer clears it, and the bit is read only while the ray's entry
