@@ -107,6 +107,15 @@ routing, its final stage and its views. An earlier clean clone, of commit
 6e3bcd8, had ended "8 passed, 0 failed" in 29 minutes with the top only
 placed.
 
+A clean clone of commit 48da74d ran the project's checks (``.ci/run``) in
+25 minutes (16:32) with an empty HOME and ended "13 passed, 0 failed". Its
+top, laid out from committed files with the new clock tree and with slice
+views written through the SPEF, gave ``final: 1 ECO rounds, 0 violations,
+setup 27.4 ps, hold 9.8 ps`` and ``htree: 4 delay stages, tap arrival
+370.2 ps``. K6 gave setup 37.4 ps and hold 8.1 ps from the slice views of
+S8, which differ from the new ones by up to 0.12 ps, so the two tops are not
+the same layout. The project's own checks were not run on the CI top.
+
 The choice of six slices is recorded in sizing.rst, with the cell counts of
 the first runs and of S7 and T5. The pictures are the routed top of T14
 with only its clock nets on M6 and M7 drawn (ahq_route.png), the placed top

@@ -16,7 +16,7 @@ The picture is the routed top level of run T14 with only its clock nets on M6 an
 - M1 rebuilt both layouts from committed files, and its final DEF and netlist of each level are the same byte for byte as those of S10 and T14.
 - After M1 the top's clock was rebuilt so that its port registers sit near the neighbours' clock, and the flow's port margin was dropped (runs K1 to K12, runs/top_clock.rst). On the routed top K6 every project check passes (K7), the new neighbour check included: port registers at 595.1 to 620.0 ps, latest clock pin 620.0 ps. K6 has not been through `signoff run`, so the sign-off verdicts above are still those of T14's clock.
 - The project's own static drop check of the top (`make check-ir-top`), with each slice's current at its own supply joints, also misses: 3.00% (VDD) and 6.27% (VSS) at the bottom edge of slices 0 and 1, against 2.5%. The grid at the south edge is short of feed points; this is listed as `ir-top` in `signoff/pending`.
-- The project's checks (`make check`, as CI runs them) passed on a clean clone of commit b711aa2 in 29 minutes: 13 passed, 0 failed, both levels routed (runs/runs.rst, section 2).
+- The project's checks (`make check`, as CI runs them) passed on a clean clone of commit 48da74d in 25 minutes: 13 passed, 0 failed, both levels routed with the new clock tree (top final setup +27.4 ps, hold +9.8 ps, 0 router violations; runs/runs.rst, section 2). That top differs from K6, because its slice views came through the SPEF, and the project's own checks were not run on it.
 - Open items stand with their figures in `signoff/pending`; weaknesses that no check fails are listed under "Known weaknesses" below.
 
 The table below sets the specification's targets against what has been measured, with the run (runs/runs.rst) and the commit of its inputs. M1, on commit f84377e, gave the same figures as C7, S10 and T15 in every row that it measures. The four-slice dispatch rate and the 1.84% at the top's own cells come only from the runs named beside them.
