@@ -129,3 +129,51 @@ if {![regexp {Found \d+ unannotated} $annotation]} {
 }
 report_item "parasitics $session" [expr {[llength $unannotated] == 0}] \
     "[llength $unannotated] loaded drivers without full parasitics[expr {[llength $unannotated] ? ", first [lindex $unannotated 0]" : ""}]"
+
+# ------------------------------------------------------------------------------
+# Clock arrival and sinks
+# ------------------------------------------------------------------------------
+# The arrival is taken midway between the early and the late arrival of the
+# rising edge, so that the OCV derates of the SDC cancel. The late arrival is
+# kept for information.
+proc arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] ||
+        abs($early) > 1e6 || abs($late) > 1e6} {
+        return {}
+    }
+    list [expr {($early + $late) / 2.0}] $late
+}
+
+proc has_clock {pin name} {
+    expr {$name in [lmap clock [get_property $pin clocks] { get_name $clock }]}
+}
+
+# Flop and SRAM clock pins of a clock, by full name. Clock gates pass the clock
+# on and are no sinks. The SRAM write clocks carry checks but no
+# clock-to-output arc, so they are not among the registers and are added by
+# name of the macro.
+proc clock_sinks {clock_name} {
+    set gates {}
+    foreach pin [get_pins -quiet -hierarchical -filter "direction == output && is_clock == 1" *] {
+        dict set gates [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    set sinks {}
+    foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+        if {![dict exists $gates [get_full_name [get_cells -of_objects $pin]]]} {
+            dict set sinks [get_full_name $pin] $pin
+        }
+    }
+    foreach cell [get_cells -quiet -hierarchical -filter "is_hierarchical == 0" *] {
+        if {[get_property $cell ref_name] ni $::macro_names} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock == 1"] {
+            if {[has_clock $pin $clock_name]} {
+                dict set sinks [get_full_name $pin] $pin
+            }
+        }
+    }
+    return $sinks
+}

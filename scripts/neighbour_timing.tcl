@@ -15,36 +15,8 @@ set slow_mean_file    $check_dir/neighbour_${flat_mode}_slow_mean.txt
 # ------------------------------------------------------------------------------
 # Flop and SRAM clock pins of the clock, clock gates left out, at the arrival
 # midway between early and late, as the clock check takes them.
-proc midway {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late  [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] ||
-        abs($early) > 1e6 || abs($late) > 1e6} {
-        return {}
-    }
-    expr {($early + $late) / 2.0}
-}
-
-set gates {}
-foreach pin [get_pins -quiet -hierarchical -filter "direction == output && is_clock == 1" *] {
-    dict set gates [get_full_name [get_cells -of_objects $pin]] 1
-}
-set sink_pins {}
-foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
-    if {![dict exists $gates [get_full_name [get_cells -of_objects $pin]]]} {
-        dict set sink_pins [get_full_name $pin] $pin
-    }
-}
-foreach cell [get_cells -quiet -hierarchical -filter "is_hierarchical == 0" *] {
-    if {[get_property $cell ref_name] in $macro_names} {
-        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock == 1"] {
-            if {$clock_name in [lmap clock [get_property $pin clocks] { get_name $clock }]} {
-                dict set sink_pins [get_full_name $pin] $pin
-            }
-        }
-    }
-}
-set times [lmap pin [dict values $sink_pins] { midway $pin }]
+set sink_pins [clock_sinks $clock_name]
+set times [lmap pin [dict values $sink_pins] { lindex [arrival $pin] 0 }]
 if {![llength $times] || "" in $times} {
     fail_and_exit "insertion $session" "[dict size $sink_pins] clock pins of $clock_name, some without an arrival"
 }
