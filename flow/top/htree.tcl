@@ -316,17 +316,22 @@ htree_load $root $clock_net
 set root_net [htree_net htree_root_net]
 htree_drive $root $root_net
 
-set trunk_start 4.32
-set segments [expr {int(ceil(($split_y - $trunk_start) / $segment_max))}]
-set previous_net $root_net
-for {set segment 0} {$segment < $segments} {incr segment} {
-    set y [expr {$trunk_start + $segment * ($split_y - $trunk_start) / $segments}]
-    set repeater [htree_buffer htree_trunk_$segment $drive_cell $spine_middle $y]
-    htree_load $repeater $previous_net
-    set previous_net [htree_net htree_trunk_${segment}_net]
-    htree_drive $repeater $previous_net
+# Repeaters named PREFIX_0, PREFIX_1 ... in a column at x from the trunk's
+# start up to below top, driven from net; returns the last net and the count.
+proc htree_column {prefix x top net} {
+    set segments [expr {int(ceil(($top - $::trunk_start) / $::segment_max))}]
+    for {set segment 0} {$segment < $segments} {incr segment} {
+        set y [expr {$::trunk_start + $segment * ($top - $::trunk_start) / $segments}]
+        set repeater [htree_buffer ${prefix}_$segment $::drive_cell $x $y]
+        htree_load $repeater $net
+        set net [htree_net ${prefix}_${segment}_net]
+        htree_drive $repeater $net
+    }
+    list $net $segments
 }
-set trunk_net $previous_net
+
+set trunk_start 4.32
+set trunk_net [lindex [htree_column htree_trunk $spine_middle $split_y $root_net] 0]
 
 # ----------------------------------------------------------------------------
 # Branches, rows and taps
@@ -414,15 +419,7 @@ set head_start_net [[[$htree_block findInst htree_delay_0] findITerm A] getNet]
 # the same branch.
 lassign [htree_centre [dict get $head_sinks head]] head_x head_y
 set branch_x [expr {$spine_middle - 4 * $cell_pitch}]
-set segments [expr {int(ceil(($head_y - $trunk_start) / $segment_max))}]
-set previous_net $head_start_net
-for {set segment 0} {$segment < $segments} {incr segment} {
-    set y [expr {$trunk_start + $segment * ($head_y - $trunk_start) / $segments}]
-    set repeater [htree_buffer htree_head_$segment $drive_cell $branch_x $y]
-    htree_load $repeater $previous_net
-    set previous_net [htree_net htree_head_${segment}_net]
-    htree_drive $repeater $previous_net
-}
+lassign [htree_column htree_head $branch_x $head_y $head_start_net] previous_net segments
 set head_nets {}
 dict set head_nets head [htree_local_root head $previous_net $head_x $head_y [dict get $head_sinks head]]
 lassign [htree_centre [dict get $head_sinks north]] x y
