@@ -118,6 +118,7 @@ the same layout. The project's own checks were not run on the CI top.
 
 The choice of six slices is recorded in sizing.rst, with the cell counts of
 the first runs and of S7 and T5. The pictures are the routed top of T14
-with only its clock nets on M6 and M7 drawn (ahq_route.png), the placed top
+with only its clock nets on M6 and M7 drawn (ahq_route.png), the same view
+of K11 with the new clock tree (ahq_route_k11.png), the placed top
 of T5 (ahq_place.png, placement density over the floorplan) and the placed
 slice of S8 at its fixed outline (ahq_slice_place.png).

@@ -2,9 +2,9 @@
 
 Bytownite-AHQ is the ordered any-hit candidate queue of a GPU ray-tracing core, in ASAP7 at 1.18 GHz (847 ps). The traversal unit opens rays and sends candidate hits on two ingress ports. The block keeps up to eight candidates per ray in distance order, offers them nearest first to a batch former that groups them by hit-group key, dispatches one record per cycle to the shader scheduler, takes results two per cycle, prunes and commits in distance order, and sends each ray's closest accepted hit on a commit port. It has two levels: the top `ahq` (spine, batch former, ports, APB registers) and six mirrored copies of the hardened slice partition `ahq_slice`, each holding 128 rays and ten SRAM macros.
 
-<img src="runs/ahq_route.png" alt="Routed top level: the clock H-tree on M6 and M7 over the six slices, the spine and the head" height="420">
+<img src="runs/ahq_route_k11.png" alt="Routed top level K11: the clock H-tree and the head branch on M6 and M7 over the six slices, the spine and the head" height="420">
 
-The picture is the routed top level of run T14 with only its clock nets on M6 and M7 drawn: the H-tree from the clock port at the south edge up the spine to its three row branches and six slice taps, the spine's local trees, and the outlines of the six slices and of the head with the batch former's four macros.
+The picture is the routed top level of run K11 (the clock tree of commit e744255) with only its clock nets on M6 and M7 drawn: the H-tree from the clock port at the south edge up the spine, the head's own branch beside the trunk to the batch former's registers, the spine's local and port trees, and the outlines of the six slices and of the head with its four macros. The routed top of T14, which M1 signed off, is in runs/ahq_route.png.
 
 ## Status
 
@@ -23,11 +23,11 @@ The table below sets the specification's targets against what has been measured,
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, SS, both modes, flat, extracted | slack >= 0 | +20.6 ps func, +310.4 ps shift (T14); +23.7 ps func, +187.1 ps shift (K6) | C7 on T14 and S8, a66f5bc; K7 on K6 |
+| Setup, SS, both modes, flat, extracted | slack >= 0 | +20.6 ps func, +310.4 ps shift (T14); +23.7 ps func, +187.1 ps shift (K6) | C7 on T14 and S8, a66f5bc; K7 on K6 (clock of e744255) |
 | Hold, SS and FF, both modes, flat | slack >= 0 | +25.6 ps SS, +10.3 ps FF (T14, with the flow's port margin); +31.3 ps SS, +10.3 ps FF (K6, no margin) | C7, a66f5bc; K7 |
 | Clock insertion, port to any flop or SRAM pin | <= 640 ps | 577.3 ps (618.5 ps late derated) on T14; 620.0 ps (660.5 ps late derated) on K6 | C7, a66f5bc; K7 |
 | Skew across the hierarchy | <= 120 ps | 70.3 ps (T14); 55.2 ps (K6) | C7, a66f5bc; K7 |
-| Port registers against the neighbours' clock at 640 ps | setup and hold >= 0 at every port | 5 of 8 items fail on T14 (hold -22.8 ps at FF); all pass on K6, worst setup +15.7 ps, hold +18.6 ps, port registers 595.1 to 620.0 ps | K1 on T14; K7 |
+| Port registers against the neighbours' clock at 640 ps | setup and hold >= 0 at every port | 5 of 8 items fail on T14 (hold -22.8 ps at FF); all pass on K6, worst setup +15.7 ps, hold +18.6 ps, port registers 595.1 to 620.0 ps | K1 on T14; K7 (clock of e744255) |
 | Arrival spread across slice taps | <= 20 ps | 6.2 ps (T14); 5.3 ps (K6) | C7, a66f5bc; K7 |
 | Hold buffers | < 7% of cell area | 6.33% of the whole design, the top alone 8.97% (T14); 6.30%, the top alone 8.89% (K6) | C7, a66f5bc; K7 |
 | SLVT cells | <= 32% | 10.47% | C7, a66f5bc |
