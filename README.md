@@ -24,12 +24,12 @@ The table below sets the specification's targets against what has been measured,
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Setup, SS, both modes, flat, extracted | slack >= 0 | +20.6 ps func, +310.4 ps shift (T14); +23.7 ps func, +187.1 ps shift (K6) | C7 on T14 and S8, a66f5bc; K7 on K6 (clock of e744255) |
-| Hold, SS and FF, both modes, flat | slack >= 0 | +25.6 ps SS, +10.3 ps FF (T14, with the flow's port margin); +31.3 ps SS, +10.3 ps FF (K6, no margin) | C7, a66f5bc; K7 |
-| Clock insertion, port to any flop or SRAM pin | <= 640 ps | 577.3 ps (618.5 ps late derated) on T14; 620.0 ps (660.5 ps late derated) on K6 | C7, a66f5bc; K7 |
-| Skew across the hierarchy | <= 120 ps | 70.3 ps (T14); 55.2 ps (K6) | C7, a66f5bc; K7 |
+| Hold, SS and FF, both modes, flat | slack >= 0 | +25.6 ps SS, +10.3 ps FF (T14, with the flow's port margin); +31.3 ps SS, +10.3 ps FF (K6, no margin) | C7, a66f5bc; K7 (clock of e744255) |
+| Clock insertion, port to any flop or SRAM pin | <= 640 ps | 577.3 ps (618.5 ps late derated) on T14; 620.0 ps (660.5 ps late derated) on K6 | C7, a66f5bc; K7 (clock of e744255) |
+| Skew across the hierarchy | <= 120 ps | 70.3 ps (T14); 55.2 ps (K6) | C7, a66f5bc; K7 (clock of e744255) |
 | Port registers against the neighbours' clock at 640 ps | setup and hold >= 0 at every port | 5 of 8 items fail on T14 (hold -22.8 ps at FF); all pass on K6, worst setup +15.7 ps, hold +18.6 ps, port registers 595.1 to 620.0 ps | K1 on T14; K7 (clock of e744255) |
-| Arrival spread across slice taps | <= 20 ps | 6.2 ps (T14); 5.3 ps (K6) | C7, a66f5bc; K7 |
-| Hold buffers | < 7% of cell area | 6.33% of the whole design, the top alone 8.97% (T14); 6.30%, the top alone 8.89% (K6) | C7, a66f5bc; K7 |
+| Arrival spread across slice taps | <= 20 ps | 6.2 ps (T14); 5.3 ps (K6) | C7, a66f5bc; K7 (clock of e744255) |
+| Hold buffers | < 7% of cell area | 6.33% of the whole design, the top alone 8.97% (T14); 6.30%, the top alone 8.89% (K6) | C7, a66f5bc; K7 (clock of e744255) |
 | SLVT cells | <= 32% | 10.47% | C7, a66f5bc |
 | Slice utilization | 62% | 62.05% (outline 102.384 x 194.4 um, fixed) | C7, a66f5bc; S10, bdd42b7 |
 | Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.27%; top 3.00% VDD and 6.27% VSS at the bottom edge of slices 0 and 1, 3.26% and 6.53% with the slice (missed, `make check-ir-top`); 5.84% and 5.88% as sign-off models the slices (open, tool item) | S10 and M1; check-ir-top on T14 with the power of T15 |
