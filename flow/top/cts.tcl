@@ -91,10 +91,7 @@ free_scan_enable
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-# The flat view takes its port reference at the mean of every sink, slices
-# included, and this one at the mean of the top's registers alone, which at
-# FF sits about 16 ps later. Hold is therefore repaired 18 ps past zero.
-repair_timing -setup -hold -hold_margin 18
+repair_timing -setup -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

@@ -26,8 +26,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-# Hold margin as at the tree, for the flat view's earlier port reference
-repair_timing -setup -hold -hold_margin 18
+repair_timing -setup -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
