@@ -26,9 +26,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-# M7 pairs at the M6 pitch carry the south edge's current to the slices.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $vdd_strap_y0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $vss_strap_y0 \
+    -starts_with GROUND
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $vdd_strap_x0
 
 add_pdn_connect -grid top -layers {M1 M2}
