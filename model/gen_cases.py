@@ -261,6 +261,52 @@ def sweep_reopens(sc):
         sc.life(spread_ray(local), ops, life, schedules=2)
 
 
+def sweep_offer_neighbors(sc, slot_cycles=12):
+    """An offer of one ray in S1 while the candidate of a ray one bit away is in S3.
+
+    The second ray takes a single terminating candidate and no finish, so only its
+    own offer can end it. Its candidate enters S0 two cycles before the first ray's
+    offer op, which takes the first idle S0 cycle once that ray's candidate has
+    reached S3. Every bit, both directions and three offsets around that cycle are
+    swept on every slice, one pair at a time.
+    """
+    used = [set() for _ in range(SLICES)]
+    number = 0
+    for bit in range(LOCAL_BITS):
+        for second_bit in (1, 0):
+            for offset in (1, 2, 3):
+                for slice_index in range(SLICES):
+                    first = next(local for local in range(USABLE_LOCAL)
+                                 if (local >> bit) & 1 != second_bit and local not in used[slice_index]
+                                 and local ^ (1 << bit) not in used[slice_index]
+                                 and local ^ (1 << bit) < USABLE_LOCAL)
+                    second = first ^ (1 << bit)
+                    used[slice_index] |= {first, second}
+                    start = 8 + slot_cycles * number
+                    number += 1
+                    life = sc.new_life()
+                    sc.life(ray_id(slice_index, first),
+                            [("W", start), ("O", INF), sc.candidate(life, 0, fp(1.0), IGNORE, key=1),
+                             ("W", start + 80), ("F",)], life, schedules=2)
+                    life = sc.new_life()
+                    sc.life(ray_id(slice_index, second),
+                            [("W", start + 1), ("O", INF), ("W", start + 1 + offset),
+                             sc.candidate(life, 0, fp(1.0), TERMINATE, key=2)], life, schedules=2)
+
+
+def commit_behind_reopens(sc, slice_index, waiting_local, lows, lives):
+    """A due commit of a high ray while low rays of its slice commit and reopen.
+
+    The low rays have no candidates, so each finish makes a commit due, and each
+    takes its next open as soon as its commit has been taken. Their commits come
+    faster than the slice's two commit credits return, so several are always due.
+    """
+    sc.life(ray_id(slice_index, waiting_local), [("W", 40), ("O", INF), ("W", 44), ("F",)], schedules=1)
+    for _ in range(lives):
+        for local in range(lows):
+            sc.life(ray_id(slice_index, local), [("O", INF), ("F",)], schedules=1)
+
+
 def open_behind_commit(sc, ray, open_at, finish_at, first_specs, second_specs, second_tmax=INF):
     """Two lives of one ray, the second opened in the cycle after the first one's finish.
 
@@ -742,6 +788,17 @@ def gen_terminate(path, seed):
     # ready low, so only the first opens of each slice are taken while the ports are held.
     sc.command("expect_early_opens", len(variants) * SLICES + pairs // 2 + rays, len(variants) * SLICES + rays,
                2 * SLICES)
+
+    sc.comment("a due commit of a high ray while sixteen lower rays of its slice commit and reopen")
+    # Rule 8 lets a commit leave once it is due, so no other due commit may hold it
+    # back for good. The bound below stands for that over the length of this block.
+    sc.set("active", 1024)
+    sc.set("per_life", 1)
+    sc.set("commit_wait", 500)
+    commit_behind_reopens(sc, 0, 100, 16, 20)
+    sc.run()
+    sc.set("commit_wait", 0)
+    sc.check_counters()
     sc.write(path)
 
 
@@ -895,6 +952,20 @@ def gen_backpressure(path, seed):
     sc.run()
     sc.set("dr_low_len", 0)
     sc.set("gap", 0)
+    sc.check_counters()
+
+    sc.comment("an offer in S1 while a ray one bit away writes its only candidate in S3, every bit and slice")
+    # The second ray of each pair has no finish, so a lost offer request hangs the run
+    # and a short watchdog ends it.
+    sc.command("apb_write", CONFIG, 4, 0)
+    sc.set("active", 1024)
+    sc.set("per_life", 1)
+    sc.set("lat_min", 3)
+    sc.set("lat_max", 3)
+    sc.set("watchdog", 1000)
+    sweep_offer_neighbors(sc)
+    sc.run()
+    sc.set("watchdog", 20000)
     sc.check_counters()
     sc.write(path)
 

@@ -150,6 +150,7 @@ module ahq_bench (
   int      result_wait_max;
   int      count_stalled_finish;
   int      watchdog_cycles;
+  int      commit_wait;
   int      verbose;
   int      trace_ray;
 
@@ -175,6 +176,7 @@ module ahq_bench (
   int           life_cand_first [MAX_LIVES];
   int           life_cands      [MAX_LIVES];
   longint       life_next_time  [MAX_LIVES];
+  longint       life_due_at     [MAX_LIVES];
 
   int           op_kind   [MAX_OPS];
   logic [31:0]  op_tmax   [MAX_OPS];
@@ -267,6 +269,7 @@ module ahq_bench (
   int      early_opens_stalled;
   int      early_swapped;
   int      early_opens_next;
+  int      commit_wait_longest;
   bit      commits_held;
 
   bit      prev_dispatch_hold;
@@ -594,6 +597,12 @@ module ahq_bench (
       return;
     end
     life_committed[life] = 1'b1;
+    if (commit_wait > 0 && life_due_at[life] >= 0) begin
+      if (int'(cycle - life_due_at[life]) > commit_wait_longest) commit_wait_longest = int'(cycle - life_due_at[life]);
+      if (cycle - life_due_at[life] > longint'(commit_wait))
+        fail($sformatf("commit of ray %0d (life %0d) taken %0d cycles after it was due, bound %0d", ray, life,
+                       cycle - life_due_at[life], commit_wait));
+    end
     if (life_expect[life] == EXPECT_NONE) begin
       fail($sformatf("commit of ray %0d (life %0d), whose open was dropped", ray, life));
     end else begin
@@ -756,6 +765,7 @@ module ahq_bench (
       return;
     end
     slot_out[item.ray*8+item.slot] = 1'b0;
+    mark_due(item.life);
     if (item.kind == 1 || item.kind == 2) begin
       cand = item.cand;
       prune.life = item.life;
@@ -814,6 +824,18 @@ module ahq_bench (
     row_wait = 0;
   endfunction
 
+  // A life is due to commit once all its ops are taken and every dispatch the
+  // model expects has been answered. Lives whose dispatch count the model
+  // leaves open are not timed.
+  function automatic void mark_due(int life);
+    int ray;
+    if (commit_wait <= 0 || life < 0 || life_due_at[life] >= 0 || life_committed[life]) return;
+    if (life_taken[life] != life_ops[life] || life_ndisp[life] < 0 || life_dispatches[life] != life_ndisp[life]) return;
+    ray = life_ray[life];
+    for (int s = 0; s < 8; s++) if (slot_out[ray*8+s]) return;
+    life_due_at[life] = cycle;
+  endfunction
+
   function automatic void note_op_taken(int life);
     int slice;
     slice = slice_of(life_ray[life]);
@@ -821,6 +843,7 @@ module ahq_bench (
     last_ingress[slice] = cycle;
     last_ingress_any = cycle;
     life_taken[life]++;
+    mark_due(life);
     if (life_taken[life] == life_ops[life] && life_state[life] != LIFE_LOST) begin
       if (life_committed[life] || life_expect[life] == EXPECT_NONE) finish_life(life);
       else if (early_open != 0) open_early(life);
@@ -1648,6 +1671,7 @@ module ahq_bench (
     life_waiting[life] = 0;
     life_next_time[life] = 0;
     life_terminates[life] = 1'b0;
+    life_due_at[life] = -1;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1750,6 +1774,7 @@ module ahq_bench (
       "result_wait_max":      result_wait_max = value;
       "count_stalled_finish": count_stalled_finish = value;
       "watchdog":             watchdog_cycles = value;
+      "commit_wait":          commit_wait = value;
       default: fail({"unknown knob ", name});
     endcase
   endtask
@@ -1822,6 +1847,7 @@ module ahq_bench (
     result_wait_max = 0;
     count_stalled_finish = 0;
     watchdog_cycles = 20000;
+    commit_wait = 0;
     verbose = 0;
     trace_ray = -1;
     void'($value$plusargs("verbose=%d", verbose));
@@ -1859,6 +1885,7 @@ module ahq_bench (
     early_opens_stalled = 0;
     early_swapped = 0;
     early_opens_next = 0;
+    commit_wait_longest = 0;
     commits_held = 1'b0;
     prev_dispatch_hold = 1'b0;
     prev_commit_hold[0] = 1'b0;
@@ -2047,6 +2074,8 @@ module ahq_bench (
              rule10_checked, rule10_latest);
     $display("stalled rows with a last candidate and its finish: %0d, results while dispatch_ready low: %0d, stale results: %0d",
              stalled_finish_rows, results_while_low, stale_results);
+    if (commit_wait_longest > 0)
+      $display("commit wait: longest %0d cycles from due to taken", commit_wait_longest);
     if (early_opens > 0)
       $display("opens ahead of the commit of the life before: %0d, %0d in the cycle after its finish, %0d with commits held, %0d commits in the other order",
                early_opens, early_opens_next, early_opens_stalled, early_swapped);
