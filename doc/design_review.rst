@@ -72,11 +72,13 @@ R10   medium    Toggle crossings failed under a reset of    Level request and ac
                 reporting success for a write that was      meets a core reset ends with                (``reset_sweep`` run)
                 never applied, and a reset with nothing     ``apb_pslverr``, and the configuration
                 pending replayed the last write.            lives in the core domain.
-R11   high      The SRAMs alone draw 242 mW with eight      The drop limit is split 0.5% in the slice   sign-off IR analysis at both levels
-                slices, and single feed points on a 50 um   and 2.5% in the top. Each bump is a group   with the bump grid as the sources
-                bump grid gave about 2.2% drop in the top   of feed points under a 16 um pad, and the
-                before any logic power, which left too      M6 and M7 straps over the slices are
-                little of the 3% limit for the slices.      dense.
+R11   high      The SRAMs alone draw 242 mW with eight      The drop limit is split 0.5% in the slice   sign-off IR analysis of the slice, and
+                slices, and single feed points on a 50 um   and 2.5% in the top. Each bump is a group   the project's static drop check of the
+                bump grid gave about 2.2% drop in the top   of feed points under a 16 um pad, and the   top with each slice's current at its
+                before any logic power, which left too      M6 and M7 straps over the slices are        own joints (closing run M2). The top's
+                little of the 3% limit for the slices.      dense. The bump rows sit low, with M8 and   sign-off IR item is open as a fault of
+                                                            M9 straps every 5 um, for the register      the command's model of a slice.
+                                                            files along the south edge (P10).
 R12   medium    The slice outline was sized from            The outline is sized from routed area and   utilization script on the routed slice
                 synthesized area. Routing adds 8 to 24% of  fixed from the measured routed area at RTL
                 cell area, which put the routed slice at    freeze.
@@ -99,8 +101,8 @@ ID    Severity  Failing case                                Fix or reason for no
 R14   high      The port registers were clocked at about    A common delay ahead of the H-tree's first  insertion and port-register
                 450 ps and balanced only against each       split puts the port registers at 600 to     measurement on the routed block, and
                 other, while the traversal unit and the     640 ps, with every endpoint at or under     flat timing with the port constraints.
-                shader scheduler clock theirs near 640 ps.  640 ps. The port budgets are timed against  Neighbour check on routed K6 (K7).
-                An output launched at 450 ps changed at     a neighbour arrival of 640 ps.
+                shader scheduler clock theirs near 640 ps.  640 ps. The port budgets are timed against  Neighbour check on K6 (K7) and in the
+                An output launched at 450 ps changed at     a neighbour arrival of 640 ps.              closing run M2.
                 the port near 510 ps, before the
                 neighbour's capture at 640 ps, and failed
                 hold. Input setup was about 190 ps worse

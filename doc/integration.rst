@@ -20,8 +20,9 @@ registers and resets are specified in the Bytownite-AHQ interface document,
 and the floorplan in the Bytownite-AHQ specification, section 6.
 
 Figures in these notes name the run that made them, as listed in the
-Bytownite-AHQ runs table. The routed block is run T14, its whole sign-off
-run T15, and the project's flat checks on it run C7.
+Bytownite-AHQ runs table. The routed block, its whole sign-off and the
+project's flat checks on it are those of the closing run M2, one ``make
+signoff`` of a clean clone of commit 34043f8.
 
 2 Pins
 ======
@@ -53,17 +54,22 @@ spine, and the traversal unit's wiring must reach them within the spine's
 
 The block is fed from the chip's bumps on M9 and drops through its own mesh
 to the slices and the spine. It was designed for a bump grid of 50 um for
-each rail, VDD centred on the block and VSS offset by 25 um in x and y. Each
-bump is a 16 um pad midway between two M9 straps of its rail and feeds four
-points on each. Only bumps whose pad lies inside the block feed it, which
-gives 70 VDD and 52 VSS bumps. The straps are listed below.
+each rail, VSS offset by 25 um in x and y from VDD, and the two grids
+centred on the block together in x and placed as low as the pads allow in
+y. The lowest VDD row lies 8 um and the lowest VSS row 33 um above the south
+edge, and the westmost VDD column 9.97 um from the west edge. Each bump is a
+16 um pad over three or four M9 straps of its rail and feeds four points on
+each. Only bumps whose pad lies inside the block feed it, which gives 70 VDD
+and 70 VSS bumps. The feed points are listed in
+``flow/top/power_sources.toml``. The straps are listed below.
 
 =======  ==============  ==========  ==============================================
 Layer    Width (um)      Pitch (um)  Use
 =======  ==============  ==========  ==============================================
-M8, M9   1.6             10          each rail, VDD and VSS 5 um apart, the M9
-                                     straps placed so that each bump lies midway
-                                     between two of its rail
+M8, M9   1.5             5           each rail, VDD and VSS 2.5 um apart, the M9
+                                     straps placed so that each VDD bump lies
+                                     midway between two of its rail, the
+                                     lowest M8 strap VSS
 M7       0.544           10.8        everywhere
 M6       0.288           5.4         everywhere, joined to the slices' M5 straps
 M5       0.12            5.4         spine strip and head only
@@ -72,13 +78,14 @@ M1, M2   rails                       rows of the spine strip and the head
 
 The block's share of static drop is 3% of 0.63 V (18.9 mV), measured from
 the bumps, of which 2.5% is spent in the top and 0.5% in each slice. The drop
-outside the bumps belongs to the chip. The sign-off run T15 gave 589.4 mW for
+outside the bumps belongs to the chip. The sign-off run M2 gave 589.6 mW for
 the block with the workload's activity, 936 mA at 0.63 V, and 90.8 mW for
 each slice. The macro figures in these are estimates, because the kit's
-macros have typical views only. The drop measured so far is 0.27% inside a
-slice (S10) and 1.84% on VDD and 1.64% on VSS at the top's own cells (T15).
-The top's drop at the slices' supply joints has no figure yet (Bytownite-AHQ
-specification, section 8).
+macros have typical views only. The drop is 0.27% inside a slice and, by
+the project's own static solve of the top with each slice's current at its
+supply joints, 1.64% (VDD) and 2.24% (VSS) in the top, 1.90% and 2.50% in
+all, at the south edge of slice 1 (M2, Bytownite-AHQ specification,
+section 8).
 
 4 Clock arrival
 ===============
@@ -95,27 +102,27 @@ Bytownite-AHQ specification, section 7.
 The chip's clock should reach the neighbours' port registers 640 ps (SS)
 after it reaches the ``clk`` pin. The table below gives the arrival of the
 core clock at the block's registers after the edge at the ``clk`` pin, on
-the routed block (runs K6 and K7 of the Bytownite-AHQ runs table), midway
-between the early and the late arrival.
+the routed block (run M2 of the Bytownite-AHQ runs table), midway between
+the early and the late arrival.
 
 =====================================  =================  =================
 Arrival after the ``clk`` pin          SS (ps)            FF (ps)
 =====================================  =================  =================
-port registers, 799 of them            595.1 to 620.0     367.5 to 390.8
-port registers, mean                   603.7              378.2
-mean over all registers and SRAMs      584.2              363.0
-latest clock pin of the block          620.0              390.8
+port registers, 799 of them            599.3 to 635.4     372.1 to 398.3
+port registers, mean                   612.1              384.6
+mean over all registers and SRAMs      594.8              370.6
+latest clock pin of the block          635.4              398.7
 =====================================  =================  =================
 
-The limits and the other figures of the tree are as follows (K7, SS).
+The limits and the other figures of the tree are as follows (M2, SS).
 
 ========================================  ==========  ==========
 Figure                                    Limit       Measured
 ========================================  ==========  ==========
-``clk`` pin to any flop or SRAM clock     640 ps      620.0 ps
+``clk`` pin to any flop or SRAM clock     640 ps      635.4 ps
 pin
-spread across the six slice taps          20 ps       5.3 ps
-skew across the two levels                120 ps      55.2 ps
+spread across the six slice taps          20 ps       14.0 ps
+skew across the two levels                120 ps      62.1 ps
 ========================================  ==========  ==========
 
 The APB clock is 200 MHz and asynchronous to the core clock, with a tree of
@@ -145,31 +152,31 @@ not change before its own clock edge plus the 8 ps hold uncertainty. Every
 ready, valid and data output comes straight from a register. ``rst_n`` and
 ``apb_presetn`` are asynchronous and enter synchronizers, so they carry no
 port budget and no hold check. Flat timing of both levels with extracted
-parasitics meets setup at SS (+23.7 ps in functional mode, +187.1 ps in scan
-shift mode) and hold in both modes (+31.3 ps at SS, +10.3 ps at FF), in
-run K7.
+parasitics meets setup at SS (+23.7 ps in functional mode, +277.3 ps in scan
+shift mode) and hold in both modes (+17.4 ps at SS, +1.8 ps at FF), in
+run M2.
 
 Every core-clock port was timed flat across both levels against a neighbour
-edge at 640 ps at SS, and at FF at 397.7 ps, which is 640 ps scaled by the
-block's mean insertion at FF over that at SS (K7). Setup and hold pass at
+edge at 640 ps at SS, and at FF at 398.7 ps, which is 640 ps scaled by the
+block's mean insertion at FF over that at SS (M2). Setup and hold pass at
 every port in both modes at both corners. The worst slacks are listed below.
 
 =======  ======  =======================================  =======================================
 Mode     Corner  Setup                                    Hold
 =======  ======  =======================================  =======================================
-func     SS      +15.7 ps, ``dispatch_ready``             +48.9 ps, ``dispatch_data[139]``
-func     FF      +189.4 ps, ``result1_data[14]``          +18.6 ps, ``dispatch_data[33]``
-shift    SS      over 4 ns                                +45.3 ps, ``scan_out[25]``
-shift    FF      over 5 ns                                +18.6 ps, ``dispatch_data[33]``
+func     SS      +21.1 ps, ``result0_data[10]``           +47.9 ps, ``dispatch_data[92]``
+func     FF      +194.6 ps, ``dispatch_ready``            +18.9 ps, ``dispatch_data[92]``
+shift    SS      over 4 ns                                +47.9 ps, ``dispatch_data[92]``
+shift    FF      over 5 ns                                +18.9 ps, ``dispatch_data[92]``
 =======  ======  =======================================  =======================================
 
 A neighbour whose clock arrives earlier than 640 ps gives the block's inputs
 that much more time and takes as much from its outputs. One whose clock
 arrives later takes time from the inputs and moves the outputs' hold
 check later. The block's outputs hold against a neighbour edge up to
-48.9 ps later than assumed at SS and 18.6 ps later at FF (K7). The block's
+47.9 ps later than assumed at SS and 18.9 ps later at FF (M2). The block's
 sign-off constraints reference the same external delays to the mean arrival
-of its own registers (584.2 ps flat at SS in K7).
+of its own registers (594.8 ps flat at SS in M2).
 
 6 Resets
 ========
@@ -335,8 +342,9 @@ section 7.4. The kit has no layout for the SRAM macros, which stay empty
 cells in both GDS files. Every figure through an SRAM rests on the kit's
 typical-only SRAM timing views and is an estimate.
 
-The views in ``build/ahq`` are those of T14, built from the committed
-scripts, and T15 is the whole sign-off of that database. T15 failed on two
-checks, the static drop at the slices and the register check, as the run
-record of the top-level clock tree, routing and GDS gives in its section 8.
-The block is not signed off.
+The views in ``build/ahq`` are built from the committed scripts, and those
+of the closing run M2 were signed off there. M2 left the top's static drop
+at the slices open, a fault of the sign-off command's model of a hardened
+slice that the project's own solve stands in for, and failed the check of
+recorded figures, which still held the earlier run's. The block is not
+signed off.

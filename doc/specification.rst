@@ -842,18 +842,18 @@ each other rather than against the spine. The four SRAM clock pins of the head a
 before the trees are built. Each of them then gets a ``BUFx8_ASAP7_75t_L``
 beside its pin, driven from two levels above the nearest ungated leaf of the
 head's tree, so that its 25 fF pin sees about the leaf's arrival without
-loading a leaf. The local trees of the final run (K6) are listed below.
+loading a leaf. The local trees of the closing run (M2) are listed below.
 
 =========  ==================================  ===================  ======  ========
 Tree       Registers                           Driven from          Sinks   Stages
 =========  ==================================  ===================  ======  ========
 row 0      south spine                         row 0 buffer         319     2
-row 1      middle spine                        row 1 buffer         3,911   0
-row 2      upper spine                         row 2 buffer         1,147   3
-south      ingress, ray and commit port        row 0 buffer, root   879     2
+row 1      middle spine                        row 1 buffer         3,912   0
+row 2      upper spine                         row 2 buffer         1,145   3
+south      ingress, ray and commit port        row 0 buffer, root   879     1
            registers                           beside it
-head       head, batch former, four SRAMs      head branch          8,464   5
-north      dispatch and result port registers  head branch          196     8
+head       head, batch former, four SRAMs      head branch          8,465   5
+north      dispatch and result port registers  head branch          196     10
 =========  ==================================  ===================  ======  ========
 
 The row trees and the head's tree are matched to the slice's own insertion
@@ -873,13 +873,15 @@ common delay, the latest register of the block lies a fixed time after the
 mean tap arrival: the slice's insertion plus 12 ps inside a slice, the
 latest register of each row tree, and for the head trees the slice's
 insertion plus the spread between their mean and their latest register,
-which their matching keeps (24 ps in K6). The largest of these was 239.4 ps
-in K6. Stages are added one at a time while the mean tap arrival plus that
-time stays within 625 ps in the clock tree stage's estimate. The 15 ps kept
+which their matching keeps. The largest of these was 244.6 ps in M2.
+Stages are added one at a time while the mean tap arrival plus that time
+stays within 625 ps in the clock tree stage's estimate. The 15 ps kept
 inside the limit cover routing, which moved the latest register 3 ps
-earlier than the estimate in T14 and up to 16 ps later in K4. The tree took
-four stages, for a mean tap arrival of 370.2 ps and a latest register of
-609.6 ps in the estimate.
+earlier than the estimate in T14, 10 ps later in K6 and 20.6 ps later in
+M2, whose north port tree ended 6.9 ps past its aim because a match stage
+moves it by about 10 ps. The tree took four stages, for a mean tap arrival
+of 370.2 ps and a latest register of 614.8 ps in the estimate, and 635.4 ps
+routed.
 
 7.2 Insertion and skew
 ----------------------
@@ -893,32 +895,36 @@ trees, so paths between the levels see no skew by design.
 
 The table below sets the plan against the measured figures. The taps, the
 local trees and the port registers are from the tap report of the routed
-top K6 (``make tap-report``), which reads the top alone with the slice as
-its timing view. The insertion, skew and slice figures are from the
-project's clock check on the same layout (K7), flat across both levels with
-extracted parasitics. Both take the arrival midway between early and late,
-so that the derates cancel. The slice's own tree is from the slice run S8.
+top of the closing run M2 (``make tap-report``), which reads the top alone
+with the slice as its timing view. The insertion, skew and slice figures
+are from the project's clock check on the same layout, flat across both
+levels with extracted parasitics. Both take the arrival midway between
+early and late, so that the derates cancel. The slice's own tree is from
+the slice run S8.
 
 ========================================  ============  =====================  ==========
 Segment                                   Plan (ps)     Measured at SS (ps)    Limit (ps)
 ========================================  ============  =====================  ==========
-port to slice tap, with the common delay  about 400     377.6 to 382.8 (K6)
+port to slice tap, with the common delay  about 400     386.1 to 400.1
 slice, tap to flop or SRAM clock pin      211 to 233    212.1 to 228.4 (S8)
-slice registers, flat                                   564.8 to 595.8 (K7)
-spine trees, mean of each                               577.6 to 593.6 (K6)
-port registers, 799                       600 to 640    595.1 to 620.0, mean
-                                                        603.7 (K6, K7)
-insertion, port to any clock pin          about 620     620.0, late derated    640
-                                                        660.5 (K7)
-arrival spread across the slice taps                    5.3 (K6, K7)           20
-skew across the hierarchy                               55.2 (K7)              120
+slice registers, flat                                   573.3 to 613.2
+spine trees, mean of each                               591.5 to 608.8
+port registers, 799                       600 to 640    599.3 to 635.4, mean
+                                                        612.1
+insertion, port to any clock pin          about 620     635.4, late derated    640
+                                                        675.9
+arrival spread across the slice taps                    14.0                   20
+skew across the hierarchy                               62.1                   120
 ========================================  ============  =====================  ==========
 
 The latest pin is a register of the north port tree (``u_result_steer``).
-At FF the port registers lie at 367.5 to 390.8 ps, the latest pin at
-390.8 ps, and the taps spread by 3.5 ps (K7). The taps of the middle row
-arrive about 4 ps after the others, because its branch doubles back on
-itself.
+At FF the port registers lie at 372.1 to 398.3 ps, the latest pin at
+398.7 ps, and the taps spread by 10.0 ps. The taps of the middle row arrive
+about 14 ps after the others, 4 ps of it because its branch doubles back on
+itself. The rest came with the supply grid of the closing layout (M8 and
+M9 straps every 5 um over the H-tree's M6 and M7 wires) and was not traced
+further. On K6, with the earlier grid, the taps spread by 5.3 ps and the
+latest pin was 620.0 ps (run record of the top's clock).
 
 7.3 Port timing
 ---------------
@@ -929,32 +935,32 @@ a port register before that register's next edge, less the 25 ps setup
 uncertainty. An output must leave its register and reach the port before the
 neighbour's next edge less its output delay and the uncertainty, and must
 not change before the neighbour's edge plus the 8 ps hold uncertainty. With
-the port registers at 595 to 620 ps (K6), the time left inside the block is
+the port registers at 599 to 635 ps (M2), the time left inside the block is
 as follows.
 
 ============================  ==========  ===============  ================
 Interface                     Delay (ps)  Input path (ps)  Output path (ps)
 ============================  ==========  ===============  ================
-``ingress*_``, ``ray_``       340         437 to 462       502 to 527
-``commit*_``                  380         397 to 422       462 to 487
-``dispatch_``, ``result*_``   425         352 to 377       417 to 442
+``ingress*_``, ``ray_``       340         441 to 477       487 to 523
+``commit*_``                  380         401 to 437       447 to 483
+``dispatch_``, ``result*_``   425         356 to 392       402 to 438
 ============================  ==========  ===============  ================
 
 The input path is register + 847 - 25 - 640 - delay, and the output path is
 640 + 847 - 25 - delay - register, each including the register's own
-clock-to-Q or setup time. An output launched at 620 ps holds against the
-neighbour's edge if its clock-to-Q and wire take at least 28 ps.
+clock-to-Q or setup time. An output launched at 635 ps holds against the
+neighbour's edge if its clock-to-Q and wire take at least 13 ps.
 
 The constraints reference the port delays to the mean clock arrival of the
-block's registers. Flat at SS that mean is 584.2 ps in K7, 56 ps before the
-neighbours' edge, so the constraints give the inputs 56 ps less and the
-outputs 56 ps more than the table. The project's neighbour check
+block's registers. Flat at SS that mean is 594.8 ps in M2, 45 ps before the
+neighbours' edge, so the constraints give the inputs 45 ps less and the
+outputs 45 ps more than the table. The project's neighbour check
 (``make neighbour-timing``) times every core-clock port flat against the
 neighbours' edge itself, with the budgets above, minimum delays of 0 ps and
 the constraints' uncertainties and derates. At FF the neighbours' edge is
 taken at 640 ps scaled by the block's mean insertion at FF over that at SS
-(397.7 ps in K7). In K7 every port passes in both modes at both corners,
-with 15.7 ps of setup (``dispatch_ready``, SS) and 18.6 ps of hold
+(398.7 ps in M2). In M2 every port passes in both modes at both corners,
+with 21.1 ps of setup (``result0_data``, SS) and 18.9 ps of hold
 (``dispatch_data``, FF) in the worst case. The layout flow repairs hold
 against the constraints as they stand.
 
@@ -1099,7 +1105,19 @@ ECO stage (S8), and sign-off read +5.8 ps at FF (S10), 2.5 ps below the
 flow's last figure. The top's ECO rounds repair on extracted wires, so only
 the session difference remains, and their 3 ps covers the 2.3 ps of T12 but
 not the 4.3 ps of T9. A larger margin costs hold buffers, whose share is
-6.33% of the design against the limit of 7% (C7).
+6.07% of the design against the limit of 7% (M2).
+
+The flat check takes the port budgets' reference register at the mean of
+all 49,608 sinks, the slices' registers included, while the flow and the
+top's sign-off, which see each slice as its timing view, take it at the
+mean of the top's own registers. The two agree only while the top's trees
+end with the slices' trees. In M2 the top's registers average 5.7 ps after
+all sinks at SS, and flat hold at FF passes by 1.8 ps on the result ports'
+inputs. With M7 straps every 5.4 um the top's routed trees ended 17 ps
+after the slices' and that hold failed by up to 10.6 ps, while an 18 ps
+margin in the flow had passed on one placement (run record of the top's
+supply grid), so the margin stays at 5 ps and the trees carry the
+agreement.
 
 8 Power
 =======
@@ -1122,7 +1140,7 @@ and 292 mA at 0.63 V before any logic power. With eight slices, the plan's
 count, the total would be 242 mW. The power of the routed slice with the
 workload's activity is given below. The sign-off run of the routed top (T15)
 gave 589.4 mW for the block, each slice counted at its own 90.8 mW, which is
-936 mA at 0.63 V.
+936 mA at 0.63 V, and the closing run M2 589.6 mW.
 
 The static drop limit of 3% of 0.63 V (18.9 mV) is shared between the two
 levels, because a slice's cells see the top's drop at the slice's supply
@@ -1140,8 +1158,8 @@ fed from             bumps 50 um apart for each   M5-M6 joints every 2.7 um
 longest lateral      about 35 um on M9 and M8     a few um on M5, M3 and the
 path                 (half a bump diagonal)       rails
 share of the limit   2.5% (15.8 mV)               0.5% (3.2 mV)
-measured             1.84% VDD and 1.64% VSS at   0.27% (1.86 mV, S10)
-                     the top's own cells (T15)
+measured             1.64% VDD and 2.24% VSS at   0.27% (1.86 mV, S10)
+                     the slice joints (M2)
 ===================  ===========================  ===========================
 
 The slice's current enters from the top's straps directly above its cells, so
@@ -1149,7 +1167,7 @@ its drop stays local, while the top spreads six and a half times that current
 over tens of micrometres from each bump. With single feed points at the plan's
 242 mW of SRAM power the top alone reached about 2.2% (Bytownite-AHQ design
 review, R11), which is why the top takes five sixths of the limit. The slice
-uses 54% of its share and the top's own cells 74% of theirs.
+uses 54% of its share and the top 90% of its own on VSS.
 
 The sign-off analysis draws each slice's whole current along one line across
 the slice's middle, so the top's drop at the slice joints is computed by the
@@ -1159,22 +1177,26 @@ grid at the bump points of the sign-off configuration, and loads it with the
 power of both sign-off runs at the typical corner (0.7 V). Each slice cell
 loads the nearest of the slice's M5-M6 joints, each slice macro the joints
 over its footprint, and the top's cells their rails. With the layout of T15
-the top's drop is 3.00% (VDD) and 6.27% (VSS) at the bottom edge of slices 0
-and 1, above its 2.5% share. The lowest VSS bump row lies 50 um above that
-edge and the lowest VSS M8 strap 15 um above it, while the three register
-files along the bottom of each slice draw about 50 mA of its 130 mA within
-40 um of the edge. Slices 2 to 5 read 1.80 to 2.06% (VDD) and 2.40 to 2.52%
-(VSS). The grid therefore misses its share at the die's bottom edge, and the
-miss is an open item. The table below gives the drop of each level and their
-sum.
+the top's drop was 3.00% (VDD) and 6.27% (VSS) at the bottom edge of slices
+0 and 1. The lowest VSS bump row lay 50 um above that edge and the lowest
+VSS M8 strap 15 um above it, while the three register files along the
+bottom of each slice draw about 50 mA of its 130 mA within 40 um of the
+edge. The grid below was built for that edge (run record of the top's
+supply grid). The closing run M2 gives the drop of each level and their sum
+below. The worst point is still the bottom edge of slice 1, and the top's
+own cells read at most 0.92% (VDD) and 0.72% (VSS).
 
 =============  =========  ==========  ===========================================
 Level          VDD        VSS         Run
 =============  =========  ==========  ===========================================
-slice          0.27%      0.27%       S10, sign-off (worse rail)
-top            3.00%      6.27%       check-ir-top, layout and power of T15
-sum            3.26%      6.53%       limit 3%
+slice          0.27%      0.27%       S10 and M2, sign-off (worse rail)
+top            1.64%      2.24%       M2, ``make check-ir-top``
+sum            1.90%      2.50%       limit 3%
 =============  =========  ==========  ===========================================
+
+The sign-off analysis of M2, which draws each slice's current along the
+middle line, reads 4.41% (VDD) and 4.85% (VSS) at the slices' middles. That
+figure is left open as a fault of the analysis.
 
 Slices carry M1 and M2 rails, M3 straps 0.09 um wide at a 5.4 um pitch and
 M5 straps 0.12 um wide at a 2.7 um pitch for each pair of nets, and the M5
@@ -1199,16 +1221,23 @@ M5       0.12            5.4         spine strip and head only, since the
 M6       0.288           5.4         everywhere, onto the M5 straps of the
                                      slices below
 M7       0.544           10.8        everywhere
-M8, M9   1.6             10          each rail, VDD and VSS 5 um apart
+M8, M9   1.5             5           each rail, VDD and VSS 2.5 um apart, the
+                                     lowest M8 strap VSS
 =======  ==============  ==========  =========================================
 
-The supplies are fed on a 50 um bump grid for each rail, VDD centred on the
-die and VSS moved by 25 um in x and y, which stands for the chip's bumps.
-Only bumps whose 16 um pad lies inside the die feed the block, which gives
-70 for VDD and 52 for VSS on the six-slice die. Each bump lies midway between
-two M9 straps of its rail and feeds four points on each. The SRAMs alone
-therefore draw about 4.2 mA through each VDD bump and 5.6 mA through each
-VSS bump.
+The supplies are fed on a 50 um bump grid for each rail, with the VSS grid
+moved by 25 um in x and y, which stands for the chip's bumps. The two grids
+are centred on the die together in x and placed as low as the 16 um pads
+allow in y. Only bumps whose pad lies inside the die feed the block, which
+gives 70 for each rail on the six-slice die, with the lowest rows 8 um (VDD)
+and 33 um (VSS) above the south edge. A bump feeds four points on each M9
+strap of its rail under its pad, four straps for VDD and three for VSS. The
+SRAMs alone therefore draw about 4.2 mA through each bump. The M8 and M9
+straps are 1.5 um wide because the deck asks 1.0 um of space beside a wire
+over 1 um wide, and the 5 um pitch is the densest that keeps it. The rows
+sit low and the lowest M8 strap is VSS because the register files along the
+bottom of slices 0 and 1 draw the densest current of the die within 40 um
+of the south edge.
 
 9 Verification
 ==============
@@ -1324,14 +1353,15 @@ because the core drops its acknowledge within three core cycles of the
 request (about 2.5 ns), inside one APB cycle.
 
 Mutants are drawn and judged by the sign-off command against the bench.
-The final bench caught 26 of the 30 mutants of the slice's draw (bar 26)
-and 18 of 20 in its control draw (bar 14), in run B5. The top's draw caught
-27 of 30 and 16 of 20 in run B4, which ran before the last widening of the
-bench. Every survivor of the slice's draw changes only which op carries an
-offer, the order of outcomes or a term that the ports cannot reach. Of the
-top's survivors, two in the control draw change the room update of one ray
-in one slice and have not been explained. The run records list each
-survivor.
+With the bench of run B13 the slice's draw caught 26 of 30 (bar 26) and 19
+of 20 in its control draw (bar 14), in run B14, and the top's draw 27 of 30
+(one proved equivalent) and 18 of 20 (one proved equivalent), in run B15.
+Of the slice's survivors, three (17, 26 and 93) change only the cycles at
+which transfers happen, and two (25 and 28) cannot change a port while the
+top drives the slice, by arguments read from the RTL that no equivalence
+run backs. The top's survivors are 2, 12 and 26 of its draw and 94 and 107
+of its control draw. The bench's record lists each survivor with what it
+changes.
 
 9.3 Equivalence
 ---------------
@@ -1403,30 +1433,33 @@ each instance in the top:
   ``holdN``. Their area is taken over all standard-cell area. A cell of
   that name that is not a buffer fails the check.
 
-The figures on the routed tops of T12 (run C5) and of the final T14 (run
-C7) with the slice of S8 are listed below. Every check was also seen to fail
-once on a bad input, as the run record of the project's checks gives.
+The figures on the routed top of T14 (run C7), on K6 (run K7) and on the
+closing run M2, each with the slice of S8 or its rebuild, are listed below.
+Every check was also seen to fail once on a bad input, as the run record of
+the project's checks gives.
 
 =====================================  ==========  =============  =============  =============
-Check                                  Limit       C5 (T12)       C7 (T14)       K7 (K6)
+Check                                  Limit       C7 (T14)       K7 (K6)        M2
 =====================================  ==========  =============  =============  =============
-setup, SS, functional                  >= 0        +16.8 ps       +20.6 ps       +23.7 ps
-setup, SS, scan shift                  >= 0        +295.3 ps      +310.4 ps      +187.1 ps
-hold, SS, both modes                   >= 0        +8.9 ps        +25.6 ps       +31.3 ps
-hold, FF, both modes                   >= 0        -9.9 ps        +10.3 ps       +10.3 ps
-insertion, latest clock pin            <= 640 ps   579.6 ps       577.3 ps       620.0 ps
-skew across the hierarchy              <= 120 ps   70.7 ps        70.3 ps        55.2 ps
-tap spread                             <= 20 ps    5.1 ps         6.2 ps         5.3 ps
+setup, SS, functional                  >= 0        +20.6 ps       +23.7 ps       +23.7 ps
+setup, SS, scan shift                  >= 0        +310.4 ps      +187.1 ps      +277.3 ps
+hold, SS, both modes                   >= 0        +25.6 ps       +31.3 ps       +17.4 ps
+hold, FF, both modes                   >= 0        +10.3 ps       +10.3 ps       +1.8 ps
+insertion, latest clock pin            <= 640 ps   577.3 ps       620.0 ps       635.4 ps
+skew across the hierarchy              <= 120 ps   70.3 ps        55.2 ps        62.1 ps
+tap spread                             <= 20 ps    6.2 ps         5.3 ps         14.0 ps
 slice utilization                      62%         62.05%         62.05%         62.05%
-SLVT share                             <= 32%      10.40%         10.47%         10.57%
-hold buffers                           < 7%        6.10%          6.33%          6.30%
-neighbour ports, both modes            >= 0        --             --             +15.7 ps
+SLVT share                             <= 32%      10.47%         10.57%         10.48%
+hold buffers                           < 7%        6.33%          6.30%          6.07%
+neighbour ports, both modes            >= 0        --             +15.7 ps       +18.9 ps
+top static drop, worse rail            <= 2.5%     6.27%          --             2.24%
 =====================================  ==========  =============  =============  =============
 
-Flat hold at FF was missed in C5 by 9.9 ps on 21 input port registers of
-``u_ingress`` and of the batch former's issue stage, for the reason given in
-section 7.3. A port margin in the layout flow made every check pass in C7.
-The clock structure of section 7.1 removed the cause, and the margin with it,
-and every check passes in K7 on the routed top K6, the neighbour check of
-section 7.3 included. The top's own hold buffers are 8.89% of its cell area
-in K7 (8.97% in C7), while the whole design is within the limit.
+C7 passed with a port margin in the layout flow, which the clock structure
+of section 7.1 made unnecessary. Every check passes in K7 and in M2, the
+neighbour check of section 7.3 and the top's static drop (section 8)
+included. The top's own hold buffers are 8.09% of its cell area in M2
+(8.89% in K7), while the whole design is within the limit. The margins of
+M2 at FF hold and at the latest clock pin are thinner than those of K6,
+because the supply grid of section 8 moved the top's clock trees and taps
+(run record of the top's supply grid).

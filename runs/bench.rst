@@ -343,3 +343,175 @@ The top's survivor 2, a commit in S1 that fails to hold off its ray's
 commit request, was not reached by the reopened rays either. The two commits of one ray were
 always taken in the order of its lives, and an open behind an ended ray was
 not driven.
+
+9 Slice survivors (B13 and B14)
+===============================
+
+9.1 Commit order under reopens
+------------------------------
+
+Mutant 107 of the slice's control draw holds the slice's commit
+round-robin pointer at zero, so a due commit always goes to the lowest ray
+that has one. The order of commits of different rays is free, so no run
+told the two apart. Under steady reopening of low rays, though, a higher
+ray's commit is held back for as long as the low rays keep committing,
+which breaks rule 8 (the commit leaves once it is due).
+
+The ``terminate`` run now ends with such a block. Ray 100 of slice 0 is
+opened and finished at once, while rays 0 to 15 of the same slice run
+twenty lives each of an open and a finish, every open sent as soon as the
+commit before it has been taken. A new bench setting, ``commit_wait``,
+fails a commit that is taken later than the given number of cycles after
+the life was due, that is after its last op was taken and every dispatch
+that the model expects had its result. The block uses a bound of 500
+cycles. The design's longest wait in the block was 138 cycles. On a
+scratch copy of the RTL with the mutation applied, the commit of ray 100
+came about 1,350 cycles after its finish when the block ran alone, and the
+``terminate`` run failed with:
+
+.. code-block:: text
+
+   ERROR [31896] commit of ray 8 (life 3219) taken 570 cycles after it was due, bound 500
+
+9.2 Offers of neighbouring rays
+-------------------------------
+
+The ``backpressure`` run now also ends with a sweep of ray pairs one bit
+apart, for every bit, both directions and every slice. The first ray of a
+pair takes one candidate. The second ray takes a single terminating
+candidate and no finish, so only its own offer can end it, and the
+candidate's S0 cycle is swept over three offsets around the one that puts
+it in S3 while the first ray's offer op is in S1. The sweep
+checks that an offer op of one ray in S1 never withdraws the offer request
+of another ray whose word is written in S3. It was seen to fail, by the
+watchdog, on a scratch copy in which an offer op in S1 on a ray with bit 3
+clear was decoded as an offer of the ray with bit 3 set. The sweep adds
+3,786 cycles to the run.
+
+That scratch fault is not mutant 26. The sign-off command breaks one
+comparator alone, the S1 offer decode of ray 119, which then never
+matches. The only effect is that ray 119 keeps its offer request while its
+own offer op is in S1, so a second offer op on the ray follows in an idle
+S0 cycle, finds the offer outstanding and returns its landing credit. That
+changes at most the timing of later offers, and every run on a scratch copy
+with that comparator broken gave the same cycle counts as the design.
+
+9.3 Survivors left
+------------------
+
+Five mutants survive. Three of them change only the cycles at which
+transfers happen, and no rule or figure of the specification tells them
+apart from the design. Every run passed on scratch copies with 17 and 93,
+with the workload's run taking 21,610 and 21,492 cycles against the
+design's 21,397. Two cannot change any port while the top drives the
+slice, by the arguments below. These are arguments read from the RTL and
+not proofs. No equivalence run was made for them, because the check
+compares the list macros at their pins, so a macro word that the design
+never writes (a finished word with every slot committed, for example) is
+free there and shows both mutants.
+
+=======  ======================================  ===========================================
+Mutant   Change                                  Status
+=======  ======================================  ===========================================
+17       the note request that lets a result     timing only. A result op takes or leaves a
+         op carry an offer is read for the ray   landing credit for the wrong ray, and an
+         with bit 2 cleared                      unused credit is returned from S2.
+26       S1 offer decode of ray 119 never        timing only (section 9.2)
+         matches
+93       an offer op may start without a         timing only. The op merges any pending
+         landing credit                          notification, offers nothing and restores
+                                                 the request in S3.
+25       an op in S1 behind an op of its ray     argument A below
+         that merged a notification in S2
+         merges it again
+28       the free-slot count of a ray waiting    argument B below
+         for its commit counts free slots
+=======  ======================================  ===========================================
+
+Argument A (mutant 25). A second merge of a notification changes a slot
+only if the slot is still offered or cancelled after the first op. The
+first merge leaves it so in two cases only. In the first, a dropped outcome
+reaches an offered slot, which cannot happen (Bytownite-AHQ
+specification, section 9.2). In the
+second, a result reaches S2 before the notification of its own offer, so
+that the result frees the slot, a candidate takes the slot, and the op that
+finally merges the notification offers that candidate there. The top never
+brings a result that early. The batch former sends the notification in the
+cycle in which the record enters the dispatch register, and it reaches the
+slice's notification register one cycle after the dispatch transfer, or
+two on slices 0 and 1, which have a station on that path. A result has no
+station. Taken one cycle after its dispatch, it is in S0 two cycles after
+its own transfer and in S1 one cycle later, so it reads the notification
+from the ray's flops, and S2 finds the slot dispatched. A shader that
+answered in the very cycle of the dispatch would still be in S1 no earlier
+than the cycle after the flops are set. A monitor in a scratch copy found
+no result on an offered slot in any of the eleven runs after the reset,
+and no slot offered or cancelled after a first merge in 1,919 cases of an
+op in S1 behind a merge in S2.
+
+Argument B (mutant 28). A ray waiting for its commit has no busy slot, so
+each of its eight slots is free or committed, and at most one is committed,
+because a commit frees the committed hit before it marks the new one and at
+most one entry is held at a time. The mutant's count for such a word is
+therefore 7 or 8 where the design's is 8. Between two S3 writes of a ray,
+its count falls only by the candidates taken for it in S0, and each S3
+write subtracts those still in S1 and S2, so the count lies at most three
+below the last S3 value and cannot reach zero from 7. The count is read
+only as zero or not, to admit a candidate in S0, so every S0 decision is
+the same. A waiting ray leaves that state only through its commit op,
+whose S3 write closes the ray and sets the count to 8 in both, or through a
+core reset, which sets it to 8 as well. A shadow of
+the mutant's count in a scratch copy never differed from the design's in
+being zero, in any of the eleven runs.
+
+9.4 Results
+-----------
+
+The runs before and after this work are compared below. Before is run B11
+and ``make bench`` on the RTL of the last commit.
+
+============================  ==========================  ==========================
+Run                           Before                      After
+============================  ==========================  ==========================
+``make bench``                11 of 11 pass, 20.4 s       11 of 11 pass, 23.1 s (B13)
+workload figures              1910, 987, 1995             1910, 987, 1995
+``terminate`` cycles          31,303                      33,561
+``backpressure`` cycles       24,186                      27,972
+other runs, cycles            unchanged                   unchanged
+``make bench-fourstate``      pass, 819 cycles checked    pass, 819 cycles checked
+``make bench-keys256``        987, pass                   987, pass
+``make bench-slices4``        937, fails on goal 950      937, fails on goal 950
+mutants, slice, all           26 of 30                    26 of 30 (B14)
+mutants, slice, control       18 of 20                    19 of 20 (B14)
+============================  ==========================  ==========================
+
+The slice's mutant run (``signoff run signoff/ahq_slice.toml --only
+mutants -j 3``, B14) took 430 s and reported:
+
+.. code-block:: text
+
+   PASS all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Mutant 107 is caught by ``terminate``, and the survivors are 17, 25, 26
+and 28 of the draw and 93 of the control draw. With a sustained dispatch
+on slice 0 alone (500 lives of eight candidates, measured outside the
+committed runs), the design dispatched 324 records per 1,000 cycles,
+mutant 17 gave 334 and mutant 93 gave 343, so no lower bound on throughput
+can catch either.
+
+Run B15 repeated the top's draw and coverage with the new bench
+(``signoff run signoff/ahq.toml --only mutants,coverage -j 3``, commit
+d873ff1, 1,625 s):
+
+.. code-block:: text
+
+   PASS all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   PASS lines    100 % (at least 90), 1320 of 1320 covered
+   PASS branches 100 % (at least 90), 461 of 461 covered
+
+The survivors are the same as in B10: 2, 12 and 26 of the draw and 94 and
+107 of the control draw. The slice's coverage with the new bench (B16,
+``--only coverage``) gave 562 of 562 lines and 185 of 185 branches. The
+gate-level runs were not repeated with the new bench.

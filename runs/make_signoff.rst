@@ -66,3 +66,63 @@ The top's static drop stays open as a fault of the check's model of a
 hardened block (``signoff/pending``). The run took the layouts of S10 and
 T14, so none of the clock-structure, script or batch-former changes that
 followed f84377e is in it.
+
+4 Closing run M2
+================
+
+Run M2 cloned commit 34043f8, the layouts of the new clock tree and of the
+new supply grid (run records of the top's clock and of the top's supply
+grid), into an empty folder and ran ``make signoff`` there with an empty
+HOME, pinned to eight cores, from 18:38 to 20:58 UTC on 2026-12-24
+(2 h 20 min). Two earlier starts, of commits 8d20e32 and 9efd292, were
+stopped after their layouts, when the project's checks on those layouts
+failed (runs P5 and P8). The top's final DEF of M2 is the same byte for
+byte as that of P11, which was laid out beforehand from the same floorplan
+and slice views.
+
+.. code-block:: text
+
+   SIGNOFF PASS ahq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   OPEN  ir           0 of 2 items passed, 2420 s
+           fail drop/VDD: 4.4133 % (at most 2.5), 30.9 mV at g_slice[1].u_slice (194.454, 97.2) [open: tool: ...]
+           fail drop/VSS: 4.8529 % (at most 2.5), 34 mV at g_slice[5].u_slice (194.262, 507.6) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 5445 s
+   FAIL  record       18 of 19 items passed, 0 s
+           fail setup_slack_ns: 0.014255, recorded as 0.034044 (within 0.0169)
+   SIGNOFF FAIL ahq (not signed off): 28 passed; failed: record; open: ir; not applicable: frozen, antenna, rebuilt, faults
+   PASS  hold func fast               WNS 1.8 ps, TNS 0.0 ps, 0 violating endpoints (limit: slack >= 0)
+   PASS  insertion slow               latest 635.4 ps at u_result_steer.result_ready$_SDFF_PP0_/CLK (limit 640 ps), late derated 675.9 ps
+   PASS  neighbour hold func fast     worst 18.9 ps at dispatch_data[92], 0 of 782 ports failing (limit: slack >= 0)
+   PASS  hold buffer share            6.07% (limit below 7%): 2411.9 of 39742.3 um2 of standard cells, 6 slices and the top
+   PASS  top drop VSS         2.237% (limit 2.5%), 15.66 mV at M5 (168.612, 0.897)
+   PASS  total drop VSS       2.503% (limit 3.0%), worst slice joint and the slice's own drop
+   SCAN PASS ahq: 34 chains, 1913 shifts with the resets deasserted and 1913 asserted
+   FOURSTATE PASS
+
+The top failed the check of recorded figures, because ``runs/signoff.csv``
+still held T15's figures and the new layout's setup slack at the top, with
+the slices as timing views, is 14.3 ps against T15's 34.0 ps. The record
+now holds M2's figures (commit 7133252), and the run was not repeated in
+time for this record. Every other check of the top passed but the static
+drop, which stays open as the listed tool item. Every project check, both
+equivalence checks, both scan-shift runs and the four-state run passed,
+and ``make signoff`` ended with exit status 2 because of the record check.
+
+==============================  ===================  ===================
+Figure                          ``ahq_slice``        ``ahq``
+==============================  ===================  ===================
+verdict                         SIGNOFF PASS         SIGNOFF FAIL
+                                                     (record), ir open
+setup, SS, func (ps)            +33.4                +14.3
+hold, worst corner (ps)         +5.8                 +3.9
+power (mW)                      90.8                 589.6
+static IR drop, sign-off        0.27%                4.85% (tool item)
+static IR drop, own solve       --                   2.24% top, 2.50%
+                                                     with the slice
+mutants caught                  86.7%, control 90%   90.0%, control 90%
+router violations               0                    0
+==============================  ===================  ===================
+
+The mutant figures of M2 come from the bench of 34043f8. The bench of
+d873ff1 catches slice control mutant 107 as well (runs B14 and B15 of the
+bench record).

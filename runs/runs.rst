@@ -21,7 +21,11 @@ checks of both levels, and B rows testbench, mutant and coverage runs. Rows
 S5, S7, S9, S10 and T15 are whole sign-off runs on extracted parasitics.
 S10 ran on commit bdd42b7 and T15 on commit a66f5bc, and their figures are
 in signoff.csv. The two M1 rows are one ``make signoff`` run of a clean
-clone of commit f84377e (make_signoff.rst). K rows are the top's new clock
+clone of commit f84377e, and the two M2 rows one of commit 34043f8, the
+closing run, whose figures signoff.csv now holds (make_signoff.rst). P rows
+are the top's supply grid: P1 to P4, P9 and P10 the project's drop check
+on candidate grids, the others flat checks of layouts on them, with hold
+as the flat hold at FF (top_power.rst). K rows are the top's new clock
 tree and its checks, on the working tree after f84377e; the times of the K
 rows are approximate, read from the run folders. Hold in the K check rows
 is the worst of flat hold and the neighbour check. The other runs used the working tree between the commits
@@ -84,6 +88,24 @@ B9   15:41  ahq         bench        --        --        --         --         -
 B10  15:38  ahq         mutants      --        --        --         --         --   --          bench.rst
 B11  15:55  ahq_slice   mutants      --        --        --         --         --   --          bench.rst
 B12  15:51  ahq         coverage     --        --        --         --         --   --          bench.rst
+P1   17:10  ahq (6)     drop check   --        --        --         --         --   --          top_power.rst
+P2   17:12  ahq (6)     drop check   --        --        --         --         --   --          top_power.rst
+P3   17:14  ahq (6)     drop check   --        --        --         --         --   --          top_power.rst
+P4   17:14  ahq (6)     drop check   --        --        --         --         --   --          top_power.rst
+P5   17:22  both (P5)   flat checks  +12.6     0         -1.5       --         0    39,568      top_power.rst
+P6   17:31  both (P6)   flat checks  +9.6      0         -2.3       --         0    39,639      top_power.rst
+P7   17:31  both (P7)   flat checks  +6.3      0         +2.6       --         0    39,791      top_power.rst
+P8   18:05  both (P8)   flat checks  +15.9     0         -10.6      --         0    39,894      top_power.rst
+P9   18:14  ahq (6)     drop check   --        --        --         --         --   --          top_power.rst
+P10  18:19  ahq (6)     drop check   --        --        --         --         --   --          top_power.rst
+P11  18:25  both (P11)  flat checks  +23.7     0         +1.8       --         0    39,742      top_power.rst
+P12  18:25  both (P12)  flat checks  +20.7     0         +2.3       --         0    40,024      top_power.rst
+B13  19:05  ahq         bench        --        --        --         --         --   --          bench.rst
+B14  19:05  ahq_slice   mutants      --        --        --         --         --   --          bench.rst
+B15  19:34  ahq         mutants      --        --        --         --         --   --          bench.rst
+B16  19:52  ahq_slice   coverage     --        --        --         --         --   --          bench.rst
+M2   19:25  ahq_slice   sign-off     +33.4     0         +5.8       --         0    4,708       make_signoff.rst
+M2   20:58  ahq (6)     sign-off     +14.3     0         +3.9       --         0    11,492      make_signoff.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records
@@ -119,6 +141,7 @@ the same layout. The project's own checks were not run on the CI top.
 The choice of six slices is recorded in sizing.rst, with the cell counts of
 the first runs and of S7 and T5. The pictures are the routed top of T14
 with only its clock nets on M6 and M7 drawn (ahq_route.png), the same view
-of K11 with the new clock tree (ahq_route_k11.png), the placed top
+of K11 with the new clock tree (ahq_route_k11.png), the same view of the
+closing run M2 (ahq_route_m2.png), the placed top
 of T5 (ahq_place.png, placement density over the floorplan) and the placed
 slice of S8 at its fixed outline (ahq_slice_place.png).

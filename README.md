@@ -2,51 +2,58 @@
 
 Bytownite-AHQ is the ordered any-hit candidate queue of a GPU ray-tracing core, in ASAP7 at 1.18 GHz (847 ps). The traversal unit opens rays and sends candidate hits on two ingress ports. The block keeps up to eight candidates per ray in distance order, offers them nearest first to a batch former that groups them by hit-group key, dispatches one record per cycle to the shader scheduler, takes results two per cycle, prunes and commits in distance order, and sends each ray's closest accepted hit on a commit port. It has two levels: the top `ahq` (spine, batch former, ports, APB registers) and six mirrored copies of the hardened slice partition `ahq_slice`, each holding 128 rays and ten SRAM macros.
 
-<img src="runs/ahq_route_k11.png" alt="Routed top level K11: the clock H-tree and the head branch on M6 and M7 over the six slices, the spine and the head" height="420">
+<img src="runs/ahq_route_m2.png" alt="Routed top level of the closing run M2: clock nets on M6 and M7 over the six slices, the spine and the head" height="420">
 
-The picture is the routed top level of run K11 (the clock tree of commit e744255) with only its clock nets on M6 and M7 drawn: the H-tree from the clock port at the south edge up the spine, the head's own branch beside the trunk to the batch former's registers, the spine's local and port trees, and the outlines of the six slices and of the head with its four macros. The routed top of T14, which M1 signed off, is in runs/ahq_route.png.
+The picture is the routed top level of the closing run M2 (commit 34043f8) with only its clock nets on M6 and M7 drawn: the H-tree from the clock port at the south edge up the spine, the head's branch to the batch former's registers, the spine's local and port trees, and the outlines of the six slices and of the head with its four macros.
 
 ## Status
 
-**Not signed off.** One `make signoff` run from a clean clone of commit f84377e (run M1, runs/make_signoff.rst) ends **SIGNOFF PASS ahq_slice** and **SIGNOFF OPEN ahq**: every check of the top passes but the static IR drop, which stays open as a tool item in `signoff/pending`. The project's own checks, both equivalence checks, both scan-shift simulations and the four-state run passed in the same run. Figures below are from M1 unless the table names another run.
+**Not signed off.** The closing run M2, one `make signoff` from a clean clone of commit 34043f8 (runs/make_signoff.rst, section 4), ends **SIGNOFF PASS ahq_slice** and **SIGNOFF FAIL ahq**. At the top every check passed except two. The static IR drop is open as a fault of the sign-off command (a `tool:` row in `signoff/pending`), and the check of recorded figures failed because `runs/signoff.csv` still held the previous layout's figures. The record now holds M2's figures (commit 7133252). A second clean run of that commit (M3) was started to show the top with the record check passing, and its result is given below when it ends. Every project check, both equivalence checks, both scan-shift runs and the four-state run passed in M2.
 
-- RTL freeze is declared: the RTL and macro models are frozen as of commit 6cb2665 (Bytownite-AHQ specification, section 9.1), and the slice outline is fixed at 102.384 x 194.4 um from the measured routed area at 62% utilization (section 6.1).
-- `ahq_slice`: SIGNOFF PASS, 29 checks passed (coverage and mutants included), in M1 as in S10 before it.
-- `ahq`: 29 checks passed (lvs, drc, slack, clocks, bench, coverage, mutants, gatesim, rtl and levels among them) and `ir` open. The `ir` check draws each slice's whole current along one line across the slice's middle and reads 5.88% against the top's 2.5%, while the top's own cells read 1.84%; it stays open as a tool item in `signoff/pending`, with `make check-slice-feed` standing in. It was tried again with sign-off 1.6d on 2026-12-24 and read the same figures.
-- M1 rebuilt both layouts from committed files, and its final DEF and netlist of each level are the same byte for byte as those of S10 and T14.
-- After M1 the top's clock was rebuilt so that its port registers sit near the neighbours' clock, and the flow's port margin was dropped (runs K1 to K12, runs/top_clock.rst). On the routed top K6 every project check passes (K7), the new neighbour check included: port registers at 595.1 to 620.0 ps, latest clock pin 620.0 ps. K6 has not been through `signoff run`, so the sign-off verdicts above are still those of T14's clock.
-- The project's own static drop check of the top (`make check-ir-top`), with each slice's current at its own supply joints, also misses: 3.00% (VDD) and 6.27% (VSS) at the bottom edge of slices 0 and 1, against 2.5%. The grid at the south edge is short of feed points; this is listed as `ir-top` in `signoff/pending`.
-- The project's checks (`make check`, as CI runs them) passed on a clean clone of commit 48da74d in 25 minutes: 13 passed, 0 failed, both levels routed with the new clock tree (top final setup +27.4 ps, hold +9.8 ps, 0 router violations; runs/runs.rst, section 2). That top differs from K6, because its slice views came through the SPEF, and the project's own checks were not run on it.
+- RTL freeze is declared: the RTL and macro models are frozen as of commit 6cb2665 (Bytownite-AHQ specification, section 9.1), and the slice outline is fixed at 102.384 x 194.4 um (section 6.1).
+- `ahq_slice`: SIGNOFF PASS, 29 checks passed, in M2 as in M1 and S10.
+- `ahq`: 28 checks passed in M2, lvs, drc, slack, clocks, bench, coverage, mutants, gatesim, rtl and levels among them. `ir` is open: the sign-off analysis draws each slice's whole current from 38 nodes on the line across the slice's middle and reads 4.85% against the top's 2.5%. The project's own solve (`make check-ir-top`), with each slice's current at its own supply joints, reads 1.64% (VDD) and 2.24% (VSS) in the top and 1.90% and 2.50% with the slice's own drop, within 2.5% and 3%, and stands in for it.
+- The top's supply grid was rebuilt for the south edge of the die, where the slices' register files draw most (runs P1 to P12, runs/top_power.rst). Before it, the own solve read 6.27% on VSS.
+- The top's clock puts the port registers at 599.3 to 635.4 ps against the neighbours' 640 ps, and the neighbour check passes at every port in both modes and corners (worst setup +21.1 ps, hold +18.9 ps).
 - Open items stand with their figures in `signoff/pending`; weaknesses that no check fails are listed under "Known weaknesses" below.
 
-The table below sets the specification's targets against what has been measured, with the run (runs/runs.rst) and the commit of its inputs. M1, on commit f84377e, gave the same figures as C7, S10 and T15 in every row that it measures. The four-slice dispatch rate and the 1.84% at the top's own cells come only from the runs named beside them.
+The table below sets the specification's targets against the closing run M2 (commit 34043f8) unless the row names another run (runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, SS, both modes, flat, extracted | slack >= 0 | +20.6 ps func, +310.4 ps shift (T14); +23.7 ps func, +187.1 ps shift (K6) | C7 on T14 and S8, a66f5bc; K7 on K6 (clock of e744255) |
-| Hold, SS and FF, both modes, flat | slack >= 0 | +25.6 ps SS, +10.3 ps FF (T14, with the flow's port margin); +31.3 ps SS, +10.3 ps FF (K6, no margin) | C7, a66f5bc; K7 (clock of e744255) |
-| Clock insertion, port to any flop or SRAM pin | <= 640 ps | 577.3 ps (618.5 ps late derated) on T14; 620.0 ps (660.5 ps late derated) on K6 | C7, a66f5bc; K7 (clock of e744255) |
-| Skew across the hierarchy | <= 120 ps | 70.3 ps (T14); 55.2 ps (K6) | C7, a66f5bc; K7 (clock of e744255) |
-| Port registers against the neighbours' clock at 640 ps | setup and hold >= 0 at every port | 5 of 8 items fail on T14 (hold -22.8 ps at FF); all pass on K6, worst setup +15.7 ps, hold +18.6 ps, port registers 595.1 to 620.0 ps | K1 on T14; K7 (clock of e744255) |
-| Arrival spread across slice taps | <= 20 ps | 6.2 ps (T14); 5.3 ps (K6) | C7, a66f5bc; K7 (clock of e744255) |
-| Hold buffers | < 7% of cell area | 6.33% of the whole design, the top alone 8.97% (T14); 6.30%, the top alone 8.89% (K6) | C7, a66f5bc; K7 (clock of e744255) |
-| SLVT cells | <= 32% | 10.47% | C7, a66f5bc |
-| Slice utilization | 62% | 62.05% (outline 102.384 x 194.4 um, fixed) | C7, a66f5bc; S10, bdd42b7 |
-| Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.27%; top 3.00% VDD and 6.27% VSS at the bottom edge of slices 0 and 1, 3.26% and 6.53% with the slice (missed, `make check-ir-top`); 5.84% and 5.88% as sign-off models the slices (open, tool item) | S10 and M1; check-ir-top on T14 with the power of T15 |
-| Ingress rate | >= 1,900 per 1,000 cycles | 1910 | S10, bdd42b7 |
-| Dispatch rate | >= 950 per 1,000 cycles | 987; with SLICES = 4 (design review R6) 937, open | S10, bdd42b7; bench-slices4, d84051a |
-| Result rate | >= 1,900 per 1,000 cycles | 1995 | S10, bdd42b7 |
-| Cells | about 270,000 | 277,703 standard cells (6 slices and the top, fillers, decaps and taps left out) | C7, a66f5bc |
+| Setup, SS, both modes, flat, extracted | slack >= 0 | +23.7 ps func, +277.3 ps shift | M2 |
+| Setup, SS, top with slice views (sign-off) | slack >= 0 | +14.3 ps | M2 |
+| Hold, SS and FF, both modes, flat | slack >= 0 | +17.4 ps SS, +1.8 ps FF | M2 |
+| Clock insertion, port to any flop or SRAM pin | <= 640 ps | 635.4 ps (675.9 ps late derated) | M2 |
+| Skew across the hierarchy | <= 120 ps | 62.1 ps | M2 |
+| Port registers against the neighbours' clock at 640 ps | setup and hold >= 0 at every port | all pass, worst setup +21.1 ps, hold +18.9 ps; port registers 599.3 to 635.4 ps | M2 |
+| Arrival spread across slice taps | <= 20 ps | 14.0 ps | M2 |
+| Hold buffers | < 7% of cell area | 6.07% of the whole design, the top alone 8.09% | M2 |
+| SLVT cells | <= 32% | 10.48% | M2 |
+| Slice utilization | 62% | 62.05% (outline 102.384 x 194.4 um, fixed) | M2 |
+| Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.27%; top 1.64% VDD and 2.24% VSS, 1.90% and 2.50% with the slice (`make check-ir-top`); 4.41% and 4.85% as sign-off models the slices (open, tool item) | M2 |
+| Ingress rate | >= 1,900 per 1,000 cycles | 1910 | M2 |
+| Dispatch rate | >= 950 per 1,000 cycles | 987; with SLICES = 4 (design review R6) 937, open | M2; bench-slices4, d84051a |
+| Result rate | >= 1,900 per 1,000 cycles | 1995 | M2 |
+| Mutants caught | >= 85%, control >= 70% | slice 86.7%, control 95% (B14); top 90%, control 90% (M2, B15) | B14 and B15 on d873ff1; M2 |
+| Coverage, lines and branches | >= 90% | 100% at both levels | M2; B15, B16 |
+| Cells | about 270,000 | 276,462 standard cells (6 slices and the top, fillers, decaps and taps left out) | M2 |
+
+## Release 1.0
+
+Release 1.0 has not been cut. It waits for a clean `make signoff` whose only open item is the listed tool row, and a `signoff run --release` at each level cannot pass while that row is open, since the release bars allow nothing open. Neither release run was made. The release will contain the RTL, the bench and reference model, the constraints, the layout flow of both levels, the sign-off configurations and the documents, and `make` rebuilds every view in the table below from a clean checkout. Its open items are those of `signoff/pending`: the top's sign-off IR item (4.85%, tool) and the four-slice dispatch rate (937 of 950).
 
 ## Known weaknesses
 
-- The top's own hold buffers are 8.89% of its cell area on K6, over 7% if the limit is read per level; the whole design is at 6.30%. The input port registers sit 11 to 36 ps after the constraints' mean reference, so their inputs need hold buffers against it.
-- The port registers of K6 end 20 to 45 ps before the neighbours' 640 ps, because the head's latest register is 24 ps after its mean and 15 ps are kept for routing; that margin rests on two routed runs.
-- On the routed T14 the top's side of five slice link groups takes up to 648 ps of its 600 ps budget; every link still closes with 63 ps or more, because the slice uses at most 146 ps of its 222 ps (specification, section 7.4).
-- The stage prologues of the placement and clock-tree stages of both levels do not use the shared procedures yet (flow/common/level.tcl), to leave those stages' results unchanged.
+- The top's own hold buffers are 8.09% of its cell area in M2, over 7% if the limit is read per level; the whole design is at 6.07%.
+- The margins that the clock structure left on K6 are mostly spent in M2: the latest clock pin is 4.6 ps inside its 640 ps and flat hold at FF 1.8 ps, because the supply grid moved the top's clock trees and taps, and the tap spread grew from 5.3 to 14.0 ps for a reason that was not traced (runs/top_power.rst).
+- The flat check and the flow take the port budgets' reference register over different sets of registers (all sinks against the top's own). They agree only while the top's clock trees end with the slices'; with M7 straps every 5.4 um they did not, and flat hold at FF failed by 10.6 ps (run P8).
+- On the routed T14 the top's side of five slice link groups took up to 648 ps of its 600 ps budget; every link still closes, because the slice uses at most 146 ps of its 222 ps (specification, section 7.4). This was not measured again on M2.
+- The stage prologues of the placement and clock-tree stages of both levels do not use the shared procedures yet (flow/common/level.tcl).
 - The batch former issues about one record in six cycles once all 32 batches stay open (a CONFIG.TIMEOUT of 64 and more with 256 keys); with the sustained workload's timeout of 16 the many-keys run reaches 987 per 1,000 cycles (`make bench-keys256`).
-- Six mutants of the slice's draws survive (17, 25, 26, 28 and control 93, 107). Mutants 17 and 93 move port transfers to other cycles with the same outcome; the others changed nothing in the runs made, but no equivalence run shows that they change nothing at the ports (runs/bench.rst, section 8). The top's control mutants 95 and 110 are now killed by the full-list sweep of the lists run.
-- The specification does not say, as seen from the ports, when a finished ray's commit counts as due, so the bench opens a ray behind its commit only when all its results have long returned; the order of two commits of one ray ID at the commit ports is not stated either, and the bench takes both orders.
+- Five mutants of the slice's draws survive: 17, 26 and 93 change only the cycles of transfers, and 25 and 28 cannot change a port by arguments read from the RTL that no equivalence run backs (runs/bench.rst, section 9). The top's survivors are 2, 12 and 26 of its draw and 94 and 107 of its control draw.
+- The bench's bound on a due commit (`commit_wait`, 500 cycles in the terminate run) is the bench's own; the specification gives no number.
+- The specification does not say, as seen from the ports, when a finished ray's commit counts as due, nor the order of two commits of one ray ID at the commit ports.
 
 ## Using it
 
