@@ -342,9 +342,8 @@ section 7.4. The kit has no layout for the SRAM macros, which stay empty
 cells in both GDS files. Every figure through an SRAM rests on the kit's
 typical-only SRAM timing views and is an estimate.
 
-The views in ``build/ahq`` are built from the committed scripts, and those
-of the closing run M2 were signed off there. M2 left the top's static drop
-at the slices open, a fault of the sign-off command's model of a hardened
-slice that the project's own solve stands in for, and failed the check of
-recorded figures, which still held the earlier run's. The block is not
-signed off.
+The views in ``build/ahq`` are built from the committed scripts. The
+closing run M3 (the layout of M2, commit 7133252) signed off the slice and
+left only the top's static drop at the slices open, a fault of the sign-off
+command's model of a hardened slice that the project's own solve stands in
+for. The block is not signed off.

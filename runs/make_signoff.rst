@@ -102,8 +102,8 @@ and slice views.
 The top failed the check of recorded figures, because ``runs/signoff.csv``
 still held T15's figures and the new layout's setup slack at the top, with
 the slices as timing views, is 14.3 ps against T15's 34.0 ps. The record
-now holds M2's figures (commit 7133252), and the run was not repeated in
-time for this record. Every other check of the top passed but the static
+now holds M2's figures (commit 7133252), and M3 (section 5) repeated the
+run on that commit. Every other check of the top passed but the static
 drop, which stays open as the listed tool item. Every project check, both
 equivalence checks, both scan-shift runs and the four-state run passed,
 and ``make signoff`` ended with exit status 2 because of the record check.
@@ -126,3 +126,31 @@ router violations               0                    0
 The mutant figures of M2 come from the bench of 34043f8. The bench of
 d873ff1 catches slice control mutant 107 as well (runs B14 and B15 of the
 bench record).
+
+5 Closing run M3
+================
+
+Run M3 cloned commit 7133252, which records M2's figures in
+``runs/signoff.csv`` and carries the bench of d873ff1, and ran ``make
+signoff`` the same way, pinned to fourteen cores, from 21:04 to 22:49 UTC on
+2026-12-24 (1 h 46 min). Its final DEFs and netlists of both levels are the
+same byte for byte as those of M2. It ended with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS ahq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   OPEN  ir           0 of 2 items passed, 1831 s
+           fail drop/VDD: 4.4133 % (at most 2.5), 30.9 mV at g_slice[1].u_slice (194.454, 97.2) [open: tool: ...]
+           fail drop/VSS: 4.8529 % (at most 2.5), 34 mV at g_slice[5].u_slice (194.262, 507.6) [open: tool: ...]
+   SIGNOFF OPEN ahq (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+   PASS  hold func fast               WNS 1.8 ps, TNS 0.0 ps, 0 violating endpoints (limit: slack >= 0)
+   PASS  top drop VSS         2.237% (limit 2.5%), 15.66 mV at M5 (168.612, 0.897)
+   PASS  total drop VSS       2.503% (limit 3.0%), worst slice joint and the slice's own drop
+   SCAN PASS ahq: 34 chains, 1913 shifts with the resets deasserted and 1913 asserted
+
+Every project check, both equivalence checks, both scan-shift runs and the
+four-state run passed with the figures of M2. The mutants of the slice's
+control draw rose to 19 of 20 with the new bench (95%), and the other
+mutant figures are those of M2. The only open item is the top's sign-off
+static drop, listed in ``signoff/pending`` as a fault of the command, for
+which the project's own solve stands in.

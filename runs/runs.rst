@@ -21,8 +21,8 @@ checks of both levels, and B rows testbench, mutant and coverage runs. Rows
 S5, S7, S9, S10 and T15 are whole sign-off runs on extracted parasitics.
 S10 ran on commit bdd42b7 and T15 on commit a66f5bc, and their figures are
 in signoff.csv. The two M1 rows are one ``make signoff`` run of a clean
-clone of commit f84377e, and the two M2 rows one of commit 34043f8, the
-closing run, whose figures signoff.csv now holds (make_signoff.rst). P rows
+clone of commit f84377e, and the two M2 rows one of commit 34043f8, whose figures signoff.csv now
+holds, and the M3 rows the closing run of commit 7133252 (make_signoff.rst). P rows
 are the top's supply grid: P1 to P4, P9 and P10 the project's drop check
 on candidate grids, the others flat checks of layouts on them, with hold
 as the flat hold at FF (top_power.rst). K rows are the top's new clock
@@ -106,6 +106,8 @@ B15  19:34  ahq         mutants      --        --        --         --         -
 B16  19:52  ahq_slice   coverage     --        --        --         --         --   --          bench.rst
 M2   19:25  ahq_slice   sign-off     +33.4     0         +5.8       --         0    4,708       make_signoff.rst
 M2   20:58  ahq (6)     sign-off     +14.3     0         +3.9       --         0    11,492      make_signoff.rst
+M3   21:50  ahq_slice   sign-off     +33.4     0         +5.8       --         0    4,708       make_signoff.rst
+M3   22:49  ahq (6)     sign-off     +14.3     0         +3.9       --         0    11,492      make_signoff.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records

@@ -8,16 +8,16 @@ The picture is the routed top level of the closing run M2 (commit 34043f8) with 
 
 ## Status
 
-**Not signed off.** The closing run M2, one `make signoff` from a clean clone of commit 34043f8 (runs/make_signoff.rst, section 4), ends **SIGNOFF PASS ahq_slice** and **SIGNOFF FAIL ahq**. At the top every check passed except two. The static IR drop is open as a fault of the sign-off command (a `tool:` row in `signoff/pending`), and the check of recorded figures failed because `runs/signoff.csv` still held the previous layout's figures. The record now holds M2's figures (commit 7133252). A second clean run of that commit (M3) was started to show the top with the record check passing, and its result is given below when it ends. Every project check, both equivalence checks, both scan-shift runs and the four-state run passed in M2.
+**Not signed off.** The closing run M3, one `make signoff` from a clean clone of commit 7133252 (runs/make_signoff.rst, section 5), ends **SIGNOFF PASS ahq_slice** and **SIGNOFF OPEN ahq**: every check of the top passes but the static IR drop, which stays open as a fault of the sign-off command (a `tool:` row in `signoff/pending`). The project's own checks, the top's static drop solve among them, passed in the same run. M3 repeated the layouts of M2 (commit 34043f8) byte for byte. M2 had failed the top's check of recorded figures, because `runs/signoff.csv` still held the previous layout's figures, and 7133252 records M2's figures. The figures below are from M2 and M3, which are the same layout.
 
 - RTL freeze is declared: the RTL and macro models are frozen as of commit 6cb2665 (Bytownite-AHQ specification, section 9.1), and the slice outline is fixed at 102.384 x 194.4 um (section 6.1).
-- `ahq_slice`: SIGNOFF PASS, 29 checks passed, in M2 as in M1 and S10.
-- `ahq`: 28 checks passed in M2, lvs, drc, slack, clocks, bench, coverage, mutants, gatesim, rtl and levels among them. `ir` is open: the sign-off analysis draws each slice's whole current from 38 nodes on the line across the slice's middle and reads 4.85% against the top's 2.5%. The project's own solve (`make check-ir-top`), with each slice's current at its own supply joints, reads 1.64% (VDD) and 2.24% (VSS) in the top and 1.90% and 2.50% with the slice's own drop, within 2.5% and 3%, and stands in for it.
+- `ahq_slice`: SIGNOFF PASS, 29 checks passed, in M3 as in M2, M1 and S10.
+- `ahq`: 29 checks passed in M3, lvs, drc, slack, clocks, bench, coverage, mutants, gatesim, rtl, record and levels among them. `ir` is open: the sign-off analysis draws each slice's whole current from 38 nodes on the line across the slice's middle and reads 4.85% against the top's 2.5%. The project's own solve (`make check-ir-top`), with each slice's current at its own supply joints, reads 1.64% (VDD) and 2.24% (VSS) in the top and 1.90% and 2.50% with the slice's own drop, within 2.5% and 3%, and stands in for it.
 - The top's supply grid was rebuilt for the south edge of the die, where the slices' register files draw most (runs P1 to P12, runs/top_power.rst). Before it, the own solve read 6.27% on VSS.
 - The top's clock puts the port registers at 599.3 to 635.4 ps against the neighbours' 640 ps, and the neighbour check passes at every port in both modes and corners (worst setup +21.1 ps, hold +18.9 ps).
 - Open items stand with their figures in `signoff/pending`; weaknesses that no check fails are listed under "Known weaknesses" below.
 
-The table below sets the specification's targets against the closing run M2 (commit 34043f8) unless the row names another run (runs/runs.rst).
+The table below sets the specification's targets against the closing runs M2 and M3 (commits 34043f8 and 7133252, one layout) unless the row names another run (runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -35,13 +35,13 @@ The table below sets the specification's targets against the closing run M2 (com
 | Ingress rate | >= 1,900 per 1,000 cycles | 1910 | M2 |
 | Dispatch rate | >= 950 per 1,000 cycles | 987; with SLICES = 4 (design review R6) 937, open | M2; bench-slices4, d84051a |
 | Result rate | >= 1,900 per 1,000 cycles | 1995 | M2 |
-| Mutants caught | >= 85%, control >= 70% | slice 86.7%, control 95% (B14); top 90%, control 90% (M2, B15) | B14 and B15 on d873ff1; M2 |
+| Mutants caught | >= 85%, control >= 70% | slice 86.7%, control 95%; top 90%, control 90% | M3 |
 | Coverage, lines and branches | >= 90% | 100% at both levels | M2; B15, B16 |
 | Cells | about 270,000 | 276,462 standard cells (6 slices and the top, fillers, decaps and taps left out) | M2 |
 
 ## Release 1.0
 
-Release 1.0 has not been cut. It waits for a clean `make signoff` whose only open item is the listed tool row, and a `signoff run --release` at each level cannot pass while that row is open, since the release bars allow nothing open. Neither release run was made. The release will contain the RTL, the bench and reference model, the constraints, the layout flow of both levels, the sign-off configurations and the documents, and `make` rebuilds every view in the table below from a clean checkout. Its open items are those of `signoff/pending`: the top's sign-off IR item (4.85%, tool) and the four-slice dispatch rate (937 of 950).
+Release 1.0 has not been cut. M3 is a clean `make signoff` whose only open item is the listed tool row, but a `signoff run --release` at each level cannot pass while that row is open, since the release bars allow nothing open, and neither release run has been made. The release will contain the RTL, the bench and reference model, the constraints, the layout flow of both levels, the sign-off configurations and the documents, and `make` rebuilds every view in the table below from a clean checkout. Its open items are those of `signoff/pending`: the top's sign-off IR item (4.85%, tool) and the four-slice dispatch rate (937 of 950).
 
 ## Known weaknesses
 
