@@ -818,8 +818,13 @@ row buffer to the tap. The branches to rows 0 and 2 run straight to their
 rows. The branch to the middle row has the same length, because it runs
 102.6 um south to its turning repeater and comes back. The trunk and the
 branches are on M7 and the row wires on M6. The tree's nets above the taps
-carry a non-default rule of double width and spacing on M6 and M7, which
-the router narrows to the minimum width near pins and vias. Clock nets that
+carry a non-default rule of double width and spacing on M6 and M7. The
+doubled width of 0.064 um is not among the widths that the kit allows on
+those layers (0.032, 0.16, 0.288 um and wider), so the router draws every
+segment at the minimum width and does not keep the doubled spacing, while
+the clock tree stage's estimate takes the doubled width and puts the taps
+about 31 ps earlier than the routed wires do (runs table, record of the
+middle row's slice taps). Clock nets that
 reach no register or macro clock pin are routed on M6 and M7 only.
 
 The head branch starts at the root's output, ahead of the common delay, and
@@ -920,11 +925,13 @@ skew across the hierarchy                               62.1                   1
 The latest pin is a register of the north port tree (``u_result_steer``).
 At FF the port registers lie at 372.1 to 398.3 ps, the latest pin at
 398.7 ps, and the taps spread by 10.0 ps. The taps of the middle row arrive
-about 14 ps after the others, 4 ps of it because its branch doubles back on
-itself. The rest came with the supply grid of the closing layout (M8 and
-M9 straps every 5 um over the H-tree's M6 and M7 wires) and was not traced
-further. On K6, with the earlier grid, the taps spread by 5.3 ps and the
-latest pin was 620.0 ps (run record of the top's clock).
+13.5 ps after the others, against 4.1 ps on K6. Both legs of the middle
+branch share the spine middle's M7 column with the last trunk segment, and
+in M2 the router ran other nets on the next track along 89 um of one leg
+and 30 um of the other, which adds 3 to 6 fF to each. Run K15, with the
+middle row's split, turning repeater and row buffer 3.24 um west of the
+trunk, spread the taps by 1.8 ps, and K13 showed that the supply grid
+does not cause the spread. Neither change is in the closing layout.
 
 7.3 Port timing
 ---------------

@@ -27,7 +27,8 @@ are the top's supply grid: P1 to P4, P9 and P10 the project's drop check
 on candidate grids, the others flat checks of layouts on them, with hold
 as the flat hold at FF (top_power.rst). K rows are the top's new clock
 tree and its checks, on the working tree after f84377e; the times of the K
-rows are approximate, read from the run folders. Hold in the K check rows
+rows are approximate, read from the run folders. K13 to K15 are trials on
+the placement of M3, on 2026-12-25, with the flow's own slack. Hold in the K check rows
 is the worst of flat hold and the neighbour check. The other runs used the working tree between the commits
 named in their records. The record named in the last column gives each
 run's cause, fix and report lines.
@@ -84,6 +85,9 @@ K6   15:14  ahq (6)     final        +37.4     0         +8.1       none       0
 K7   15:17  both (K6)   flat checks  +23.7     0         +10.3      --         --   39,808      top_clock.rst
 K10  15:35  both (K9)   flat checks  +17.8     0         +2.5       --         --   --          top_clock.rst
 K12  15:47  both (K11)  flat checks  +23.7     0         +10.3      --         --   39,808      top_clock.rst
+K13  01:12  ahq (6)     route        +27.8     0         -1.5       --         0    --          top_taps.rst
+K14  00:57  ahq (6)     route        +30.3     0         +8.8       --         0    --          top_taps.rst
+K15  01:15  ahq (6)     final        +27.3     0         +3.4       --         0    --          top_taps.rst
 B9   15:41  ahq         bench        --        --        --         --         --   --          bench.rst
 B10  15:38  ahq         mutants      --        --        --         --         --   --          bench.rst
 B11  15:55  ahq_slice   mutants      --        --        --         --         --   --          bench.rst
@@ -131,14 +135,14 @@ routing, its final stage and its views. An earlier clean clone, of commit
 6e3bcd8, had ended "8 passed, 0 failed" in 29 minutes with the top only
 placed.
 
-A clean clone of commit 48da74d ran the project's checks (``.ci/run``) in
-25 minutes (16:32) with an empty HOME and ended "13 passed, 0 failed". Its
-top, laid out from committed files with the new clock tree and with slice
-views written through the SPEF, gave ``final: 1 ECO rounds, 0 violations,
-setup 27.4 ps, hold 9.8 ps`` and ``htree: 4 delay stages, tap arrival
-370.2 ps``. K6 gave setup 37.4 ps and hold 8.1 ps from the slice views of
-S8, which differ from the new ones by up to 0.12 ps, so the two tops are not
-the same layout. The project's own checks were not run on the CI top.
+The latest clean clone, of commit c1dbe4d, ran the project's checks
+(``.ci/run``) in 27 minutes (23:05 to 23:32 UTC on 2026-12-24) with an empty
+HOME and ended "13 passed, 0 failed". Its final DEFs and netlists of both
+levels are the same byte for byte as those of the closing run M3, and its
+flow reported ``final: 0 ECO rounds, 0 violations, setup 22.5 ps, hold 0.8
+ps`` at the top and setup 23.7 ps, hold 8.3 ps at the slice. The project's
+own checks are not part of CI. An earlier clean clone, of commit 48da74d,
+had also ended "13 passed, 0 failed", in 25 minutes.
 
 The choice of six slices is recorded in sizing.rst, with the cell counts of
 the first runs and of S7 and T5. The pictures are the routed top of T14

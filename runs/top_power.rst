@@ -142,7 +142,8 @@ P11 is the committed flow, and the closing run M2 repeats it
 
 P1 to P4, P9 and P10 load the grid with T14's cells and T15's power. The
 tap spread is 14.0 ps on P11 against 5.3 ps on K6, the taps of the middle
-row arriving later than the others; the cause was not traced, and the
-figure stays inside its 20 ps. The latest clock pin is 4.6 ps inside its
+row arriving later than the others. It was traced after these runs to
+coupling on the middle branch's M7 legs, not to the grid (run record of
+the middle row's slice taps). The latest clock pin is 4.6 ps inside its
 limit on P11, against 20 ps on K6, and flat hold at FF 1.8 ps, so the
 margins that the clock structure left on K6 are mostly spent.

@@ -46,7 +46,9 @@ Release 1.0 has not been cut. M3 is a clean `make signoff` whose only open item 
 ## Known weaknesses
 
 - The top's own hold buffers are 8.09% of its cell area in M2, over 7% if the limit is read per level; the whole design is at 6.07%.
-- The margins that the clock structure left on K6 are mostly spent in M2: the latest clock pin is 4.6 ps inside its 640 ps and flat hold at FF 1.8 ps, because the supply grid moved the top's clock trees and taps, and the tap spread grew from 5.3 to 14.0 ps for a reason that was not traced (runs/top_power.rst).
+- The margins that the clock structure left on K6 are mostly spent in M2: the latest clock pin is 4.6 ps inside its 640 ps and flat hold at FF 1.8 ps, because the supply grid moved the top's clock trees and taps.
+- The tap spread grew from 5.3 ps on K6 to 14.0 ps in M2, within its 20 ps. The middle row's branch shares an M7 column with the trunk, and the router ran other nets beside it. A trial with that branch moved 3.24 um west (K15) spread the taps by 1.8 ps; it is not in the layout (runs/top_taps.rst).
+- The H-tree's wide-wire rule asks for a doubled width of 0.064 um on M6 and M7, which the kit's width table does not allow, so the router draws the tree at the minimum width and does not keep the doubled spacing, while the clock tree stage's estimate takes the doubled width (31.5 ps earlier taps than a minimum-width tree, runs/top_taps.rst).
 - The flat check and the flow take the port budgets' reference register over different sets of registers (all sinks against the top's own). They agree only while the top's clock trees end with the slices'; with M7 straps every 5.4 um they did not, and flat hold at FF failed by 10.6 ps (run P8).
 - On the routed T14 the top's side of five slice link groups took up to 648 ps of its 600 ps budget; every link still closes, because the slice uses at most 146 ps of its 222 ps (specification, section 7.4). This was not measured again on M2.
 - The stage prologues of the placement and clock-tree stages of both levels do not use the shared procedures yet (flow/common/level.tcl).
