@@ -22,7 +22,9 @@ and the floorplan in the Bytownite-AHQ specification, section 6.
 Figures in these notes name the run that made them, as listed in the
 Bytownite-AHQ runs table. The routed block, its whole sign-off and the
 project's flat checks on it are those of the closing run M2, one ``make
-signoff`` of a clean clone of commit 34043f8.
+signoff`` of a clean clone of commit 34043f8. The release run R1 of release
+1.0 (commit c1dbe4d) built the same layout byte for byte and gave the same
+figures.
 
 2 Pins
 ======
@@ -343,7 +345,8 @@ cells in both GDS files. Every figure through an SRAM rests on the kit's
 typical-only SRAM timing views and is an estimate.
 
 The views in ``build/ahq`` are built from the committed scripts. The
-closing run M3 (the layout of M2, commit 7133252) signed off the slice and
+release run R1 (the layout of M2, commit c1dbe4d) signed off the slice and
 left only the top's static drop at the slices open, a fault of the sign-off
 command's model of a hardened slice that the project's own solve stands in
-for. The block is not signed off.
+for. With the release bars the slice passes (R2) and the top does not (R3),
+since those bars allow no open item. The block is not signed off.

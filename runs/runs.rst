@@ -10,7 +10,7 @@ Bytownite-AHQ runs
 ======
 
 Each row below is one run of the flow, of the sign-off command or of the
-project's own checks, on 2026-12-23 and 2026-12-24 (times in UTC, the time a
+project's own checks, on 2026-12-23 to 2026-12-25 (times in UTC, the time a
 run ended). WNS and TNS are setup at the slow corner with 5% derates and
 25 ps uncertainty, hold is the worst hold slack over the corners that the
 run timed, overflow is from global routing, DRC is the router's violation
@@ -22,7 +22,9 @@ S5, S7, S9, S10 and T15 are whole sign-off runs on extracted parasitics.
 S10 ran on commit bdd42b7 and T15 on commit a66f5bc, and their figures are
 in signoff.csv. The two M1 rows are one ``make signoff`` run of a clean
 clone of commit f84377e, and the two M2 rows one of commit 34043f8, whose figures signoff.csv now
-holds, and the M3 rows the closing run of commit 7133252 (make_signoff.rst). P rows
+holds, and the M3 rows the closing run of commit 7133252 (make_signoff.rst). The R
+rows are release 1.0 (release.rst): R1 is ``make signoff`` of a clean clone of
+commit c1dbe4d, and R2 and R3 are ``signoff run --release`` on its build. P rows
 are the top's supply grid: P1 to P4, P9 and P10 the project's drop check
 on candidate grids, the others flat checks of layouts on them, with hold
 as the flat hold at FF (top_power.rst). K rows are the top's new clock
@@ -112,6 +114,10 @@ M2   19:25  ahq_slice   sign-off     +33.4     0         +5.8       --         0
 M2   20:58  ahq (6)     sign-off     +14.3     0         +3.9       --         0    11,492      make_signoff.rst
 M3   21:50  ahq_slice   sign-off     +33.4     0         +5.8       --         0    4,708       make_signoff.rst
 M3   22:49  ahq (6)     sign-off     +14.3     0         +3.9       --         0    11,492      make_signoff.rst
+R1   00:55  ahq_slice   sign-off     +33.4     0         +5.8       --         0    4,708       release.rst
+R1   01:50  ahq (6)     sign-off     +14.3     0         +3.9       --         0    11,492      release.rst
+R2   02:16  ahq_slice   release      +33.4     0         +5.8       --         0    4,708       release.rst
+R3   03:03  ahq (6)     release      +14.3     0         +3.9       --         0    11,492      release.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records

@@ -4,44 +4,50 @@ Bytownite-AHQ is the ordered any-hit candidate queue of a GPU ray-tracing core, 
 
 <img src="runs/ahq_route_m2.png" alt="Routed top level of the closing run M2: clock nets on M6 and M7 over the six slices, the spine and the head" height="420">
 
-The picture is the routed top level of the closing run M2 (commit 34043f8) with only its clock nets on M6 and M7 drawn: the H-tree from the clock port at the south edge up the spine, the head's branch to the batch former's registers, the spine's local and port trees, and the outlines of the six slices and of the head with its four macros.
+The picture is the routed top level of the closing run M2 (commit 34043f8), which the release run R1 repeats byte for byte, with only its clock nets on M6 and M7 drawn: the H-tree from the clock port at the south edge up the spine, the head's branch to the batch former's registers, the spine's local and port trees, and the outlines of the six slices and of the head with its four macros.
 
 ## Status
 
-**Not signed off.** The closing run M3, one `make signoff` from a clean clone of commit 7133252 (runs/make_signoff.rst, section 5), ends **SIGNOFF PASS ahq_slice** and **SIGNOFF OPEN ahq**: every check of the top passes but the static IR drop, which stays open as a fault of the sign-off command (a `tool:` row in `signoff/pending`). The project's own checks, the top's static drop solve among them, passed in the same run. M3 repeated the layouts of M2 (commit 34043f8) byte for byte. M2 had failed the top's check of recorded figures, because `runs/signoff.csv` still held the previous layout's figures, and 7133252 records M2's figures. The figures below are from M2 and M3, which are the same layout.
+**Release 1.0, not signed off at the top.** The release run R1, one `make signoff` from a clean clone of commit c1dbe4d (runs/release.rst), ends **SIGNOFF PASS ahq_slice** and **SIGNOFF OPEN ahq**. Every check of the top passes but the static IR drop, which stays open as a fault of the sign-off command (a `tool:` row in `signoff/pending`). The release sign-off, `signoff run --release` on R1's build, gives **SIGNOFF PASS ahq_slice** (R2) and **SIGNOFF FAIL ahq** (R3), because the release bars allow no open item. The project's own checks, the top's static drop solve among them, passed in R1. R1 repeats the layouts of the closing runs M2 and M3 byte for byte, and every figure below comes from R1 unless the row names another run.
 
 - RTL freeze is declared: the RTL and macro models are frozen as of commit 6cb2665 (Bytownite-AHQ specification, section 9.1), and the slice outline is fixed at 102.384 x 194.4 um (section 6.1).
-- `ahq_slice`: SIGNOFF PASS, 29 checks passed, in M3 as in M2, M1 and S10.
-- `ahq`: 29 checks passed in M3, lvs, drc, slack, clocks, bench, coverage, mutants, gatesim, rtl, record and levels among them. `ir` is open: the sign-off analysis draws each slice's whole current from 38 nodes on the line across the slice's middle and reads 4.85% against the top's 2.5%. The project's own solve (`make check-ir-top`), with each slice's current at its own supply joints, reads 1.64% (VDD) and 2.24% (VSS) in the top and 1.90% and 2.50% with the slice's own drop, within 2.5% and 3%, and stands in for it.
+- `ahq_slice`: SIGNOFF PASS, 29 checks passed, in R1 and with the release bars in R2, as in M3, M2, M1 and S10.
+- `ahq`: 29 checks passed in R1, lvs, drc, slack, clocks, bench, coverage, mutants, gatesim, rtl, record and levels among them. `ir` is open: the sign-off analysis draws each slice's whole current from 38 nodes on the line across the slice's middle and reads 4.41% (VDD) and 4.85% (VSS) against the top's 2.5%, the same in R1 as in M3. The project's own solve (`make check-ir-top`), with each slice's current at its own supply joints, reads 1.64% (VDD) and 2.24% (VSS) in the top and 1.90% and 2.50% with the slice's own drop, within 2.5% and 3%, and stands in for it.
 - The top's supply grid was rebuilt for the south edge of the die, where the slices' register files draw most (runs P1 to P12, runs/top_power.rst). Before it, the own solve read 6.27% on VSS.
 - The top's clock puts the port registers at 599.3 to 635.4 ps against the neighbours' 640 ps, and the neighbour check passes at every port in both modes and corners (worst setup +21.1 ps, hold +18.9 ps).
 - Open items stand with their figures in `signoff/pending`; weaknesses that no check fails are listed under "Known weaknesses" below.
 
-The table below sets the specification's targets against the closing runs M2 and M3 (commits 34043f8 and 7133252, one layout) unless the row names another run (runs/runs.rst).
+The table below sets the specification's targets against the release run R1 (commit c1dbe4d, the layout of M2 and M3) unless the row names another run (runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, SS, both modes, flat, extracted | slack >= 0 | +23.7 ps func, +277.3 ps shift | M2 |
-| Setup, SS, top with slice views (sign-off) | slack >= 0 | +14.3 ps | M2 |
-| Hold, SS and FF, both modes, flat | slack >= 0 | +17.4 ps SS, +1.8 ps FF | M2 |
-| Clock insertion, port to any flop or SRAM pin | <= 640 ps | 635.4 ps (675.9 ps late derated) | M2 |
-| Skew across the hierarchy | <= 120 ps | 62.1 ps | M2 |
-| Port registers against the neighbours' clock at 640 ps | setup and hold >= 0 at every port | all pass, worst setup +21.1 ps, hold +18.9 ps; port registers 599.3 to 635.4 ps | M2 |
-| Arrival spread across slice taps | <= 20 ps | 14.0 ps | M2 |
-| Hold buffers | < 7% of cell area | 6.07% of the whole design, the top alone 8.09% | M2 |
-| SLVT cells | <= 32% | 10.48% | M2 |
-| Slice utilization | 62% | 62.05% (outline 102.384 x 194.4 um, fixed) | M2 |
-| Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.27%; top 1.64% VDD and 2.24% VSS, 1.90% and 2.50% with the slice (`make check-ir-top`); 4.41% and 4.85% as sign-off models the slices (open, tool item) | M2 |
-| Ingress rate | >= 1,900 per 1,000 cycles | 1910 | M2 |
-| Dispatch rate | >= 950 per 1,000 cycles | 987; with SLICES = 4 (design review R6) 937, open | M2; bench-slices4, d84051a |
-| Result rate | >= 1,900 per 1,000 cycles | 1995 | M2 |
-| Mutants caught | >= 85%, control >= 70% | slice 86.7%, control 95%; top 90%, control 90% | M3 |
-| Coverage, lines and branches | >= 90% | 100% at both levels | M2; B15, B16 |
-| Cells | about 270,000 | 276,462 standard cells (6 slices and the top, fillers, decaps and taps left out) | M2 |
+| Setup, SS, both modes, flat, extracted | slack >= 0 | +23.7 ps func, +277.3 ps shift | R1 |
+| Setup, SS, top with slice views (sign-off) | slack >= 0 | +14.3 ps | R1 |
+| Hold, SS and FF, both modes, flat | slack >= 0 | +17.4 ps SS, +1.8 ps FF | R1 |
+| Clock insertion, port to any flop or SRAM pin | <= 640 ps | 635.4 ps (675.9 ps late derated) | R1 |
+| Skew across the hierarchy | <= 120 ps | 62.1 ps | R1 |
+| Port registers against the neighbours' clock at 640 ps | setup and hold >= 0 at every port | all pass, worst setup +21.1 ps, hold +18.9 ps; port registers 599.3 to 635.4 ps | R1 |
+| Arrival spread across slice taps | <= 20 ps | 14.0 ps | R1 |
+| Hold buffers | < 7% of cell area | 6.07% of the whole design, the top alone 8.09% | R1 |
+| SLVT cells | <= 32% | 10.48% | R1 |
+| Slice utilization | 62% | 62.05% (outline 102.384 x 194.4 um, fixed) | R1 |
+| Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.27%; top 1.64% VDD and 2.24% VSS, 1.90% and 2.50% with the slice (`make check-ir-top`); 4.41% and 4.85% as sign-off models the slices (open, tool item) | R1 |
+| Ingress rate | >= 1,900 per 1,000 cycles | 1910 | R1 |
+| Dispatch rate | >= 950 per 1,000 cycles | 987; with SLICES = 4 (design review R6) 937, open | R1; bench-slices4, d84051a |
+| Result rate | >= 1,900 per 1,000 cycles | 1995 | R1 |
+| Mutants caught | >= 85%, control >= 70% | slice 86.7%, control 95%; top 90%, control 90% | R1 |
+| Coverage, lines and branches | >= 90% | 100% at both levels | R1 |
+| Cells | about 270,000 | 276,462 standard cells (6 slices and the top, fillers, decaps and taps left out) | R1 |
 
 ## Release 1.0
 
-Release 1.0 has not been cut. M3 is a clean `make signoff` whose only open item is the listed tool row, but a `signoff run --release` at each level cannot pass while that row is open, since the release bars allow nothing open, and neither release run has been made. The release will contain the RTL, the bench and reference model, the constraints, the layout flow of both levels, the sign-off configurations and the documents, and `make` rebuilds every view in the table below from a clean checkout. Its open items are those of `signoff/pending`: the top's sign-off IR item (4.85%, tool) and the four-slice dispatch rate (937 of 950).
+Release 1.0 is the layout of the closing runs M2 and M3 with its documents and run records (runs/release.rst). Its files are those of commit c1dbe4d, on which the release runs were made, and the release commit adds only documents and run records.
+
+- Runs: R1, `make signoff` from a clean clone with an empty HOME (1 h 40 min on fourteen cores, exit 0); R2 and R3, `signoff run signoff/NAME.toml --release` on R1's build at the slice and at the top.
+- Verdicts: the slice passes with the release bars (R2, SIGNOFF PASS ahq_slice). The top does not (R3, SIGNOFF FAIL ahq, exit 1), because the release bars allow no open item and its sign-off static drop stays open.
+- Contents: the RTL and SRAM models, the testbench with its reference model, scenarios and protocol models, the constraints, the layout flow of both levels, the project's own checks, the sign-off configurations and open items, the documents and the run records. No built file is committed.
+- Open items with their figures: the top's sign-off static drop, 4.41% (VDD) and 4.85% (VSS) against 2.5% as the command models the slices, with the project's own solve at 1.64% and 2.24% in the top and 2.50% at most with the slice (tool item); the dispatch rate with four slices, 937 of 950 per 1,000 cycles (design review R6). The weaknesses below stand as well.
+- Rebuilding: clone the repository, link `build/` to a scratch folder if wanted, and run `make` for the views in the table below, or `make signoff` to build and judge them as R1 did. The flow runs its tools at four threads and repeats exactly, so a rebuild gives the same DEFs and netlists.
 
 ## Known weaknesses
 
