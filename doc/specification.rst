@@ -1366,9 +1366,11 @@ of 20 in its control draw (bar 14), in run B14, and the top's draw 27 of 30
 Of the slice's survivors, three (17, 26 and 93) change only the cycles at
 which transfers happen, and two (25 and 28) cannot change a port while the
 top drives the slice, by arguments read from the RTL that no equivalence
-run backs. The top's survivors are 2, 12 and 26 of its draw and 94 and 107
-of its control draw. The bench's record lists each survivor with what it
-changes.
+run backs. The cancel sweep that closes the ``prune`` run (run B17) catches
+the top's control mutant 107, and the top's control draw then caught 19 of
+20 (run B18). The top's survivors are 2, 12 and 26 of its draw and 94 of its
+control draw, which only holds an offer longer in the match stage. The
+bench's record lists each survivor with what it changes.
 
 9.3 Equivalence
 ---------------

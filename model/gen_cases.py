@@ -294,6 +294,29 @@ def sweep_offer_neighbors(sc, slot_cycles=12):
                              sc.candidate(life, 0, fp(1.0), TERMINATE, key=2)], life, schedules=2)
 
 
+def cancel_beside_other_slices(sc, canceller, local, offset, latency=12):
+    """A cancel from one slice while the rays with the same local ID in the other slices
+    pass the last issue stage.
+
+    The canceller's nearer entry accepts and prunes the farther one, which waits in a
+    batch of its own for the timeout, so the cancel always drops it. The other rays
+    take one candidate each, at the given offset from the start of the block, and
+    their entries reach the last issue stage within a few cycles of each other. Only
+    the canceller's entry may be dropped.
+    """
+    life = sc.new_life()
+    sc.life(ray_id(canceller, local),
+            [("O", INF), sc.candidate(life, 0, fp(1.0), ACCEPT, key=0x6100, latency=latency),
+             sc.candidate(life, 1, fp(2.0), IGNORE, key=0x6200), ("F",)], life, schedules=2, dispatches=1)
+    for other in range(SLICES):
+        if other == canceller:
+            continue
+        life = sc.new_life()
+        sc.life(ray_id(other, local),
+                [("O", INF), ("W", offset), sc.candidate(life, 0, fp(1.0), IGNORE, key=0x6300 + other),
+                 ("F",)], life, schedules=2)
+
+
 def commit_behind_reopens(sc, slice_index, waiting_local, lows, lives):
     """A due commit of a high ray while low rays of its slice commit and reopen.
 
@@ -632,6 +655,24 @@ def gen_prune(path, seed):
             sc.life(ray_id(slice_index, 20 + latency), ops, life)
             sc.run()
     sc.command("expect_rule10", 40)
+    sc.check_counters()
+
+    sc.comment("a cancel from each slice while entries of its local ray ID in the other slices leave the last issue stage")
+    # Offsets of 17 to 25 cycles put one of the other entries at the last issue stage
+    # in the cycle of the cancel, on every slice, and the sweep keeps a cycle to spare
+    # on each side. Each block drops the canceller's entry and nothing else.
+    sc.command("apb_write", CONFIG, 40, 0)
+    sc.set("hush_pct", 0)
+    sc.set("active", 8)
+    sc.set("per_life", 1)
+    sc.set("lat_min", 4)
+    sc.set("lat_max", 4)
+    for canceller in range(SLICES):
+        for offset in range(16, 27):
+            sc.command("mark", CNT_ISSUE_DROPPED)
+            cancel_beside_other_slices(sc, canceller, 16 * canceller + offset, offset)
+            sc.run()
+            sc.command("delta", CNT_ISSUE_DROPPED, 1)
     sc.check_counters()
     sc.write(path)
 

@@ -515,3 +515,81 @@ The survivors are the same as in B10: 2, 12 and 26 of the draw and 94 and
 107 of the control draw. The slice's coverage with the new bench (B16,
 ``--only coverage``) gave 562 of 562 lines and 185 of 185 branches. The
 gate-level runs were not repeated with the new bench.
+
+10 Top control survivors (B17 to B19)
+=====================================
+
+10.1 Cancel compare of slice 3
+------------------------------
+
+Mutant 107 of the top's control draw holds the slice term of slice 3 at one
+in the cancel compare of the last issue stage. A cancel from slice 3 then
+drops any entry at that stage whose ray has the same local ID, in whichever
+slice. The owning slice receives ``dropped`` for an offered slot and offers
+the entry again, so the record is still dispatched once and only the
+``ISSUE_DROPPED`` counter differs. The Bytownite-AHQ specification, section
+4, drops an entry only if a cancel of its own ray meets it. A monitor in a
+scratch copy of the RTL found no such meeting in the eleven runs.
+
+The ``prune`` run now ends with a sweep of 66 blocks. In each block a ray
+of one slice accepts its nearer entry and prunes the farther one, which
+waits in a batch of its own for a timeout of 40 cycles, so the cancel
+always drops it. The rays with the same local ID in the other five slices
+each take one candidate, 16 to 26 cycles after the start of the block.
+Every slice cancels in eleven blocks, and each block checks that
+``ISSUE_DROPPED`` moved by exactly one. Cancels of every slice met another
+slice's entry in three to seven blocks of the scratch copy. The run grew
+from 39,570 to 61,079 cycles, and the sign-off command's mutated bench
+failed on 107 with the following line.
+
+.. code-block:: text
+
+   ERROR [50996] counter 5 moved by 2, expected 1
+
+10.2 Read bank of the issue cursor
+----------------------------------
+
+Mutant 94 loses the term that sends the issue read to bank 1 when the
+waiting offer's batch has bank 1 full. The read then follows the cursor's
+counts, and while bank 0 of the batch being read has at least as many
+records left as bank 1, the offer waits in the match stage, for at most
+eight cycles. The case arose in ``workload``, ``lists`` and
+``backpressure``. The waiting offer keeps its match, batches that close
+meanwhile drop out of it, and no other offer can open a batch, so it acts
+as an offer that reached the match stage later, which the specification,
+section 4, allows. The order of records within a batch is free. With the
+mutant the workload gave 1905, 990 and 2000 per 1,000 cycles in 21,480
+cycles, against 1910, 987 and 1995 in 21,397. No test was added, and this
+is an argument read from the RTL and the runs, not a proof. No equivalence
+run was made, because the mutant changes the cycles of transfers at the
+ports.
+
+10.3 Results
+------------
+
+B17 is ``make bench`` with the new ``prune`` run, B18 and B19 are
+``signoff run --only bench,mutants,coverage`` of the top and of the slice
+with it (4 cores each), and B20 and B21 are the gate-level runs of both
+levels (``--only gatesim``, 5 cores) with the new scenarios on the
+synthesized and final netlists of the release run R1.
+The runs before and after this change are compared below.
+
+==============================  ======================  ============================
+Run                             Before                  After
+==============================  ======================  ============================
+``make bench``                  11 of 11 pass, 23.1 s   11 of 11 pass, 27.1 s (B17)
+workload figures                1910, 987, 1995         1910, 987, 1995
+``prune`` cycles                39,570                  61,079
+``make bench-fourstate``        pass, 819 cycles        pass, 819 cycles
+coverage, top                   1320 and 461 of all     1320 and 461 of all (B18)
+mutants, top, all               27 of 30                27 of 30 (B18)
+mutants, top, control           18 of 20                19 of 20 (B18)
+coverage, slice                 562 and 185 of all      562 and 185 of all (B19)
+mutants, slice, all / control   26 of 30, 19 of 20      26 of 30, 19 of 20 (B19)
+gate-level, top                 22 of 22 (R1)           22 of 22 (B20)
+gate-level, slice               22 of 22 (R1)           22 of 22 (B21)
+==============================  ======================  ============================
+
+B18 took 1,064 s for the mutants and B19 438 s. ``make bench-slices4`` and
+the release runs were not repeated with the new bench, so the release's
+figures stay those of R1.

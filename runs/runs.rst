@@ -118,6 +118,11 @@ R1   00:55  ahq_slice   sign-off     +33.4     0         +5.8       --         0
 R1   01:50  ahq (6)     sign-off     +14.3     0         +3.9       --         0    11,492      release.rst
 R2   02:16  ahq_slice   release      +33.4     0         +5.8       --         0    4,708       release.rst
 R3   03:03  ahq (6)     release      +14.3     0         +3.9       --         0    11,492      release.rst
+B17  03:46  ahq         bench        --        --        --         --         --   --          bench.rst
+B18  04:07  ahq         mutants      --        --        --         --         --   --          bench.rst
+B19  04:18  ahq_slice   mutants      --        --        --         --         --   --          bench.rst
+B20  04:35  ahq         gatesim      --        --        --         --         --   --          bench.rst
+B21  04:43  ahq_slice   gatesim      --        --        --         --         --   --          bench.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records
@@ -141,14 +146,14 @@ routing, its final stage and its views. An earlier clean clone, of commit
 6e3bcd8, had ended "8 passed, 0 failed" in 29 minutes with the top only
 placed.
 
-The latest clean clone, of commit c1dbe4d, ran the project's checks
-(``.ci/run``) in 27 minutes (23:05 to 23:32 UTC on 2026-12-24) with an empty
-HOME and ended "13 passed, 0 failed". Its final DEFs and netlists of both
-levels are the same byte for byte as those of the closing run M3, and its
+The latest clean clone, of the release commit 7f97ec8, ran the project's
+checks (``.ci/run``) in 27 minutes (03:13 to 03:41 UTC on 2026-12-25) with
+an empty HOME and ended "13 passed, 0 failed". Its final DEFs and top
+netlist are the same byte for byte as those of the release run R1, and its
 flow reported ``final: 0 ECO rounds, 0 violations, setup 22.5 ps, hold 0.8
 ps`` at the top and setup 23.7 ps, hold 8.3 ps at the slice. The project's
-own checks are not part of CI. An earlier clean clone, of commit 48da74d,
-had also ended "13 passed, 0 failed", in 25 minutes.
+own checks are not part of CI. Clean clones of commits c1dbe4d and 48da74d
+had also ended "13 passed, 0 failed", in 27 and 25 minutes.
 
 The choice of six slices is recorded in sizing.rst, with the cell counts of
 the first runs and of S7 and T5. The pictures are the routed top of T14

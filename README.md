@@ -35,7 +35,7 @@ The table below sets the specification's targets against the release run R1 (com
 | Ingress rate | >= 1,900 per 1,000 cycles | 1910 | R1 |
 | Dispatch rate | >= 950 per 1,000 cycles | 987; with SLICES = 4 (design review R6) 937, open | R1; bench-slices4, d84051a |
 | Result rate | >= 1,900 per 1,000 cycles | 1995 | R1 |
-| Mutants caught | >= 85%, control >= 70% | slice 86.7%, control 95%; top 90%, control 90% | R1 |
+| Mutants caught | >= 85%, control >= 70% | slice 86.7%, control 95%; top 90%, control 90% in R1 and 95% with the bench's cancel sweep (B18) | R1; B18 |
 | Coverage, lines and branches | >= 90% | 100% at both levels | R1 |
 | Cells | about 270,000 | 276,462 standard cells (6 slices and the top, fillers, decaps and taps left out) | R1 |
 
@@ -59,7 +59,7 @@ Release 1.0 is the layout of the closing runs M2 and M3 with its documents and r
 - On the routed T14 the top's side of five slice link groups took up to 648 ps of its 600 ps budget; every link still closes, because the slice uses at most 146 ps of its 222 ps (specification, section 7.4). This was not measured again on M2.
 - The stage prologues of the placement and clock-tree stages of both levels do not use the shared procedures yet (flow/common/level.tcl).
 - The batch former issues about one record in six cycles once all 32 batches stay open (a CONFIG.TIMEOUT of 64 and more with 256 keys); with the sustained workload's timeout of 16 the many-keys run reaches 987 per 1,000 cycles (`make bench-keys256`).
-- Five mutants of the slice's draws survive: 17, 26 and 93 change only the cycles of transfers, and 25 and 28 cannot change a port by arguments read from the RTL that no equivalence run backs (runs/bench.rst, section 9). The top's survivors are 2, 12 and 26 of its draw and 94 and 107 of its control draw.
+- Five mutants of the slice's draws survive: 17, 26 and 93 change only the cycles of transfers, and 25 and 28 cannot change a port by arguments read from the RTL that no equivalence run backs (runs/bench.rst, section 9). The top's survivors are 2, 12 and 26 of its draw and 94 of its control draw, which only holds an offer longer in the match stage by an argument read from the RTL (runs/bench.rst, section 10).
 - The bench's bound on a due commit (`commit_wait`, 500 cycles in the terminate run) is the bench's own; the specification gives no number.
 - The specification does not say, as seen from the ports, when a finished ray's commit counts as due, nor the order of two commits of one ray ID at the commit ports.
 
