@@ -118,5 +118,16 @@ The release runs judged R1's build and did not build again. Neither R1 nor
 the release runs changed ``runs/signoff.csv`` or any committed file. The
 sign-off rule deck runs on a fifth of each die's 10 um windows, which the
 command draws: 350 of 1,750 at the top and 44 of 220 at the slice in R1, R2
-and R3. The other windows were not checked in these runs. The
-trials K13 to K15 and any layout after M3 are not part of the release.
+and R3. The other windows were not checked in these runs. After the
+release commit, run R4 (``signoff run signoff/ahq.toml --only drc --seed 2
+-j 4``, 03:13 to 04:53) drew another 350 windows of the top on R1's build
+and passed with no violation, as follows. How many of its windows R1 had
+already drawn was not counted, and the slice was not drawn again.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5963 s
+           note: the deck ran on 350 of the die's 1750 windows; --seed draws others
+           note: 401394 markers lie in 13 rules that stock blocks break too, and are not judged
+
+The trials K13 to K15 and any layout after M3 are not part of the release.

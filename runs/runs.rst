@@ -24,7 +24,8 @@ in signoff.csv. The two M1 rows are one ``make signoff`` run of a clean
 clone of commit f84377e, and the two M2 rows one of commit 34043f8, whose figures signoff.csv now
 holds, and the M3 rows the closing run of commit 7133252 (make_signoff.rst). The R
 rows are release 1.0 (release.rst): R1 is ``make signoff`` of a clean clone of
-commit c1dbe4d, and R2 and R3 are ``signoff run --release`` on its build. P rows
+commit c1dbe4d, R2 and R3 are ``signoff run --release`` on its build, and R4
+is a second draw of the top's rule-deck windows on it. P rows
 are the top's supply grid: P1 to P4, P9 and P10 the project's drop check
 on candidate grids, the others flat checks of layouts on them, with hold
 as the flat hold at FF (top_power.rst). K rows are the top's new clock
@@ -118,6 +119,7 @@ R1   00:55  ahq_slice   sign-off     +33.4     0         +5.8       --         0
 R1   01:50  ahq (6)     sign-off     +14.3     0         +3.9       --         0    11,492      release.rst
 R2   02:16  ahq_slice   release      +33.4     0         +5.8       --         0    4,708       release.rst
 R3   03:03  ahq (6)     release      +14.3     0         +3.9       --         0    11,492      release.rst
+R4   04:53  ahq (6)     drc          --        --        --         --         --   --          release.rst
 B17  03:46  ahq         bench        --        --        --         --         --   --          bench.rst
 B18  04:07  ahq         mutants      --        --        --         --         --   --          bench.rst
 B19  04:18  ahq_slice   mutants      --        --        --         --         --   --          bench.rst
