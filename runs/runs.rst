@@ -148,14 +148,17 @@ routing, its final stage and its views. An earlier clean clone, of commit
 6e3bcd8, had ended "8 passed, 0 failed" in 29 minutes with the top only
 placed.
 
-The latest clean clone, of the release commit 7f97ec8, ran the project's
-checks (``.ci/run``) in 27 minutes (03:13 to 03:41 UTC on 2026-12-25) with
-an empty HOME and ended "13 passed, 0 failed". Its final DEFs and top
-netlist are the same byte for byte as those of the release run R1, and its
-flow reported ``final: 0 ECO rounds, 0 violations, setup 22.5 ps, hold 0.8
-ps`` at the top and setup 23.7 ps, hold 8.3 ps at the slice. The project's
-own checks are not part of CI. Clean clones of commits c1dbe4d and 48da74d
-had also ended "13 passed, 0 failed", in 27 and 25 minutes.
+The latest clean clone, of commit 80f8dbf with the bench's cancel sweep,
+ran the project's checks (``.ci/run``) in 25 minutes (04:52 to 05:18 UTC on
+2026-12-25) with an empty HOME and ended "13 passed, 0 failed", with the
+top's control mutant 94 as the only survivor of its control draw. Its final
+DEFs are the same byte for byte as those of the release run R1. The clean
+clone of the release commit 7f97ec8 had ended the same way in 27 minutes
+(03:13 to 03:41), its final DEFs and top netlist equal to R1's, and its flow
+reported ``final: 0 ECO rounds, 0 violations, setup 22.5 ps, hold 0.8 ps``
+at the top and setup 23.7 ps, hold 8.3 ps at the slice. The project's own
+checks are not part of CI. Clean clones of commits c1dbe4d and 48da74d had
+also ended "13 passed, 0 failed", in 27 and 25 minutes.
 
 The choice of six slices is recorded in sizing.rst, with the cell counts of
 the first runs and of S7 and T5. The pictures are the routed top of T14

@@ -41,7 +41,7 @@ The table below sets the specification's targets against the release run R1 (com
 
 ## Release 1.0
 
-Release 1.0 is the layout of the closing runs M2 and M3 with its documents and run records (runs/release.rst). Its files are those of commit c1dbe4d, on which the release runs were made, and the release commit adds only documents and run records.
+Release 1.0 is the layout of the closing runs M2 and M3 with its documents and run records (runs/release.rst). Its files are those of commit c1dbe4d, on which the release runs were made, and the release commit 7f97ec8 (tag `release-1.0`) adds only documents and run records. Later commits add the bench's cancel sweep (runs B17 to B21) and a second draw of the top's rule-deck windows (R4), which the release runs did not use.
 
 - Runs: R1, `make signoff` from a clean clone with an empty HOME (1 h 40 min on fourteen cores, exit 0); R2 and R3, `signoff run signoff/NAME.toml --release` on R1's build at the slice and at the top.
 - Verdicts: the slice passes with the release bars (R2, SIGNOFF PASS ahq_slice). The top does not (R3, SIGNOFF FAIL ahq, exit 1), because the release bars allow no open item and its sign-off static drop stays open.
@@ -60,6 +60,7 @@ Release 1.0 is the layout of the closing runs M2 and M3 with its documents and r
 - The stage prologues of the placement and clock-tree stages of both levels do not use the shared procedures yet (flow/common/level.tcl).
 - The batch former issues about one record in six cycles once all 32 batches stay open (a CONFIG.TIMEOUT of 64 and more with 256 keys); with the sustained workload's timeout of 16 the many-keys run reaches 987 per 1,000 cycles (`make bench-keys256`).
 - Five mutants of the slice's draws survive: 17, 26 and 93 change only the cycles of transfers, and 25 and 28 cannot change a port by arguments read from the RTL that no equivalence run backs (runs/bench.rst, section 9). The top's survivors are 2, 12 and 26 of its draw and 94 of its control draw, which only holds an offer longer in the match stage by an argument read from the RTL (runs/bench.rst, section 10).
+- The sign-off rule deck runs on a fifth of each die's 10 um windows a draw: R1 to R3 checked 350 of the top's 1,750 and 44 of the slice's 220, and R4 another 350 of the top's. The rest of the layout has not been through the deck.
 - The bench's bound on a due commit (`commit_wait`, 500 cycles in the terminate run) is the bench's own; the specification gives no number.
 - The specification does not say, as seen from the ports, when a finished ray's commit counts as due, nor the order of two commits of one ray ID at the commit ports.
 
