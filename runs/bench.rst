@@ -567,7 +567,9 @@ ports.
 10.3 Results
 ------------
 
-B17 is ``make bench`` with the new ``prune`` run, B18 and B19 are
+B17 to B21 ran on the files of commit 80f8dbf, in a clone of the release
+commit with the new generator and scenarios. B17 is ``make bench`` with the
+new ``prune`` run, B18 and B19 are
 ``signoff run --only bench,mutants,coverage`` of the top and of the slice
 with it (4 cores each), and B20 and B21 are the gate-level runs of both
 levels (``--only gatesim``, 5 cores) with the new scenarios on the

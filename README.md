@@ -35,7 +35,7 @@ The table below sets the specification's targets against the release run R1 (com
 | Ingress rate | >= 1,900 per 1,000 cycles | 1910 | R1 |
 | Dispatch rate | >= 950 per 1,000 cycles | 987; with SLICES = 4 (design review R6) 937, open | R1; bench-slices4, d84051a |
 | Result rate | >= 1,900 per 1,000 cycles | 1995 | R1 |
-| Mutants caught | >= 85%, control >= 70% | slice 86.7%, control 95%; top 90%, control 90% in R1 and 95% with the bench's cancel sweep (B18) | R1; B18 |
+| Mutants caught | >= 85%, control >= 70% | slice 86.7%, control 95%; top 90%, control 90% in R1 and 95% with the bench's cancel sweep (B18) | R1; B18, 80f8dbf |
 | Coverage, lines and branches | >= 90% | 100% at both levels | R1 |
 | Cells | about 270,000 | 276,462 standard cells (6 slices and the top, fillers, decaps and taps left out) | R1 |
 
