@@ -59,10 +59,15 @@ estimate_parasitics -placement
 # sharpest edge, within a few ps of the mean over its registers and macros,
 # whose latest lie about 12 ps later. Every local tree but the port trees is
 # matched to that mean. The common delay then moves every register as late
-# as the latest stays at 625 ps in this estimate, 15 ps inside the limit,
-# which routing used up to 16 ps of (K4). The port trees are matched last so
-# that their latest register ends with the latest of the others, because the
-# neighbours' edge at 640 ps is later than every register.
+# as the latest stays at 650 ps in this estimate. The estimate gives the
+# tree's wires M6's capacitance, 17.6 fF per 100 um, where the routed M7 nets
+# at the minimum width extract at about 14 fF, so routing brought the taps
+# about 20 ps and the latest register 20 to 28 ps earlier than estimated
+# (K16, K17). One delay stage is about 25 ps in the estimate: four stages put
+# the routed latest at 626.9 ps, and a fifth, some 20 ps more, would pass the
+# 640 ps limit. The port trees are matched last so that their latest register
+# ends with the latest of the others, because the neighbours' edge at 640 ps
+# is later than every register.
 set view_file [open $::env(SLICE_LIB_SLOW)]
 set view_text [read $view_file]
 close $view_file
@@ -73,7 +78,7 @@ if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*val
 puts "cts: slice tree $slice_tree ps from the slice view"
 set port_nets [dict create south [dict get $local_nets south] north [dict get $head_nets north]]
 htree_match [dict remove $local_nets south] [expr {[htree_tap_mean] + $slice_tree}]
-htree_common_delay 625.0 $slice_tree 12.0
+htree_common_delay 650.0 $slice_tree 12.0
 htree_match [dict remove $head_nets north] [expr {[htree_tap_mean] + $slice_tree}]
 htree_match $port_nets [expr {[htree_tap_mean] + $latest_offset}] htree_latest
 htree_write_report $report_dir/htree_taps.rpt $slice_tree

@@ -338,7 +338,11 @@ set trunk_net [lindex [htree_column htree_trunk $spine_middle $split_y $root_net
 # ----------------------------------------------------------------------------
 # Each row gets a split buffer, a turning repeater halfway along its branch,
 # a row buffer at the spine middle, one tap buffer at each spine edge beside
-# its slice's clock pin, and the root of its local tree.
+# its slice's clock pin, and the root of its local tree. The row at the split
+# folds its branch back onto itself, so its split, turn and row buffers stand
+# 1.5 cell pitches west of the middle: in the trunk's column both legs ran
+# beside the trunk's last leg, where the router put other nets on the next
+# track, and that row's taps came 13.5 ps after the others (M3).
 set tap_nets   {}
 set local_nets {}
 for {set row 0} {$row < $rows} {incr row} {
@@ -347,6 +351,11 @@ for {set row 0} {$row < $rows} {incr row} {
     set target [lindex $row_y $row]
     set direction [expr {$target > $split_y + 0.01 ? 1 : -1}]
     set turn_y [expr {$split_y + $direction * $branch_len / 2.0}]
+    set row_x $spine_middle
+    if {abs($target - $split_y) < 0.01} {
+        set x [expr {$spine_middle - 1.5 * $cell_pitch}]
+        set row_x $x
+    }
 
     set split [htree_buffer htree_split_$row $drive_cell $x $split_y]
     htree_load $split $trunk_net
@@ -358,7 +367,7 @@ for {set row 0} {$row < $rows} {incr row} {
     set turn_net [htree_net htree_turn_${row}_net]
     htree_drive $turn $turn_net
 
-    set row_buffer [htree_buffer htree_row_$row $drive_cell $spine_middle $target]
+    set row_buffer [htree_buffer htree_row_$row $drive_cell $row_x $target]
     htree_load $row_buffer $turn_net
     set row_net [htree_net htree_row_${row}_net]
     htree_drive $row_buffer $row_net
@@ -435,11 +444,14 @@ foreach inst $htree_cells {
 }
 
 # ----------------------------------------------------------------------------
-# Wide wires
+# Wide spacing
 # ----------------------------------------------------------------------------
-# The tree's nets above the taps get double width and spacing on M6 and M7,
-# for less resistance and coupling on their long runs.
-create_ndr -name htree_wide -width {M6:M7 *2} -spacing {M6:M7 *2}
+# The tree's nets above the taps get double spacing on M6 and M7, for less
+# coupling on their long runs. They keep the minimum width: twice it, 0.064 um,
+# is not a width that M6 and M7 allow (0.032, then 0.16 um), and the router
+# drew such a rule at the minimum width while the estimate took the double
+# width and put the taps 31.5 ps early (M3).
+create_ndr -name htree_wide -spacing {M6:M7 *2}
 foreach net [$htree_block getNets] {
     if {[string match htree_* [$net getName]] && ![string match htree_tap_* [$net getName]]} {
         assign_ndr -ndr htree_wide -net [$net getName]
