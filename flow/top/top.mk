@@ -106,7 +106,7 @@ TOP_CTS_FLOW := flow/top/cts.tcl flow/top/htree.tcl
 
 cts-top: $(TOP_BUILD)/4_cts.odb
 
-$(TOP_BUILD)/cts.stamp: FORCE | $(TOP_BUILD)/3_place.odb
+$(TOP_BUILD)/cts.stamp: FORCE | $(TOP_BUILD)/3_place.odb $(SLICE_LIB_FAST)
 	@$(STAMP) $@ $(TOP_BUILD)/3_place.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC) $(TOP_CTS_FLOW) flow/top/clock_report.tcl \
 	    $(wildcard $(PNR_HOOKS)/top_cts.tcl) $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
 
