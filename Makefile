@@ -30,8 +30,7 @@ SLICE_BUILD := build/ahq_slice
 SLICE_LOGS  := $(SLICE_BUILD)/logs
 SLICE_RTL   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/ahq_slice.json"))["files"]))')
 SLICE_SDC   := constraints/ahq_slice_func.sdc
-FLOW_COMMON := flow/common/platform.tcl flow/common/load.tcl flow/common/stage.tcl
-LEVEL_FLOW  := flow/common/level.tcl $(FLOW_COMMON)
+FLOW_COMMON := flow/common/platform.tcl flow/common/load.tcl flow/common/stage.tcl flow/common/level.tcl
 PNR_SLICE   := BUILD_DIR=$(SLICE_BUILD) $(RUN_LIMIT) $(PNR)
 
 # ------------------------------------------------------------------------------
@@ -125,7 +124,7 @@ $(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/cts.stamp
 
 $(SLICE_BUILD)/route.stamp: FORCE | $(SLICE_BUILD)/4_cts.odb
 	@$(STAMP) $@ $(SLICE_BUILD)/4_cts.odb $(SLICE_SDC) flow/slice/route.tcl \
-	    $(wildcard $(PNR_HOOKS)/route.tcl) $(LEVEL_FLOW) -- $(PNR) $(TOOL_VERSIONS)
+	    $(wildcard $(PNR_HOOKS)/route.tcl) $(FLOW_COMMON) -- $(PNR) $(TOOL_VERSIONS)
 
 $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/route.stamp
 	@mkdir -p $(SLICE_LOGS)
@@ -139,7 +138,7 @@ $(SLICE_ROUTED_DEF): $(SLICE_BUILD)/5_route.odb ;
 eco-slice: $(SLICE_BUILD)/6_final.odb
 
 $(SLICE_BUILD)/eco.stamp: FORCE | $(SLICE_BUILD)/5_route.odb
-	@$(STAMP) $@ $(SLICE_BUILD)/5_route.odb $(SLICE_SDC) flow/slice/eco.tcl $(LEVEL_FLOW) -- $(PNR) $(TOOL_VERSIONS)
+	@$(STAMP) $@ $(SLICE_BUILD)/5_route.odb $(SLICE_SDC) flow/slice/eco.tcl $(FLOW_COMMON) -- $(PNR) $(TOOL_VERSIONS)
 
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/eco.stamp
 	@mkdir -p $(SLICE_LOGS)
@@ -160,8 +159,8 @@ $(SLICE_GDS): $(SLICE_FINAL_DEF) flow/common/gds.py
 # The views come from the final slice and the final stage's SPEF. Each corner's
 # timing view is written in a session of its own, from the functional SDC
 # without set_driving_cell, and so is each mode's SDC.
-HANDOFF_FLOW := flow/common/handoff.tcl $(LEVEL_FLOW)
-MODE_FLOW    := flow/common/mode_sdc.tcl $(LEVEL_FLOW)
+HANDOFF_FLOW := flow/common/handoff.tcl $(FLOW_COMMON)
+MODE_FLOW    := flow/common/mode_sdc.tcl $(FLOW_COMMON)
 
 abstract-slice: $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST)
 views-slice: abstract-slice $(SLICE_NETLIST) $(SLICE_SPEF) $(SLICE_MODE_SDC)

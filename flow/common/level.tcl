@@ -18,10 +18,19 @@ proc level_sdc {level mode} {
 # ------------------------------------------------------------------------------
 # Stage start
 # ------------------------------------------------------------------------------
-proc start_stage {level previous corners} {
+# The kit's views for the given corners, and at the top the slice's as well.
+proc load_level {level corners} {
     set ::load_corners $corners
     uplevel #0 [list source [dict get $::level_views $level]]
+}
+
+# Opens the previous stage with the functional constraints. A script given as
+# before_sdc runs after the database is open and before the constraints are
+# read, for changes that make instances which the constraints must see.
+proc start_stage {level previous corners {before_sdc {}}} {
+    load_level $level $corners
     open_stage $previous
+    uplevel #0 $before_sdc
     read_timing_setup [level_sdc $level func]
     free_scan_enable
     set_dont_use $::dont_use_cells

@@ -1,5 +1,5 @@
 # ==============================================================================
-# stage.tcl   Stage start and finish for the slice flow
+# stage.tcl   Stage databases, constraints and hooks of both levels
 # ==============================================================================
 
 # Paths come from make: BUILD_DIR holds every stage's database and reports.

@@ -2,14 +2,10 @@
 # cts.tcl   Slice clock tree and timing repair
 # ==============================================================================
 
+source flow/common/level.tcl
+
 # Hold is repaired at the fast corner as well as the slow one.
-set load_corners {slow fast}
-source flow/common/load.tcl
-source flow/common/stage.tcl
-open_stage 3_place
-read_timing_setup constraints/ahq_slice_func.sdc
-free_scan_enable
-set_dont_use $dont_use_cells
+start_stage slice 3_place {slow fast}
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -24,9 +20,7 @@ set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean arrival at the registers, which only exists
 # now that the tree is built, so the SDC is read again.
-set ::clock_tree_built 1
-read_sdc constraints/ahq_slice_func.sdc
-free_scan_enable
+read_sdc_after_tree slice
 
 # ------------------------------------------------------------------------------
 # Repair

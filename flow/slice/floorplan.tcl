@@ -2,8 +2,8 @@
 # floorplan.tcl   Slice outline, macros, pins and taps
 # ==============================================================================
 
-source flow/common/load.tcl
-source flow/common/stage.tcl
+source flow/common/level.tcl
+load_level slice slow
 
 read_verilog $build_dir/synth.v
 link_design ahq_slice

@@ -2,12 +2,9 @@
 # place.tcl   Scan swap, placement, repair and timing
 # ==============================================================================
 
-source flow/common/load.tcl
-source flow/common/stage.tcl
+source flow/common/level.tcl
 source flow/common/scan.tcl
-open_stage 2_power
-read_timing_setup constraints/ahq_slice_func.sdc
-free_scan_enable
+start_stage slice 2_power slow
 
 # ------------------------------------------------------------------------------
 # Scan flops
@@ -20,7 +17,6 @@ global_connect
 # ------------------------------------------------------------------------------
 # Every switching port gets its own buffer, scan_en too, since the flow has
 # freed it from case analysis.
-set_dont_use $dont_use_cells
 run_hook place
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 

@@ -2,8 +2,8 @@
 # power.tcl   Slice power grid: rails, straps, macro hookup
 # ==============================================================================
 
-source flow/common/load.tcl
-source flow/common/stage.tcl
+source flow/common/level.tcl
+load_level slice slow
 open_stage 1_floorplan
 
 # ------------------------------------------------------------------------------

@@ -2,8 +2,8 @@
 # bumps.tcl  Bump feed points for the static drop analysis
 # ============================================================================
 
-source flow/top/views.tcl
-source flow/common/stage.tcl
+source flow/common/level.tcl
+load_level top slow
 open_stage 2_power
 source flow/top/bump_grid.tcl
 

@@ -2,14 +2,10 @@
 # cts.tcl  H-tree, local clock trees and timing repair of the top
 # ============================================================================
 
+source flow/common/level.tcl
+
 # Hold is repaired at the fast corner as well as the slow one.
-set load_corners {slow fast}
-source flow/top/views.tcl
-source flow/common/stage.tcl
-open_stage 3_place
-read_timing_setup constraints/ahq_func.sdc
-free_scan_enable
-set_dont_use $dont_use_cells
+start_stage top 3_place {slow fast}
 
 # ----------------------------------------------------------------------------
 # H-tree
@@ -90,10 +86,7 @@ report_clock_latency -include_internal_latency -corner fast -digits 1
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean arrival at the registers, which only exists
 # now that the tree is built, so the SDC is read again.
-set ::clock_tree_built 1
-read_sdc constraints/ahq_func.sdc
-free_scan_enable
-set_propagated_clock [all_clocks]
+read_sdc_after_tree top
 
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin 5

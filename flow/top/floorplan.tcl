@@ -2,8 +2,8 @@
 # floorplan.tcl  Die, slice and head macros, rows, taps and top pins
 # ============================================================================
 
-source flow/top/views.tcl
-source flow/common/stage.tcl
+source flow/common/level.tcl
+load_level top slow
 
 read_verilog $build_dir/synth.v
 link_design ahq

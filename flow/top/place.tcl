@@ -2,30 +2,26 @@
 # place.tcl  Spine placement with scan, repair and timing
 # ============================================================================
 
-source flow/top/views.tcl
-source flow/common/stage.tcl
+source flow/common/level.tcl
 source flow/common/scan.tcl
 source flow/top/scan.tcl
-open_stage 2_power
-
-set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
 # The swap makes new instances, so the constraints are read after it and
 # their register lists see the scan flops.
-swap_scan_flops $scan_swap scan_en
-global_connect
-read_timing_setup constraints/ahq_func.sdc
-free_scan_enable
+start_stage top 2_power slow {
+    swap_scan_flops $scan_swap scan_en
+    global_connect
+}
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 # Every switching port gets its own buffer, scan_en too, since the flow has
 # freed it from case analysis and repair then builds its tree.
-set_dont_use $dont_use_cells
 run_hook place
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 

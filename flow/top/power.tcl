@@ -2,8 +2,8 @@
 # power.tcl  Power grid from the M9 bumps to slices and rails
 # ============================================================================
 
-source flow/top/views.tcl
-source flow/common/stage.tcl
+source flow/common/level.tcl
+load_level top slow
 open_stage 1_floorplan
 
 # ----------------------------------------------------------------------------

@@ -3,9 +3,8 @@
 # ============================================================================
 
 # One corner a session, so that no corner's latency leaks into the other's.
-set load_corners [list $::env(TAP_CORNER)]
-source flow/top/views.tcl
-source flow/common/stage.tcl
+source flow/common/level.tcl
+load_level top [list $::env(TAP_CORNER)]
 open_stage 6_final
 read_timing_setup constraints/ahq_func.sdc
 set ::clock_tree_built 1

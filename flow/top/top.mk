@@ -121,7 +121,8 @@ TOP_TAP_REPORT := $(TOP_BUILD)/reports/tap_report.txt
 
 tap-report: $(TOP_TAP_REPORT)
 
-$(TOP_TAP_REPORT): $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/ahq.spef flow/top/tap_report.tcl flow/top/clock_report.tcl $(TOP_SDC)
+$(TOP_TAP_REPORT): $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/ahq.spef flow/top/tap_report.tcl flow/top/clock_report.tcl $(TOP_SDC) \
+                   $(TOP_FLOW)
 	@mkdir -p $(TOP_LOGS)
 	@for corner in slow fast; do \
 	    TAP_CORNER=$$corner $(PNR_TOP) flow/top/tap_report.tcl > $(TOP_LOGS)/tap_report_$$corner.log 2>&1 || \
@@ -135,7 +136,7 @@ $(TOP_TAP_REPORT): $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/ahq.spef flow/top/tap_r
 route-top: $(TOP_BUILD)/5_route.odb
 
 $(TOP_BUILD)/route.stamp: FORCE | $(TOP_BUILD)/4_cts.odb
-	@$(STAMP) $@ $(TOP_BUILD)/4_cts.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC) flow/top/route.tcl flow/common/level.tcl \
+	@$(STAMP) $@ $(TOP_BUILD)/4_cts.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC) flow/top/route.tcl \
 	    $(wildcard $(PNR_HOOKS)/route.tcl) $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
@@ -154,7 +155,7 @@ final-top: $(TOP_BUILD)/6_final.odb
 
 $(TOP_BUILD)/final.stamp: FORCE | $(TOP_BUILD)/5_route.odb
 	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC) flow/top/final.tcl flow/top/clock_report.tcl \
-	    flow/common/level.tcl $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
+	    $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.stamp
 	@mkdir -p $(TOP_LOGS)

@@ -57,7 +57,6 @@ Release 1.0 is the layout of the closing runs M2 and M3 with its documents and r
 - The H-tree's wide-wire rule asks for a doubled width of 0.064 um on M6 and M7, which the kit's width table does not allow, so the router draws the tree at the minimum width and does not keep the doubled spacing, while the clock tree stage's estimate takes the doubled width (31.5 ps earlier taps than a minimum-width tree, runs/top_taps.rst).
 - The flat check and the flow take the port budgets' reference register over different sets of registers (all sinks against the top's own). They agree only while the top's clock trees end with the slices'; with M7 straps every 5.4 um they did not, and flat hold at FF failed by 10.6 ps (run P8).
 - On the routed T14 the top's side of five slice link groups took up to 648 ps of its 600 ps budget; every link still closes, because the slice uses at most 146 ps of its 222 ps (specification, section 7.4). This was not measured again on M2.
-- The stage prologues of the placement and clock-tree stages of both levels do not use the shared procedures yet (flow/common/level.tcl).
 - The batch former issues about one record in six cycles once all 32 batches stay open (a CONFIG.TIMEOUT of 64 and more with 256 keys); with the sustained workload's timeout of 16 the many-keys run reaches 987 per 1,000 cycles (`make bench-keys256`).
 - Five mutants of the slice's draws survive: 17, 26 and 93 change only the cycles of transfers, and 25 and 28 cannot change a port by arguments read from the RTL that no equivalence run backs (runs/bench.rst, section 9). The top's survivors are 2, 12 and 26 of its draw and 94 of its control draw, which only holds an offer longer in the match stage by an argument read from the RTL (runs/bench.rst, section 10).
 - The sign-off rule deck runs on a fifth of each die's 10 um windows a draw: R1 to R3 checked 350 of the top's 1,750 and 44 of the slice's 220, and R4 another 350 of the top's. The rest of the layout has not been through the deck.
