@@ -3,19 +3,19 @@ ahq,bench_cycles,21397
 ahq,bench_dispatch_rate,987
 ahq,bench_ingress_rate,1910
 ahq,bench_result_rate,1995
-ahq,cell_area_um2,11492
+ahq,cell_area_um2,11473.9
 ahq,core_area_um2,171422
 ahq,die_area_um2,171422
 ahq,excepted_endpoints,340
 ahq,exceptions,16
-ahq,hold_slack_ns,0.003857
+ahq,hold_slack_ns,0.007267
 ahq,max_delays_ns,0.847
 ahq,period_ns,0.847
-ahq,power_mw,589.621
-ahq,setup_slack_ns,0.014255
+ahq,power_mw,589.556
+ahq,setup_slack_ns,0.041246
 ahq,synth_cells,39594
 ahq,timed_endpoints,65888
-ahq,wire_length_um,1.23574e+06
+ahq,wire_length_um,1.23503e+06
 ahq_slice,bench_cycles,21397
 ahq_slice,bench_dispatch_rate,987
 ahq_slice,bench_ingress_rate,1910
