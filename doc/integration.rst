@@ -21,10 +21,12 @@ and the floorplan in the Bytownite-AHQ specification, section 6.
 
 Figures in these notes name the run that made them, as listed in the
 Bytownite-AHQ runs table. The routed block, its whole sign-off and the
-project's flat checks on it are those of the closing run M2, one ``make
-signoff`` of a clean clone of commit 34043f8. The release run R1 of release
-1.0 (commit c1dbe4d) built the same layout byte for byte and gave the same
-figures.
+project's flat checks on it are those of the closing run M4, one ``make
+signoff`` of a clean clone of commit 64d53e6, with the clock tree of the
+Bytownite-AHQ specification, section 7.1. The release run M5 of release 1.1
+(commit 1b005a9) built the same layout byte for byte and gave the same
+figures. Release 1.0 (runs R1 to R3, the layout of M2) had the earlier clock
+tree, whose slice taps spread by 14.0 ps.
 
 2 Pins
 ======
@@ -80,13 +82,13 @@ M1, M2   rails                       rows of the spine strip and the head
 
 The block's share of static drop is 3% of 0.63 V (18.9 mV), measured from
 the bumps, of which 2.5% is spent in the top and 0.5% in each slice. The drop
-outside the bumps belongs to the chip. The sign-off run M2 gave 589.6 mW for
+outside the bumps belongs to the chip. The sign-off run M4 gave 589.6 mW for
 the block with the workload's activity, 936 mA at 0.63 V, and 90.8 mW for
 each slice. The macro figures in these are estimates, because the kit's
 macros have typical views only. The drop is 0.27% inside a slice and, by
 the project's own static solve of the top with each slice's current at its
 supply joints, 1.64% (VDD) and 2.24% (VSS) in the top, 1.90% and 2.50% in
-all, at the south edge of slice 1 (M2, Bytownite-AHQ specification,
+all, at the south edge of slice 1 (M4, Bytownite-AHQ specification,
 section 8).
 
 4 Clock arrival
@@ -104,27 +106,27 @@ Bytownite-AHQ specification, section 7.
 The chip's clock should reach the neighbours' port registers 640 ps (SS)
 after it reaches the ``clk`` pin. The table below gives the arrival of the
 core clock at the block's registers after the edge at the ``clk`` pin, on
-the routed block (run M2 of the Bytownite-AHQ runs table), midway between
+the routed block (run M4 of the Bytownite-AHQ runs table), midway between
 the early and the late arrival.
 
 =====================================  =================  =================
 Arrival after the ``clk`` pin          SS (ps)            FF (ps)
 =====================================  =================  =================
-port registers, 799 of them            599.3 to 635.4     372.1 to 398.3
-port registers, mean                   612.1              384.6
-mean over all registers and SRAMs      594.8              370.6
-latest clock pin of the block          635.4              398.7
+port registers, 799 of them            595.1 to 626.9     368.7 to 393.2
+port registers, mean                   606.1              380.6
+mean over all registers and SRAMs      583.8              362.9
+latest clock pin of the block          626.9              393.2
 =====================================  =================  =================
 
-The limits and the other figures of the tree are as follows (M2, SS).
+The limits and the other figures of the tree are as follows (M4, SS).
 
 ========================================  ==========  ==========
 Figure                                    Limit       Measured
 ========================================  ==========  ==========
-``clk`` pin to any flop or SRAM clock     640 ps      635.4 ps
+``clk`` pin to any flop or SRAM clock     640 ps      626.9 ps
 pin
-spread across the six slice taps          20 ps       14.0 ps
-skew across the two levels                120 ps      62.1 ps
+spread across the six slice taps          20 ps       2.9 ps
+skew across the two levels                120 ps      61.2 ps
 ========================================  ==========  ==========
 
 The APB clock is 200 MHz and asynchronous to the core clock, with a tree of
@@ -154,31 +156,31 @@ not change before its own clock edge plus the 8 ps hold uncertainty. Every
 ready, valid and data output comes straight from a register. ``rst_n`` and
 ``apb_presetn`` are asynchronous and enter synchronizers, so they carry no
 port budget and no hold check. Flat timing of both levels with extracted
-parasitics meets setup at SS (+23.7 ps in functional mode, +277.3 ps in scan
-shift mode) and hold in both modes (+17.4 ps at SS, +1.8 ps at FF), in
-run M2.
+parasitics meets setup at SS (+17.4 ps in functional mode, +263.4 ps in scan
+shift mode) and hold in both modes (+28.8 ps at SS, +5.9 ps at FF), in
+run M4.
 
 Every core-clock port was timed flat across both levels against a neighbour
-edge at 640 ps at SS, and at FF at 398.7 ps, which is 640 ps scaled by the
-block's mean insertion at FF over that at SS (M2). Setup and hold pass at
+edge at 640 ps at SS, and at FF at 397.8 ps, which is 640 ps scaled by the
+block's mean insertion at FF over that at SS (M4). Setup and hold pass at
 every port in both modes at both corners. The worst slacks are listed below.
 
 =======  ======  =======================================  =======================================
 Mode     Corner  Setup                                    Hold
 =======  ======  =======================================  =======================================
-func     SS      +21.1 ps, ``result0_data[10]``           +47.9 ps, ``dispatch_data[92]``
-func     FF      +194.6 ps, ``dispatch_ready``            +18.9 ps, ``dispatch_data[92]``
-shift    SS      over 4 ns                                +47.9 ps, ``dispatch_data[92]``
-shift    FF      over 5 ns                                +18.9 ps, ``dispatch_data[92]``
+func     SS      +27.2 ps, ``dispatch_ready``             +39.6 ps, ``dispatch_data[92]``
+func     FF      +199.6 ps, ``dispatch_ready``            +14.6 ps, ``dispatch_data[92]``
+shift    SS      over 4 ns                                +39.6 ps, ``dispatch_data[92]``
+shift    FF      over 5 ns                                +14.6 ps, ``dispatch_data[92]``
 =======  ======  =======================================  =======================================
 
 A neighbour whose clock arrives earlier than 640 ps gives the block's inputs
 that much more time and takes as much from its outputs. One whose clock
 arrives later takes time from the inputs and moves the outputs' hold
 check later. The block's outputs hold against a neighbour edge up to
-47.9 ps later than assumed at SS and 18.9 ps later at FF (M2). The block's
+39.6 ps later than assumed at SS and 14.6 ps later at FF (M4). The block's
 sign-off constraints reference the same external delays to the mean arrival
-of its own registers (594.8 ps flat at SS in M2).
+of its own registers (583.8 ps flat at SS in M4).
 
 6 Resets
 ========
@@ -345,8 +347,8 @@ cells in both GDS files. Every figure through an SRAM rests on the kit's
 typical-only SRAM timing views and is an estimate.
 
 The views in ``build/ahq`` are built from the committed scripts. The
-release run R1 (the layout of M2, commit c1dbe4d) signed off the slice and
+release run M5 (the layout of M4, commit 1b005a9) signed off the slice and
 left only the top's static drop at the slices open, a fault of the sign-off
 command's model of a hardened slice that the project's own solve stands in
-for. With the release bars the slice passes (R2) and the top does not (R3),
+for. With the release bars the slice passes (M6) and the top does not (M7),
 since those bars allow no open item. The block is not signed off.

@@ -803,29 +803,35 @@ trunk              ``BUFx12f_ASAP7_75t_L``  three repeaters on the spine middle,
                                             y = 4.32, 103.68 and 203.04
 split              ``BUFx12f_ASAP7_75t_L``  one for each row at y = 302.4, the
                                             middle row's clock pin height,
-                                            4.32 um apart in x
+                                            rows 0 and 2 4.32 um either side
+                                            of the spine middle, row 1
+                                            3.24 um west of it
 turning repeater   ``BUFx12f_ASAP7_75t_L``  halfway along each branch, y = 199.8
                                             for rows 0 and 1 and 405.0 for row 2
-row buffer         ``BUFx12f_ASAP7_75t_L``  spine middle, at the row's clock pin
-                                            height (y = 97.2, 302.4 and 507.6)
+row buffer         ``BUFx12f_ASAP7_75t_L``  spine middle (row 1: 3.24 um west of
+                                            it), at the row's clock pin height
+                                            (y = 97.2, 302.4 and 507.6)
 tap                ``BUFx12f_ASAP7_75t_L``  1.5 um from the slice clock pin, which
                                             it drives alone
 =================  =======================  =====================================
 
-Every path therefore has the same buffers and the same wire: 302.4 um
-from the port to the split, a branch of 205.2 um and about 17 um from the
-row buffer to the tap. The branches to rows 0 and 2 run straight to their
-rows. The branch to the middle row has the same length, because it runs
-102.6 um south to its turning repeater and comes back. The trunk and the
+Every path therefore has the same buffers and the same wire: 302.4 um from
+the port to the split, a branch of 205.2 um and about 17 um from the row
+buffer to the tap. The branches to rows 0 and 2 run straight to their rows.
+The branch to the middle row has the same length, because it runs 102.6 um
+south to its turning repeater and comes back. Its three buffers stand 3.24
+um west of the trunk's column, so that neither leg runs beside the trunk's
+last segment, where the router had put other nets on the next track and the
+middle row's taps came 13.5 ps late (closing run M3). The trunk and the
 branches are on M7 and the row wires on M6. The tree's nets above the taps
-carry a non-default rule of double width and spacing on M6 and M7. The
-doubled width of 0.064 um is not among the widths that the kit allows on
-those layers (0.032, 0.16, 0.288 um and wider), so the router draws every
-segment at the minimum width and does not keep the doubled spacing, while
-the clock tree stage's estimate takes the doubled width and puts the taps
-about 31 ps earlier than the routed wires do (runs table, record of the
-middle row's slice taps). Clock nets that
-reach no register or macro clock pin are routed on M6 and M7 only.
+carry a non-default rule of double spacing on M6 and M7 at the minimum
+width. A doubled width, 0.064 um, is not among the widths that the kit
+allows on those layers (0.032, 0.16, 0.288 um and wider); up to the closing
+run M3 the rule asked for it, the router drew the minimum width anyway, and
+the clock tree stage's estimate took the doubled width and put the taps
+about 31 ps earlier than the routed wires (runs table, record of the middle
+row's slice taps). Clock nets that reach no register or macro clock pin are
+routed on M6 and M7 only.
 
 The head branch starts at the root's output, ahead of the common delay, and
 runs 8.64 um west of the spine middle with seven ``BUFx12f_ASAP7_75t_L``
@@ -847,12 +853,12 @@ each other rather than against the spine. The four SRAM clock pins of the head a
 before the trees are built. Each of them then gets a ``BUFx8_ASAP7_75t_L``
 beside its pin, driven from two levels above the nearest ungated leaf of the
 head's tree, so that its 25 fF pin sees about the leaf's arrival without
-loading a leaf. The local trees of the closing run (M2) are listed below.
+loading a leaf. The local trees of the closing run (M4) are listed below.
 
 =========  ==================================  ===================  ======  ========
 Tree       Registers                           Driven from          Sinks   Stages
 =========  ==================================  ===================  ======  ========
-row 0      south spine                         row 0 buffer         319     2
+row 0      south spine                         row 0 buffer         319     1
 row 1      middle spine                        row 1 buffer         3,912   0
 row 2      upper spine                         row 2 buffer         1,145   3
 south      ingress, ray and commit port        row 0 buffer, root   879     1
@@ -878,15 +884,19 @@ common delay, the latest register of the block lies a fixed time after the
 mean tap arrival: the slice's insertion plus 12 ps inside a slice, the
 latest register of each row tree, and for the head trees the slice's
 insertion plus the spread between their mean and their latest register,
-which their matching keeps. The largest of these was 244.6 ps in M2.
-Stages are added one at a time while the mean tap arrival plus that time
-stays within 625 ps in the clock tree stage's estimate. The 15 ps kept
-inside the limit cover routing, which moved the latest register 3 ps
-earlier than the estimate in T14, 10 ps later in K6 and 20.6 ps later in
-M2, whose north port tree ended 6.9 ps past its aim because a match stage
-moves it by about 10 ps. The tree took four stages, for a mean tap arrival
-of 370.2 ps and a latest register of 614.8 ps in the estimate, and 635.4 ps
-routed.
+which their matching keeps. The largest of these was 244.6 ps in M4. Stages
+are added one at a time while the mean tap arrival plus that time stays
+within 650 ps in the clock tree stage's estimate. The estimate gives the
+tree's wires M6's capacitance per um, about 17.6 fF for a 100 um branch,
+where the routed M7 nets at the minimum width extract at about 14 fF, so
+the routed clock comes earlier than estimated: 20 ps at the taps and 20 to
+28 ps at the latest register in K16 and K17. One stage moves the estimate
+by about 25 ps. The tree took four stages, for a mean tap arrival of 401.7
+ps in the estimate and 380.0 ps routed, and a latest register of 654.6 ps
+in the estimate (the north port tree, 8.2 ps past its aim, since a match
+stage moves it by about 10 ps) and 626.9 ps routed. Up to the closing run
+M3 the aim was 625 ps, with an estimate that took the tree as faster than
+it routed.
 
 7.2 Insertion and skew
 ----------------------
@@ -900,7 +910,7 @@ trees, so paths between the levels see no skew by design.
 
 The table below sets the plan against the measured figures. The taps, the
 local trees and the port registers are from the tap report of the routed
-top of the closing run M2 (``make tap-report``), which reads the top alone
+top of the closing run M4 (``make tap-report``), which reads the top alone
 with the slice as its timing view. The insertion, skew and slice figures
 are from the project's clock check on the same layout, flat across both
 levels with extracted parasitics. Both take the arrival midway between
@@ -910,28 +920,27 @@ the slice run S8.
 ========================================  ============  =====================  ==========
 Segment                                   Plan (ps)     Measured at SS (ps)    Limit (ps)
 ========================================  ============  =====================  ==========
-port to slice tap, with the common delay  about 400     386.1 to 400.1
+port to slice tap, with the common delay  about 400     378.4 to 381.3
 slice, tap to flop or SRAM clock pin      211 to 233    212.1 to 228.4 (S8)
-slice registers, flat                                   573.3 to 613.2
-spine trees, mean of each                               591.5 to 608.8
-port registers, 799                       600 to 640    599.3 to 635.4, mean
-                                                        612.1
-insertion, port to any clock pin          about 620     635.4, late derated    640
-                                                        675.9
-arrival spread across the slice taps                    14.0                   20
-skew across the hierarchy                               62.1                   120
+slice registers, flat                                   565.7 to 594.3
+spine trees, mean of each                               577.9 to 599.5
+port registers, 799                       600 to 640    595.1 to 626.9, mean
+                                                        606.1
+insertion, port to any clock pin          about 620     626.9, late derated    640
+                                                        666.9
+arrival spread across the slice taps                    2.9                    20
+skew across the hierarchy                               61.2                   120
 ========================================  ============  =====================  ==========
 
 The latest pin is a register of the north port tree (``u_result_steer``).
-At FF the port registers lie at 372.1 to 398.3 ps, the latest pin at
-398.7 ps, and the taps spread by 10.0 ps. The taps of the middle row arrive
-13.5 ps after the others, against 4.1 ps on K6. Both legs of the middle
-branch share the spine middle's M7 column with the last trunk segment, and
-in M2 the router ran other nets on the next track along 89 um of one leg
-and 30 um of the other, which adds 3 to 6 fF to each. Run K15, with the
-middle row's split, turning repeater and row buffer 3.24 um west of the
-trunk, spread the taps by 1.8 ps, and K13 showed that the supply grid
-does not cause the spread. Neither change is in the closing layout.
+At FF the port registers lie at 368.7 to 393.2 ps, the latest pin at 393.2
+ps, and the taps spread by 2.1 ps. Up to the closing run M3 the taps of the
+middle row arrived 13.5 ps after the others (spread 14.0 ps at SS, 10.0 ps
+at FF), because both legs of the middle branch shared the spine middle's M7
+column with the last trunk segment and the router ran other nets on the
+next track beside them; the branch's own column and the held spacing
+(section 7.1) removed that, and no other net runs on the track next to any
+M7 segment of the H-tree in M4.
 
 7.3 Port timing
 ---------------
@@ -942,32 +951,34 @@ a port register before that register's next edge, less the 25 ps setup
 uncertainty. An output must leave its register and reach the port before the
 neighbour's next edge less its output delay and the uncertainty, and must
 not change before the neighbour's edge plus the 8 ps hold uncertainty. With
-the port registers at 599 to 635 ps (M2), the time left inside the block is
+the port registers at 595 to 627 ps (M4), the time left inside the block is
 as follows.
 
 ============================  ==========  ===============  ================
 Interface                     Delay (ps)  Input path (ps)  Output path (ps)
 ============================  ==========  ===============  ================
-``ingress*_``, ``ray_``       340         441 to 477       487 to 523
-``commit*_``                  380         401 to 437       447 to 483
-``dispatch_``, ``result*_``   425         356 to 392       402 to 438
+``ingress*_``, ``ray_``       340         437 to 469       495 to 527
+``commit*_``                  380         397 to 429       455 to 487
+``dispatch_``, ``result*_``   425         352 to 384       410 to 442
 ============================  ==========  ===============  ================
 
 The input path is register + 847 - 25 - 640 - delay, and the output path is
 640 + 847 - 25 - delay - register, each including the register's own
-clock-to-Q or setup time. An output launched at 635 ps holds against the
-neighbour's edge if its clock-to-Q and wire take at least 13 ps.
+clock-to-Q or setup time. An output holds against the neighbour's edge if
+its clock-to-Q and wire take at least 648 ps less its register's arrival:
+21 ps from the latest port register (627 ps) and 53 ps from the earliest
+(595 ps).
 
 The constraints reference the port delays to the mean clock arrival of the
-block's registers. Flat at SS that mean is 594.8 ps in M2, 45 ps before the
-neighbours' edge, so the constraints give the inputs 45 ps less and the
-outputs 45 ps more than the table. The project's neighbour check
+block's registers. Flat at SS that mean is 583.8 ps in M4, 56 ps before the
+neighbours' edge, so the constraints give the inputs 56 ps less and the
+outputs 56 ps more than the table. The project's neighbour check
 (``make neighbour-timing``) times every core-clock port flat against the
 neighbours' edge itself, with the budgets above, minimum delays of 0 ps and
 the constraints' uncertainties and derates. At FF the neighbours' edge is
 taken at 640 ps scaled by the block's mean insertion at FF over that at SS
-(398.7 ps in M2). In M2 every port passes in both modes at both corners,
-with 21.1 ps of setup (``result0_data``, SS) and 18.9 ps of hold
+(397.8 ps in M4). In M4 every port passes in both modes at both corners,
+with 27.2 ps of setup (``dispatch_ready``, SS) and 14.6 ps of hold
 (``dispatch_data``, FF) in the worst case. The layout flow repairs hold
 against the constraints as they stand.
 
@@ -1112,14 +1123,14 @@ ECO stage (S8), and sign-off read +5.8 ps at FF (S10), 2.5 ps below the
 flow's last figure. The top's ECO rounds repair on extracted wires, so only
 the session difference remains, and their 3 ps covers the 2.3 ps of T12 but
 not the 4.3 ps of T9. A larger margin costs hold buffers, whose share is
-6.07% of the design against the limit of 7% (M2).
+6.06% of the design against the limit of 7% (M4).
 
 The flat check takes the port budgets' reference register at the mean of
 all 49,608 sinks, the slices' registers included, while the flow and the
 top's sign-off, which see each slice as its timing view, take it at the
 mean of the top's own registers. The two agree only while the top's trees
-end with the slices' trees. In M2 the top's registers average 5.7 ps after
-all sinks at SS, and flat hold at FF passes by 1.8 ps on the result ports'
+end with the slices' trees. In M4 the top's registers average 5.6 ps after
+all sinks at SS, and flat hold at FF passes by 5.9 ps on the result ports'
 inputs. With M7 straps every 5.4 um the top's routed trees ended 17 ps
 after the slices' and that hold failed by up to 10.6 ps, while an 18 ps
 margin in the flow had passed on one placement (run record of the top's
@@ -1147,7 +1158,8 @@ and 292 mA at 0.63 V before any logic power. With eight slices, the plan's
 count, the total would be 242 mW. The power of the routed slice with the
 workload's activity is given below. The sign-off run of the routed top (T15)
 gave 589.4 mW for the block, each slice counted at its own 90.8 mW, which is
-936 mA at 0.63 V, and the closing run M2 589.6 mW.
+936 mA at 0.63 V, the closing run M2 589.6 mW, and the closing run M4,
+with the clock tree of section 7.1, 589.6 mW as well (589.56 mW).
 
 The static drop limit of 3% of 0.63 V (18.9 mV) is shared between the two
 levels, because a slice's cells see the top's drop at the slice's supply
@@ -1166,7 +1178,7 @@ longest lateral      about 35 um on M9 and M8     a few um on M5, M3 and the
 path                 (half a bump diagonal)       rails
 share of the limit   2.5% (15.8 mV)               0.5% (3.2 mV)
 measured             1.64% VDD and 2.24% VSS at   0.27% (1.86 mV, S10)
-                     the slice joints (M2)
+                     the slice joints (M4)
 ===================  ===========================  ===========================
 
 The slice's current enters from the top's straps directly above its cells, so
@@ -1189,20 +1201,20 @@ the top's drop was 3.00% (VDD) and 6.27% (VSS) at the bottom edge of slices
 VSS M8 strap 15 um above it, while the three register files along the
 bottom of each slice draw about 50 mA of its 130 mA within 40 um of the
 edge. The grid below was built for that edge (run record of the top's
-supply grid). The closing run M2 gives the drop of each level and their sum
-below. The worst point is still the bottom edge of slice 1, and the top's
-own cells read at most 0.92% (VDD) and 0.72% (VSS).
+supply grid). The closing run M4 gives the drop of each level and their sum
+below, the same as M2. The worst point is still the bottom edge of slice 1,
+and the top's own cells read at most 0.92% (VDD) and 0.73% (VSS).
 
 =============  =========  ==========  ===========================================
 Level          VDD        VSS         Run
 =============  =========  ==========  ===========================================
-slice          0.27%      0.27%       S10 and M2, sign-off (worse rail)
-top            1.64%      2.24%       M2, ``make check-ir-top``
+slice          0.27%      0.27%       S10 and M4, sign-off (worse rail)
+top            1.64%      2.24%       M4, ``make check-ir-top``
 sum            1.90%      2.50%       limit 3%
 =============  =========  ==========  ===========================================
 
-The sign-off analysis of M2, which draws each slice's current along the
-middle line, reads 4.41% (VDD) and 4.85% (VSS) at the slices' middles. That
+The sign-off analysis of M2 and M4, which draws each slice's current along
+the middle line, reads 4.41% (VDD) and 4.85% (VSS) at the slices' middles. That
 figure is left open as a fault of the analysis.
 
 Slices carry M1 and M2 rails, M3 straps 0.09 um wide at a 5.4 um pitch and
@@ -1443,32 +1455,36 @@ each instance in the top:
   that name that is not a buffer fails the check.
 
 The figures on the routed top of T14 (run C7), on K6 (run K7) and on the
-closing run M2, each with the slice of S8 or its rebuild, are listed below.
-Every check was also seen to fail once on a bad input, as the run record of
-the project's checks gives.
+closing runs M2 and M4, each with the slice of S8 or its rebuild, are listed
+below. Every check was also seen to fail once on a bad input, as the run
+record of the project's checks gives.
 
-=====================================  ==========  =============  =============  =============
-Check                                  Limit       C7 (T14)       K7 (K6)        M2
-=====================================  ==========  =============  =============  =============
-setup, SS, functional                  >= 0        +20.6 ps       +23.7 ps       +23.7 ps
-setup, SS, scan shift                  >= 0        +310.4 ps      +187.1 ps      +277.3 ps
-hold, SS, both modes                   >= 0        +25.6 ps       +31.3 ps       +17.4 ps
-hold, FF, both modes                   >= 0        +10.3 ps       +10.3 ps       +1.8 ps
-insertion, latest clock pin            <= 640 ps   577.3 ps       620.0 ps       635.4 ps
-skew across the hierarchy              <= 120 ps   70.3 ps        55.2 ps        62.1 ps
-tap spread                             <= 20 ps    6.2 ps         5.3 ps         14.0 ps
-slice utilization                      62%         62.05%         62.05%         62.05%
-SLVT share                             <= 32%      10.47%         10.57%         10.48%
-hold buffers                           < 7%        6.33%          6.30%          6.07%
-neighbour ports, both modes            >= 0        --             +15.7 ps       +18.9 ps
-top static drop, worse rail            <= 2.5%     6.27%          --             2.24%
-=====================================  ==========  =============  =============  =============
+=====================================  ==========  ===========  ===========  ===========  ===========
+Check                                  Limit       C7 (T14)     K7 (K6)      M2           M4
+=====================================  ==========  ===========  ===========  ===========  ===========
+setup, SS, functional                  >= 0        +20.6 ps     +23.7 ps     +23.7 ps     +17.4 ps
+setup, SS, scan shift                  >= 0        +310.4 ps    +187.1 ps    +277.3 ps    +263.4 ps
+hold, SS, both modes                   >= 0        +25.6 ps     +31.3 ps     +17.4 ps     +28.8 ps
+hold, FF, both modes                   >= 0        +10.3 ps     +10.3 ps     +1.8 ps      +5.9 ps
+insertion, latest clock pin            <= 640 ps   577.3 ps     620.0 ps     635.4 ps     626.9 ps
+skew across the hierarchy              <= 120 ps   70.3 ps      55.2 ps      62.1 ps      61.2 ps
+tap spread                             <= 20 ps    6.2 ps       5.3 ps       14.0 ps      2.9 ps
+slice utilization                      62%         62.05%       62.05%       62.05%       62.05%
+SLVT share                             <= 32%      10.47%       10.57%       10.48%       10.55%
+hold buffers                           < 7%        6.33%        6.30%        6.07%        6.06%
+neighbour ports, both modes            >= 0        --           +15.7 ps     +18.9 ps     +14.6 ps
+top static drop, worse rail            <= 2.5%     6.27%        --           2.24%        2.24%
+=====================================  ==========  ===========  ===========  ===========  ===========
 
 C7 passed with a port margin in the layout flow, which the clock structure
-of section 7.1 made unnecessary. Every check passes in K7 and in M2, the
+of section 7.1 made unnecessary. Every check passes in K7, M2 and M4, the
 neighbour check of section 7.3 and the top's static drop (section 8)
-included. The top's own hold buffers are 8.09% of its cell area in M2
-(8.89% in K7), while the whole design is within the limit. The margins of
-M2 at FF hold and at the latest clock pin are thinner than those of K6,
-because the supply grid of section 8 moved the top's clock trees and taps
-(run record of the top's supply grid).
+included. The top's own hold buffers are 8.06% of its cell area in M4
+(8.09% in M2, 8.89% in K7), while the whole design is within the limit. The
+margins of M2 at FF hold and at the latest clock pin were thinner than those
+of K6, because the supply grid of section 8 moved the top's clock trees and
+taps (run record of the top's supply grid). M4's clock tree (section 7.1)
+put the latest pin 13.1 ps inside its limit and flat hold at FF 5.9 ps
+above zero; its flat setup margin fell to 17.4 ps, on the path from the
+result ports' ready register to ``result1_ready``, whose register is the
+block's latest clock pin.

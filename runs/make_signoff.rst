@@ -154,3 +154,56 @@ control draw rose to 19 of 20 with the new bench (95%), and the other
 mutant figures are those of M2. The only open item is the top's sign-off
 static drop, listed in ``signoff/pending`` as a fault of the command, for
 which the project's own solve stands in.
+
+6 Closing run M4
+================
+
+Run M4 cloned commit 64d53e6, the first with the clock tree of run K17
+(the middle row's H-tree branch in a column of its own, the wide rule with
+the doubled spacing only and the common delay's aim at 650 ps in the
+estimate; record of the middle row's slice taps), and ran ``make signoff``
+the same way, pinned to fourteen cores with an empty HOME, from 06:00 to
+07:22 UTC on 2026-12-25 (1 h 22 min). The slice's final DEF is the same
+byte for byte as that of R1 and M3, and the top's final DEF the same as
+K17's. It ended with exit status 2:
+
+.. code-block:: text
+
+   SIGNOFF PASS ahq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   OPEN  ir           0 of 2 items passed, 1439 s
+           fail drop/VDD: 4.4133 % (at most 2.5), 30.9 mV at g_slice[1].u_slice (194.454, 97.2) [open: tool: ...]
+           fail drop/VSS: 4.8529 % (at most 2.5), 34 mV at g_slice[5].u_slice (194.262, 507.6) [open: tool: ...]
+   FAIL  record       18 of 19 items passed, 0 s
+           fail setup_slack_ns: 0.041246, recorded as 0.014255 (within 0.0169)
+   SIGNOFF FAIL ahq (not signed off): 28 passed; failed: record; open: ir; not applicable: frozen, antenna, rebuilt, faults
+   PASS  setup func slow              WNS 17.4 ps, TNS 0.0 ps, 0 violating endpoints (limit: slack >= 0)
+   PASS  hold func fast               WNS 5.9 ps, TNS 0.0 ps, 0 violating endpoints (limit: slack >= 0)
+   PASS  neighbour hold func fast     worst 14.6 ps at dispatch_data[92], 0 of 782 ports failing (limit: slack >= 0)
+   PASS  insertion slow               latest 626.9 ps at u_result_steer.result_ready$_SDFF_PP0_/CLK (limit 640 ps), late derated 666.9 ps
+   PASS  tap spread slow              2.9 ps over 6 slice taps (limit 20 ps)
+   PASS  hold buffer share            6.06% (limit below 7%): 2407.1 of 39724.2 um2 of standard cells, 6 slices and the top
+   PASS  top drop VSS         2.237% (limit 2.5%), 15.66 mV at M5 (168.612, 0.897)
+   PASS  total drop VSS       2.503% (limit 3.0%), worst slice joint and the slice's own drop
+   SCAN PASS ahq: 34 chains, 1913 shifts with the resets deasserted and 1913 asserted
+   FOURSTATE PASS
+
+The top's sign-off setup slack, with the slices as timing views, rose from
++14.3 ps (M2, M3, R1) to +41.2 ps, and its hold slack from +3.9 to +7.3 ps.
+The record check allows 2% of the period (16.9 ps) on a slack, so it
+failed, as it did for M2 after T15. ``signoff run signoff/ahq.toml --only
+bench,size,placement,routing,power,slack --record -j 14`` on M4's build
+(07:31 to 07:47) renewed the top's figures in ``runs/signoff.csv``: setup
++41.2 ps, hold +7.3 ps, 589.56 mW (589.62 mW before), 11,473.9 um2 of
+cells (11,492) and 1,235,029 um of wire (1,235,739); the constraint counts
+and the slice's rows stayed. Commit 1b005a9 holds that file. Every other
+check of both levels passed, and the project's checks, both equivalence
+checks, both scan-shift runs and the four-state run passed with the
+figures of K18 (record of the middle row's slice taps): flat setup +17.4
+ps (functional) and +263.4 ps (scan shift), flat hold +28.8 ps at SS and
++5.9 ps at FF, neighbour setup +27.2 ps and hold +14.6 ps, latest clock pin
+626.9 ps, skew 61.2 ps, tap spread 2.9 ps, SLVT 10.55% and hold buffers
+6.06%. The static drop figures are those of M3, the own solve's
+1.64% and 2.24% at the top included. The mutant figures are those of the
+bench of 80f8dbf: the top caught 27 of 30 and 19 of 20 of its control draw
+(95%), the slice 26 of 30 and 19 of 20. The release run M5 repeated the
+run on commit 1b005a9 (release_1_1.rst).

@@ -21,17 +21,24 @@ checks of both levels, and B rows testbench, mutant and coverage runs. Rows
 S5, S7, S9, S10 and T15 are whole sign-off runs on extracted parasitics.
 S10 ran on commit bdd42b7 and T15 on commit a66f5bc, and their figures are
 in signoff.csv. The two M1 rows are one ``make signoff`` run of a clean
-clone of commit f84377e, and the two M2 rows one of commit 34043f8, whose figures signoff.csv now
-holds, and the M3 rows the closing run of commit 7133252 (make_signoff.rst). The R
+clone of commit f84377e, and the two M2 rows one of commit 34043f8, whose
+slice figures signoff.csv still holds, and the M3 rows the closing run of
+commit 7133252 (make_signoff.rst). The R
 rows are release 1.0 (release.rst): R1 is ``make signoff`` of a clean clone of
 commit c1dbe4d, R2 and R3 are ``signoff run --release`` on its build, and R4
-is a second draw of the top's rule-deck windows on it. P rows
+is a second draw of the top's rule-deck windows on it. The M4 rows are the
+closing run of commit 64d53e6, with the clock tree of K17, and the sign-off
+checks that renewed the top's figures in signoff.csv on its build; D rows are further
+draws of the rule deck's windows on M4's build, and M5 to M7 are release
+1.1 (release_1_1.rst): M5 is ``make signoff`` of a clean clone of commit
+1b005a9, M6 and M7 are ``signoff run --release`` on its build. P rows
 are the top's supply grid: P1 to P4, P9 and P10 the project's drop check
 on candidate grids, the others flat checks of layouts on them, with hold
 as the flat hold at FF (top_power.rst). K rows are the top's new clock
 tree and its checks, on the working tree after f84377e; the times of the K
-rows are approximate, read from the run folders. K13 to K15 are trials on
-the placement of M3, on 2026-12-25, with the flow's own slack. Hold in the K check rows
+rows are approximate, read from the run folders. K13 to K17 are trials on
+the placement of M3, on 2026-12-25, with the flow's own slack; K17's clock
+tree is in the flow since commit 45897d6, and K18 is the flat checks on K17. Hold in the K check rows
 is the worst of flat hold and the neighbour check. The other runs used the working tree between the commits
 named in their records. The record named in the last column gives each
 run's cause, fix and report lines.
@@ -91,6 +98,9 @@ K12  15:47  both (K11)  flat checks  +23.7     0         +10.3      --         -
 K13  01:12  ahq (6)     route        +27.8     0         -1.5       --         0    --          top_taps.rst
 K14  00:57  ahq (6)     route        +30.3     0         +8.8       --         0    --          top_taps.rst
 K15  01:15  ahq (6)     final        +27.3     0         +3.4       --         0    --          top_taps.rst
+K16  05:46  ahq (6)     final        +31.0     0         +9.2       --         0    --          top_taps.rst
+K17  05:50  ahq (6)     final        +30.8     0         +8.2       --         0    --          top_taps.rst
+K18  06:01  both (K17)  flat checks  +17.4     0         +5.9       --         --   39,724      top_taps.rst
 B9   15:41  ahq         bench        --        --        --         --         --   --          bench.rst
 B10  15:38  ahq         mutants      --        --        --         --         --   --          bench.rst
 B11  15:55  ahq_slice   mutants      --        --        --         --         --   --          bench.rst
@@ -120,6 +130,17 @@ R1   01:50  ahq (6)     sign-off     +14.3     0         +3.9       --         0
 R2   02:16  ahq_slice   release      +33.4     0         +5.8       --         0    4,708       release.rst
 R3   03:03  ahq (6)     release      +14.3     0         +3.9       --         0    11,492      release.rst
 R4   04:53  ahq (6)     drc          --        --        --         --         --   --          release.rst
+M4   06:33  ahq_slice   sign-off     +33.4     0         +5.8       --         0    4,708       make_signoff.rst
+M4   07:17  ahq (6)     sign-off     +41.2     0         +7.3       --         0    11,474      make_signoff.rst
+M4   07:47  ahq (6)     record       +41.2     0         +7.3       --         --   11,474      make_signoff.rst
+D1   07:01  ahq_slice   drc          --        --        --         --         --   --          release_1_1.rst
+D2   08:33  ahq_slice   drc          --        --        --         --         --   --          release_1_1.rst
+D3   09:32  ahq_slice   drc          --        --        --         --         --   --          release_1_1.rst
+D4   10:27  ahq_slice   drc          --        --        --         --         --   --          release_1_1.rst
+M5   08:16  ahq_slice   sign-off     +33.4     0         +5.8       --         0    4,708       release_1_1.rst
+M5   09:04  ahq (6)     sign-off     +41.2     0         +7.3       --         0    11,474      release_1_1.rst
+M6   09:33  ahq_slice   release      +33.4     0         +5.8       --         0    4,708       release_1_1.rst
+M7   10:28  ahq (6)     release      +41.2     0         +7.3       --         0    11,474      release_1_1.rst
 B17  03:46  ahq         bench        --        --        --         --         --   --          bench.rst
 B18  04:07  ahq         mutants      --        --        --         --         --   --          bench.rst
 B19  04:18  ahq_slice   mutants      --        --        --         --         --   --          bench.rst
@@ -164,6 +185,7 @@ The choice of six slices is recorded in sizing.rst, with the cell counts of
 the first runs and of S7 and T5. The pictures are the routed top of T14
 with only its clock nets on M6 and M7 drawn (ahq_route.png), the same view
 of K11 with the new clock tree (ahq_route_k11.png), the same view of the
-closing run M2 (ahq_route_m2.png), the placed top
+closing run M2 (ahq_route_m2.png), the same view of the release run M5 of
+release 1.1, with the new clock tree (ahq_route_m5.png), the placed top
 of T5 (ahq_place.png, placement density over the floorplan) and the placed
 slice of S8 at its fixed outline (ahq_slice_place.png).

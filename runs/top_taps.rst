@@ -14,7 +14,9 @@ of K11, whose tap reports equal K6's, and tries three changes on M3's
 placement (runs K13 to K15). The trials ran the committed clock-tree, route
 and final stages with one thread, each with the one change named below, in
 a folder outside the repository. The unchanged stages on the same placement
-gave M3's layout and tap report again.
+gave M3's layout and tap report again. K16 and K17 put the changes of K14
+and K15 together and set the common delay again (section 5); K17's scripts
+are in the flow since commit 45897d6.
 
 1 Failing lines
 ===============
@@ -117,10 +119,55 @@ spread and needed one repair round at the final stage (setup +27.3 ps, hold
 4 Not checked
 =============
 
-None of the trials is committed. No flat, neighbour or sign-off check was
+K13 to K15 are not committed. No flat, neighbour or sign-off check was
 run on them, and each used M3's placement alone. Why the router left the
 tracks beside the middle branch free on K6 but not on M3 was not found.
 The latest pin of K15 lies on the head's branch, which the change does not
 touch, and was not traced. Whether the estimate's doubled width explains
 the 20.6 ps by which the routed latest register of M2 ended after the
 estimate was not measured.
+
+5 Fix (K16 to K18)
+==================
+
+K16 and K17 ran the committed clock-tree, route and final stages (``make
+final-top``, four threads) on the placement of the release run R1, which
+is M3's, with both changes: the middle row's split, turning repeater and
+row buffer 1.5 cell pitches (3.24 um) west of the trunk, and the H-tree's
+wide rule with the doubled spacing only. With the rule's width gone the
+estimate takes the tree's wires with M6's capacitance per um, more than
+the routed M7 nets extract, so three delay stages filled the aim of 625 ps
+in the estimate (K16) and the routed clock came about 20 ps earlier than
+estimated. K17 moved the aim to 650 ps, so that the loop took a fourth
+stage. K18 is the project's flat checks on K17 (``make flat-timing
+neighbour-timing clock-check`` and the cell checks), after ``make views-top
+netlist-top``. A first attempt, made before those views, read R1's netlist
+with K17's parasitics, and its parasitics item failed on 2,602 drivers in
+every session. The figures are at SS, midway, in ps; the legs are the
+middle branch's outgoing and returning legs.
+
+=================================  ============  ============  ============
+Figure                             M3            K16           K17
+=================================  ============  ============  ============
+delay stages                       4             3             4
+taps of rows 0 and 2               386.1-386.7   355.5-356.4   378.4-381.3
+taps of the middle row             399.6-400.1   357.8-357.9   380.3-380.4
+tap spread, SS and FF              14.0, 10.0    2.5, 1.7      2.9, 2.1
+middle legs (fF)                   18.3, 21.0    --            14.3, 13.9
+next-track neighbours, every       up to 89      --            0
+H-tree M7 net (um)
+port registers                     599.3-635.4   569.9-595.1   595.1-626.9
+latest clock pin                   635.4         600.9         626.9
+flow final setup, hold             +22.5, +0.8   +31.0, +9.2   +30.8, +8.2
+=================================  ============  ============  ============
+
+Neither K16 nor K17 needed a repair round at the final stage. K18 passed
+every check that it ran: flat setup +17.4 ps at SS, flat hold +28.8 ps at
+SS and +5.9 ps at FF, the neighbour check's worst setup +27.2 ps and hold
++14.6 ps (FF), skew 61.2 ps, SLVT 10.55% and hold buffers 6.06% of the
+cell area (the top's own 8.06%). Against R1 the flat setup margin fell from
+23.7 to 17.4 ps and the flat FF hold margin rose from 1.8 to 5.9 ps; the
+port registers lie 6 ps earlier on average (mean 606.1 against 612.1 ps).
+The closing run M4 of commit 64d53e6 rebuilt the layout from committed
+files (make_signoff.rst).
+
