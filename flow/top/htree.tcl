@@ -342,7 +342,7 @@ set trunk_net [lindex [htree_column htree_trunk $spine_middle $split_y $root_net
 # folds its branch back onto itself, so its split, turn and row buffers stand
 # 1.5 cell pitches west of the middle: in the trunk's column both legs ran
 # beside the trunk's last leg, where the router put other nets on the next
-# track, and that row's taps came 13.5 ps after the others (M3).
+# track, and that row's taps came 13.5 ps after the others (closing run M3).
 set tap_nets   {}
 set local_nets {}
 for {set row 0} {$row < $rows} {incr row} {
@@ -450,7 +450,7 @@ foreach inst $htree_cells {
 # coupling on their long runs. They keep the minimum width: twice it, 0.064 um,
 # is not a width that M6 and M7 allow (0.032, then 0.16 um), and the router
 # drew such a rule at the minimum width while the estimate took the double
-# width and put the taps 31.5 ps early (M3).
+# width and put the taps 31.5 ps early (closing run M3).
 create_ndr -name htree_wide -spacing {M6:M7 *2}
 foreach net [$htree_block getNets] {
     if {[string match htree_* [$net getName]] && ![string match htree_tap_* [$net getName]]} {
