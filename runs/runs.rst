@@ -169,7 +169,15 @@ routing, its final stage and its views. An earlier clean clone, of commit
 6e3bcd8, had ended "8 passed, 0 failed" in 29 minutes with the top only
 placed.
 
-The latest clean clone, of commit 80f8dbf with the bench's cancel sweep,
+The latest clean clone, of commit 6d2f3b8 (release 1.1 and a comment
+change in the H-tree script after it), ran the project's checks
+(``.ci/run``) in 23 minutes (10:35 to 10:58 UTC on 2026-12-25) with an
+empty HOME and ended "13 passed, 0 failed". Its flow reported ``final: 0
+ECO rounds, 0 violations, setup 30.8 ps, hold 8.2 ps`` at the top, and its
+final DEFs of both levels and the top's netlist are the same byte for byte
+as those of the release run M5.
+
+The clean clone of commit 80f8dbf, with the bench's cancel sweep,
 ran the project's checks (``.ci/run``) in 25 minutes (04:52 to 05:18 UTC on
 2026-12-25) with an empty HOME and ended "13 passed, 0 failed", with the
 top's control mutant 94 as the only survivor of its control draw. Its final
