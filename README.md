@@ -56,7 +56,7 @@ Release 1.1 is the layout of the closing run M4 with its documents and run recor
 - The flat check and the flow take the port budgets' reference register over different sets of registers (all sinks against the top's own). They agree only while the top's clock trees end with the slices'; with M7 straps every 5.4 um they did not, and flat hold at FF failed by 10.6 ps (run P8).
 - On the routed T14 the top's side of five slice link groups took up to 648 ps of its 600 ps budget; every link still closes, because the slice uses at most 146 ps of its 222 ps (specification, section 7.4). This was not measured again on M2 or M4.
 - The batch former issues about one record in six cycles once all 32 batches stay open (a CONFIG.TIMEOUT of 64 and more with 256 keys); with the sustained workload's timeout of 16 the many-keys run reaches 987 per 1,000 cycles (`make bench-keys256`).
-- Five mutants of the slice's draws survive: 17, 26 and 93 change only the cycles of transfers, and 25 and 28 cannot change a port by arguments read from the RTL that no equivalence run backs; the equivalence check compares the SRAM macros at their pins, so words that were never written are free there and both mutants differ on them (runs/bench.rst, section 9). The top's survivors are 2, 12 and 26 of its draw and 94 of its control draw, which only holds an offer longer in the match stage by an argument read from the RTL (runs/bench.rst, section 10).
+- Five mutants of the slice's draws survive: 17, 26 and 93 change only the cycles of transfers, and 25 and 28 cannot change a port by arguments read from the RTL that no equivalence run backs. No such run was made: the equivalence check compares the SRAM macros at their pins, so list words never written are free there, while both arguments rest on what those words hold (runs/bench.rst, section 9). The top's survivors are 2, 12 and 26 of its draw and 94 of its control draw, which only holds an offer longer in the match stage by an argument read from the RTL (runs/bench.rst, section 10).
 - The sign-off rule deck runs on a fifth of each die's 10 um windows a draw: M5 to M7 checked 350 of the top's 1,750 and 44 of the slice's 220, and four more draws of the slice's windows (seeds 2 to 5, runs D1 to D4 on M4's build) passed, while the top of release 1.1 was drawn once (runs/release_1_1.rst). How far the draws overlap was not counted, and the rest of the layout has not been through the deck.
 - The bench's bound on a due commit (`commit_wait`, 500 cycles in the terminate run) is the bench's own; the specification gives no number.
 - The specification does not say, as seen from the ports, when a finished ray's commit counts as due, nor the order of two commits of one ray ID at the commit ports.
