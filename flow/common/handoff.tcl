@@ -9,8 +9,8 @@ set design [dict get $level_design $level]
 # One corner a session: with several loaded, the fast view takes the slow
 # clock-to-output. The view SDC is the functional one without set_driving_cell,
 # whose slow-library driver would be counted into every arc.
-set load_corner $::env(VIEW_CORNER)
-source [dict get $level_views $level]
+set view_corner $::env(VIEW_CORNER)
+load_level $level $view_corner
 open_stage 6_final
 source $rc_script
 set ::clock_tree_built 1
@@ -21,11 +21,11 @@ set_propagated_clock [all_clocks]
 # database serves every corner.
 read_spef $build_dir/$design.spef
 
-write_timing_model -library_name ${design}_$load_corner -cell_name $design \
-    $build_dir/${design}_$load_corner.lib
+write_timing_model -library_name ${design}_$view_corner -cell_name $design \
+    $build_dir/${design}_$view_corner.lib
 
 # Abstract and netlist, the same at every corner
-if {$load_corner eq "slow"} {
+if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
     write_verilog $build_dir/$design.v
 }

@@ -7,8 +7,7 @@ set level  $::env(VIEW_LEVEL)
 set mode   $::env(VIEW_MODE)
 set design [dict get $level_design $level]
 
-set load_corner slow
-source [dict get $level_views $level]
+load_level $level slow
 open_stage 6_final
 source $rc_script
 read_spef $build_dir/$design.spef
