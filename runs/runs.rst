@@ -175,7 +175,10 @@ change in the H-tree script after it), ran the project's checks
 empty HOME and ended "13 passed, 0 failed". Its flow reported ``final: 0
 ECO rounds, 0 violations, setup 30.8 ps, hold 8.2 ps`` at the top, and its
 final DEFs of both levels and the top's netlist are the same byte for byte
-as those of the release run M5.
+as those of the release run M5. A clean clone with the files of commit
+48cf34f (the views scripts through ``load_level``) ended the same way in 27
+minutes (11:07 to 11:34), its final DEFs, top netlist and slow timing views
+equal to M5's.
 
 The clean clone of commit 80f8dbf, with the bench's cancel sweep,
 ran the project's checks (``.ci/run``) in 25 minutes (04:52 to 05:18 UTC on
