@@ -165,7 +165,10 @@ MODE_FLOW    := flow/common/mode_sdc.tcl $(FLOW_COMMON)
 abstract-slice: $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST)
 views-slice: abstract-slice $(SLICE_NETLIST) $(SLICE_SPEF) $(SLICE_MODE_SDC)
 
-$(SLICE_BUILD)/ahq_slice_view.sdc: $(SLICE_SDC)
+$(SLICE_BUILD):
+	mkdir -p $@
+
+$(SLICE_BUILD)/ahq_slice_view.sdc: $(SLICE_SDC) | $(SLICE_BUILD)
 	grep -v '^ *set_driving_cell' $< > $@
 
 $(SLICE_BUILD)/ahq_slice_%.lib: $(SLICE_BUILD)/6_final.odb $(SLICE_SPEF) $(SLICE_BUILD)/ahq_slice_view.sdc $(HANDOFF_FLOW)
@@ -187,6 +190,26 @@ check-floorplan: $(SLICE_DEF)
 
 early-slice: $(SLICE_DEF)
 	$(SIGNOFF) run signoff/ahq_slice.toml --early $(SLICE_DEF)
+
+# ------------------------------------------------------------------------------
+# Python packages
+# ------------------------------------------------------------------------------
+# The packages of the own checks, pinned in requirements.txt, go into a virtual
+# environment in the build folder, which is made again when the list changes.
+PYTHON_ENV      := build/python
+PYTHON_PACKAGES := $(PYTHON_ENV)/bin/python
+
+.PHONY: python-packages
+python-packages: $(PYTHON_ENV)/installed.txt
+
+$(PYTHON_ENV)/packages.stamp: FORCE
+	@$(STAMP) $@ requirements.txt -- $(shell $(PYTHON) --version 2>&1)
+
+$(PYTHON_ENV)/installed.txt: $(PYTHON_ENV)/packages.stamp
+	rm -rf $(PYTHON_ENV)/bin $(PYTHON_ENV)/lib $(PYTHON_ENV)/include $(PYTHON_ENV)/pyvenv.cfg
+	$(PYTHON) -m venv $(PYTHON_ENV)
+	$(PYTHON_ENV)/bin/pip install --quiet --disable-pip-version-check -r requirements.txt
+	$(PYTHON_ENV)/bin/pip freeze --disable-pip-version-check > $@
 
 # ------------------------------------------------------------------------------
 # Other levels and models
@@ -230,7 +253,7 @@ all: gds-slice views-slice budgets-slice gds-top views-top netlist-top tap-repor
 
 # Sign-off of both levels and the project's own checks. Each runs even when an
 # earlier one fails, and the target fails if any of them did.
-signoff: all
+signoff: all python-packages
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(SIGNOFF) run signoff/ahq_slice.toml || status=1; \

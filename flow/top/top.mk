@@ -198,7 +198,10 @@ TOP_MODE_SDC := $(TOP_BUILD)/ahq_func.sdc $(TOP_BUILD)/ahq_shift.sdc
 views-top: $(TOP_BUILD)/ahq.lef $(TOP_BUILD)/ahq_slow.lib $(TOP_BUILD)/ahq_typical.lib $(TOP_BUILD)/ahq_fast.lib \
            $(TOP_NETLIST) $(TOP_SPEF) $(TOP_MODE_SDC)
 
-$(TOP_BUILD)/ahq_view.sdc: $(TOP_SDC)
+$(TOP_BUILD):
+	mkdir -p $@
+
+$(TOP_BUILD)/ahq_view.sdc: $(TOP_SDC) | $(TOP_BUILD)
 	grep -v '^ *set_driving_cell' $< > $@
 
 $(TOP_BUILD)/ahq_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_SPEF) $(TOP_BUILD)/ahq_view.sdc $(HANDOFF_FLOW) $(TOP_FLOW)
