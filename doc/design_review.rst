@@ -229,3 +229,147 @@ R19   medium    The workload run with ``SLICES`` = 4 gave   Four landing-buffer 
                                                             1,900, so the input queue keeps priority,
                                                             and the six-slice build meets both goals.
 ====  ========  ==========================================  ==========================================  ======================================
+
+6 Review of ECO 1
+=================
+
+ECO 1 changes the batch former's closing rule (Bytownite-AHQ specification,
+sections 4.1 to 4.4). The change was reviewed against the requirements, the
+changed specification and the interface document alone. The review worked
+the cases below through the stage table of section 4, partly with a cycle
+model of its own, and reported four faults. E5 to E13 are worked cases that
+showed none. Runs named in the last column are runs of the testbench with
+the patches of ECO 1.
+
+====  ========  ==========================================  ==========================================  ====================================
+ID    Severity  Failing case                                Fix or reason for none                      Covered by
+====  ========  ==========================================  ==========================================  ====================================
+E1    high      The requirements let the batch former       None in ECO 1. The 512 entries hold 32      the review's cycle model only. No
+                group offers into up to 32 open batches,    batches of 16 records, so a reserve for     testbench run counts the records of
+                and section 4.1 now allows 24. Take 25      displaced batches and 32 open batches       each batch.
+                keys offered in turn at a timeout of 256.   exclude each other, and the rate target of
+                The 25th key displaces the batch whose key  ECO 1 needs the reserve. Release 1.2 holds
+                comes next, so every later offer brings a   at most 24 open batches, so the
+                new key and every batch closes with one     requirements' figure of up to 32 is not
+                record. Release 1.1 kept 25 batches open    met, and the README lists it as open.
+                and closed them with about 11 records
+                each.
+E2    high      Each batch owns eight entries in each       The RTL already resolves it. The write is   no run was shown to reach this
+                bank. A filled batch E is read from cycle   made only if the bank left to it has room,  state, because the testbench does
+                0, bank 0 first, because no offer           so the offer waits, and the cursor reads    not see the banks.
+                constrains the order. Batch F opens in      the bank that the offer cannot use
+                cycle 0 and its record goes to bank 1.      whenever its batch has records in both.
+                Batch X opens in cycle 8, and its eight     Section 4.3 and the Bytownite-AHQ
+                records of cycles 8 to 15 go to bank 0      interface, section 8.3, now state the
+                while the cursor reads bank 1 of E. At a    wait.
+                timeout of 64, F closes in cycle 64 and is
+                read in cycle 68 from bank 1. An offer for
+                X in cycle 68 fits only in bank 1. The
+                write rule of section 4.3 sends it to bank
+                0, past the end of the entries of X, and
+                no rule lets the read or the write wait.
+E3    medium    Keys come from 256 values. 96 offers load   Section 4.4 now says that its figures hold  the review's cycle model only.
+                the 24 open batches to five records each,   for keys drawn at random, and gives the
+                24 new keys follow, and the pattern         model's figures for this pattern. Letting
+                repeats with those keys. Once eight         a matching offer pass a waiting new key
+                displaced batches wait to issue, the next   would change the select stage, and was not
+                new key finds no free batch and waits, and  done.
+                the matching offers behind them wait too.
+                Once they pass, the cursor empties the
+                closed queue and then idles while the rest
+                of the 96 offers load batches. A cycle
+                model of the rules of section 4 gives 663
+                dispatches per 1,000 cycles at a timeout
+                of 256 and 851 at 64, against 969 and 968
+                in section 4.4. At 16 the rate is not
+                lowered.
+E4    medium    Rule 5, the table of section 2.4 and the    Rule 5 was wrong for the RTL. The           the testbench's check of the commit
+                Bytownite-AHQ interface, section 8.2, say   notification is in the slice's register no  bound of the Bytownite-AHQ
+                that a result can reach the slice before    later than three cycles after the entry's   interface, section 7.2, which counts
+                its ``issued`` notification, and the        last issue stage, and a result taken in     from the result, in every run.
+                terminate run drives that case. Section     the dispatch port's first cycle reaches S1
+                7.2 of the interface says the notification  a cycle later, so S2 merges the
+                always arrives first and never sets the     notification before the result acts. Rule
+                due cycle. If the result arrives first and  5, section 2.4 and the Bytownite-AHQ
+                is the last of the ray, the commit becomes  interface, section 8.2, now say so, and
+                due only when the notification arrives,     the premise of R18 does not hold in the
+                later than the t+15 counted from the        RTL.
+                result.
+E5    none      In cycle x, 24 batches are open, an offer   None needed. Section 4.1 and the            ``keys256_stress``, whose second
+                with a new key is in the match stage, a     Bytownite-AHQ interface, section 8.3, give  block runs at a timeout of 40 so
+                batch is free and batch T times out. The    this outcome, and the open count never      that timeouts and displacements
+                key opens the lowest free batch, T closes   passes 24.                                  meet. The scoreboard checks every
+                and counts in ``TIMEOUT_CLOSE``, the                                                    record and notification, not the
+                oldest batch stays open and 24 remain. T                                                batch chosen.
+                is written into the closed queue at the
+                end of x+1.
+E6    none      In cycle x, 24 batches are open and eight   None needed. The wait ends at the next      ``keys256_stress``, first block,
+                closed, so none is free. A new key waits    free batch, which the cursor frees in       ``dispatch_ready`` low for 1,500
+                in the match stage and batch T times out.   closing order, and the Bytownite-AHQ        cycles at a timeout of 256.
+                Then 23 are open and nine closed, and the   interface, section 8.3, gives this
+                key still waits. It opens the batch that    outcome.
+                becomes free in the cycle after the cursor
+                reads its last record, and displaces
+                nothing, because 23 were open.
+E7    none      In cycle x, 24 batches are open, an offer   None needed. Section 4.1 allows two closes  ``keys256_stress``, second block, as
+                fills batch A and batch T times out. Both   in one cycle and fixes their order.         far as the ports show it.
+                close, A first, and 22 remain open. Both
+                are written into the closed queue at the
+                end of x+1, and A issues before T. No
+                displacement can join them, because it
+                needs an offer with a new key and the
+                match stage holds one offer.
+E8    none      Entry E of ray R is in batch D, which is    None needed. Closing touches neither the    ``keys256_stress``, where
+                displaced in cycle c while the closed       cancel bits nor the records, and each       ``ISSUE_DROPPED`` counts 134 to 148
+                queue is empty. The cursor addresses E in   offer gets one notification.                dropped entries a block.
+                c+4, E is read in c+5, looked up in c+6
+                and leaves the last issue stage in c+7. A
+                cancel for R in the upstream input
+                register in any cycle from c to c+7 drops
+                E, which gets ``dropped``. A cancel in c+8
+                or later finds E gone, ``issued`` has left
+                in c+7, and the slice frees the pruned
+                slot at the result.
+E9    none      A new key displaces batch D in cycle c and  None needed. The conflict of E2 needs a     ``keys256_t64`` and
+                opens batch N. N is empty, so its record    batch with one full bank, which a new       ``keys256_t256``.
+                can take the bank that the cursor is not    batch never has.
+                reading. No record is written to D after
+                c, and the cursor reads D from c+4.
+E10   none      ``dispatch_ready`` stays low for 2,000      None needed. A commit whose last offer was  ``backpressure`` and the first block
+                cycles while new keys arrive. The cursor    cancelled waits for the cursor, as the      of ``keys256_stress``.
+                stops, timeouts close the open batches,     Bytownite-AHQ interface, section 7.2,
+                and once no batch is free a new key waits   states.
+                with the offers behind it. The landing
+                buffers fill and the slices stop offering.
+                Cancels need no credit and are taken in
+                every cycle, and results go to the slices.
+                Nothing waits that section 4 says never
+                waits.
+E11   none      A core reset arrives with 24 batches open,  None needed. Sections 6.1 and 8.3 of the    ``keys256_reset``, two core resets
+                eight closed and entries in the issue       Bytownite-AHQ interface give this state.    at a timeout of 256, one with
+                stages. Afterwards no batch is open or                                                  ``dispatch_ready`` low.
+                closed, all 32 are free, the opening order
+                is empty and the cancel bits are clear.
+                The slices are reset at the same edge, so
+                no notification is awaited.
+E12   none      At a timeout of 256, batch 0 opens in       None needed. Section 4.1 orders batches by  no run, because the batch chosen is
+                cycle 10 and batch 5 in cycle 11. Batch 0   opening, and no two batches open in one     not seen at the ports.
+                fills, is read and opens again in cycle     cycle.
+                90. With 24 open, the next new key
+                displaces batch 5, which opened first, and
+                not batch 0, which has the lower index.
+                Two batches opened in consecutive cycles
+                are ordered by those cycles, because at
+                most one opens per cycle.
+E13   none      With a new key in every cycle, a batch      None needed for random keys. The stated     ``keys256_t16``, ``keys256_t64`` and
+                that closes in c is free from c+5, so four  968 and 969 lie below this bound, which is  ``keys256_t256``.
+                batches are closed and four of the reserve  consistent with a workload that does not
+                stay free, as section 4.2 derives. A cycle  offer in every cycle. Phased keys are E3.
+                model with an offer in every cycle and
+                keys drawn at random from 256 values gives
+                992 per 1,000 cycles at timeouts 64 and
+                256 and 1,000 at 16. Release 1.1 gives 523
+                and 183 in the same model, near the stated
+                515 and 180.
+====  ========  ==========================================  ==========================================  ====================================
+

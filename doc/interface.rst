@@ -411,9 +411,12 @@ minimum, and they may be released in either order.
 7 Latencies
 ===========
 
-The latencies that verification needs are given below. Cycle t is the cycle
-in which the accept is taken at a result port, and the spine and the owning
-slice are otherwise idle with ``dispatch_ready`` high.
+7.1 Prune latency
+-----------------
+
+The prune latencies that verification needs are given below. Cycle t is the
+cycle in which the accept is taken at a result port, and the spine and the
+owning slice are otherwise idle with ``dispatch_ready`` high.
 
 ===================================================  ==========================
 Event                                                Cycle
@@ -426,6 +429,173 @@ dispatch (rule 10)
 
 The derivation of t+6 is given in the Bytownite-AHQ specification,
 section 5.2.
+
+7.2 Commit latency
+------------------
+
+A ray's commit becomes due when the ray has been finished, or ended by a
+terminate, and no slot of it is queued, offered, cancelled, dispatched,
+pruned or held, with no offer outstanding (rules 7 and 8). At the ports the
+commit therefore waits for two transfers: the ray's finish at the ``ray_``
+port, which a ray ended by a terminate does not need, and the result at a
+result port for the last of the ray's dispatched entries to return, the
+terminate included.
+
+The ``issued`` notification of an entry never sets the due cycle. It leaves
+the last issue stage in the cycle in which the entry enters the dispatch
+register or its queue, and is in the slice's notification register two
+cycles later, or three through the station of row 0. The entry's result
+reaches S0 no earlier than three cycles after the last issue stage, even
+when it is taken at a result port in the first cycle in which
+``dispatch_valid`` shows the entry, so S1 always finds the notification in
+the ray's flops. A cancelled offer is different. When the ray's last offer
+was cancelled, the commit is due only once the batch former has dropped
+that entry at its last issue stage, after the entry's batch has closed and
+reached the issue cursor (Bytownite-AHQ specification, section 4). The
+ports do not show that cycle, and no bound is given for such a commit.
+
+Cycle t below is the cycle of the transfer that makes the commit due. With
+the owning slice otherwise idle and no other commit in flight,
+``commit0_valid`` or ``commit1_valid`` rises with the commit in the cycle
+given below, whatever ``commit0_ready`` and ``commit1_ready`` do, because an
+empty port queue takes the commit whether or not its port is ready. Slices 4
+to 7 lie in rows 2 and 3, whose input lanes and commit links pass a station.
+
+===================================  ==============  ==============
+Transfer that makes the commit due   Slices 0 to 3   Slices 4 to 7
+===================================  ==============  ==============
+result                               t+15            t+16
+finish                               t+18            t+20
+===================================  ==============  ==============
+
+The count after a result runs as follows for slices 0 to 3.
+
+======  ======================================================================
+Cycle   Position of the commit
+======  ======================================================================
+t       result taken at the result port
+t+1     in the result port register
+t+2     in the slice's result register, S0 selects it
+t+3     S1 reads the list word
+t+4     S2 resolves the ray's last slot
+t+5     S3 finds the commit due and raises the ray's commit request
+t+6     round-robin pick among the slice's due commits, registered
+t+7     S0 selects the commit and takes one of the slice's two commit credits
+t+8     S1 reads the list word
+t+9     S2 makes the commit and closes the ray
+t+10    S3 reads the committed record
+t+11    S4, record data out of the record bank
+t+12    in the slice's commit link register, written into the slice's
+        two-word buffer in the commit merge at the end of the cycle
+t+13    round-robin choice of up to two slices, registered
+t+14    the choice written into a port queue
+t+15    ``commit0_valid`` or ``commit1_valid`` high
+======  ======================================================================
+
+A finish reaches S0 three cycles later than a result, at t+5, because it
+passes the row buffer and the input lanes, so the commit request is raised
+at t+8 and the commit is at the port at t+18. The station adds one cycle to
+the commit link, and one more to the input lanes for a finish.
+
+7.2.1 Bound under load
+~~~~~~~~~~~~~~~~~~~~~~
+
+Under load, and with the commit ports' ready inputs low in some cycles, a
+bound is given for each of the two transfers. The commit is at a port
+(``commit0_valid`` or ``commit1_valid`` high with it) no later than the
+later of the two cycles below, where tr is the cycle of the ray's last
+result and tf that of its finish.
+
+======================  ======================================================
+Transfer                Latest cycle of the commit at a port
+======================  ======================================================
+last result             tr + L + A a + 2 r + 2 c + s
+finish                  tf + L + A a + 2 r + 3 c + s + i + q + 10 d
+======================  ======================================================
+
+L is the latency of the idle table for the transfer and the slice, and A is
+5 for slices 0 to 3 and 6 for slices 4 to 7. Each term counts transfers at
+the ports from a start cycle, given with the transfer's cycle as t, up to
+the cycle in which the commit reaches a port. The terms are listed below.
+
+=====  ==========  ==========================================================
+Term   From cycle  Count
+=====  ==========  ==========================================================
+a      t-12        commits of other rays of the owning slice reaching a port
+r      t-12        results for the owning slice taken at the result ports.
+                   In the result bound one result of the ray taken in cycle
+                   tr is left out.
+c      t-12        commits of other slices reaching a port
+s      t-12        cycles in which either commit port holds a commit with its
+                   ready low
+i      t-16        transfers for the owning slice taken at the
+                   ``ingress0_``, ``ingress1_`` and ``ray_`` ports up to
+                   cycle tf, the finish itself left out
+q      t-12        results for other slices taken at the result ports
+d      t-16        cycles before tf with a transfer at the south ports for a
+                   slice other than the owning one, counted up to 3
+=====  ==========  ==========================================================
+
+A ray ended by a terminate needs the result bound alone. The finish bound
+is not needed either when, before the ray's last result was taken, the
+dispatch port has shown an entry of the owning slice whose candidate was
+taken at the ports after the finish. The slice takes its input queue in
+order, so the finish had passed S0 by then and the result made the commit
+due.
+
+The finish bound holds while no input queue of any slice waits at its head
+from cycle tf-16 until the commit reaches a port. A head waits for a
+candidate whose list is full (rule 4) and for an open of a ray whose commit
+is due (section 4). Such a wait holds the shared row buffer, and with it
+the finish, for as long as it lasts, so no bound is given for it. The
+result bound needs no such condition, because commits go ahead of the
+input queue in S0 and results do not pass the row buffer.
+
+7.2.2 Derivation of the terms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each term stands for a wait in the path of section 7.2, as follows.
+
+=====  ======  ==============================================================
+Term   Weight  Wait
+=====  ======  ==============================================================
+a      5 or 6  A slice holds two commit credits. A credit returns ten cycles
+               after its commit was selected in S0, eleven through a
+               station, once the commit merge takes the commit at once, so
+               each commit of the slice ahead of this one holds it back by
+               five or six cycles.
+r      2       Results go ahead of commits and input entries in S0. The
+               slice's commit pick is registered, and the pick that S0 may
+               be taking is masked out of the next pick, so a result that
+               takes S0 from a picked commit also leaves the next cycle
+               without that pick. Results taken from t-12 cover every result
+               still in the eight-entry result queue at t, which drains one
+               entry per cycle.
+c      2 or 3  The merge places up to two commits per cycle, one on each
+               port. Its choice of slices is registered, so the choice of a
+               slice whose buffer has just emptied is lost for one cycle,
+               and each commit of another slice costs at most two cycles.
+               Such commits from t-12 on also delay the return of the owning
+               slice's credits. For a finish each one also takes an S0 cycle
+               of its own slice, which can hold a row ahead of the finish
+               (term d).
+s      1       A commit can wait in a port queue behind a commit whose port
+               is not ready, and a slice's credit returns only once the
+               merge has taken its commit.
+i      1       The finish waits in the row buffer and in the input queue
+               behind the owning slice's earlier transfers, and behind the
+               open and the candidates of its own row (rule 1). Each takes
+               an S0 cycle.
+q      1       A row leaves the row buffer only when every slice that it
+               names has an input credit. A slice that holds up a row misses
+               a pop of its input queue only in a cycle in which S0 takes a
+               result or a commit.
+d      10      A row ahead of the finish that names another slice waits for
+               at most three pops of that slice's input queue, after up to
+               four cycles for the entries still on the input lanes to
+               arrive, and a credit is used three cycles after its pop. At
+               most three rows are ahead of the finish.
+=====  ======  ==============================================================
 
 8 Requests that meet
 ====================
@@ -502,9 +672,9 @@ two results for one ray in one    ``result0_`` takes effect first. A second
 cycle                             result for the same slot then finds it
                                   free, held or committed and is dropped and
                                   counted in ``RESULT_DROP``.
-a result and ``issued`` for the   the first to arrive counts as the issue. The
-ray's outstanding offer           commit waits for the notification in either
-                                  order.
+a result and ``issued`` for the   the notification always reaches the slice
+ray's outstanding offer           first, so it never delays the commit
+                                  (section 7.2).
 an accept and a later entry of    the offer is withdrawn inside the slice. It
 the ray whose offer has not left  never reaches the dispatch port, gets no
 the slice                         notification and is not counted in
@@ -518,7 +688,7 @@ the ray in the batch former       dropped at the last issue stage and counted
                                   otherwise. With the spine and the slice
                                   otherwise idle and ``dispatch_ready`` high,
                                   it is not taken at the dispatch port in
-                                  cycle t+8 or later (rule 10, section 7).
+                                  cycle t+8 or later (rule 10, section 7.1).
 a result for an entry whose       the result frees the slot and has no other
 offer was cancelled, or that was  effect. It is not counted in
 pruned after its dispatch         ``RESULT_DROP``. An ``issued`` that arrives
@@ -542,7 +712,11 @@ dispatched before it              entry once the ray has been opened again,
 8.3 Batches and dispatch
 ------------------------
 
-The requests below meet on one batch or on the batch former's memories.
+The requests below meet on one batch, on the batch former's memories or on
+its closed queue. The closing rule is given in the Bytownite-AHQ
+specification, section 4.1. At most 24 of the 32 batches are open. A batch
+is free when it is neither open nor closed, and a closed batch becomes free
+in the cycle after the issue cursor reads its last record.
 
 ================================  ============================================
 Requests                          Outcome
@@ -553,26 +727,82 @@ several slices                    batch former's round-robin grant, and a
                                   of the records of one batch at the dispatch
                                   port is free. Batches issue in closing
                                   order.
+an offer with a new key while     the offer opens the lowest-numbered free
+fewer than 24 batches are open    batch, and no batch closes because of it.
+and one is free
+an offer with a new key while     the offer opens the lowest-numbered free
+24 batches are open and one is    batch, and the oldest open batch closes in
+free                              the same cycle (displaced), so 24 stay
+                                  open. The displaced batch keeps its records
+                                  and issues in closing order like any closed
+                                  batch. It is not counted in
+                                  ``TIMEOUT_CLOSE``.
+an offer with a new key while     the offer opens a free batch and the
+24 batches are open, one is free  timed-out batch closes, so 24 stay open.
+and one times out in the same     The oldest batch is not displaced. The
+cycle                             timed-out batch is counted in
+                                  ``TIMEOUT_CLOSE``.
+an offer with a new key while no  the offer waits in the match stage, and the
+batch is free (24 open and 8      offers behind it wait too, whatever their
+closed, or fewer open and more    keys. Timeouts go on closing batches. The
+closed)                           offer opens the first batch to become free,
+                                  in the cycle after the issue cursor reads
+                                  that batch's last record, and displaces the
+                                  oldest open batch then if 24 are open.
 an offer whose key matches a      the record joins the batch, and the batch
 batch in the cycle in which that  closes with it.
 batch times out
-an offer whose key matched a      the offer opens a new batch with its key,
-batch that closed before the      or waits while no batch is free.
-record is written
+an offer whose key matched a      the offer is handled as one with a new key.
+batch that closed (filled, timed  It opens a batch with its key, displacing
+out or displaced) before the      the oldest if 24 are open, or waits while
+record is written                 no batch is free. This is the case of the
+                                  offer that follows one which displaced the
+                                  batch it matched, and a closed and an open
+                                  batch can then hold the same key.
 the 16th record of a batch in     the batch closes once, as filled, and is
 the cycle in which it times out   not counted in ``TIMEOUT_CLOSE``.
-a batch that fills in the cycle    both close. The filled batch closes first
+a batch that fills in the cycle   both close. The filled batch closes first
 in which another times out        and issues first.
-an offer with a new key while     the timed-out batch closes, the oldest batch
-all 32 batches are open and one   is not displaced, and the offer waits until
-times out                         a batch is free.
+a fill and a displacement in one  cannot occur. A fill needs an offer whose
+cycle                             key matches and a displacement an offer
+                                  with a new key, and the match stage holds
+                                  one offer.
 several batches due in one cycle  they close one per cycle, lowest batch index
-after a change of the timeout     first.
+after a change of the timeout     first, and no batch is displaced in those
+                                  cycles.
+a cancel for a ray whose entry    as for any closed batch. The entry is
+is in a displaced batch           dropped at the last issue stage if the
+                                  cancel reaches the upstream input register
+                                  no later than the cycle in which the entry
+                                  leaves that stage (section 8.2). Closing a
+                                  batch does not touch the cancel bits.
+a displaced batch and the reads   no record is written into a batch after it
+and writes of its banks           closes, so its records stay as they were
+                                  until the cursor reads them in closing
+                                  order. A write in the same cycle goes to
+                                  the other bank. Once free, the batch can be
+                                  opened and written from the cycle after its
+                                  last read.
 a batch write and an issue read   the write goes to the bank of the pair that
 in one cycle                      the read is not using, so one offer and one
                                   dispatch fit in each cycle.
+an offer whose batch has room     the offer waits in the match stage, with
+only in the bank that the issue   the offers behind it, and is written in the
+read must use                     first cycle in which the read uses the
+                                  other bank or none. The read takes the bank
+                                  that the offer cannot use whenever its own
+                                  batch has records left in both banks.
 cancels and results while         neither waits for the dispatch port.
 ``dispatch_ready`` is low
+a core reset in mid-traffic       after the reset no batch is open or closed,
+                                  and the closed queue, the landing buffers,
+                                  the issue pipeline, the dispatch queue and
+                                  the cancel bits are empty (section 6.1).
+                                  Entries not yet taken at the dispatch port
+                                  are lost, and those that had not left the
+                                  last issue stage get no notification. The
+                                  records left in the batch memories are
+                                  never read.
 ================================  ============================================
 
 8.4 Commits
@@ -588,8 +818,10 @@ one cycle                         port. Which slice takes which port is not
                                   fixed, and the order of commits of
                                   different rays is free.
 a commit that waits for its       the commit stays on its port until it is
-port's ready                      taken (section 4). Later commits can leave
-                                  on the other port meanwhile.
+port's ready                      taken (section 4). A commit queued behind it
+                                  on the same port waits too, and later
+                                  commits can leave on the other port
+                                  meanwhile (section 7.2).
 commits of two lives of one ray   when the ray was opened again before its
 ID                                first commit was taken (section 4), the two
                                   commits can leave on different ports, and

@@ -49,7 +49,7 @@ Candidate ports            2, one candidate each per cycle
 Insertion rate             one candidate per cycle in each slice
 Dispatch                   one record per cycle
 Results                    two per cycle
-Open batches               32, of 16 records each
+Batches                    32 of 16 records each, at most 24 open
 Macros                     64 (10 in each slice, 4 in the spine head)
 Standard cells             about 28,400 per slice and 39,500 in the spine
                            (synthesis)
@@ -130,11 +130,13 @@ models check. Cycle t is the cycle in which a transfer is taken at a port.
    ray's first queued entry in list order and offers the next one only after
    the outcome of the last (``issued`` or ``dropped``), which the batch former
    gives exactly once for each offer that reaches it. An offer withdrawn
-   inside the slice (section 3.3) needs no outcome. A result for the ray's outstanding offer
-   counts as its issue, because a short shader latency can bring the result
-   before the ``issued`` notification. The offer still stays outstanding
-   until its notification arrives, which then changes nothing else, so that
-   a notification can never reach a later life of the ray. The batch former
+   inside the slice (section 3.3) needs no outcome. The ``issued``
+   notification reaches the slice before the entry's result can reach S0,
+   whatever the shader latency (Bytownite-AHQ interface, section 7.2), so
+   S2 merges it before the result acts. A result for the ray's outstanding
+   offer would still count as its issue, and the offer stays outstanding
+   until its notification has been merged, so that a notification can
+   never reach a later life of the ray. The batch former
    drops only an offer that has been cancelled, so ``dropped`` frees the
    slot of a cancelled offer, and an offer that is not cancelled is always
    issued.
@@ -237,9 +239,9 @@ candidate after the finish of  not allowed of the traversal unit. The slice
 its ray                        inserts it while the ray still holds entries,
                                and drops and counts it once the ray waits only
                                for its commit.
-result and ``issued`` for the  the first to arrive counts as the issue. The
-outstanding offer              offer stays outstanding until the
-                               notification, so the commit waits for it.
+result and ``issued`` for the  the notification always arrives first, even
+outstanding offer              at a shader latency of zero, and S2 merges it
+                               before the result acts (rule 5).
 accept and an offer of one     the offer is withdrawn, and no cancel is sent
 ray that has not left the      (section 3.3)
 slice
@@ -419,8 +421,9 @@ needs no credit. Cancels and results therefore never wait for dispatch, even
 while ``dispatch_ready`` is low and all batches are full.
 
 An offer and a dispatched record pass the stages below. Cycle u is the cycle
-in which the offer is in the upstream input register, and cycle r the cycle
-in which the issue cursor addresses the record.
+in which the offer is in the upstream input register, c the cycle in which
+its batch closes, and r the cycle in which the issue cursor addresses the
+record.
 
 =====================  =========  ============================================
 Stage                  Cycle      Work
@@ -431,8 +434,13 @@ select                 u+1 or     round-robin grant over the landing buffers,
                        later      key compared against the open batches
 match                  next       batch chosen (matching key, or the lowest
                                   free), record written to a bank, closing
-closed queue           close+1    closed batches queue in closing order
-cursor                 r          macro address and read bank
+closed queue           c+1        close registered and written into the
+                                  queue at the end of the cycle, in closing
+                                  order
+next register          c+3 or     batch taken from the head of the queue,
+                       later      with its record counts
+cursor                 r, c+4 or  macro address and read bank. The batch is
+                       later      free from r+1 if this is its last record.
 read                   r+1        macro data
 lookup                 r+2        cancel bit of the ray read, compared with
                                   the upstream input registers
@@ -442,18 +450,73 @@ dispatch register      r+4        ``dispatch_valid`` and ``dispatch_data``,
                                   with a four-entry queue behind it
 =====================  =========  ============================================
 
-Up to 32 batches are open at once, each keyed by a 16-bit hit-group key and
-holding up to 16 records. A batch closes when it holds 16 records, when it
-has been open for the configured timeout, or when all 32 are open and an
-offer with a new key arrives, in which case the oldest closes. The timeout
-is ``CONFIG.TIMEOUT`` core cycles (0 acts as 1), as the value stood at the
-batch former's input three cycles before the batch opened, so a new value
-applies to batches opened after it. Batches that fall due in the same cycle
-after a change close one per cycle, lowest batch index first. When a batch
-fills or is displaced in the same cycle as another times out, the first
-closes ahead of the second, and the oldest batch is not displaced in a cycle
-in which a timeout closes one. An offer with a new key waits while no batch
-is free and some closed batches have not yet issued.
+4.1 Closing rule
+----------------
+
+A batch is keyed by a 16-bit hit-group key and holds up to 16 records. An
+offer whose key matches an open batch joins it, and an offer with a new key
+opens the lowest-numbered free batch. A batch is free when it is neither
+open nor closed, and a closed batch is free again from the cycle after the
+issue cursor reads its last record. At most 24 of the 32 batches are open at
+once, and the other eight are kept for batches that have closed and wait to
+issue. A batch closes for one of the reasons below:
+
+- it holds 16 records (filled)
+- it has been open for the configured timeout
+- an offer with a new key opens a batch while 24 are open, which displaces
+  the oldest open batch in the same cycle
+
+The timeout is ``CONFIG.TIMEOUT`` core cycles (0 acts as 1), as the value
+stood at the batch former's input three cycles before the batch opened, so a
+new value applies to batches opened after it. The oldest open batch is the
+one that opened first, whatever its index. A displaced batch keeps the
+records it holds and issues like any other closed batch.
+
+At most two batches close in one cycle, one filled or displaced and one
+timed out, and they enter the closed queue in that order. A fill needs an
+offer whose key matches and a displacement an offer with a new key, and the
+match stage holds one offer, so no cycle has both. The oldest batch is not
+displaced in a cycle in which a timeout closes one. If 24 were open, 24 stay
+open, because the timed-out batch leaves as the new one opens. Batches that
+fall due in the same cycle after a change of the timeout close one per
+cycle, lowest batch index first, and no batch is displaced in those cycles.
+
+An offer with a new key waits in the match stage while no batch is free, and
+the offers behind it wait too, whatever their keys. It opens the first batch
+to become free and displaces the oldest then if 24 are still open.
+
+Release 1.1 kept no batches in reserve. It displaced the oldest batch only
+when all 32 were open and an offer with a new key arrived, and that offer
+then waited until a batch was free. ECO 1, which makes release 1.2, brings
+the limit of 24 open batches and the displacement in the cycle of the
+opening.
+
+4.2 Reserve
+-----------
+
+The reserve of eight batches follows from the stage table. A one-record
+batch that closes in cycle c, with the closed queue empty and the cursor
+idle, is written into the queue at the end of c+1, reaches the next register
+at the end of c+2 and the cursor at the end of c+3. The cursor reads its
+record in c+4, and the batch is free from c+5. It is therefore closed and
+not free in the four cycles c+1 to c+4. When every offer brings a new key,
+one batch is displaced in each cycle, four batches are closed at any time,
+and four of the reserve stay free.
+
+The other four take up closes that come faster than the cursor issues, one
+record per cycle. These are a fill and a timeout in one cycle, a batch of
+several records, which holds the cursor for one cycle per record while
+one-record batches close behind it, and cycles in which the cursor waits for
+a read credit because ``dispatch_ready`` is low. The closed queue drains
+only in cycles in which no batch closes, so a backlog that such an event
+leaves stays while every offer displaces a batch. An offer with a new key
+waits only while eight or more closed batches wait to issue.
+
+Under the rule of release 1.1 an offer that displaced a batch waited for it
+from c to c+5, which is six cycles for each new key.
+
+4.3 Issue and cancels
+---------------------
 
 Closed batches issue in closing order, one record per cycle. The order of
 the records within a batch is free, because the cursor reads the two banks
@@ -461,16 +524,13 @@ of a batch in whichever order avoids the bank of the waiting offer. Records
 are held in two ``fakeram_256x128`` and ray ID and slot in two
 ``fakeram7_256x32``, 512 entries in each pair for 32 x 16 records. Each pair
 is two banks, and a write goes to the bank that the issue read is not using,
-so one offer and one dispatch fit in each cycle. With few keys the batch
-former sustains about 990 dispatches per 1,000 cycles. With keys drawn from
-256 values and the workload's timeout of 16 cycles, batches close by timeout
-with about one record each and issue back to back, at 987 per 1,000 cycles
-(``make bench-keys256``). Once batches stay open until all 32 are open (a
-timeout of 64 cycles or more with many keys), each new key waits for the
-oldest batch to close, issue and be freed, about six cycles, and the rate
-falls to 515 per 1,000 cycles at a timeout of 64 and 180 at 256. These two
-figures come from the many-keys scenario with its timeout changed, outside
-the committed runs.
+so one offer and one dispatch fit in each cycle. A batch holds eight records
+in each bank. When the cursor has records left in both banks of its batch,
+it reads the bank that the offer in the match stage cannot use. When it has
+records left in one bank only and the offer's batch has room only in that
+same bank, the offer waits in the match stage for that cycle, with the
+offers behind it, and is written in the first cycle in which the read uses
+the other bank or none.
 
 The batch former keeps one cancel bit for each ray. A cancel sets it, the
 ray's next offer clears it, and the bit is read only while the ray's entry
@@ -482,6 +542,52 @@ meets no entry, or meets its entry after it has left, has no effect. Each
 offer gets one notification: ``issued`` when its entry leaves the last issue
 stage into the dispatch register or its queue, ``dropped`` when it is
 dropped there.
+
+Closing a batch touches neither the cancel bits nor the records, and the
+cancel is checked only at the lookup and last issue stages. The rules above
+therefore hold for a displaced batch as for one that filled or timed out,
+and ECO 1 leaves them unchanged.
+
+4.4 Dispatch rate
+-----------------
+
+With few keys the batch former sustains about 990 dispatches per 1,000
+cycles. With many keys the rate depends on the timeout, and the table below
+gives it in dispatches per 1,000 cycles. The release 1.2 figures come from
+the testbench runs ``dispatch_rate_keys256_t16``,
+``dispatch_rate_keys256_t64`` and ``dispatch_rate_keys256_t256``, which ECO
+1 adds. Each runs the sustained workload with hit-group keys drawn from 256
+values and ``CONFIG.TIMEOUT`` at 16, 64 or 256 cycles. The release 1.1
+figure at 16 cycles is that of ``make bench-keys256``, and those at 64 and
+256 cycles come from the same scenario with its timeout changed, outside the
+committed runs.
+
+=======================  =================  =================
+``CONFIG.TIMEOUT``       Release 1.1        Release 1.2
+=======================  =================  =================
+16                       987                987
+64                       515                968
+256                      180                969
+=======================  =================  =================
+
+At a timeout of 16 cycles at most 16 batches are open, because at most one
+opens per cycle, so no batch is displaced and both rules give the same
+rate. With longer timeouts release 1.1 held all 32 batches open, and each
+new key waited for a displaced batch to be freed (section 4.2). The workload
+run is unchanged by ECO 1. It reports an ingress rate of 1,910, a dispatch
+rate of 987 and a result rate of 1,995 per 1,000 cycles and ends after
+21,397 cycles, as in release 1.1.
+
+The figures above hold for keys drawn at random. The review of ECO 1 worked
+two other patterns through a cycle model of this section (Bytownite-AHQ
+design review, section 6). When 25 to 32 keys arrive in turn and the timeout
+is long, each new key displaces the batch of the key that comes next, so
+every batch closes with one record, where release 1.1 held the batches open
+until they timed out with about 11 records each. When 96 offers load the 24
+open batches with five records each and 24 new keys follow, the displaced
+batches fill the reserve, the next new key waits with the offers behind it,
+and the model gives 663 dispatches per 1,000 cycles at a timeout of 256 and
+851 at 64 (557 and 857 under the rule of release 1.1).
 
 5 Spine
 =======
