@@ -3,7 +3,7 @@
 # ==============================================================================
 
 diff --git a/rtl/ahq_batch_table.sv b/rtl/ahq_batch_table.sv
-index 4382bb5..96c5b38 100644
+index 4382bb5..d9e1378 100644
 --- a/rtl/ahq_batch_table.sv
 +++ b/rtl/ahq_batch_table.sv
 @@ -7,6 +7,7 @@ module ahq_batch_table
@@ -14,7 +14,15 @@ index 4382bb5..96c5b38 100644
    parameter int ADDRESS_BITS  = 8,
    parameter int TIMEOUT_BITS  = 16
  ) (
-@@ -193,20 +194,35 @@ module ahq_batch_table
+@@ -182,7 +183,6 @@ module ahq_batch_table
+   logic                  move_close_any;
+   logic                  timeout_push;
+   logic [BATCHES-1:0]    close_now;
+-  logic [BATCH_BITS-1:0] move_close_index;
+   logic [BATCH_BITS-1:0] oldest_index;
+   logic [BATCH_BITS-1:0] timeout_index;
+ 
+@@ -193,23 +193,40 @@ module ahq_batch_table
  
    always_comb begin
      for (int b = 0; b < BATCHES; b++) begin
@@ -38,7 +46,9 @@ index 4382bb5..96c5b38 100644
 +  // An offer that opens a batch while OPEN_LIMIT are open displaces the oldest
 +  // in the same cycle. The batches kept out of use give the displaced ones time
 +  // to issue and be freed before a new key needs them. A timeout in the same
-+  // cycle already closes one, so it takes precedence.
++  // cycle already closes one, so it takes precedence. A displacement therefore
++  // never meets a timeout, and the queue's push logic below is written without
++  // the displacement, which keeps the match stage off those paths.
 +  localparam int OPEN_LIMIT = BATCHES - RESERVE;
 +
 +  logic [BATCH_BITS:0] open_count;
@@ -55,4 +65,32 @@ index 4382bb5..96c5b38 100644
 +  assign oldest_close   = open_new && open_full && !timeout_any;
    assign move_close     = move_full ? key_match : (oldest_close ? oldest : '0);
    assign move_close_any = move_full || oldest_close;
-   assign timeout_push   = timeout_any && !(|(timeout_pick & move_close));
+-  assign timeout_push   = timeout_any && !(|(timeout_pick & move_close));
++  assign timeout_push   = timeout_any && !(move_full && |(timeout_pick & key_match));
+   assign close_now      = move_close | timeout_pick;
+ 
+   always_comb begin
+@@ -221,8 +238,6 @@ module ahq_batch_table
+     end
+   end
+ 
+-  assign move_close_index = move_full ? held_index : oldest_index;
+-
+   // ---------------------------------------------------------------------------
+   // Closed batches in closing order
+   // ---------------------------------------------------------------------------
+@@ -245,12 +260,12 @@ module ahq_batch_table
+       push_second <= 1'b0;
+     end else begin
+       push_first  <= move_close_any || timeout_push;
+-      push_second <= move_close_any && timeout_push;
++      push_second <= move_full && timeout_push;
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+-    push_first_index  <= move_close_any ? move_close_index : timeout_index;
++    push_first_index  <= move_full ? held_index : (timeout_any ? timeout_index : oldest_index);
+     push_second_index <= timeout_index;
+   end
+ 
