@@ -82,14 +82,15 @@ M1, M2   rails                       rows of the spine strip and the head
 
 The block's share of static drop is 3% of 0.63 V (18.9 mV), measured from
 the bumps, of which 2.5% is spent in the top and 0.5% in each slice. The drop
-outside the bumps belongs to the chip. The sign-off run M4 gave 589.6 mW for
-the block with the workload's activity, 936 mA at 0.63 V, and 90.8 mW for
-each slice. The macro figures in these are estimates, because the kit's
-macros have typical views only. The drop is 0.27% inside a slice and, by
-the project's own static solve of the top with each slice's current at its
-supply joints, 1.64% (VDD) and 2.24% (VSS) in the top, 1.90% and 2.50% in
-all, at the south edge of slice 1 (M4, Bytownite-AHQ specification,
-section 8).
+outside the bumps belongs to the chip. The sign-off runs of release 1.1's
+layout (W1 and W2) gave 410.8 mW for the block with the workload's activity,
+652 mA at 0.63 V, and 62.6 mW for each slice, with each SRAM counted once at
+its model's power or its estimate, whichever is higher. The macro figures in
+these are estimates, because the kit's macros have typical views only. The
+drop is 0.21% inside a slice and, by the project's own static solve of the
+top with each slice's current at its supply joints, 1.19% (VDD) and 1.61%
+(VSS) in the top, 1.39% and 1.82% in all, at the south edge of slice 1 (W3,
+Bytownite-AHQ specification, section 8).
 
 4 Clock arrival
 ===============

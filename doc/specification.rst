@@ -1261,11 +1261,17 @@ total                        64               184
 
 That is 29 mW in each slice and 10 mW in the head, 1.0 W/mm2 over the die
 and 292 mA at 0.63 V before any logic power. With eight slices, the plan's
-count, the total would be 242 mW. The power of the routed slice with the
-workload's activity is given below. The sign-off run of the routed top (T15)
-gave 589.4 mW for the block, each slice counted at its own 90.8 mW, which is
-936 mA at 0.63 V, the closing run M2 589.6 mW, and the closing run M4,
-with the clock tree of section 7.1, 589.6 mW as well (589.56 mW).
+count, the total would be 242 mW. Sign-off counts each SRAM at its model's
+power with the workload's activity, raised to its estimate where the model
+gives less. The models of the 128x64 register file (6.49 mW) and of the
+256x32 SRAM (3.31 mW) draw more than their estimates, and the 256x128 model
+(3.31 to 3.32 mW) is raised by 0.2 mW. The sign-off runs of release 1.1's
+layout with that count (W1 and W2, run record of the SRAM power) gave
+62.6 mW for a slice, 53.0 mW of it in its macros, and 410.8 mW for the
+block, each slice counted at its own 62.6 mW, which is 652 mA at 0.63 V.
+Earlier runs (T15, M2 and M4) had added each estimate to the model's power,
+which counted every SRAM twice, and gave 90.8 mW for a slice and 589.6 mW
+for the block.
 
 The static drop limit of 3% of 0.63 V (18.9 mV) is shared between the two
 levels, because a slice's cells see the top's drop at the slice's supply
@@ -1275,16 +1281,16 @@ length of each level's current path, as listed below.
 ===================  ===========================  ===========================
 Item                 Top                          Slice
 ===================  ===========================  ===========================
-current carried      the whole block, 936 mA      its own, 144 mA (90.8 mW,
-                     (T15)                        S10)
+current carried      the whole block, 652 mA      its own, 99 mA (62.6 mW,
+                     (W2)                         W1)
 fed from             bumps 50 um apart for each   M5-M6 joints every 2.7 um
                      rail                         in x and 5.4 um in y, 1,330
                                                   to 1,368 for each supply
 longest lateral      about 35 um on M9 and M8     a few um on M5, M3 and the
 path                 (half a bump diagonal)       rails
 share of the limit   2.5% (15.8 mV)               0.5% (3.2 mV)
-measured             1.64% VDD and 2.24% VSS at   0.27% (1.86 mV, S10)
-                     the slice joints (M4)
+measured             1.19% VDD and 1.61% VSS at   0.21% (1.46 mV, W1)
+                     the slice joints (W3)
 ===================  ===========================  ===========================
 
 The slice's current enters from the top's straps directly above its cells, so
@@ -1292,7 +1298,7 @@ its drop stays local, while the top spreads six and a half times that current
 over tens of micrometres from each bump. With single feed points at the plan's
 242 mW of SRAM power the top alone reached about 2.2% (Bytownite-AHQ design
 review, R11), which is why the top takes five sixths of the limit. The slice
-uses 54% of its share and the top 90% of its own on VSS.
+uses 42% of its share and the top 64% of its own on VSS.
 
 The sign-off analysis draws each slice's whole current along one line across
 the slice's middle, so the top's drop at the slice joints is computed by the
@@ -1301,27 +1307,28 @@ straps and vias from the routed layout with the kit's resistances, feeds the
 grid at the bump points of the sign-off configuration, and loads it with the
 power of both sign-off runs at the typical corner (0.7 V). Each slice cell
 loads the nearest of the slice's M5-M6 joints, each slice macro the joints
-over its footprint, and the top's cells their rails. With the layout of T15
-the top's drop was 3.00% (VDD) and 6.27% (VSS) at the bottom edge of slices
-0 and 1. The lowest VSS bump row lay 50 um above that edge and the lowest
-VSS M8 strap 15 um above it, while the three register files along the
-bottom of each slice draw about 50 mA of its 130 mA within 40 um of the
-edge. The grid below was built for that edge (run record of the top's
-supply grid). The closing run M4 gives the drop of each level and their sum
-below, the same as M2. The worst point is still the bottom edge of slice 1,
-and the top's own cells read at most 0.92% (VDD) and 0.73% (VSS).
+over its footprint, and the top's cells their rails. With the layout of
+T15, and every SRAM counted twice, the top's drop was 3.00% (VDD) and 6.27%
+(VSS) at the bottom edge of slices 0 and 1. The lowest VSS bump row lay
+50 um above that edge and the lowest VSS M8 strap 15 um above it, while the
+three register files along the bottom of each slice drew about 50 mA of its
+130 mA within 40 um of the edge. The grid below was built for that edge (run record of the top's
+supply grid). The runs W1 and W3 on release 1.1's layout give the drop of
+each level and their sum below. The worst point is still the bottom edge of
+slice 1, and the top's own cells read at most 0.81% (VDD) and 0.63% (VSS).
 
 =============  =========  ==========  ===========================================
 Level          VDD        VSS         Run
 =============  =========  ==========  ===========================================
-slice          0.27%      0.27%       S10 and M4, sign-off (worse rail)
-top            1.64%      2.24%       M4, ``make check-ir-top``
-sum            1.90%      2.50%       limit 3%
+slice          0.21%      0.21%       W1, sign-off (worse rail)
+top            1.19%      1.61%       W3, ``make check-ir-top``
+sum            1.39%      1.82%       limit 3%
 =============  =========  ==========  ===========================================
 
-The sign-off analysis of M2 and M4, which draws each slice's current along
-the middle line, reads 4.41% (VDD) and 4.85% (VSS) at the slices' middles. That
-figure is left open as a fault of the analysis.
+The sign-off analysis, which draws each slice's current along the middle
+line, reads 3.04% (VDD) and 3.35% (VSS) at the slices' middles in W2, and
+read 4.41% and 4.85% in M2 and M4 with every SRAM counted twice. That figure
+is left open as a fault of the analysis.
 
 Slices carry M1 and M2 rails, M3 straps 0.09 um wide at a 5.4 um pitch and
 M5 straps 0.12 um wide at a 2.7 um pitch for each pair of nets, and the M5
@@ -1332,8 +1339,9 @@ at 2.7 um, still above the slice's 0.5% share. That estimate drew 105 mW for
 the slice, 52 mW of it in the macros by their Liberty views, well above the
 29 mW of the SRAM estimate above, so the share is judged on the routed slice
 with the activity of the workload run. The sign-off analysis of the routed
-slice with that activity gave 90.7 mW, 81.2 mW of it in the macros, and a
-static drop of 0.27% (1.86 mV), inside the slice's share. Its macro figures
+slice with that activity gave 62.6 mW, 53.0 mW of it in the macros, and a
+static drop of 0.21% (1.46 mV, W1), inside the slice's share (90.7 mW, 81.2 mW
+and 0.27% in S10, with every SRAM counted twice). Its macro figures
 are estimates, because the macros have typical views only. The top's grid
 is listed below.
 

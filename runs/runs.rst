@@ -38,7 +38,9 @@ as the flat hold at FF (top_power.rst). K rows are the top's new clock
 tree and its checks, on the working tree after f84377e; the times of the K
 rows are approximate, read from the run folders. K13 to K17 are trials on
 the placement of M3, on 2026-12-25, with the flow's own slack; K17's clock
-tree is in the flow since commit 45897d6, and K18 is the flat checks on K17. Hold in the K check rows
+tree is in the flow since commit 45897d6, and K18 is the flat checks on K17.
+W rows are the power and drop figures of release 1.1's layout with each SRAM
+counted once (sram_power.rst), and X rows the runs of ECO 1 (eco1.rst). Hold in the K check rows
 is the worst of flat hold and the neighbour check. The other runs used the working tree between the commits
 named in their records. The record named in the last column gives each
 run's cause, fix and report lines.
@@ -146,6 +148,13 @@ B18  04:07  ahq         mutants      --        --        --         --         -
 B19  04:18  ahq_slice   mutants      --        --        --         --         --   --          bench.rst
 B20  04:35  ahq         gatesim      --        --        --         --         --   --          bench.rst
 B21  04:43  ahq_slice   gatesim      --        --        --         --         --   --          bench.rst
+W1   14:50  ahq_slice   sign-off     +33.4     0         +5.8       --         0    4,708       sram_power.rst
+W2   15:19  ahq (6)     power, ir    +41.2     0         +7.3       --         --   11,474      sram_power.rst
+W3   15:28  ahq (6)     drop check   --        --        --         --         --   --          sram_power.rst
+X1   14:05  ahq         bench        --        --        --         --         --   --          eco1.rst
+X2   14:05  ECO 1       bench        --        --        --         --         --   --          eco1.rst
+X3   14:25  ECO 1       bench        --        --        --         --         --   --          eco1.rst
+X4   14:39  ECO 1       bench        --        --        --         --         --   --          eco1.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records

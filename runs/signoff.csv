@@ -11,7 +11,7 @@ ahq,exceptions,16
 ahq,hold_slack_ns,0.007267
 ahq,max_delays_ns,0.847
 ahq,period_ns,0.847
-ahq,power_mw,589.556
+ahq,power_mw,410.756
 ahq,setup_slack_ns,0.041246
 ahq,synth_cells,39594
 ahq,timed_endpoints,65888
@@ -27,7 +27,7 @@ ahq_slice,excepted_endpoints,0
 ahq_slice,exceptions,2
 ahq_slice,hold_slack_ns,0.005827
 ahq_slice,period_ns,0.847
-ahq_slice,power_mw,90.8017
+ahq_slice,power_mw,62.6017
 ahq_slice,setup_slack_ns,0.033366
 ahq_slice,synth_cells,24560
 ahq_slice,timed_endpoints,25648

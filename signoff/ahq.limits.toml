@@ -9,9 +9,12 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# SRAM power is at least the estimate of each macro (3.5 mW per 256x128,
+# 1.5 mW per 256x32). The value below is added to the macro model's own power
+# at the workload, which is 3.32 mW per 256x128 and 3.31 mW per 256x32, so
+# only the 256x128 is raised.
 [power]
-macro_mw.fakeram_256x128 = 3.5
-macro_mw.fakeram7_256x32 = 1.5
+macro_mw.fakeram_256x128 = 0.2
 
 [timing]
 max_delay_ns = 0.847

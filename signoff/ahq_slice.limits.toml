@@ -9,9 +9,12 @@ ir_drop_pct = 0.5
 top_layer = "M5"
 top_supply_layer = "M5"
 
+# SRAM power is at least the estimate of each macro (3.5 mW per 256x128,
+# 2.5 mW per 128x64). The value below is added to the macro model's own power
+# at the workload, which is 3.31 mW per 256x128 and 6.49 mW per 128x64, so
+# only the 256x128 is raised.
 [power]
-macro_mw.fakeregfile_128x64 = 2.5
-macro_mw.fakeram_256x128 = 3.5
+macro_mw.fakeram_256x128 = 0.2
 
 [[timing.clock]]
 name = ["core_clk"]

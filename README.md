@@ -12,7 +12,7 @@ The picture is the routed top level of the release run M5 (commit 1b005a9), whic
 
 - RTL freeze is declared: the RTL and macro models are frozen as of commit 6cb2665 (Bytownite-AHQ specification, section 9.1), and the slice outline is fixed at 102.384 x 194.4 um (section 6.1).
 - `ahq_slice`: SIGNOFF PASS, 29 checks passed, in M5 and with the release bars in M6, as in M4, R1, M3, M2, M1 and S10.
-- `ahq`: 29 checks passed in M5, lvs, drc, slack, clocks, bench, coverage, mutants, gatesim, rtl, record and levels among them. `ir` is open: the sign-off analysis draws each slice's whole current from 38 nodes on the line across the slice's middle and reads 4.41% (VDD) and 4.85% (VSS) against the top's 2.5%, the same in M5 as in M4, R1 and M3. M4 itself failed the record check, because the new clock tree moved the top's setup slack from +14.3 to +41.2 ps, beyond the 2% of the period that the check allows; `runs/signoff.csv` now holds M4's figures (commit 1b005a9). The project's own solve (`make check-ir-top`), with each slice's current at its own supply joints, reads 1.64% (VDD) and 2.24% (VSS) in the top and 1.90% and 2.50% with the slice's own drop, within 2.5% and 3%, and stands in for it.
+- `ahq`: 29 checks passed in M5, lvs, drc, slack, clocks, bench, coverage, mutants, gatesim, rtl, record and levels among them. `ir` is open: the sign-off analysis draws each slice's whole current from 38 nodes on the line across the slice's middle and reads 3.04% (VDD) and 3.35% (VSS) against the top's 2.5% (run W2 on release 1.1's layout, with each SRAM counted once as the corrected limits of the specification have it; 4.41% and 4.85% in M5, M4, R1 and M3, which counted every SRAM twice). M4 itself failed the record check, because the new clock tree moved the top's setup slack from +14.3 to +41.2 ps, beyond the 2% of the period that the check allows; `runs/signoff.csv` now holds M4's figures (commit 1b005a9). The project's own solve (`make check-ir-top`, run W3), with each slice's current at its own supply joints, reads 1.19% (VDD) and 1.61% (VSS) in the top and 1.39% and 1.82% with the slice's own drop, within 2.5% and 3%, and stands in for it (runs/sram_power.rst).
 - The top's supply grid was rebuilt for the south edge of the die, where the slices' register files draw most (runs P1 to P12, runs/top_power.rst). Before it, the own solve read 6.27% on VSS.
 - The top's clock puts the port registers at 595.1 to 626.9 ps against the neighbours' 640 ps, and the neighbour check passes at every port in both modes and corners (worst setup +27.2 ps, hold +14.6 ps). The six slice taps now arrive within 2.9 ps of each other (14.0 ps in release 1.0; runs/top_taps.rst).
 - Open items stand with their figures in `signoff/pending`; weaknesses that no check fails are listed under "Known weaknesses" below.
@@ -31,7 +31,7 @@ The table below sets the specification's targets against the release run M5 (com
 | Hold buffers | < 7% of cell area | 6.06% of the whole design, the top alone 8.06% | M5 |
 | SLVT cells | <= 32% | 10.55% | M5 |
 | Slice utilization | 62% | 62.05% (outline 102.384 x 194.4 um, fixed) | M5 |
-| Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.27%; top 1.64% VDD and 2.24% VSS, 1.90% and 2.50% with the slice (`make check-ir-top`); 4.41% and 4.85% as sign-off models the slices (open, tool item) | M5 |
+| Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.21%; top 1.19% VDD and 1.61% VSS, 1.39% and 1.82% with the slice (`make check-ir-top`); 3.04% and 3.35% as sign-off models the slices (open, tool item) | W1 to W3 |
 | Ingress rate | >= 1,900 per 1,000 cycles | 1910 | M5 |
 | Dispatch rate | >= 950 per 1,000 cycles | 987; with SLICES = 4 (design review R6) 937, open | M5; bench-slices4, d84051a |
 | Result rate | >= 1,900 per 1,000 cycles | 1995 | M5 |
@@ -46,7 +46,7 @@ Release 1.1 is the layout of the closing run M4 with its documents and run recor
 - Runs: M5, `make signoff` from a clean clone with an empty HOME (1 h 17 min on fourteen cores, exit 0); M6 and M7, `signoff run signoff/NAME.toml --release` on M5's build at the slice and at the top.
 - Verdicts: the slice passes with the release bars (M6, SIGNOFF PASS ahq_slice). The top does not (M7, SIGNOFF FAIL ahq, exit 1), because the release bars allow no open item and its sign-off static drop stays open.
 - Contents: the RTL and SRAM models, the testbench with its reference model, scenarios and protocol models, the constraints, the layout flow of both levels, the project's own checks, the sign-off configurations and open items, the documents and the run records. No built file is committed.
-- Open items with their figures: the top's sign-off static drop, 4.41% (VDD) and 4.85% (VSS) against 2.5% as the command models the slices, with the project's own solve at 1.64% and 2.24% in the top and 2.50% at most with the slice (tool item); the dispatch rate with four slices, 937 of 950 per 1,000 cycles (design review R6). The weaknesses below stand as well.
+- Open items with their figures: the top's sign-off static drop, 3.04% (VDD) and 3.35% (VSS) against 2.5% as the command models the slices, with the project's own solve at 1.19% and 1.61% in the top and 1.82% at most with the slice (tool item, runs W2 and W3 with each SRAM counted once); the dispatch rate with four slices, 937 of 950 per 1,000 cycles (design review R6). The weaknesses below stand as well.
 - Rebuilding: clone the repository, link `build/` to a scratch folder if wanted, and run `make` for the views in the table below, or `make signoff` to build and judge them as M5 did. The flow runs its tools at four threads and repeats exactly, so a rebuild gives the same DEFs and netlists.
 
 ## Known weaknesses
