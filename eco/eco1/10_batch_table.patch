@@ -3,7 +3,7 @@
 # ==============================================================================
 
 diff --git a/rtl/ahq_batch_table.sv b/rtl/ahq_batch_table.sv
-index 4382bb5..d9e1378 100644
+index 4382bb5..6daa8db 100644
 --- a/rtl/ahq_batch_table.sv
 +++ b/rtl/ahq_batch_table.sv
 @@ -7,6 +7,7 @@ module ahq_batch_table
@@ -22,7 +22,7 @@ index 4382bb5..d9e1378 100644
    logic [BATCH_BITS-1:0] oldest_index;
    logic [BATCH_BITS-1:0] timeout_index;
  
-@@ -193,23 +193,40 @@ module ahq_batch_table
+@@ -193,23 +193,44 @@ module ahq_batch_table
  
    always_comb begin
      for (int b = 0; b < BATCHES; b++) begin
@@ -54,10 +54,14 @@ index 4382bb5..d9e1378 100644
 +  logic [BATCH_BITS:0] open_count;
 +  logic                open_full;
 +
-+  always_comb begin
-+    open_count = '0;
-+    for (int b = 0; b < BATCHES; b++) begin
-+      open_count = open_count + (BATCH_BITS + 1)'(batch_open[b]);
++  // The open batches are counted in a register, one up for each opening and
++  // one down for each close, because adding up the open bits ahead of the
++  // match stage's decision left no time for the closing logic.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      open_count <= '0;
++    end else begin
++      open_count <= open_count + (BATCH_BITS + 1)'(open_new) - (BATCH_BITS + 1)'(move_close_any) - (BATCH_BITS + 1)'(timeout_push);
 +    end
 +  end
 +
@@ -70,7 +74,7 @@ index 4382bb5..d9e1378 100644
    assign close_now      = move_close | timeout_pick;
  
    always_comb begin
-@@ -221,8 +238,6 @@ module ahq_batch_table
+@@ -221,8 +242,6 @@ module ahq_batch_table
      end
    end
  
@@ -79,7 +83,7 @@ index 4382bb5..d9e1378 100644
    // ---------------------------------------------------------------------------
    // Closed batches in closing order
    // ---------------------------------------------------------------------------
-@@ -245,12 +260,12 @@ module ahq_batch_table
+@@ -245,12 +264,12 @@ module ahq_batch_table
        push_second <= 1'b0;
      end else begin
        push_first  <= move_close_any || timeout_push;
