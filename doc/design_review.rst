@@ -239,7 +239,7 @@ changed specification and the interface document alone. The review worked
 the cases below through the stage table of section 4, partly with a cycle
 model of its own, and reported four faults. E5 to E13 are worked cases that
 showed none. Runs named in the last column are runs of the testbench with
-the patches of ECO 1.
+the patches of ECO 1, and extra runs are those of its extra bench.
 
 ====  ========  ==========================================  ==========================================  ====================================
 ID    Severity  Failing case                                Fix or reason for none                      Covered by
@@ -295,31 +295,31 @@ E4    medium    Rule 5, the table of section 2.4 and the    Rule 5 was wrong for
                 due only when the notification arrives,     the premise of R18 does not hold in the
                 later than the t+15 counted from the        RTL.
                 result.
-E5    none      In cycle x, 24 batches are open, an offer   None needed. Section 4.1 and the            ``keys256_stress``, whose second
-                with a new key is in the match stage, a     Bytownite-AHQ interface, section 8.3, give  block runs at a timeout of 40 so
-                batch is free and batch T times out. The    this outcome, and the open count never      that timeouts and displacements
+E5    none      In cycle x, 24 batches are open, an offer   None needed. Section 4.1 and the            extra run ``keys256_stress``, whose
+                with a new key is in the match stage, a     Bytownite-AHQ interface, section 8.3, give  second block runs at a timeout of 40
+                batch is free and batch T times out. The    this outcome, and the open count never      so that timeouts and displacements
                 key opens the lowest free batch, T closes   passes 24.                                  meet. The scoreboard checks every
                 and counts in ``TIMEOUT_CLOSE``, the                                                    record and notification, not the
                 oldest batch stays open and 24 remain. T                                                batch chosen.
                 is written into the closed queue at the
                 end of x+1.
-E6    none      In cycle x, 24 batches are open and eight   None needed. The wait ends at the next      ``keys256_stress``, first block,
-                closed, so none is free. A new key waits    free batch, which the cursor frees in       ``dispatch_ready`` low for 1,500
-                in the match stage and batch T times out.   closing order, and the Bytownite-AHQ        cycles at a timeout of 256.
+E6    none      In cycle x, 24 batches are open and eight   None needed. The wait ends at the next      extra run ``keys256_stress``, first
+                closed, so none is free. A new key waits    free batch, which the cursor frees in       block, ``dispatch_ready`` low for
+                in the match stage and batch T times out.   closing order, and the Bytownite-AHQ        1,500 cycles at a timeout of 256.
                 Then 23 are open and nine closed, and the   interface, section 8.3, gives this
                 key still waits. It opens the batch that    outcome.
                 becomes free in the cycle after the cursor
                 reads its last record, and displaces
                 nothing, because 23 were open.
-E7    none      In cycle x, 24 batches are open, an offer   None needed. Section 4.1 allows two closes  ``keys256_stress``, second block, as
-                fills batch A and batch T times out. Both   in one cycle and fixes their order.         far as the ports show it.
+E7    none      In cycle x, 24 batches are open, an offer   None needed. Section 4.1 allows two closes  extra run ``keys256_stress``, second
+                fills batch A and batch T times out. Both   in one cycle and fixes their order.         block, as far as the ports show it.
                 close, A first, and 22 remain open. Both
                 are written into the closed queue at the
                 end of x+1, and A issues before T. No
                 displacement can join them, because it
                 needs an offer with a new key and the
                 match stage holds one offer.
-E8    none      Entry E of ray R is in batch D, which is    None needed. Closing touches neither the    ``keys256_stress``, where
+E8    none      Entry E of ray R is in batch D, which is    None needed. Closing touches neither the    extra run ``keys256_stress``, where
                 displaced in cycle c while the closed       cancel bits nor the records, and each       ``ISSUE_DROPPED`` counts 134 to 148
                 queue is empty. The cursor addresses E in   offer gets one notification.                dropped entries a block.
                 c+4, E is read in c+5, looked up in c+6
@@ -330,13 +330,13 @@ E8    none      Entry E of ray R is in batch D, which is    None needed. Closing
                 or later finds E gone, ``issued`` has left
                 in c+7, and the slice frees the pruned
                 slot at the result.
-E9    none      A new key displaces batch D in cycle c and  None needed. The conflict of E2 needs a     ``keys256_t64`` and
-                opens batch N. N is empty, so its record    batch with one full bank, which a new       ``keys256_t256``.
+E9    none      A new key displaces batch D in cycle c and  None needed. The conflict of E2 needs a     ``keys256``, phases at timeouts 64
+                opens batch N. N is empty, so its record    batch with one full bank, which a new       and 256.
                 can take the bank that the cursor is not    batch never has.
                 reading. No record is written to D after
                 c, and the cursor reads D from c+4.
 E10   none      ``dispatch_ready`` stays low for 2,000      None needed. A commit whose last offer was  ``backpressure`` and the first block
-                cycles while new keys arrive. The cursor    cancelled waits for the cursor, as the      of ``keys256_stress``.
+                cycles while new keys arrive. The cursor    cancelled waits for the cursor, as the      of the extra run ``keys256_stress``.
                 stops, timeouts close the open batches,     Bytownite-AHQ interface, section 7.2,
                 and once no batch is free a new key waits   states.
                 with the offers behind it. The landing
@@ -345,9 +345,9 @@ E10   none      ``dispatch_ready`` stays low for 2,000      None needed. A commi
                 every cycle, and results go to the slices.
                 Nothing waits that section 4 says never
                 waits.
-E11   none      A core reset arrives with 24 batches open,  None needed. Sections 6.1 and 8.3 of the    ``keys256_reset``, two core resets
-                eight closed and entries in the issue       Bytownite-AHQ interface give this state.    at a timeout of 256, one with
-                stages. Afterwards no batch is open or                                                  ``dispatch_ready`` low.
+E11   none      A core reset arrives with 24 batches open,  None needed. Sections 6.1 and 8.3 of the    extra run ``keys256_reset``, two
+                eight closed and entries in the issue       Bytownite-AHQ interface give this state.    core resets at a timeout of 256, one
+                stages. Afterwards no batch is open or                                                  with ``dispatch_ready`` low.
                 closed, all 32 are free, the opening order
                 is empty and the cancel bits are clear.
                 The slices are reset at the same edge, so
@@ -361,8 +361,8 @@ E12   none      At a timeout of 256, batch 0 opens in       None needed. Section
                 Two batches opened in consecutive cycles
                 are ordered by those cycles, because at
                 most one opens per cycle.
-E13   none      With a new key in every cycle, a batch      None needed for random keys. The stated     ``keys256_t16``, ``keys256_t64`` and
-                that closes in c is free from c+5, so four  968 and 969 lie below this bound, which is  ``keys256_t256``.
+E13   none      With a new key in every cycle, a batch      None needed for random keys. The rates of   ``keys256``, all three phases.
+                that closes in c is free from c+5, so four  section 4.4 lie below this bound, which is
                 batches are closed and four of the reserve  consistent with a workload that does not
                 stay free, as section 4.2 derives. A cycle  offer in every cycle. Phased keys are E3.
                 model with an offer in every cycle and

@@ -553,21 +553,20 @@ and ECO 1 leaves them unchanged.
 
 With few keys the batch former sustains about 990 dispatches per 1,000
 cycles. With many keys the rate depends on the timeout, and the table below
-gives it in dispatches per 1,000 cycles. The release 1.2 figures come from
-the testbench runs ``dispatch_rate_keys256_t16``,
-``dispatch_rate_keys256_t64`` and ``dispatch_rate_keys256_t256``, which ECO
-1 adds. Each runs the sustained workload with hit-group keys drawn from 256
-values and ``CONFIG.TIMEOUT`` at 16, 64 or 256 cycles. The release 1.1
-figure at 16 cycles is that of ``make bench-keys256``, and those at 64 and
-256 cycles come from the same scenario with its timeout changed, outside the
-committed runs.
+gives it in dispatches per 1,000 cycles. The figures come from the
+testbench run ``keys256``, which ECO 1 adds. It runs the sustained workload
+with hit-group keys drawn from 256 values three times, with
+``CONFIG.TIMEOUT`` at 16, 64 and 256 cycles, and reports each rate as
+``dispatch_rate_keys256_t16``, ``dispatch_rate_keys256_t64`` and
+``dispatch_rate_keys256_t256``. The release 1.1 figures are those of the
+same run on release 1.1's RTL.
 
 =======================  =================  =================
 ``CONFIG.TIMEOUT``       Release 1.1        Release 1.2
 =======================  =================  =================
 16                       987                987
-64                       515                968
-256                      180                969
+64                       519                969
+256                      179                967
 =======================  =================  =================
 
 At a timeout of 16 cycles at most 16 batches are open, because at most one

@@ -24,11 +24,14 @@ database. The RTL change and every testbench change are patches in
 Patch                      Contents
 =========================  ==================================================
 ``10_batch_table.patch``   the closing rule in ``ahq_batch_table.sv``
-``20_bench.patch``         the many-keys runs at timeouts 16, 64 and 256 with
-                           the goal of 950 dispatches per 1,000 cycles, a
-                           many-keys stress run, a many-keys run with core
-                           resets, and a run of reopened rays behind a
-                           second finish
+``20_bench.patch``         the run ``keys256`` with phases at timeouts 16, 64
+                           and 256 and the goal of 950 dispatches per 1,000
+                           cycles in each, and the extra runs
+                           ``keys256_stress`` (many keys, cancels and
+                           ``dispatch_ready`` low), ``keys256_reset`` (core
+                           resets in many-keys traffic) and
+                           ``reopen_finish`` (reopened rays behind a second
+                           finish)
 ``30_commit_bound.patch``  every commit held to the latency bound of the
                            Bytownite-AHQ interface, section 7.2, in place of
                            the testbench's own limit of 500 cycles
@@ -37,7 +40,7 @@ Patch                      Contents
 1 Failing case (X1 and X2)
 ==========================
 
-The bench of ``20_bench.patch`` was run on release 1.1's RTL (the patch
+The first version of ``20_bench.patch``, with a run for each timeout, was run on release 1.1's RTL (the patch
 alone, X1) and on the ECO's RTL (both patches, X2), each in a fresh clone of the
 project, with ``make -f tb/bench.mk bench`` in Verilator. The three
 many-keys runs repeat the scenario of ``make bench-keys256`` (keys drawn
@@ -144,3 +147,51 @@ A delay of two cycles added on the commit path of a scratch copy of
 ``ahq_commit_merge.sv`` made 13 of the 17 runs fail with bound errors, on an
 earlier version of the check that differed only in the finish bound's row
 term.
+
+3 Twelve runs (X5 and X6)
+=========================
+
+Sign-off allows a bench of twelve runs at most, under 40 s together, and a
+first sign-off of the patched sources failed its design check with the 17
+runs of sections 1 and 2 (``bench/runs: 17 runs (at most 12)``). The three
+many-keys runs became the three phases of one run, ``keys256``, which
+restarts the bench's random stream and row rotation before each phase, and
+the stress, reset and reopen runs became an extra bench, which sign-off runs
+for coverage and mutants but not at a release (``make -f tb/bench.mk
+bench-extra``). The rates moved by up to two per 1,000 from the separate
+runs, because the shader latencies are drawn in another order: 987, 969 and
+967 on the ECO's RTL and 987, 519 and 179 on release 1.1's, where the
+separate runs had given 987, 968, 969 and 987, 515, 180.
+
+X5 ran the twelve runs with the three patches, the register count of the
+open batches included, in a fresh clone: every run passed in 26 s, and the
+three extra runs passed. With the patches of the bench alone, ``keys256``
+failed on its two rate goals and every other run passed. A sign-off trial of
+the twelve runs gave ``PASS design 14 of 14`` (``12 runs (at most 12)``) and
+``PASS bench 16 of 16``, and ``--only coverage`` with the extra bench gave
+100% of lines and branches.
+
+X6 is ``signoff run signoff/ahq.toml --only lock,design,bench,mutants,
+coverage`` on a patched copy with the 17 runs and the batch table before
+its register count (the design check failed there, as above). Its mutant
+draws give the top's bars on the patched RTL:
+
+.. code-block:: text
+
+   PASS  coverage     5 of 5 items passed, 108 s
+   PASS  mutants      2 of 2 items passed, 735 s
+   all: 93.333 % (at least 85), 28 of 30 caught
+   control: 95 % (at least 70), 19 of 20 caught
+
+The survivors are 2 and 12 of the draw (``ahq_offer_sched`` and
+``ahq_commit_merge``, as in release 1.1) and 94 of the control draw
+(``ahq_batch_table``, ``write_only0``, as in release 1.1). The extra run
+``reopen_finish`` reaches the state of survivor 2 on every slice (a monitor
+in a scratch copy saw it 12 times), but the mutant then only delays the
+ray's next life by three cycles, which no rule of the specification bounds,
+so it survives. The mutant and coverage draws have not been run again on the
+final patches.
+
+A check in a scratch copy of the batch table compared the register count
+with the number of open bits in every cycle after a reset, and no run of the
+17 of sections 1 and 2 found a difference.

@@ -2,10 +2,11 @@
 # 30_commit_bound.patch   ECO 1: testbench holds commits to the latency bound
 # ==============================================================================
 
-diff -u a/model/gen_cases.py b/model/gen_cases.py
+diff --git a/model/gen_cases.py b/model/gen_cases.py
+index f2224f4..a363b17 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -996,13 +996,11 @@
+@@ -994,13 +994,11 @@ def gen_terminate(path, seed):
  
      sc.comment("a due commit of a high ray while sixteen lower rays of its slice commit and reopen")
      # Rule 8 lets a commit leave once it is due, so no other due commit may hold it
@@ -20,10 +21,11 @@ diff -u a/model/gen_cases.py b/model/gen_cases.py
      sc.check_counters()
      sc.write(path)
  
-diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
+diff --git a/tb/ahq_bench.sv b/tb/ahq_bench.sv
+index 52998e7..6a475b6 100644
 --- a/tb/ahq_bench.sv
 +++ b/tb/ahq_bench.sv
-@@ -89,6 +89,25 @@
+@@ -89,6 +89,25 @@ module ahq_bench (
    localparam int RULE10_DEADLINE = 8;
    localparam int RULE10_QUIET    = 12;
  
@@ -49,7 +51,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
    typedef struct {
      int      ray;
      int      slot;
-@@ -150,7 +169,6 @@
+@@ -150,7 +169,6 @@ module ahq_bench (
    int      result_wait_max;
    int      count_stalled_finish;
    int      watchdog_cycles;
@@ -57,7 +59,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
    int      verbose;
    int      trace_ray;
  
-@@ -176,7 +194,14 @@
+@@ -176,7 +194,14 @@ module ahq_bench (
    int           life_cand_first [MAX_LIVES];
    int           life_cands      [MAX_LIVES];
    longint       life_next_time  [MAX_LIVES];
@@ -73,7 +75,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
  
    int           op_kind   [MAX_OPS];
    logic [31:0]  op_tmax   [MAX_OPS];
-@@ -186,6 +211,7 @@
+@@ -186,6 +211,7 @@ module ahq_bench (
    logic [127:0] cand_data       [MAX_CANDS];
    bit           cand_taken      [MAX_CANDS];
    bit           cand_dispatched [MAX_CANDS];
@@ -81,7 +83,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
    longint       cand_taken_at   [MAX_CANDS];
  
    int           ray_life       [RAYS];
-@@ -269,9 +295,24 @@
+@@ -269,9 +295,24 @@ module ahq_bench (
    int      early_opens_stalled;
    int      early_swapped;
    int      early_opens_next;
@@ -107,7 +109,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
    bit      prev_dispatch_hold;
    logic [140:0] prev_dispatch_data;
    bit      prev_commit_hold [2];
-@@ -417,6 +458,20 @@
+@@ -422,6 +463,20 @@ module ahq_bench (
      // output stability
      check_stable(dispatch_taken, commit_taken);
  
@@ -128,7 +130,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
      // commits, dispatches, results, rows
      for (k = 0; k < 2; k++) begin
        if (commit_taken[k]) take_commit(k == 0 ? commit0_data : commit1_data);
-@@ -424,6 +479,8 @@
+@@ -429,6 +484,8 @@ module ahq_bench (
      if (dispatch_taken) take_dispatch(dispatch_data);
      for (k = 0; k < 2; k++) begin
        if (result_taken[k]) begin
@@ -137,7 +139,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
          take_result(k, result_taken[0] && result_taken[1]);
          any_result = 1'b1;
        end
-@@ -471,6 +528,7 @@
+@@ -476,6 +533,7 @@ module ahq_bench (
      drive_results();
      drive_readies();
  
@@ -145,7 +147,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
      cycle++;
    end
  
-@@ -520,6 +578,13 @@
+@@ -525,6 +583,13 @@ module ahq_bench (
      prev_dispatch_hold = 1'b0;
      prev_commit_hold[0] = 1'b0;
      prev_commit_hold[1] = 1'b0;
@@ -159,7 +161,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
    endtask
  
    function automatic void clear_seen();
-@@ -565,6 +630,17 @@
+@@ -570,6 +635,17 @@ module ahq_bench (
      return {96'b0, INFINITY};
    endfunction
  
@@ -177,7 +179,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
    function automatic void take_commit(logic [137:0] data);
      int ray;
      int life;
-@@ -573,19 +649,9 @@
+@@ -578,19 +654,9 @@ module ahq_bench (
      logic [127:0] expected;
      ray = int'(data[137:128]);
      record = data[127:0];
@@ -200,7 +202,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
      seen_commits++;
      if (ray == trace_ray) $display("trace [%0d] commit ray %0d distance %h", cycle, ray, record[31:0]);
      if (life < 0) begin
-@@ -597,12 +663,6 @@
+@@ -602,12 +668,6 @@ module ahq_bench (
        return;
      end
      life_committed[life] = 1'b1;
@@ -213,10 +215,11 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
      if (life_expect[life] == EXPECT_NONE) begin
        fail($sformatf("commit of ray %0d (life %0d), whose open was dropped", ray, life));
      end else begin
-@@ -638,6 +698,225 @@
+@@ -642,6 +702,225 @@ module ahq_bench (
+     if (ray_life[life_ray[life]] == life) ray_life[life_ray[life]] = -1;
    endfunction
  
-   // --------------------------------------------------------------------------
++  // --------------------------------------------------------------------------
 +  // Commit latency bound
 +  // --------------------------------------------------------------------------
 +  // Port events are kept as running sums over the last HISTORY cycles, so the
@@ -435,11 +438,10 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
 +                     ray, life, slice, port, latency, by_finish ? "finish" : "result", due, bound, terms));
 +  endfunction
 +
-+  // --------------------------------------------------------------------------
+   // --------------------------------------------------------------------------
    // Dispatch and the shader model
    // --------------------------------------------------------------------------
-   function automatic void take_dispatch(logic [140:0] data);
-@@ -690,6 +969,12 @@
+@@ -695,6 +974,12 @@ module ahq_bench (
  
      cand_dispatched[cand] = 1'b1;
      life_dispatches[life]++;
@@ -452,7 +454,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
      if (life_waiting[life] > 0) begin
        life_waiting[life]--;
        if (life_waiting[life] == 0) lives_waiting--;
-@@ -765,7 +1050,15 @@
+@@ -770,7 +1055,15 @@ module ahq_bench (
        return;
      end
      slot_out[item.ray*8+item.slot] = 1'b0;
@@ -469,7 +471,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
      if (item.kind == 1 || item.kind == 2) begin
        cand = item.cand;
        prune.life = item.life;
-@@ -795,6 +1088,9 @@
+@@ -800,6 +1093,9 @@ module ahq_bench (
        life = row_cand_life[k];
        cand_taken[op_cand[op]] = 1'b1;
        cand_taken_at[op_cand[op]] = cycle;
@@ -479,7 +481,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
        if (life_ray[life] == trace_ray)
          $display("trace [%0d] ingress%0d ray %0d candidate %0d distance %h kind %0d", cycle, k, life_ray[life],
                   int'(cand_data[op_cand[op]][63:50]), cand_data[op_cand[op]][31:0], cand_data[op_cand[op]][49:48]);
-@@ -807,6 +1103,9 @@
+@@ -812,6 +1108,9 @@ module ahq_bench (
        op = row_ray_op_index;
        life = row_ray_life;
        if (!present(life_ray[life])) seen_absent_ops++;
@@ -489,7 +491,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
        if (life_ray[life] == trace_ray)
          $display("trace [%0d] ray port %s ray %0d", cycle, op_kind[op] == OP_OPEN ? "open" : "finish", life_ray[life]);
        if (op_kind[op] == OP_OPEN && !life_opened[life] && legal_tmax(op_tmax[op])) begin
-@@ -817,25 +1116,16 @@
+@@ -822,25 +1121,16 @@ module ahq_bench (
            if (commits_held) early_opens_stalled++;
          end
        end
@@ -519,7 +521,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
    function automatic void note_op_taken(int life);
      int slice;
      slice = slice_of(life_ray[life]);
-@@ -843,7 +1133,6 @@
+@@ -848,7 +1138,6 @@ module ahq_bench (
      last_ingress[slice] = cycle;
      last_ingress_any = cycle;
      life_taken[life]++;
@@ -527,7 +529,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
      if (life_taken[life] == life_ops[life] && life_state[life] != LIFE_LOST) begin
        if (life_committed[life] || life_expect[life] == EXPECT_NONE) finish_life(life);
        else if (early_open != 0) open_early(life);
-@@ -1650,6 +1939,7 @@
+@@ -1655,6 +1944,7 @@ module ahq_bench (
      cand_data[PROBE_CAND] = {32'h5EED_0001, 32'(PROBE_LIFE), 14'd0, 2'd0, 16'h7777, 32'h3F80_0000};
      cand_taken[PROBE_CAND] = 1'b0;
      cand_dispatched[PROBE_CAND] = 1'b0;
@@ -535,7 +537,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
      probe_dispatch_at = -1;
      run_block(PROBE_LIFE, PROBE_LIFE);
      latency = int'(probe_dispatch_at - cand_taken_at[PROBE_CAND]);
-@@ -1671,7 +1961,14 @@
+@@ -1676,7 +1966,14 @@ module ahq_bench (
      life_waiting[life] = 0;
      life_next_time[life] = 0;
      life_terminates[life] = 1'b0;
@@ -551,7 +553,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
    endfunction
  
    // --------------------------------------------------------------------------
-@@ -1734,6 +2031,7 @@
+@@ -1739,6 +2036,7 @@ module ahq_bench (
          cand_data[cand_total] = value;
          cand_taken[cand_total] = 1'b0;
          cand_dispatched[cand_total] = 1'b0;
@@ -559,7 +561,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
          if (value[49:48] == 2'd2) life_terminates[id] = 1'b1;
          cand_total++;
          life_cands[id]++;
-@@ -1774,7 +2072,6 @@
+@@ -1779,7 +2077,6 @@ module ahq_bench (
        "result_wait_max":      result_wait_max = value;
        "count_stalled_finish": count_stalled_finish = value;
        "watchdog":             watchdog_cycles = value;
@@ -567,7 +569,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
        default: fail({"unknown knob ", name});
      endcase
    endtask
-@@ -1847,7 +2144,6 @@
+@@ -1851,7 +2148,6 @@ module ahq_bench (
      result_wait_max = 0;
      count_stalled_finish = 0;
      watchdog_cycles = 20000;
@@ -575,7 +577,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
      verbose = 0;
      trace_ray = -1;
      void'($value$plusargs("verbose=%d", verbose));
-@@ -1885,8 +2181,24 @@
+@@ -1889,8 +2185,24 @@ module ahq_bench (
      early_opens_stalled = 0;
      early_swapped = 0;
      early_opens_next = 0;
@@ -601,7 +603,7 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
      prev_dispatch_hold = 1'b0;
      prev_commit_hold[0] = 1'b0;
      prev_commit_hold[1] = 1'b0;
-@@ -2080,8 +2392,11 @@
+@@ -2089,8 +2401,11 @@ module ahq_bench (
               rule10_checked, rule10_latest);
      $display("stalled rows with a last candidate and its finish: %0d, results while dispatch_ready low: %0d, stale results: %0d",
               stalled_finish_rows, results_while_low, stale_results);
@@ -615,10 +617,11 @@ diff -u a/tb/ahq_bench.sv b/tb/ahq_bench.sv
      if (early_opens > 0)
        $display("opens ahead of the commit of the life before: %0d, %0d in the cycle after its finish, %0d with commits held, %0d commits in the other order",
                 early_opens, early_opens_next, early_opens_stalled, early_swapped);
-diff -u a/tests/cases/terminate.txt b/tests/cases/terminate.txt
+diff --git a/tests/cases/terminate.txt b/tests/cases/terminate.txt
+index 1555720..8f2d6a3 100644
 --- a/tests/cases/terminate.txt
 +++ b/tests/cases/terminate.txt
-@@ -16598,7 +16598,6 @@
+@@ -16598,7 +16598,6 @@ expect_early_opens 810 786 12
  # a due commit of a high ray while sixteen lower rays of its slice commit and reopen
  set active 1024
  set per_life 1
@@ -626,7 +629,7 @@ diff -u a/tests/cases/terminate.txt b/tests/cases/terminate.txt
  life 3210 100 0 0 0 2
  W 40
  O 7f800000
-@@ -17565,7 +17564,6 @@
+@@ -17565,7 +17564,6 @@ life 3530 15 0 0 0 2
  O 7f800000
  F
  run
