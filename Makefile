@@ -215,6 +215,7 @@ $(PYTHON_ENV)/installed.txt: $(PYTHON_ENV)/packages.stamp
 # Other levels and models
 # ------------------------------------------------------------------------------
 -include flow/top/top.mk
+-include flow/eco/eco1.mk
 -include tb/bench.mk
 -include tb/scan/scan.mk
 -include scripts/checks.mk

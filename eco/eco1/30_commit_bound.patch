@@ -22,7 +22,7 @@ index f2224f4..a363b17 100644
      sc.write(path)
  
 diff --git a/tb/ahq_bench.sv b/tb/ahq_bench.sv
-index 52998e7..6a475b6 100644
+index bfafda5..831da65 100644
 --- a/tb/ahq_bench.sv
 +++ b/tb/ahq_bench.sv
 @@ -89,6 +89,25 @@ module ahq_bench (
@@ -51,7 +51,7 @@ index 52998e7..6a475b6 100644
    typedef struct {
      int      ray;
      int      slot;
-@@ -150,7 +169,6 @@ module ahq_bench (
+@@ -151,7 +170,6 @@ module ahq_bench (
    int      result_wait_max;
    int      count_stalled_finish;
    int      watchdog_cycles;
@@ -59,7 +59,7 @@ index 52998e7..6a475b6 100644
    int      verbose;
    int      trace_ray;
  
-@@ -176,7 +194,14 @@ module ahq_bench (
+@@ -177,7 +195,14 @@ module ahq_bench (
    int           life_cand_first [MAX_LIVES];
    int           life_cands      [MAX_LIVES];
    longint       life_next_time  [MAX_LIVES];
@@ -75,7 +75,7 @@ index 52998e7..6a475b6 100644
  
    int           op_kind   [MAX_OPS];
    logic [31:0]  op_tmax   [MAX_OPS];
-@@ -186,6 +211,7 @@ module ahq_bench (
+@@ -187,6 +212,7 @@ module ahq_bench (
    logic [127:0] cand_data       [MAX_CANDS];
    bit           cand_taken      [MAX_CANDS];
    bit           cand_dispatched [MAX_CANDS];
@@ -83,7 +83,7 @@ index 52998e7..6a475b6 100644
    longint       cand_taken_at   [MAX_CANDS];
  
    int           ray_life       [RAYS];
-@@ -269,9 +295,24 @@ module ahq_bench (
+@@ -270,9 +296,24 @@ module ahq_bench (
    int      early_opens_stalled;
    int      early_swapped;
    int      early_opens_next;
@@ -109,7 +109,7 @@ index 52998e7..6a475b6 100644
    bit      prev_dispatch_hold;
    logic [140:0] prev_dispatch_data;
    bit      prev_commit_hold [2];
-@@ -422,6 +463,20 @@ module ahq_bench (
+@@ -423,6 +464,20 @@ module ahq_bench (
      // output stability
      check_stable(dispatch_taken, commit_taken);
  
@@ -130,7 +130,7 @@ index 52998e7..6a475b6 100644
      // commits, dispatches, results, rows
      for (k = 0; k < 2; k++) begin
        if (commit_taken[k]) take_commit(k == 0 ? commit0_data : commit1_data);
-@@ -429,6 +484,8 @@ module ahq_bench (
+@@ -430,6 +485,8 @@ module ahq_bench (
      if (dispatch_taken) take_dispatch(dispatch_data);
      for (k = 0; k < 2; k++) begin
        if (result_taken[k]) begin
@@ -139,7 +139,7 @@ index 52998e7..6a475b6 100644
          take_result(k, result_taken[0] && result_taken[1]);
          any_result = 1'b1;
        end
-@@ -476,6 +533,7 @@ module ahq_bench (
+@@ -477,6 +534,7 @@ module ahq_bench (
      drive_results();
      drive_readies();
  
@@ -147,7 +147,7 @@ index 52998e7..6a475b6 100644
      cycle++;
    end
  
-@@ -525,6 +583,13 @@ module ahq_bench (
+@@ -526,6 +584,13 @@ module ahq_bench (
      prev_dispatch_hold = 1'b0;
      prev_commit_hold[0] = 1'b0;
      prev_commit_hold[1] = 1'b0;
@@ -161,7 +161,7 @@ index 52998e7..6a475b6 100644
    endtask
  
    function automatic void clear_seen();
-@@ -570,6 +635,17 @@ module ahq_bench (
+@@ -571,6 +636,17 @@ module ahq_bench (
      return {96'b0, INFINITY};
    endfunction
  
@@ -179,7 +179,7 @@ index 52998e7..6a475b6 100644
    function automatic void take_commit(logic [137:0] data);
      int ray;
      int life;
-@@ -578,19 +654,9 @@ module ahq_bench (
+@@ -579,19 +655,9 @@ module ahq_bench (
      logic [127:0] expected;
      ray = int'(data[137:128]);
      record = data[127:0];
@@ -202,7 +202,7 @@ index 52998e7..6a475b6 100644
      seen_commits++;
      if (ray == trace_ray) $display("trace [%0d] commit ray %0d distance %h", cycle, ray, record[31:0]);
      if (life < 0) begin
-@@ -602,12 +668,6 @@ module ahq_bench (
+@@ -603,12 +669,6 @@ module ahq_bench (
        return;
      end
      life_committed[life] = 1'b1;
@@ -215,7 +215,7 @@ index 52998e7..6a475b6 100644
      if (life_expect[life] == EXPECT_NONE) begin
        fail($sformatf("commit of ray %0d (life %0d), whose open was dropped", ray, life));
      end else begin
-@@ -642,6 +702,225 @@ module ahq_bench (
+@@ -643,6 +703,225 @@ module ahq_bench (
      if (ray_life[life_ray[life]] == life) ray_life[life_ray[life]] = -1;
    endfunction
  
@@ -441,7 +441,7 @@ index 52998e7..6a475b6 100644
    // --------------------------------------------------------------------------
    // Dispatch and the shader model
    // --------------------------------------------------------------------------
-@@ -695,6 +974,12 @@ module ahq_bench (
+@@ -696,6 +975,12 @@ module ahq_bench (
  
      cand_dispatched[cand] = 1'b1;
      life_dispatches[life]++;
@@ -454,7 +454,7 @@ index 52998e7..6a475b6 100644
      if (life_waiting[life] > 0) begin
        life_waiting[life]--;
        if (life_waiting[life] == 0) lives_waiting--;
-@@ -770,7 +1055,15 @@ module ahq_bench (
+@@ -771,7 +1056,15 @@ module ahq_bench (
        return;
      end
      slot_out[item.ray*8+item.slot] = 1'b0;
@@ -471,7 +471,7 @@ index 52998e7..6a475b6 100644
      if (item.kind == 1 || item.kind == 2) begin
        cand = item.cand;
        prune.life = item.life;
-@@ -800,6 +1093,9 @@ module ahq_bench (
+@@ -801,6 +1094,9 @@ module ahq_bench (
        life = row_cand_life[k];
        cand_taken[op_cand[op]] = 1'b1;
        cand_taken_at[op_cand[op]] = cycle;
@@ -481,7 +481,7 @@ index 52998e7..6a475b6 100644
        if (life_ray[life] == trace_ray)
          $display("trace [%0d] ingress%0d ray %0d candidate %0d distance %h kind %0d", cycle, k, life_ray[life],
                   int'(cand_data[op_cand[op]][63:50]), cand_data[op_cand[op]][31:0], cand_data[op_cand[op]][49:48]);
-@@ -812,6 +1108,9 @@ module ahq_bench (
+@@ -813,6 +1109,9 @@ module ahq_bench (
        op = row_ray_op_index;
        life = row_ray_life;
        if (!present(life_ray[life])) seen_absent_ops++;
@@ -491,7 +491,7 @@ index 52998e7..6a475b6 100644
        if (life_ray[life] == trace_ray)
          $display("trace [%0d] ray port %s ray %0d", cycle, op_kind[op] == OP_OPEN ? "open" : "finish", life_ray[life]);
        if (op_kind[op] == OP_OPEN && !life_opened[life] && legal_tmax(op_tmax[op])) begin
-@@ -822,25 +1121,16 @@ module ahq_bench (
+@@ -823,25 +1122,16 @@ module ahq_bench (
            if (commits_held) early_opens_stalled++;
          end
        end
@@ -521,7 +521,7 @@ index 52998e7..6a475b6 100644
    function automatic void note_op_taken(int life);
      int slice;
      slice = slice_of(life_ray[life]);
-@@ -848,7 +1138,6 @@ module ahq_bench (
+@@ -849,7 +1139,6 @@ module ahq_bench (
      last_ingress[slice] = cycle;
      last_ingress_any = cycle;
      life_taken[life]++;
@@ -529,7 +529,7 @@ index 52998e7..6a475b6 100644
      if (life_taken[life] == life_ops[life] && life_state[life] != LIFE_LOST) begin
        if (life_committed[life] || life_expect[life] == EXPECT_NONE) finish_life(life);
        else if (early_open != 0) open_early(life);
-@@ -1655,6 +1944,7 @@ module ahq_bench (
+@@ -1656,6 +1945,7 @@ module ahq_bench (
      cand_data[PROBE_CAND] = {32'h5EED_0001, 32'(PROBE_LIFE), 14'd0, 2'd0, 16'h7777, 32'h3F80_0000};
      cand_taken[PROBE_CAND] = 1'b0;
      cand_dispatched[PROBE_CAND] = 1'b0;
@@ -537,7 +537,7 @@ index 52998e7..6a475b6 100644
      probe_dispatch_at = -1;
      run_block(PROBE_LIFE, PROBE_LIFE);
      latency = int'(probe_dispatch_at - cand_taken_at[PROBE_CAND]);
-@@ -1676,7 +1966,14 @@ module ahq_bench (
+@@ -1677,7 +1967,14 @@ module ahq_bench (
      life_waiting[life] = 0;
      life_next_time[life] = 0;
      life_terminates[life] = 1'b0;
@@ -553,7 +553,7 @@ index 52998e7..6a475b6 100644
    endfunction
  
    // --------------------------------------------------------------------------
-@@ -1739,6 +2036,7 @@ module ahq_bench (
+@@ -1740,6 +2037,7 @@ module ahq_bench (
          cand_data[cand_total] = value;
          cand_taken[cand_total] = 1'b0;
          cand_dispatched[cand_total] = 1'b0;
@@ -561,7 +561,7 @@ index 52998e7..6a475b6 100644
          if (value[49:48] == 2'd2) life_terminates[id] = 1'b1;
          cand_total++;
          life_cands[id]++;
-@@ -1779,7 +2077,6 @@ module ahq_bench (
+@@ -1780,7 +2078,6 @@ module ahq_bench (
        "result_wait_max":      result_wait_max = value;
        "count_stalled_finish": count_stalled_finish = value;
        "watchdog":             watchdog_cycles = value;
@@ -569,7 +569,7 @@ index 52998e7..6a475b6 100644
        default: fail({"unknown knob ", name});
      endcase
    endtask
-@@ -1851,7 +2148,6 @@ module ahq_bench (
+@@ -1852,7 +2149,6 @@ module ahq_bench (
      result_wait_max = 0;
      count_stalled_finish = 0;
      watchdog_cycles = 20000;
@@ -577,7 +577,7 @@ index 52998e7..6a475b6 100644
      verbose = 0;
      trace_ray = -1;
      void'($value$plusargs("verbose=%d", verbose));
-@@ -1889,8 +2185,24 @@ module ahq_bench (
+@@ -1890,8 +2186,24 @@ module ahq_bench (
      early_opens_stalled = 0;
      early_swapped = 0;
      early_opens_next = 0;
@@ -603,7 +603,7 @@ index 52998e7..6a475b6 100644
      prev_dispatch_hold = 1'b0;
      prev_commit_hold[0] = 1'b0;
      prev_commit_hold[1] = 1'b0;
-@@ -2089,8 +2401,11 @@ module ahq_bench (
+@@ -2092,8 +2404,11 @@ module ahq_bench (
               rule10_checked, rule10_latest);
      $display("stalled rows with a last candidate and its finish: %0d, results while dispatch_ready low: %0d, stale results: %0d",
               stalled_finish_rows, results_while_low, stale_results);
