@@ -195,3 +195,168 @@ final patches.
 A check in a scratch copy of the batch table compared the register count
 with the number of open bits in every cycle after a reset, and no run of the
 17 of sections 1 and 2 found a difference.
+
+4 Layout trials (L1 to L9)
+==========================
+
+Runs L1 to L9 took the first version of the patch (before its queue push
+rewrite and its register count) through the release's synthesis, compared
+it with the release's synthesized netlist (``scripts/eco_compare.py``) and
+applied the edit list to a copy of the release's final database
+(``flow/eco/eco1.tcl``), on the rebuild of release 1.1 that the run record
+of the SRAM power describes. Slack figures are the flow's own: setup worst at
+SS, hold worst at FF, the slice as its Liberty view.
+
+4.1 Edit list
+-------------
+
+A purely structural compare of the two netlists called 5,552 of the 33,207
+sinks changed, most of them in logic that the patch does not touch, because
+synthesis decomposes unchanged logic differently (``INV`` of ``OR2`` against
+``NOR2``, for example). The compare now holds each net's function as a
+decision diagram while that stays small, and proves the remaining nets of
+equal simulation with a SAT solver. The run printed the lines below, and the
+edit list was the same on a second run.
+
+.. code-block:: text
+
+   compare: sinks: 33207, changed 84 on 84 instances
+   compare: flops added: 0, removed: 0
+   compare: old gates to remove: 382, of them not in the layout: 7
+   compare: old gates kept for the new cones: 594
+   compare: new gates: 1524
+   compare: proofs: 2199 equal, 1378 different, 14 open (taken as different)
+
+The 84 sinks are the D pins of ``batch_open`` and ``batch_closed`` (32 each),
+``push_first`` and ``push_first_index`` (6), and 14 registers whose proofs
+stayed open at 20,000 conflicts and are therefore rebuilt although the RTL
+leaves them unchanged (``held_index``, ``held_bank0``, ``held_bank1`` and
+``u_issue.last_cancelled``). ``batch_expired``, ``push_second`` and
+``timeout_close`` were proved unchanged: both rules close no batch by age
+in a cycle with a timeout.
+
+4.2 Layout
+----------
+
+The ECO adds about four times the logic it removes, into the spine head,
+which the release left almost full. Its first form hung the new cones on the
+old nets directly and started at -642.0 ps, where one ``batch_open`` output
+drove 27 loads at a slew of 495 ps. Each old net with new loads now drives
+them through a buffer placed at its driver, and the repairs leave those old
+nets alone.
+
+.. code-block:: text
+
+   27   39.5  495.3  265.8  910.0 ^ u_batch_former.u_table.batch_open[10]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+   15   22.9  331.6  315.6 1225.5 v _48105_/Y (INVx1_ASAP7_75t_R)
+
+Packing the new cells next to their connections gave the best global-route
+slack (L4, L6), but the detailed route of L6 stalled at 19,330 violations
+around (80 to 100, 660 to 680) um and the extraction refused the shorts
+(RCX-0577). Spreading the new cells over bins of 5 um, at most half of each
+bin's filler area, and drawing every signal wire of their region anew from
+its guide routed clean in L7, at a setup cost of about 55 ps against L6.
+
+The table below gives the runs, in ps. Before is the setup slack at global
+route right after the edits, GR the slack at global route after the repairs,
+and extracted the setup and hold slack of the routed layout.
+
+=====  ==============================================  ========  ========  =======  ==========  ============
+Run    Change                                          Before    GR setup  GR hold  DRC         Extracted
+=====  ==============================================  ========  ========  =======  ==========  ============
+L1     new loads on old nets, fillers out 4 x 2 um     -642.0    -377.6    4.3      -           -
+L2     buffer for old nets with 3 or more new loads    -523.6    -103.2    4.3      -           -
+L3     fillers out 10 x 5 um                           -427.3    -38.7     4.3      -           -
+L4     fillers out 20 x 10 um                          -455.2    -25.0     4.3      -           -
+L5     buffer for every old net, at the centroid       -490.7    -94.9     4.3      -           -
+L6     buffer for every old net, at its driver         -440.7    -29.6     4.3      19,330      refused
+L7     bins at half the filler area, region rerouted   -507.7    -84.1     4.3      0           -85.9 / 8.2
+L8     bins at the whole filler area                   -300.5    -119.5    4.3      0           -123.6 / 8.2
+L9     L7 with the repair's area price lowered         -507.7    -77.2     4.3      -           -
+=====  ==============================================  ========  ========  =======  ==========  ============
+
+Four other runs, with cell moves in the repair, with the repairs kept off
+other old nets, and with a resize pass of old cells within their footprint,
+gained nothing or lost slack and are left out. L7 left one slew over its limit, at the scan input of ``batch_open[4]``
+(328.9 ps against 320 ps). Its worst setup path runs from
+``older_than[448]`` to ``push_first_index[2]`` through five new wires of
+14 to 20 fF, which the spreading made long.
+
+4.3 Sign-off of L7
+------------------
+
+``signoff run signoff/ahq_eco1.toml --only size,placement,routing,frozen,slack``
+on L7's layout (``-D eco_build=`` its folder) printed the lines below. The
+sign-off's setup slack is 21 ps better than the flow's own. Its hold slack
+equals release 1.1's (7.3 ps). The frozen check does not count fillers, so
+the 3,460 fillers that the ECO had listed besides its 392 removed cells
+matched no change. The ECO now lists the removed cells alone, and with
+those 392 names the frozen check passed on the same layout (6 of 6 items).
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 83 s
+   PASS  placement    4 of 4 items passed, 95 s
+   FAIL  frozen       5 of 6 items passed, 360 s
+           fail listed: 3460 frozen.except names that match no change: FILLER_1701_2226, ...
+           note: placement: frozen.except allows 392 changes
+   FAIL  slack        35 of 36 items passed, 918 s
+           fail setup/func/SS: -0.065019 ns (at least 0), u_batch_former.u_table.older_than[448]$_DFFE_PP_/QN
+           to u_batch_former.u_table.push_first_index[2]$_DFF_P_/D; 87 of 32451 endpoints miss, by 1.071 ns in all
+   PASS  routing      6 of 6 items passed, 1516 s
+   SIGNOFF FAIL ahq_eco1 (not signed off): 3 passed; failed: frozen, slack; ...
+
+The project's flat timing (``make flat-timing`` on L7's netlist, written
+from its DEF, and its SPEF) gave the figures below. Flat hold at the fast
+corner held 7.0 ps, so the ends behind ``dispatch_ready`` that an earlier
+re-layout of the batch former missed by 5.2 ps meet it here.
+
+.. code-block:: text
+
+   FAIL  setup func slow              WNS -85.9 ps, TNS -3522.0 ps, 181 violating endpoints (limit: slack >= 0)
+   PASS  hold func fast               WNS 7.0 ps, TNS 0.0 ps, 0 violating endpoints (limit: slack >= 0)
+   PASS  hold shift fast              WNS 7.0 ps, TNS 0.0 ps, 0 violating endpoints (limit: slack >= 0)
+
+4.4 Not done
+------------
+
+No ECO layout met setup, so ``make eco1`` stops at global route, where the
+flow judges a layout far from met. It did so with L9's settings at -77.2 ps.
+L7 was routed with that stop lifted, by the script as it stood before the
+repair hook of L9 and with the unused fillers put back under their names. No sign-off run
+covered its equivalence, crossings, scan chains, drop or rule decks. The
+bench runs whose figures the ECO's goals name come with the bench patch and
+were not run.
+
+5 State of the ECO (X7 and X8)
+==============================
+
+X7 ran ``make src-eco1`` and ``signoff run signoff/ahq_eco1.toml --only
+lock,design,bench,coverage`` on the final patches, with the three extra runs
+as an extra bench and every run pointed at the copy's scenarios:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL ahq_eco1 (not signed off): 4 passed; not run: mutants, gatesim, ...
+   figures: ... bench_dispatch_rate_keys256_t16=987 bench_dispatch_rate_keys256_t64=969
+   bench_dispatch_rate_keys256_t256=967
+
+X8 ran ``make route-eco1`` on the final patches in a clone with release
+1.1's build. The comparison stopped after about nine minutes on the six
+registers of the open-batch count, which the first patch did not have:
+
+.. code-block:: text
+
+   eco_compare: u_batch_former.u_table.open_count[5]$_SDFF_PP0_ is a new register of
+   build/eco1/synth.v; it must become a scan flop stitched into a chain, which the
+   edit list cannot express
+
+The layout of ECO 1 therefore stays open. What is left is to add the new
+registers as scan flops in a chain of the top, clocked from the head's local
+tree, to close setup on the new logic's wires and on the old select path
+that the new loads slowed, and then the ECO's views, its whole sign-off
+configuration, the project's own checks on its layout (flat timing, the
+neighbour, clock, cell-share, drop, scan-shift and four-state checks), its
+equivalence run and further draws of the rule deck. ``signoff/pending``
+lists the CI step ``route-eco1`` with these figures.
+

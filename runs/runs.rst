@@ -40,7 +40,9 @@ rows are approximate, read from the run folders. K13 to K17 are trials on
 the placement of M3, on 2026-12-25, with the flow's own slack; K17's clock
 tree is in the flow since commit 45897d6, and K18 is the flat checks on K17.
 W rows are the power and drop figures of release 1.1's layout with each SRAM
-counted once (sram_power.rst), and X rows the runs of ECO 1 (eco1.rst). Hold in the K check rows
+counted once (sram_power.rst), X rows the testbench, sign-off and flow runs
+of ECO 1 and L rows its layout trials (eco1.rst, whose table lists L1 to L6,
+which stopped at global route). Hold in the K check rows
 is the worst of flat hold and the neighbour check. The other runs used the working tree between the commits
 named in their records. The record named in the last column gives each
 run's cause, fix and report lines.
@@ -155,6 +157,13 @@ X1   14:05  ahq         bench        --        --        --         --         -
 X2   14:05  ECO 1       bench        --        --        --         --         --   --          eco1.rst
 X3   14:25  ECO 1       bench        --        --        --         --         --   --          eco1.rst
 X4   14:39  ECO 1       bench        --        --        --         --         --   --          eco1.rst
+L7   15:38  ECO 1       route        -85.9     --        +8.2       --         0    --          eco1.rst
+L8   15:50  ECO 1       route        -123.6    --        +8.2       --         0    --          eco1.rst
+X6   15:51  ECO 1       mutants      --        --        --         --         --   --          eco1.rst
+L9   16:45  ECO 1       global rt.   -77.2     --        +4.3       --         --   --          eco1.rst
+X5   16:52  ECO 1       bench        --        --        --         --         --   --          eco1.rst
+X7   16:55  ECO 1       sign-off     --        --        --         --         --   --          eco1.rst
+X8   17:08  ECO 1       compare      --        --        --         --         --   --          eco1.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records
