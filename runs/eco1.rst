@@ -360,3 +360,18 @@ neighbour, clock, cell-share, drop, scan-shift and four-state checks), its
 equivalence run and further draws of the rule deck. ``signoff/pending``
 lists the CI step ``route-eco1`` with these figures.
 
+X9 is CI on a clean clone of commit 38ffbb5 (``.ci/run`` with an empty HOME,
+17:08 to 17:48, about 40 minutes): 14 steps passed, and ``route-eco1``
+failed as in X8 and is excused by its pending row. The final DEFs of both
+levels equal those of the rebuild of release 1.1 byte for byte. Its source
+checks of ECO 1 ran the mutant draws on the final patches:
+
+.. code-block:: text
+
+   PASS  sources-eco1 (823 s)
+   mutants all: 93.333 % (at least 85), 28 of 30 caught; 90.0% by the design's own bench alone
+   mutants control: 95 % (at least 70), 19 of 20 caught; 95.0% by the design's own bench alone
+   coverage lines 100 % (1324 of 1324), branches 100 % (463 of 463)
+
+The survivors are 2, 12 and 94, as in X6.
+

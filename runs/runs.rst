@@ -164,6 +164,7 @@ L9   16:45  ECO 1       global rt.   -77.2     --        +4.3       --         -
 X5   16:52  ECO 1       bench        --        --        --         --         --   --          eco1.rst
 X7   16:55  ECO 1       sign-off     --        --        --         --         --   --          eco1.rst
 X8   17:08  ECO 1       compare      --        --        --         --         --   --          eco1.rst
+X9   17:48  all         CI           --        --        --         --         --   --          eco1.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records

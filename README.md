@@ -50,7 +50,7 @@ With hit-group keys drawn from 256 values and a `CONFIG.TIMEOUT` of 64 or 256 cy
 | Many-keys dispatch, ECO goals (>= 950 per 1,000 cycles) | 987, 969 and 967 at timeouts 16, 64 and 256 | X5 |
 | Sustained workload (ingress 1,900, dispatch 950, result 1,900) | 1910, 987, 1995, unchanged | X5 |
 | Every release bench run on the patched RTL | all pass, with the commit latency bound of the interface document, section 7.2, checked in every run | X3, X5 |
-| Mutants and coverage on the patched RTL | 28 of 30 and 19 of 20 caught, 100% lines and branches (on the patch before its register count) | X6 |
+| Mutants and coverage on the patched RTL | 28 of 30 and 19 of 20 caught (90% and 95% by the main bench alone, the release's bar), 100% lines and branches | X9 |
 | Sign-off source checks of `signoff/ahq_eco1.toml` | lock, design, bench and coverage pass with the extra bench | X7 |
 | Design review of the change | 13 cases worked, 4 faults (design review, section 6); E1 not met, see below | -- |
 | ECO layout (`make eco1`) | open: no layout has met setup; the best routed trial missed it by 85.9 ps in the flow (65.0 ps at sign-off), hold met | L1 to L9 |
