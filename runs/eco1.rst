@@ -375,3 +375,38 @@ checks of ECO 1 ran the mutant draws on the final patches:
 
 The survivors are 2, 12 and 94, as in X6.
 
+6 Second round, not committed (L10 to L15)
+==========================================
+
+A second round of the layout script, in a working tree whose changes are
+not part of the project yet, took the final patches through. The
+comparison wrote the six registers of the open-batch count as new flops (99
+changed sinks, 491 old gates out, 1,548 new gates), and the script added
+them as scan flops of the batch table's own cell, clocked from the leaf nets
+of the nearest batch-table flops and stitched into chain 31. The project's
+scan-shift simulation passed on a netlist written from L11's global route
+with the rewritten chain report (``SCAN PASS ahq: 34 chains``) and failed,
+as it should, with the release's report (``chain 31 ... wrong 244``). The
+figures below are the flow's own, in ps.
+
+=====  ==================================================  ========  =======  ===========================
+Run    Change                                              GR setup  GR hold  Detailed route
+=====  ==================================================  ========  =======  ===========================
+L10    final patches, new flops added                      -68.7     4.3      --
+L11    old gates on failing paths swapped to SLVT in       -90.3     4.3      --
+       place, three rounds
+L12    L11, swaps repeated after the last global route     -60.0     4.3      --
+L13    L12, flops on failing paths swapped as well         -24.2     -0.3     stopped at 16,539
+                                                                              violations
+L14    L12, only flops with 15 ps of hold slack swapped    -34.5     2.1      stopped at 9,969 violations
+L15    L14 through ``make route-eco1``                     -29.0     2.3      stopped by hand at 51,045
+                                                                              violations
+=====  ==================================================  ========  =======  ===========================
+
+The worst paths now run from ``batch_open`` through an old adder chain of
+about 290 ps that the comparison reuses because it computes a function of
+the new logic. The routing violations gather at about (80 to 100, 640 to
+690) um, where L6 stalled as well. Next steps: build such nets fresh where
+the old logic is deeper than the new, and leave more room in that region.
+Nothing of this round was signed off or timed after routing.
+

@@ -53,7 +53,7 @@ With hit-group keys drawn from 256 values and a `CONFIG.TIMEOUT` of 64 or 256 cy
 | Mutants and coverage on the patched RTL | 28 of 30 and 19 of 20 caught (90% and 95% by the main bench alone, the release's bar), 100% lines and branches | X9 |
 | Sign-off source checks of `signoff/ahq_eco1.toml` | lock, design, bench and coverage pass with the extra bench | X7 |
 | Design review of the change | 13 cases worked, 4 faults (design review, section 6); E1 not met, see below | -- |
-| ECO layout (`make eco1`) | open: no layout has met setup; the best routed trial missed it by 85.9 ps in the flow (65.0 ps at sign-off), hold met | L1 to L9 |
+| ECO layout (`make eco1`) | open: no layout has met setup; the best routed trial missed it by 85.9 ps in the flow (65.0 ps at sign-off), hold met; a second round, not yet committed, added the six new flops as scan flops and reached -24.2 to -34.5 ps at global route without a clean route | L1 to L15 |
 
 What is still open for release 1.2: the ECO layout (setup, and the six flops of the open-batch count, which the layout script does not yet add as scan flops), the ECO's sign-off and own checks on its layout, `make signoff` with the ECO, CI through the ECO's detailed routing, the further rule-deck draws on the ECO's layout, and the release runs. The requirements' "up to 32 open batches" is not met by ECO 1, which holds at most 24 open (design review E1).
 
