@@ -32,7 +32,7 @@ The table below sets the specification's targets against the release run M5 (com
 | Hold buffers | < 7% of cell area | 6.06% of the whole design, the top alone 8.06% | M5 |
 | SLVT cells | <= 32% | 10.55% | M5 |
 | Slice utilization | 62% | 62.05% (outline 102.384 x 194.4 um, fixed) | M5 |
-| Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.21%; top 1.19% VDD and 1.61% VSS, 1.39% and 1.82% with the slice (`make check-ir-top`); 3.04% and 3.35% as sign-off models the slices (open, tool item) | W1 to W3 |
+| Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.21%; top 1.19% VDD and 1.61% VSS, 1.39% and 1.82% with the slice (`make check-ir-top`); 3.04% and 3.35% as sign-off models the slices (open, tool item) | W1 to W3 (layout of M5, rebuilt from e524c24, with the corrected limits of 4f6d5a8) |
 | Ingress rate | >= 1,900 per 1,000 cycles | 1910 | M5 |
 | Dispatch rate | >= 950 per 1,000 cycles | 987; with SLICES = 4 (design review R6) 937, open | M5; bench-slices4, d84051a |
 | Result rate | >= 1,900 per 1,000 cycles | 1995 | M5 |
