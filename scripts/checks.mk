@@ -98,14 +98,15 @@ check-slice-feed:
 # Each slice's current, from the slice's own power report, enters the top grid
 # at its M5-M6 joints. The sign-off analysis draws it along one line across
 # the slice instead.
-CHECK_TOP_RUN   ?= build/signoff/ahq
-CHECK_SLICE_RUN ?= build/signoff/ahq_slice
-CHECK_IR_TOP    := $(PYTHON_PACKAGES) scripts/ir_top.py --top-def $(CHECK_TOP_DEF) --slice-def $(CHECK_SLICE_DEF) \
-                       $(addprefix --lef ,$(CHECK_LEFS)) --tech-lef $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
-                       --layer-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl \
-                       --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib \
-                       --top-config signoff/ahq.toml --slice-config signoff/ahq_slice.toml \
-                       --top-run $(CHECK_TOP_RUN) --slice-run $(CHECK_SLICE_RUN) --drops $(CHECK_DIR)/ir_top
+CHECK_TOP_RUN    ?= build/signoff/ahq
+CHECK_SLICE_RUN  ?= build/signoff/ahq_slice
+CHECK_TOP_CONFIG ?= signoff/ahq.toml
+CHECK_IR_TOP     := $(PYTHON_PACKAGES) scripts/ir_top.py --top-def $(CHECK_TOP_DEF) --slice-def $(CHECK_SLICE_DEF) \
+                        $(addprefix --lef ,$(CHECK_LEFS)) --tech-lef $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
+                        --layer-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+                        --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib \
+                        --top-config $(CHECK_TOP_CONFIG) --slice-config signoff/ahq_slice.toml \
+                        --top-run $(CHECK_TOP_RUN) --slice-run $(CHECK_SLICE_RUN) --drops $(CHECK_DIR)/ir_top
 
 check-ir-top: python-packages
 	@mkdir -p $(CHECK_DIR)

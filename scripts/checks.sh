@@ -64,7 +64,9 @@ top_flow() {
     step route-top        5400 make final-top views-top
     step equiv-top        1800 make equiv-top
     step scan-shift-top   1800 make scan-shift-top
-    step route-eco1       3600 make route-eco1
+    step route-eco1       3600 make route-eco1 views-eco1
+    step equiv-eco1       1800 make equiv-eco1
+    step scan-shift-eco1  1800 make scan-shift-eco1
 }
 
 sources > "$log_dir/sources.out" &

@@ -13,7 +13,10 @@ and leaves at their outputs, and so are the ports. A sink whose cone differs
 in structure is changed. The edit list names the changed sinks, the old gates
 that only their cones use, and the new gates with their connections. A new
 net whose cone equals an old net that the layout still drives is taken from
-the old net, so only the logic that really differs is built again.
+the old net, so only the logic that really differs is built again, unless the
+old net lies more than one gate deeper than the new one. A
+register of the new netlist alone is listed with its cell and the new nets
+of its outputs, and its inputs are changed sinks.
 """
 
 import argparse
@@ -681,6 +684,11 @@ class Cones:
             {net: vectors(name) for net, name in leaf_names.items()},
             lambda value: VECTOR_MASK if value else 0,
             lambda instance, cell, pin, inputs: simulate(library[cell].functions[pin], inputs))
+        # Logic depth of every net in gates from the leaves, to keep the new
+        # cones off old nets that reach the same function through deeper logic.
+        self.depths = self.evaluate(
+            {net: 0 for net in leaf_names}, lambda value: 0,
+            lambda instance, cell, pin, inputs: 1 + max(inputs.values(), default=0))
         self.literals = self.evaluate(
             {net: miter.leaf(name) for net, name in leaf_names.items()},
             miter.constant,
@@ -785,7 +793,7 @@ def natural_key(name):
 
 
 def compare(old_path, new_path, liberty, layout_path, top, gate_budget=20000, total_budget=8000000,
-            conflicts=20000):
+            conflicts=20000, depth_margin=1):
     library = read_liberty(liberty)
     old = Cones(Netlist(old_path, top), library)
     new = Cones(Netlist(new_path, top), library)
@@ -861,9 +869,12 @@ def compare(old_path, new_path, liberty, layout_path, top, gate_budget=20000, to
         else:
             leaf = source[1].split(" ")
             reference = ("port", leaf[1]) if leaf[0] == "port" else ("pin", leaf[1], leaf[2])
-        if source[0] == "leaf" or signature not in reusable:
-            reusable[signature] = (reference, net)
+        if source[0] == "leaf" or signature not in reusable or old.depths[net] < old.depths[reusable[signature][1]]:
+            if signature not in reusable or old.driver[reusable[signature][1]][0] != "leaf":
+                reusable[signature] = (reference, net)
         by_value[old.values[net]].append((reference, net))
+    for candidates in by_value.values():
+        candidates.sort(key=lambda candidate: old.depths[candidate[1]])
 
     # New gates: the cones of the changed sinks, down to nets that the old
     # netlist already drives.
@@ -871,16 +882,25 @@ def compare(old_path, new_path, liberty, layout_path, top, gate_budget=20000, to
     new_nets = {}
     kept_old = set()
     references = {}
+    deeper = 0
 
     def reference(net):
+        nonlocal deeper
         if net in references:
             return references[net]
         if net.startswith("1'b"):
             raise CompareError(f"a changed cone reads the constant {net}; tie cells are expected")
+        # An old net serves only where its logic is at most one gate deeper
+        # than the new net's: otherwise the cone is built again from the
+        # new netlist, since the old net would lengthen the new paths.
+        depth_limit = new.depths[net] + depth_margin
         found = reusable.get(new.signature(net))
+        if found is not None and old.depths[found[1]] > depth_limit:
+            deeper += 1
+            found = None
         if found is None:
             for candidate in by_value.get(new.values[net], [])[:3]:
-                if same(candidate[1], net):
+                if old.depths[candidate[1]] <= depth_limit and same(candidate[1], net):
                     found = candidate
                     break
         if found is not None:
@@ -892,10 +912,8 @@ def compare(old_path, new_path, liberty, layout_path, top, gate_budget=20000, to
         source = new.driver[net]
         if source[0] == "leaf":
             parts = source[1].split(" ")
-            if parts[0] == "pin" and parts[1] in added:
-                raise CompareError(f"{parts[1]} is a new register of {new_path}; it must become a scan flop"
-                                   f" stitched into a chain, which the edit list cannot express")
-            raise CompareError(f"leaf {source[1]} of {new_path} has no partner in {old_path}")
+            if parts[0] != "pin" or parts[1] not in added:
+                raise CompareError(f"leaf {source[1]} of {new_path} has no partner in {old_path}")
         references[net] = ("new", net)
         new_nets[net] = source
         return references[net]
@@ -904,7 +922,7 @@ def compare(old_path, new_path, liberty, layout_path, top, gate_budget=20000, to
     while stack:
         net = stack.pop()
         found = reference(net)
-        if found[0] != "new":
+        if found[0] != "new" or new.driver[net][0] == "leaf":
             continue
         instance = new.driver[net][1]
         if instance in new_gates:
@@ -930,7 +948,7 @@ def compare(old_path, new_path, liberty, layout_path, top, gate_budget=20000, to
         "old": old, "new": new, "pairs": pairs, "added": added, "removed": removed,
         "changed": changed, "unchanged": unchanged, "new_gates": new_gates,
         "new_nets": new_nets, "references": references, "dead": dead, "absent": absent,
-        "kept_old": kept_old, "miter": miter,
+        "kept_old": kept_old, "miter": miter, "deeper": deeper,
     }
 
 
@@ -947,9 +965,15 @@ def write_edits(result, path, prefix):
             names[net] = f"{prefix}_net_{len(names)}"
         return "{new " + names[net] + "}"
 
+    # An added register lists its outputs that the new cones read. Its inputs
+    # follow as sinks.
     lines = []
     for name in result["added"]:
-        lines.append(f"flop_added {tcl_word(name)} {tcl_word(new.boundary[name])}")
+        outputs = []
+        for net, source in sorted(result["new_nets"].items()):
+            if source[0] == "leaf" and source[1].split(" ")[1] == name:
+                outputs.append(f"{tcl_word(source[1].split(' ')[2])} {net_word(('new', net))}")
+        lines.append(f"flop {tcl_word(name)} {tcl_word(new.boundary[name])} {{{' '.join(outputs)}}}")
     for name in result["removed"]:
         lines.append(f"flop_removed {tcl_word(name)}")
     for key, net, _ in sorted(result["changed"], key=lambda item: item[0]):
@@ -979,7 +1003,8 @@ def summary(result):
         f" on {len(registers)} instances",
         f"flops added: {len(result['added'])}, removed: {len(result['removed'])}",
         f"old gates to remove: {len(result['dead'])}, of them not in the layout: {len(result['absent'])}",
-        f"old gates kept for the new cones: {len(result['kept_old'])}",
+        f"old gates kept for the new cones: {len(result['kept_old'])},"
+        f" old nets of equal function left for deeper logic: {result['deeper']}",
         f"new gates: {len(result['new_gates'])}",
         f"proofs: {result['miter'].proved} equal, {result['miter'].refuted} different,"
         f" {result['miter'].undecided} open (taken as different)",

@@ -97,13 +97,14 @@ ECO1_SPEF      := $(ECO1_BUILD)/ahq.spef
 route-eco1: $(ECO1_BUILD)/6_final.odb
 
 $(ECO1_BUILD)/eco.stamp: FORCE | $(TOP_BUILD)/6_final.odb $(ECO1_BUILD)/edits.txt
-	@$(STAMP) $@ $(TOP_BUILD)/6_final.odb $(ECO1_BUILD)/edits.txt $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC) \
+	@$(STAMP) $@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/reports/scan_chains.txt $(ECO1_BUILD)/edits.txt $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC) \
 	    flow/eco/eco1.tcl $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
 
 $(ECO1_BUILD)/6_final.odb: $(ECO1_BUILD)/eco.stamp
 	@mkdir -p $(ECO1_LOGS)
 	cp $(TOP_BUILD)/6_final.odb $(ECO1_BUILD)/6_start.odb
 	ECO_EDITS=$(ECO1_BUILD)/edits.txt ECO_FROZEN=$(ECO1_BUILD)/frozen.toml \
+	    ECO_START_CHAINS=$(TOP_BUILD)/reports/scan_chains.txt \
 	    $(PNR_ECO1) flow/eco/eco1.tcl > $(ECO1_LOGS)/6_final.log 2>&1 || { tail -20 $(ECO1_LOGS)/6_final.log; exit 1; }
 	@grep -E '^eco:' $(ECO1_LOGS)/6_final.log
 	rm -f $(ECO1_BUILD)/6_start.odb
@@ -159,3 +160,51 @@ $(ECO1_FLAT): $(SLICE_NETLIST) $(ECO1_NETLIST) flow/common/link_flat.tcl flow/co
 	FLAT_NETLIST=$@ FLAT_TOP=ahq $(RUN_LIMIT) $(PNR) flow/common/link_flat.tcl > $(ECO1_LOGS)/link_flat.log 2>&1 || \
 	    { tail -20 $(ECO1_LOGS)/link_flat.log; exit 1; }
 	@grep -E '^link:' $(ECO1_LOGS)/link_flat.log
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+# The release's own checks, equivalence, scan shift and four-state run, on the
+# ECO's layout and patched sources with the release's slice. They build
+# nothing and write into build/eco1 alone. Each check fails on a missing
+# input, every check runs, and the target fails if any of them did.
+.PHONY: checks-eco1 own-checks-eco1 equiv-eco1 scan-shift-eco1 bench-fourstate-eco1
+
+ECO1_CHAINS := $(ECO1_BUILD)/reports/scan_chains.txt
+ECO1_RUN    := build/signoff/ahq_eco1
+
+checks-eco1:
+	@$(MAKE) --no-print-directory -k own-checks-eco1 equiv-eco1 scan-shift-eco1 bench-fourstate-eco1
+
+# $(call eco1_inputs,FILES)
+define eco1_inputs
+	@missing=0; for file in $(1); do \
+	    test -f $$file || { echo "$@: input $$file is missing"; missing=1; }; \
+	done; exit $$missing
+endef
+
+# The top's drop is solved with the currents of the ECO's own sign-off run.
+own-checks-eco1:
+	@$(MAKE) --no-print-directory own-checks CHECK_DIR=$(ECO1_BUILD)/own_checks CHECK_TOP_NETLIST=$(ECO1_NETLIST) \
+	    CHECK_TOP_SPEF=$(ECO1_SPEF) CHECK_TOP_DEF=$(ECO1_FINAL_DEF) CHECK_TOP_RUN=$(ECO1_RUN) \
+	    CHECK_TOP_CONFIG=signoff/ahq_eco1.toml
+
+# The netlists are named as inputs, not prerequisites, because their rules
+# would start the ECO's layout.
+equiv-eco1: EQUIV_BUILD := $(ECO1_BUILD)/equiv
+equiv-eco1:
+	$(call eco1_inputs,$(ECO1_NETLIST) $(EQUIV_SLICE_LIB) $(ECO1_RTL))
+	$(call equiv_check,ahq,ahq,$(ECO1_RTL),$(ECO1_NETLIST),$(ECO1_BUILD)/stages,$(EQUIV_LIBS) $(EQUIV_SLICE_LIB),clk apb_pclk)
+
+scan-shift-eco1: SCAN_BUILD := $(ECO1_BUILD)/scan
+scan-shift-eco1:
+	$(call eco1_inputs,$(ECO1_NETLIST) $(ECO1_CHAINS) $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS))
+	$(call scan_shift,ahq,--netlist $(ECO1_NETLIST) --netlist $(SCAN_SLICE_NETLIST) --top ahq \
+	    --report $(ECO1_CHAINS) --block ahq_slice=$(SCAN_SLICE_CHAINS) \
+	    --clock clk --clock apb_pclk --reset rst_n --reset apb_presetn)
+
+# The copy's own testbench rules run inside the copy, so that they read its
+# design file, RTL and testbench.
+bench-fourstate-eco1:
+	$(call eco1_inputs,$(ECO1_SRC)/design.json $(ECO1_SRC)/tb/bench.mk)
+	@$(MAKE) --no-print-directory -C $(ECO1_SRC) -f tb/bench.mk bench-fourstate SIM="$(SIM)" BENCH_BUILD=$(CURDIR)/$(ECO1_BUILD)

@@ -7,6 +7,7 @@ source flow/common/level.tcl
 start_stage top 6_start {slow fast}
 read_sdc_after_tree top
 set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -17,6 +18,7 @@ set db    [ord::get_db]
 set sinks     {}
 set old_cells {}
 set new_cells {}
+set new_flops {}
 set file [open $::env(ECO_EDITS)]
 foreach line [split [read $file] \n] {
     if {$line eq ""} {
@@ -26,12 +28,13 @@ foreach line [split [read $file] \n] {
         sink    { lappend sinks [lrange $line 1 end] }
         remove  { lappend old_cells [lindex $line 1] }
         cell    { lappend new_cells [lrange $line 1 end] }
+        flop    { lappend new_flops [lrange $line 1 end] }
         default { error "eco: the edit list asks for [lindex $line 0] [lindex $line 1], which this ECO does not handle" }
     }
 }
 close $file
-puts [format "eco: %d changed sinks, %d old cells to remove, %d new cells" \
-    [llength $sinks] [llength $old_cells] [llength $new_cells]]
+puts [format "eco: %d changed sinks, %d old cells to remove, %d new cells, %d new registers" \
+    [llength $sinks] [llength $old_cells] [llength $new_cells] [llength $new_flops]]
 
 # Pins of every signal net as they stand, to find the nets whose wires the
 # edits and repairs make wrong
@@ -93,10 +96,30 @@ proc edit_net {reference} {
     error "eco: unknown net reference $reference"
 }
 
+# New registers are scan flops of the same master as the batch table's own,
+# named as their RTL registers are named in the layout. Clock, scan enable
+# and scan input are connected once they are placed.
+set table_master [[$block findInst {u_batch_former.u_table.batch_open[0]$_SDFF_PP0_}] getMaster]
+set flop_insts [dict create]
+foreach flop $new_flops {
+    lassign $flop name master_name pins
+    if {![regexp {^DFFHQNx[0-9]+_} $master_name]} {
+        error "eco: new register $name is a $master_name, which has no scan twin"
+    }
+    set inst [odb::dbInst_create $block $table_master [regsub -all {([][])} $name {\\\1}]]
+    foreach {pin reference} $pins {
+        [$inst findITerm $pin] connect [edit_net $reference]
+    }
+    dict set flop_insts $name $inst
+}
+
 # Changed sinks leave their old cones
 set freed_nets {}
 foreach sink $sinks {
     lassign $sink name pin
+    if {[dict exists $flop_insts $name]} {
+        continue
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "eco: changed register $name is not in the layout"
@@ -122,8 +145,12 @@ foreach cell $new_cells {
 }
 foreach sink $sinks {
     lassign $sink name pin reference
+    if {[dict exists $flop_insts $name] && $pin eq "CLK"} {
+        continue
+    }
     [[$block findInst $name] findITerm $pin] connect [edit_net $reference]
 }
+lappend added {*}[dict values $flop_insts]
 
 # An old net reaches its new loads through a buffer of its own, placed at
 # the old driver. Its old paths then see one short stub and one more load,
@@ -247,10 +274,14 @@ if {[llength $kept]} {
     error "eco: old cells still drive other logic: [lrange $kept 0 9]"
 }
 
-# No net may be left with loads and no driver
+# No net may be left with loads and no driver. The clock and scan pins of
+# the new registers are connected after placement.
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
+        if {$inst in [dict values $flop_insts] && [[$iterm getMTerm] getName] in {CLK SE SI}} {
+            continue
+        }
         if {[$iterm isInputSignal] && ($net eq "NULL" || ([$net getFirstOutput] eq "NULL" && ![llength [$net getBTerms]]))} {
             error "eco: input [$inst getName]/[[$iterm getMTerm] getName] has no driver"
         }
@@ -301,31 +332,57 @@ for {set round 0} {$round < 8} {incr round} {
 }
 
 # The new cells go to the free room nearest their places, bin by bin. A bin
-# of 5 um takes new cells up to half the area of its fillers, which keeps
-# room for the repair buffers and the wires of a region that was full.
-# Fillers of the bins in use make way, and the filler step after the route
-# fills what is left.
+# of 5 um takes new cells up to half the area of its fillers. The release
+# left the head's rows 60 to 85% full and its wires crowded there, so new
+# logic goes only to bins whose rows the release filled to at most a third:
+# the empty rows beside the head. Buffers at old drivers and new registers,
+# which belong beside their old neighbours, may take any bin. Fillers of the
+# bins in use make way, and the filler step after the route fills the rest.
 set window_x [expr {5 * [$block getDefUnits]}]
 set window_y $window_x
+set logic_fill_limit 0.34
 set bin_room [dict create]
 set bin_fillers [dict create]
+set bin_cells [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getName] ni $filler_cells} {
+    if {[$master isBlock]} {
         continue
     }
     lassign [$inst getLocation] x y
     set bin [expr {$x / $window_x}],[expr {$y / $window_y}]
-    dict incr bin_room $bin [expr {[$master getWidth] * [$master getHeight] / 2}]
-    dict lappend bin_fillers $bin $inst
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    if {[$master getName] in $filler_cells} {
+        dict incr bin_room $bin [expr {$area / 2}]
+        dict lappend bin_fillers $bin $inst
+    } elseif {[dict exists $start_cells [$inst getName]]} {
+        dict incr bin_cells $bin $area
+    }
+}
+proc logic_bin {bin} {
+    set room [expr {[dict exists $::bin_room $bin] ? 2 * [dict get $::bin_room $bin] : 0}]
+    set cells [expr {[dict exists $::bin_cells $bin] ? [dict get $::bin_cells $bin] : 0}]
+    return [expr {$room > 0 && $cells <= $::logic_fill_limit * ($cells + $room)}]
 }
 
-set used_bins [dict create]
+# Buffers at old drivers and new registers take their bins first.
+set near_old {}
+set logic {}
 foreach inst $added {
+    if {[dict exists $anchors [$inst getName]] || [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend near_old $inst
+    } else {
+        lappend logic $inst
+    }
+}
+set used_bins [dict create]
+set logic_moved 0
+foreach inst [concat $near_old $logic] {
     set name [$inst getName]
     if {![dict exists $places $name]} {
         continue
     }
+    set any_bin [expr {$inst in $near_old}]
     lassign [dict get $places $name] x y
     set column [expr {$x / $window_x}]
     set row [expr {$y / $window_y}]
@@ -339,7 +396,7 @@ foreach inst $added {
                     continue
                 }
                 set bin [expr {$column + $dx}],[expr {$row + $dy}]
-                if {[dict exists $bin_room $bin] && [dict get $bin_room $bin] >= $area} {
+                if {[dict exists $bin_room $bin] && [dict get $bin_room $bin] >= $area && ($any_bin || [logic_bin $bin])} {
                     set distance [expr {abs($dx) + abs($dy)}]
                     if {$best eq "" || $distance < [lindex $best 0]} {
                         set best [list $distance $bin [expr {$column + $dx}] [expr {$row + $dy}]]
@@ -359,8 +416,13 @@ foreach inst $added {
     dict set used_bins $bin 1
     if {$distance > 0} {
         dict set places $name [list [expr {$bin_x * $window_x + $window_x / 2}] [expr {$bin_y * $window_y + $window_y / 2}]]
+        if {!$any_bin} {
+            incr logic_moved
+        }
     }
 }
+puts "eco: [llength $logic] new logic cells, $logic_moved of them moved to rows the release filled to at most\
+    [expr {round(100 * $logic_fill_limit)}]%"
 
 set fillers {}
 foreach bin [dict keys $used_bins] {
@@ -382,6 +444,103 @@ foreach inst $added {
 puts [format "eco: %d fillers taken out around the new cells, %d new cells without a connected place" \
     [llength $fillers] $unplaced]
 
+# ----------------------------------------------------------------------------
+# Clock and scan of the new registers
+# ----------------------------------------------------------------------------
+# Each new register joins the clock leaf net and scan enable net of the
+# nearest batch table flop. The tree is not built again, since the tree
+# builder would buffer the whole local tree anew.
+set table_flops {}
+foreach inst [$block getInsts] {
+    if {[string match {u_batch_former.u_table.*} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]
+        && [dict exists $start_cells [$inst getName]]} {
+        lappend table_flops $inst
+    }
+}
+proc nearest_flop {inst candidates} {
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach other $candidates {
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $other]
+        }
+    }
+    return [lindex $best 1]
+}
+
+set stitched_nets [dict create]
+dict for {name inst} $flop_insts {
+    set neighbour [nearest_flop $inst $table_flops]
+    foreach pin {CLK SE} {
+        set net [[$neighbour findITerm $pin] getNet]
+        [$inst findITerm $pin] connect $net
+        dict set stitched_nets [$net getName] 1
+    }
+    puts "eco: [$inst getName] on [[[$inst findITerm CLK] getNet] getName], beside [$neighbour getName]"
+}
+
+# The new registers enter the chain of the table flop nearest the first of
+# them, just ahead of that flop. Their links invert like every other link,
+# and the scan shift check reads each chain's polarity from the netlist.
+set chain_file [open $::env(ECO_START_CHAINS)]
+set chain_lines [split [string trimright [read $chain_file] \n] \n]
+close $chain_file
+set flops_in_order [lsort -dictionary [dict keys $flop_insts]]
+set successor [nearest_flop [dict get $flop_insts [lindex $flops_in_order 0]] $table_flops]
+set previous [[$successor findITerm SI] getNet]
+[$successor findITerm SI] disconnect
+set inserted {}
+foreach name $flops_in_order {
+    set inst [dict get $flop_insts $name]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_link_[$inst getName]"]
+        [$inst findITerm QN] connect $previous
+    }
+    lappend inserted [$inst getName]
+}
+[$successor findITerm SI] connect $previous
+
+# Report lines are read as plain text, since the names hold backslashes.
+set position -1
+for {set index 0} {$index < [llength $chain_lines] && $position < 0} {incr index} {
+    if {[regexp {^(\S+) (.*)$} [lindex $chain_lines $index] -> port name] && $name eq [$successor getName]} {
+        set position $index
+    }
+}
+if {$position < 0} {
+    error "eco: [$successor getName] is in no chain of $::env(ECO_START_CHAINS)"
+}
+set chain_lines [linsert $chain_lines $position {*}[lmap name $inserted { string cat $port " " $name }]]
+set chain_file [open $report_dir/scan_chains.txt w]
+puts $chain_file [join $chain_lines \n]
+close $chain_file
+puts "eco: [llength $inserted] new registers on chain $port, ahead of [$successor getName]"
+
+# ----------------------------------------------------------------------------
+# Frozen exceptions
+# ----------------------------------------------------------------------------
+# Every start cell that the sweep removed, and the new registers, for the
+# sign-off's frozen check, which does not count fillers. They are written
+# before the route, so that a run stopped later still gives them.
+set removed [lsort -unique $removed]
+set file [open $::env(ECO_FROZEN) w]
+puts $file "# Generated by flow/eco/eco1.tcl (make eco1) from the ECO's removed cells and new registers. Do not edit."
+puts $file {[frozen]}
+puts $file "except = \["
+foreach name $removed {
+    puts $file "    \"$name\","
+}
+puts $file "    # Registers of the open batch count, new in ECO 1, which the clock tree check counts as added sinks"
+foreach name [lsort -dictionary [dict keys $flop_insts]] {
+    puts $file "    \"$name\","
+}
+puts $file "\]"
+close $file
+
 # Start cells are locked while the new ones are legalized, so only new and
 # repair cells move.
 proc lock_start_cells {status} {
@@ -392,11 +551,17 @@ proc lock_start_cells {status} {
     }
 }
 
-global_route -start_incremental
 lock_start_cells LOCKED
 detailed_placement
 lock_start_cells PLACED
-global_route -end_incremental
+
+# The whole design is routed globally again with the release's settings, so
+# that every net's guide counts the new cells and wires. An area that the
+# routes overfill stops the ECO here, with the congestion report.
+if {[catch {global_route -congestion_report_file $report_dir/eco1_congestion.rpt} message]} {
+    write_db $build_dir/eco1_place.odb
+    error "eco: global route of the ECO's placement: $message"
+}
 
 # ----------------------------------------------------------------------------
 # Repair at global route
@@ -411,72 +576,148 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $report_dir/eco1_edit_hold.rpt
 puts [format "eco: global route before repair, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
-set held_nets {}
-foreach net [$block getNets] {
-    set start_only 1
-    foreach iterm [$net getITerms] {
-        if {![dict exists $start_cells [[$iterm getInst] getName]]} {
-            set start_only 0
-            break
+proc hold_start_cells {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]]} {
+            $inst setDoNotTouch 1
         }
     }
-    if {($start_only || [dict exists $isolated_nets [$net getName]]) && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
+    set ::held_nets {}
+    foreach net [$block getNets] {
+        set start_only 1
+        foreach iterm [$net getITerms] {
+            if {![dict exists $::start_cells [[$iterm getInst] getName]]} {
+                set start_only 0
+                break
+            }
+        }
+        if {($start_only || [dict exists $::isolated_nets [$net getName]] || [dict exists $::stitched_nets [$net getName]])
+            && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend ::held_nets $net
+        }
     }
 }
+proc free_start_cells {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::start_cells [$inst getName]]} {
+            $inst setDoNotTouch 0
+        }
+    }
+    foreach net $::held_nets {
+        $net setDoNotTouch 0
+    }
+}
+hold_start_cells
 global_route -start_incremental
 lock_start_cells LOCKED
 run_hook eco
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_placing_again -copy_registers off
+
+# Old gates and flops on the paths that still miss setup, or pass it by less
+# than 10 ps, take the SLVT flavour of their own cell. The flavours share
+# footprint and pins, so each gate keeps its place and its wires, and the
+# frozen placement holds. A round of repair follows each pass, since it moves
+# the worst paths.
+proc swap_to_slvt {{new_cells 0}} {
+    set block [ord::get_db_block]
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 4 -slack_max 10] {
+        foreach point [get_property $path_end points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell eq ""} {
+                continue
+            }
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL" || !($new_cells || [dict exists $::start_cells [$inst getName]])
+                || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> base]} {
+                continue
+            }
+            set lib_cell [get_lib_cells -of_objects $cell]
+            if {[get_property $lib_cell is_clock_gate] || [[[$inst getFirstOutput] getNet] getSigType] eq "CLOCK"} {
+                continue
+            }
+
+            # A faster flop also brings its hold paths closer, so only flops
+            # with 15 ps of hold slack at their output take part.
+            if {[get_property $lib_cell is_sequential]
+                && [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_min] < 15} {
+                continue
+            }
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            replace_cell $cell ${base}SL
+            $inst setDoNotTouch $held
+            incr swapped
+        }
+    }
+    return $swapped
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    set swapped [swap_to_slvt]
+    puts [format "eco: swap round %d, %d old gates to SLVT, setup %.1f ps" $round $swapped [worst_slack -max]]
+    if {$swapped == 0} {
+        break
+    }
+    repair_timing -setup -skip_placing_again -copy_registers off
+}
 repair_timing -hold -hold_margin 10 -skip_placing_again -copy_registers off
 detailed_placement
 lock_start_cells PLACED
 global_route -end_incremental
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        $inst setDoNotTouch 0
+
+# The final global route can lengthen old wires again, so the swaps are
+# repeated on its parasitics, new cells included.
+estimate_parasitics -global_routing
+for {set round 0} {$round < 4} {incr round} {
+    set swapped [swap_to_slvt 1]
+    puts [format "eco: swap round %d after the route, %d gates to SLVT, setup %.1f ps" $round $swapped [worst_slack -max]]
+    if {$swapped == 0} {
+        break
     }
 }
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
+free_start_cells
 
 check_placement -verbose
 
-# No start cell may have moved or changed its size
-set moved {}
-set resized {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_cells $name]} {
-        continue
-    }
-    lassign [dict get $start_cells $name] master location orient
-    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-        lappend moved $name
-    }
-    set now [$inst getMaster]
-    if {$master ne [$now getName]} {
-        set then [$db findMaster $master]
-        if {[$then getWidth] == [$now getWidth] && [$then getHeight] == [$now getHeight]} {
-            lappend resized $name
-        } else {
+# No start cell may have moved or changed its size. Fillers are placed anew
+# after the route and may take old names.
+proc check_start_cells {} {
+    set block [ord::get_db_block]
+    set moved {}
+    set resized {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::start_cells $name]} {
+            continue
+        }
+        lassign [dict get $::start_cells $name] master location orient
+        if {$master in $::filler_cells} {
+            continue
+        }
+        if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
             lappend moved $name
         }
+        set now [$inst getMaster]
+        if {$master ne [$now getName]} {
+            set then [[ord::get_db] findMaster $master]
+            if {[$then getWidth] == [$now getWidth] && [$then getHeight] == [$now getHeight]} {
+                lappend resized $name
+            } else {
+                lappend moved $name
+            }
+        }
+    }
+    puts [format "eco: %d start cells moved or grown, %d given another cell of their footprint" \
+        [llength $moved] [llength $resized]]
+    if {[llength $moved]} {
+        error "eco: start cells moved or changed their size: [lrange $moved 0 9]"
     }
 }
-puts [format "eco: %d start cells moved or grown, %d given another cell of their footprint" \
-    [llength $moved] [llength $resized]]
-if {[llength $moved]} {
-    error "eco: start cells moved or changed their size: [lrange $moved 0 9]"
-}
+check_start_cells
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
@@ -494,55 +735,20 @@ if {$groute_setup < -30.0 || $groute_hold < -15.0} {
 # Detailed route
 # ----------------------------------------------------------------------------
 # Wires of every net whose pins changed are taken out, so the router draws
-# them again from their guides.
+# them again from the guides of the whole global route.
 set rewired 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {!([dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net])} {
         odb::dbWire_destroy $wire
         incr rewired
     }
 }
 puts "eco: wires of $rewired nets taken out"
-
-# The new cells fill a region whose wires left them no room. Every signal
-# wire with a pin in that region is drawn anew from its guide, which the
-# router closes where a route around the old wires stalled. Clock wires stay.
-set x_min 1e12
-set y_min 1e12
-set x_max 0
-set y_max 0
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] || [[$inst getMaster] getName] in $filler_cells} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x_min [expr {min($x_min, [$box xMin])}]
-    set y_min [expr {min($y_min, [$box yMin])}]
-    set x_max [expr {max($x_max, [$box xMax])}]
-    set y_max [expr {max($y_max, [$box yMax])}]
-}
-set region_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
-            odb::dbWire_destroy [$net getWire]
-            incr region_nets
-            break
-        }
-    }
-}
-puts [format "eco: region of the new cells %.1f %.1f %.1f %.1f um, wires of %d more nets taken out" \
-    [expr {double($x_min) / [$block getDefUnits]}] [expr {double($y_min) / [$block getDefUnits]}] \
-    [expr {double($x_max) / [$block getDefUnits]}] [expr {double($y_max) / [$block getDefUnits]}] $region_nets]
 
 file delete -force $report_dir/eco1_drc.rpt
 detailed_route -output_drc $report_dir/eco1_drc.rpt -droute_end_iter 64
@@ -554,6 +760,48 @@ check_placement -verbose
 # Extracted timing
 # ----------------------------------------------------------------------------
 read_extraction $build_dir/ahq.spef
+lassign [timing_misses] setup hold slews loads
+puts [format "eco: routed, setup %.1f ps, hold %.1f ps, %d slew and %d load limits over" $setup $hold $slews $loads]
+
+# Gates on paths that miss setup on the extracted wires take their SLVT
+# flavour in place, which needs no wire changed. What still misses then gets
+# a round of repair on the routed database, as the release's final stage
+# does, with the start cells held.
+if {$setup < 0} {
+    for {set round 0} {$round < 4} {incr round} {
+        set swapped [swap_to_slvt 1]
+        puts [format "eco: routed swap round %d, %d gates to SLVT, setup %.1f ps" $round $swapped [worst_slack -max]]
+        if {$swapped == 0} {
+            break
+        }
+    }
+    lassign [timing_misses] setup hold slews loads
+}
+set rounds 0
+while {($setup < 0 || $hold < 0 || $slews > 0 || $loads > 0) && $rounds < 2} {
+    incr rounds
+    hold_start_cells
+    remove_fillers
+    global_route -start_incremental
+    lock_start_cells LOCKED
+    if {$slews > 0 || $loads > 0} {
+        repair_design -slew_margin 10 -cap_margin 10
+    }
+    repair_timing -setup -hold -hold_margin 3 -skip_placing_again -copy_registers off
+    detailed_placement
+    lock_start_cells PLACED
+    global_route -end_incremental
+    free_start_cells
+    detailed_route -output_drc $report_dir/eco1_drc.rpt -droute_end_iter 64
+    filler_placement $filler_cells
+    global_connect
+    read_extraction $build_dir/ahq.spef
+    lassign [timing_misses] setup hold slews loads
+    puts [format "eco: routed ECO round %d, setup %.1f ps, hold %.1f ps, %d slew and %d load limits over" \
+        $rounds $setup $hold $slews $loads]
+}
+check_placement -verbose
+check_start_cells
 report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -563,22 +811,6 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $report_dir/eco1_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco1_electrical.rpt
 report_design_area
-
-# ----------------------------------------------------------------------------
-# Frozen exceptions
-# ----------------------------------------------------------------------------
-# Every start cell that the sweep removed, for the sign-off's frozen check,
-# which does not count fillers
-set removed [lsort -unique $removed]
-set file [open $::env(ECO_FROZEN) w]
-puts $file "# Generated by flow/eco/eco1.tcl (make eco1) from the ECO's removed cells. Do not edit."
-puts $file {[frozen]}
-puts $file "except = \["
-foreach name $removed {
-    puts $file "    \"$name\","
-}
-puts $file "\]"
-close $file
 
 save_stage 6_final
 
