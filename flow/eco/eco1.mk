@@ -120,12 +120,13 @@ check-eco1-frozen: $(ECO1_BUILD)/frozen.toml
 # ------------------------------------------------------------------------------
 ECO1_GDS      := $(ECO1_BUILD)/ahq.gds
 ECO1_PICTURE  := $(ECO1_BUILD)/ahq_route.png
+ECO1_HEAD_PNG := $(ECO1_BUILD)/ahq_eco1_head.png
 ECO1_NETLIST  := $(ECO1_BUILD)/ahq.v
 ECO1_FLAT     := $(ECO1_BUILD)/ahq_flat.v
 ECO1_MODE_SDC := $(ECO1_BUILD)/ahq_func.sdc $(ECO1_BUILD)/ahq_shift.sdc
 
 gds-eco1: $(ECO1_GDS)
-picture-eco1: $(ECO1_PICTURE)
+picture-eco1: $(ECO1_PICTURE) $(ECO1_HEAD_PNG)
 netlist-eco1: $(ECO1_FLAT)
 views-eco1: $(ECO1_BUILD)/ahq.lef $(ECO1_BUILD)/ahq_slow.lib $(ECO1_BUILD)/ahq_typical.lib $(ECO1_BUILD)/ahq_fast.lib \
             $(ECO1_NETLIST) $(ECO1_SPEF) $(ECO1_MODE_SDC)
@@ -140,6 +141,15 @@ $(ECO1_PICTURE): $(ECO1_FINAL_DEF) flow/top/picture_routed.tcl flow/common/pictu
 	PICTURE_DEF=$(ECO1_FINAL_DEF) PICTURE_PNG=$@ PICTURE_LEF=$(SLICE_LEF) QT_QPA_PLATFORM=offscreen \
 	    $(RUN_LIMIT) $(VIEWER) flow/top/picture_routed.tcl > $(ECO1_LOGS)/picture_routed.log 2>&1 || \
 	    { tail -20 $(ECO1_LOGS)/picture_routed.log; exit 1; }
+
+# The head, with the cells that the ECO added in red among the release's own
+ECO1_PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+                         asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef \
+                         fakeregfile_128x64.lef fakeram7_256x32.lef) $(SLICE_LEF)
+
+$(ECO1_HEAD_PNG): $(ECO1_FINAL_DEF) $(TOP_BUILD)/6_final.def scripts/eco_picture.py | python-packages
+	$(PYTHON_PACKAGES) scripts/eco_picture.py --start $(TOP_BUILD)/6_final.def --final $(ECO1_FINAL_DEF) \
+	    --lef $(ECO1_PICTURE_LEFS) --area 0 560 245 700 --scale 6 --png $@
 
 $(ECO1_BUILD)/ahq_view.sdc: $(TOP_SDC)
 	@mkdir -p $(ECO1_BUILD)
