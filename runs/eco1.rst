@@ -410,3 +410,189 @@ the new logic. The routing violations gather at about (80 to 100, 640 to
 the old logic is deeper than the new, and leave more room in that region.
 Nothing of this round was signed off or timed after routing.
 
+
+7 Third round: the closed layout (L16 and L17)
+==============================================
+
+A whole global route of L15's layout, with the release's layer adjustment of
+0.25 and every signal wire taken out, stopped on congestion: 159% of the
+tracks near (90.1, 677.2) um and 482 gcell edges short of free tracks. The
+routes were full where the new cells stood, not only the old wires around
+them. The release's own placement leaves that corner of the head 60 to 75%
+full and the rows to its west, about 60 x 95 um from x = 0, empty.
+
+Three changes went into the layout script together:
+
+* New logic goes only to 5 um bins whose rows the release filled to at most
+  34%, the nearest such bin to the mean place of its connections. All 1,530
+  new gates went to the empty rows at the head's west and north edges
+  (picture below). Buffers at old drivers and the six new registers keep
+  the nearest bin of any fill, beside their old neighbours.
+* After the edits the whole design is routed globally again with the
+  release's settings, so that each net's guide counts the new cells and
+  wires, and the repairs run on that route. The incremental route alone had
+  kept the old guides, whose overflow it reported as 9,935 tracks.
+* The comparison prefers, of old nets of equal function, the one with the
+  fewest gates from the registers, and builds a cone again where the old
+  net would be more than one gate deeper than the new one. In this run no
+  net was rebuilt for that reason (``old nets of equal function left for
+  deeper logic: 0``), and the new gates fell from 1,548 to 1,530. The adder
+  chain of section 6 is part of the new netlist too (its path to
+  ``batch_closed[17]`` has 16 gates there, three of them full adders).
+
+The repairs then met setup at global route. L16 redrew every signal wire of
+the top from the new guides (81,280 nets) and L17 only the 719 nets whose
+pins changed. Both routed with no violation, L17 with the better slack, and
+the layout script keeps L17's form. The figures are the flow's own, in ps.
+
+=====  ================================================  ========  ========  ======  ====  =========
+Run    Change                                            Before    GR setup  Routed  DRC   Routed
+                                                         repair                                hold
+=====  ================================================  ========  ========  ======  ====  =========
+L16    new logic in the empty rows, whole global route,  -746.7    +10.3     +9.2    0     +7.6
+       every signal wire redrawn
+L17    as L16, only the nets whose pins changed          -746.7    +10.3     +14.1   0     +7.6
+       redrawn
+=====  ================================================  ========  ========  ======  ====  =========
+
+L17's closing lines (``make route-eco1``, 2 min 8 s with the comparison
+done, four threads; the comparison itself takes about 12 minutes):
+
+.. code-block:: text
+
+   eco: 99 changed sinks, 469 old cells to remove, 1530 new cells, 6 new registers
+   eco: 1660 old nets reach their new loads through a buffer
+   eco: 1530 new logic cells, 1530 of them moved to rows the release filled to at most 34%
+   eco: 6 new registers on chain 31, ahead of u_batch_former.u_table.batch_closed\[10\]$_SDFF_PP0_
+   eco: global route before repair, setup -746.7 ps, hold 4.3 ps
+   eco: swap round 0, 42 old gates to SLVT, setup 11.9 ps
+   eco: global route, setup 10.3 ps, hold 4.3 ps
+   eco: wires of 719 nets taken out
+   eco: routed, setup 14.1 ps, hold 7.6 ps, 0 slew and 0 load limits over
+   eco: 0 start cells moved or grown, 42 given another cell of their footprint
+   eco: 4006 cells added, 483 removed, 0 violations, setup 14.1 ps, hold 7.6 ps, 0 slew and 0 load limits over
+
+The repair at global route inserted 744 buffers for slew and 72 for setup,
+removed 118 of its own and inserted 2 hold buffers. The router started at
+4,875 violations and ended at 0 in 59 s. The repair round on the routed
+database, which the script runs only when the extracted timing misses, did
+not run. A second run of the script gave the same lines.
+
+.. image:: ahq_eco1_head.png
+   :alt: Head of the ECO's layout with the cells that the ECO added in red
+
+The picture (``make picture-eco1``, ``scripts/eco_picture.py``) shows the
+head of L17 from y = 560 um: the release's cells in grey, the cells that the
+ECO added in red (the new logic at the head's west and north edges, the
+buffers at old drivers and the repair buffers inside it), the macros and
+slices in blue.
+
+8 Sign-off and own checks of L17 (E1 to E3)
+===========================================
+
+E1 is ``signoff run signoff/ahq_eco1.toml -j 10`` on L17's build (files of
+commit 73a2da7 but for the frozen table's ``keep``, 19:18 to 20:17 UTC, 59
+minutes). The build held release 1.1's levels copied from the rebuild of
+the run record of the SRAM power, and the slice's sign-off run folder was
+copied from there as well (run W1).
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 312 s
+   PASS  bench        16 of 16 items passed, 314 s
+   PASS  slack        36 of 36 items passed, 536 s
+   FAIL  frozen       5 of 6 items passed, 588 s
+           fail listed: 6 frozen.except names that match no change: u_batch_former.u_table.open_count[0]$_SDFF_PP0_, ...
+   PASS  lvs          7 of 7 items passed, 1338 s
+   PASS  mutants      2 of 2 items passed, 2675 s
+   PASS  drc          3 of 3 items passed, 3528 s
+           note: the deck ran on 350 of the die's 1750 windows; --seed draws others
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ahq_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ahq_eco1: run once with --record, and commit it
+   SIGNOFF FAIL ahq_eco1 (not signed off): 28 passed; failed: frozen, levels, record; ...
+
+Setup slack at sign-off is +28.5 ps (``fifo_head[0]`` to ``next_left1[2]``,
+logic that the ECO did not touch) and hold +7.1 ps. The goals pass with
+1910, 987 and 1995 and 987, 969 and 967 at the three timeouts, and the
+mutant draws catch 28 of 30 and 19 of 20 with survivors 2, 12 and 94, as in
+X9. The three failures have these causes:
+
+* frozen: the table did not keep the clock tree, so the six new registers
+  that it lists changed nothing that it checked. With ``clock_tree`` among
+  the kept items, E3 (``--only frozen``) passed: ``PASS frozen 7 of 7
+  items``, ``placement: frozen.except allows 483 changes``, ``clock_tree:
+  frozen.except allows 6 changes``. The committed table keeps it.
+* levels: making the ECO's GDS wrote the slice's GDS again, which differs
+  from the copied run's only in its header dates, so no slice run had
+  judged it. A build from one clone has one slice GDS.
+* record: ``runs/signoff.csv`` has no row for the ECO yet.
+
+E1's power and drop are not valid and are left out: its power check found
+no power for the slices (``g_slice[0].u_slice ahq_slice 0.0`` in its
+instance table, 35.4 mW in all) because the copied slice run did not judge
+this build's slice GDS, and its drop then passed at 0.81%, as the partial
+run of the SRAM power record had.
+
+E2 is ``make checks-eco1`` on L17's build (19:21 to 19:34). Every check
+passed but the top's drop solve, which failed because E1 had not yet
+written its run folder:
+
+.. code-block:: text
+
+   PASS  setup func slow              WNS 14.1 ps, TNS 0.0 ps, 0 violating endpoints (limit: slack >= 0)
+   PASS  hold func fast               WNS 6.3 ps, TNS 0.0 ps, 0 violating endpoints (limit: slack >= 0)
+   PASS  neighbour setup func slow    worst 27.7 ps at dispatch_ready, 0 of 782 ports failing (limit: slack >= 0)
+   PASS  neighbour hold func fast     worst 14.7 ps at dispatch_data[92], 0 of 782 ports failing (limit: slack >= 0)
+   PASS  insertion slow               latest 627.0 ps at u_result_steer.result_ready$_SDFF_PP0_/CLK (limit 640 ps), late derated 667.0 ps
+   PASS  skew slow                    61.4 ps, earliest 565.7 ps at g_slice[5].u_slice/u_sched.ray_room[369]$_SDFFE_PP0P_/CLK (limit 120 ps)
+   PASS  tap spread slow              2.9 ps over 6 slice taps (limit 20 ps)
+   PASS  SLVT share                   11.14% (limit 32%): 31126 of 279302 cells, 6 slices and the top, fillers, decaps and taps left out
+   PASS  hold buffer share            6.01% (limit below 7%): 2407.3 of 40060.7 um2 of standard cells, 6 slices and the top
+   FAIL  ir top               sign-off report build/signoff/ahq_eco1/report.json is missing
+   Verdict: EQUIVALENT (exit 0): ... registers free (not paired one to one), ... scan_en=0
+   SCAN PASS ahq: 34 chains, 1919 shifts with the resets deasserted and 1919 asserted
+   FOURSTATE PASS
+
+Flat hold at FF is +6.3 ps (release 1.1: +5.9 ps), and the four endpoints
+behind ``dispatch_ready`` that an earlier re-layout of the batch former had
+missed by 5.2 ps meet it, since the ECO neither moves nor resizes a start
+cell and adds two hold buffers only. The scan-shift run shifts six bits
+more than release 1.1's 1,913, the new registers on chain 31. The top's own
+hold buffers are 7.83% of its cell area (release 1.1: 8.06%).
+
+8.1 Release 1.1 against ECO 1
+-----------------------------
+
+The table below sets release 1.1 (run M5) against ECO 1 (L17, E1 to E3).
+Slack is in ps.
+
+==========================================  ===============  ===============
+Figure                                      Release 1.1      ECO 1
+==========================================  ===============  ===============
+Flat setup, func, SS                        +17.4            +14.1
+Flat hold, func, FF                         +5.9             +6.3
+Top setup / hold at sign-off (slice views)  +41.2 / +7.3     +28.5 / +7.1
+Neighbour check, worst setup / hold         +27.2 / +14.6    +27.7 / +14.7
+Latest clock pin                            626.9 ps         627.0 ps
+Skew                                        61.2 ps          61.4 ps
+Slice tap spread                            2.9 ps           2.9 ps
+Hold buffers, whole design / top alone      6.06% / 8.06%    6.01% / 7.83%
+SLVT cells                                  10.55%           11.14%
+Standard cells (6 slices and the top)       275,869          279,302
+Top cell area at sign-off                   11,474 um2       11,810 um2
+Top wire length at sign-off                 1,235,029 um     1,324,100 um
+Scan shifts per reset state                 1,913            1,919
+Many-keys dispatch at 16, 64, 256           987, 519, 179    987, 969, 967
+Sustained workload rates                    1910, 987, 1995  1910, 987, 1995
+Cells added, removed, moved, no fillers     --               3,916, 483, 0
+==========================================  ===============  ===============
+
+Against the start DEF, the ECO's DEF holds 3,916 new cells other than
+fillers: 1,427 of the 1,530 new gates (the repair rebuilt the others as 166
+gates of its own), the 1,660 buffers at old drivers, the six registers, 585
+slew and 70 setup buffers of the repair, the 166 rebuilt gates and two hold
+buffers. The script's own count of 4,006 includes 90 fillers more than the
+start had. 42 start cells took the SLVT flavour of their own cell in place. Power and drop of the ECO's layout
+were not measured by E1 (above).

@@ -41,8 +41,9 @@ the placement of M3, on 2026-12-25, with the flow's own slack; K17's clock
 tree is in the flow since commit 45897d6, and K18 is the flat checks on K17.
 W rows are the power and drop figures of release 1.1's layout with each SRAM
 counted once (sram_power.rst), X rows the testbench, sign-off and flow runs
-of ECO 1 and L rows its layout trials (eco1.rst, whose table lists L1 to L6,
-which stopped at global route). Hold in the K check rows
+of ECO 1, L rows its layout trials and E rows the sign-off and own checks
+of its closed layout L17 (eco1.rst, whose table lists L1 to L6, which
+stopped at global route). Hold in the K check rows
 is the worst of flat hold and the neighbour check. The other runs used the working tree between the commits
 named in their records. The record named in the last column gives each
 run's cause, fix and report lines.
@@ -165,6 +166,11 @@ X5   16:52  ECO 1       bench        --        --        --         --         -
 X7   16:55  ECO 1       sign-off     --        --        --         --         --   --          eco1.rst
 X8   17:08  ECO 1       compare      --        --        --         --         --   --          eco1.rst
 X9   17:48  all         CI           --        --        --         --         --   --          eco1.rst
+L16  19:09  ECO 1       route        +9.2      0         +7.6       --         0    --          eco1.rst
+L17  19:15  ECO 1       route        +14.1     0         +7.6       --         0    --          eco1.rst
+E2   19:34  ahq (6)     own checks   +14.1     0         +6.3       --         --   --          eco1.rst
+E3   19:44  ECO 1       frozen       --        --        --         --         --   --          eco1.rst
+E1   20:17  ECO 1       sign-off     +28.5     0         +7.1       --         0    11,810      eco1.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records
