@@ -15,7 +15,7 @@ The picture is the routed top level of the release run M5 (commit 1b005a9), whic
 - `ahq`: 29 checks passed in M5, lvs, drc, slack, clocks, bench, coverage, mutants, gatesim, rtl, record and levels among them. `ir` is open: the sign-off analysis draws each slice's whole current from 38 nodes on the line across the slice's middle and reads 3.04% (VDD) and 3.35% (VSS) against the top's 2.5% (run W2 on release 1.1's layout, with each SRAM counted once as the corrected limits of the specification have it; 4.41% and 4.85% in M5, M4, R1 and M3, which counted every SRAM twice). M4 itself failed the record check, because the new clock tree moved the top's setup slack from +14.3 to +41.2 ps, beyond the 2% of the period that the check allows; `runs/signoff.csv` now holds M4's figures (commit 1b005a9). The project's own solve (`make check-ir-top`, run W3), with each slice's current at its own supply joints, reads 1.19% (VDD) and 1.61% (VSS) in the top and 1.39% and 1.82% with the slice's own drop, within 2.5% and 3%, and stands in for it (runs/sram_power.rst).
 - The top's supply grid was rebuilt for the south edge of the die, where the slices' register files draw most (runs P1 to P12, runs/top_power.rst). Before it, the own solve read 6.27% on VSS.
 - The top's clock puts the port registers at 595.1 to 626.9 ps against the neighbours' 640 ps, and the neighbour check passes at every port in both modes and corners (worst setup +27.2 ps, hold +14.6 ps). The six slice taps now arrive within 2.9 ps of each other (14.0 ps in release 1.0; runs/top_taps.rst).
-- ECO 1, a functional change of the batch former towards release 1.2, is specified, reviewed and tested as patches on release 1.1, but its layout is not closed (section "ECO 1" below). Release 1.1 is still the released design.
+- ECO 1, a functional change of the batch former towards release 1.2, is specified, reviewed and tested as patches on release 1.1, and its layout is closed (run L17): its sign-off run E1 passed 28 checks, timing, bench, goals, mutants, lvs and drc among them, and the project's own checks passed on it (section "ECO 1" below). Release 1.2 has not been made, so release 1.1 is still the released design.
 - Open items stand with their figures in `signoff/pending`; weaknesses that no check fails are listed under "Known weaknesses" below.
 
 The table below sets the specification's targets against the release run M5 (commit 1b005a9, the layout of M4) unless the row names another run (runs/runs.rst).
@@ -40,9 +40,11 @@ The table below sets the specification's targets against the release run M5 (com
 | Coverage, lines and branches | >= 90% | 100% at both levels | M5 |
 | Cells | about 270,000 | 275,869 standard cells (6 slices and the top, fillers, decaps and taps left out) | M5 |
 
-## ECO 1, in progress
+## ECO 1
 
 With hit-group keys drawn from 256 values and a `CONFIG.TIMEOUT` of 64 or 256 cycles, release 1.1 dispatches only 519 and 179 records per 1,000 cycles, because a new key waits for a displaced batch to issue and be freed. ECO 1 keeps at most 24 of the 32 batches open and displaces the oldest in the cycle in which a new key opens a batch (specification, sections 4.1 to 4.4). As the requirements' ECO rules ask, release 1.1's RTL and scripts stay as they are, and the RTL and testbench changes are patches in `eco/eco1/` that `make` applies to a copy in `build/eco1/src` (runs/eco1.rst).
+
+The table below gives the state of each part of the ECO. The layout's figures come from run L17 and its checks E1 to E3, on the files of commit 73a2da7 (runs/eco1.rst, sections 7 and 8).
 
 | Item | State | Run |
 | --- | --- | --- |
@@ -53,9 +55,11 @@ With hit-group keys drawn from 256 values and a `CONFIG.TIMEOUT` of 64 or 256 cy
 | Mutants and coverage on the patched RTL | 28 of 30 and 19 of 20 caught (90% and 95% by the main bench alone, the release's bar), 100% lines and branches | X9 |
 | Sign-off source checks of `signoff/ahq_eco1.toml` | lock, design, bench and coverage pass with the extra bench | X7 |
 | Design review of the change | 13 cases worked, 4 faults (design review, section 6); E1 not met, see below | -- |
-| ECO layout (`make eco1`) | open: no layout has met setup; the best routed trial missed it by 85.9 ps in the flow (65.0 ps at sign-off), hold met; a second round, not yet committed, added the six new flops as scan flops and reached -24.2 to -34.5 ps at global route without a clean route | L1 to L15 |
+| ECO layout (`make eco1`) | closed: 0 router violations, flow setup +14.1 ps and hold +7.6 ps; 3,916 cells added (fillers aside), 483 removed, 0 moved, the six new registers as scan flops on chain 31 | L17 |
+| ECO sign-off (`signoff/ahq_eco1.toml`) | 28 checks passed, setup +28.5 ps and hold +7.1 ps; failed: frozen (mended, E3 passed 7 of 7), levels (a slice GDS that the copied slice run had not judged) and record (no row yet); its power and drop were not valid (slices counted at 0 mW) | E1, E3 |
+| Own checks on the ECO's layout (`make checks-eco1`) | flat setup +14.1 ps, flat hold at FF +6.3 ps, neighbour check, insertion 627.0 ps, skew 61.4 ps, tap spread 2.9 ps, hold buffers 6.01%, SLVT 11.14%, equivalence with the patched RTL, scan shift of 34 chains, four-state run: all pass; the drop solve had no ECO sign-off run to read | E2 |
 
-What is still open for release 1.2: the ECO layout (setup, and the six flops of the open-batch count, which the layout script does not yet add as scan flops), the ECO's sign-off and own checks on its layout, `make signoff` with the ECO, CI through the ECO's detailed routing, the further rule-deck draws on the ECO's layout, and the release runs. The requirements' "up to 32 open batches" is not met by ECO 1, which holds at most 24 open (design review E1).
+What is still open for release 1.2: the ECO's power and static drop (sign-off and own solve), its recorded sign-off figures, one `make signoff` from a clean clone with the ECO, the further rule-deck draws on the ECO's layout, and the release runs. The table of release 1.1 against the ECO is in runs/eco1.rst, section 8.1. The requirements' "up to 32 open batches" is not met by ECO 1, which holds at most 24 open (design review E1).
 
 ## Release 1.1
 
@@ -73,7 +77,7 @@ Release 1.1 is the layout of the closing run M4 with its documents and run recor
 - The clock margins are thin: the latest clock pin is 13.1 ps inside its 640 ps, flat hold at FF passes by 5.9 ps and flat setup by 17.4 ps (the result ports' ready register, the latest pin, to `result1_ready`). One common delay stage moves the clock by about 25 ps in the clock tree stage's estimate, so the aim cannot be set finer than that, and the aim of 650 ps in the estimate rests on the difference between estimate and routing measured in runs K16 and K17.
 - The flat check and the flow take the port budgets' reference register over different sets of registers (all sinks against the top's own). They agree only while the top's clock trees end with the slices'; with M7 straps every 5.4 um they did not, and flat hold at FF failed by 10.6 ps (run P8).
 - On the routed T14 the top's side of five slice link groups took up to 648 ps of its 600 ps budget; every link still closes, because the slice uses at most 146 ps of its 222 ps (specification, section 7.4). This was not measured again on M2 or M4.
-- Release 1.1's batch former issues about one record in six cycles once all 32 batches stay open (a CONFIG.TIMEOUT of 64 and more with 256 keys): the many-keys run gives 987, 519 and 179 per 1,000 cycles at timeouts 16, 64 and 256 on its RTL (run X5). ECO 1 mends this in RTL and bench, not yet in layout.
+- Release 1.1's batch former issues about one record in six cycles once all 32 batches stay open (a CONFIG.TIMEOUT of 64 and more with 256 keys): the many-keys run gives 987, 519 and 179 per 1,000 cycles at timeouts 16, 64 and 256 on its RTL (run X5). ECO 1 mends this (987, 969 and 967), in a closed layout that is not yet released.
 - ECO 1 holds at most 24 batches open where the requirements speak of up to 32, and with 25 to 32 keys in turn at a long timeout every batch then closes with one record (release 1.1: about 11). With 24 new keys after 96 offers that load the open batches, a cycle model of the review gives 663 and 851 dispatches per 1,000 cycles at timeouts 256 and 64. Both come from the design review's model (section 6, E1 and E3); no bench run measures them.
 - Five mutants of the slice's draws survive: 17, 26 and 93 change only the cycles of transfers, and 25 and 28 cannot change a port by arguments read from the RTL that no equivalence run backs. No such run was made: the equivalence check compares the SRAM macros at their pins, so list words never written are free there, while both arguments rest on what those words hold (runs/bench.rst, section 9). The top's survivors are 2, 12 and 26 of its draw and 94 of its control draw, which only holds an offer longer in the match stage by an argument read from the RTL (runs/bench.rst, section 10). ECO 1's extra run `reopen_finish` reaches the state of survivor 2 on every slice, but the mutant then only delays the ray's next life by three cycles, which no rule of the specification bounds (runs/eco1.rst, section 3).
 - The sign-off rule deck runs on a fifth of each die's 10 um windows a draw: M5 to M7 checked 350 of the top's 1,750 and 44 of the slice's 220, and four more draws of the slice's windows (seeds 2 to 5, runs D1 to D4 on M4's build) passed, while the top of release 1.1 was drawn once (runs/release_1_1.rst). How far the draws overlap was not counted, and the rest of the layout has not been through the deck.
@@ -85,9 +89,9 @@ The project needs the machine's sign-off command `signoff` (its verdict SIGNOFF 
 
 | Command | What it does |
 | --- | --- |
-| `make check` | the test command (`scripts/checks.sh`, which CI's `.ci/run` calls after its installs): sign-off source checks with mutants and coverage at both levels, beside both layout flows through routing and the final stage, equivalence and scan shift of both final netlists, early sign-off and the floorplan checker |
+| `make check` | the test command (`scripts/checks.sh`, which CI's `.ci/run` calls after its installs): sign-off source checks with mutants and coverage at both levels and of ECO 1's patched sources, beside both layout flows through routing and the final stage and ECO 1's layout through detailed routing and its views, equivalence and scan shift of the three final netlists, early sign-off and the floorplan checker |
 | `make` | every hand-off view of both levels from committed files (table below) |
-| `make signoff` | `make`, then the floorplan checker, `signoff run` of `ahq_slice` and of `ahq`, the project's own checks, the equivalence checks, the scan-shift simulations and the four-state run; run it in a clean checkout |
+| `make signoff` | `make`, then the floorplan checker, `signoff run` of `ahq_slice` and of `ahq`, the project's own checks, the equivalence checks, the scan-shift simulations and the four-state run, then `make eco1`, `signoff run` of `ahq_eco1` and `make checks-eco1`; run it in a clean checkout |
 | `make own-checks` | flat timing across both levels, port timing against the neighbours' clock, clock insertion, skew and tap spread, slice utilization, SLVT and hold-buffer share, slice supply joints and the top's static drop (`scripts/checks.mk`; the drop check reads both sign-off runs) |
 | `make python-packages` | the Python packages of the own checks (NumPy and SciPy, pinned in `requirements.txt`) in a virtual environment in `build/python`; `make signoff` and `.ci/run` make it first, and it needs network access to the Python package index once |
 | `make equiv-slice`, `make equiv-top` | equivalence of each level's final netlist with its RTL |
@@ -96,7 +100,8 @@ The project needs the machine's sign-off command `signoff` (its verdict SIGNOFF 
 | `make bench-slices4` | the workload with four slices (design review R6) |
 | `make bench-keys256` | the sustained workload with hit-group keys drawn from 256 values |
 | `make src-eco1`, `make sources-eco1` | ECO 1's patched copy of the sources in `build/eco1/src`, and the sign-off command's source checks of it (`signoff/ahq_eco1.toml`, lock, design, bench, mutants, coverage); in the copy, `make -f tb/bench.mk bench` and `bench-extra` run its twelve and three further runs |
-| `make route-eco1`, `make eco1` | ECO 1's synthesis, netlist comparison and layout script on a copy of release 1.1's final top (`flow/eco/eco1.mk`), and its hand-off views; not yet closed (section "ECO 1") |
+| `make route-eco1`, `make eco1` | ECO 1's synthesis, netlist comparison and layout script on a copy of release 1.1's final top (`flow/eco/eco1.mk`), and its hand-off views, GDS, flat netlist and pictures in `build/eco1` |
+| `make checks-eco1` | the project's own checks, equivalence with the patched RTL, scan shift and the four-state run on ECO 1's layout and patched sources; the drop solve reads `build/signoff/ahq_eco1` |
 | `make bench-fourstate` | four-state run: no control output unknown after each reset |
 | `make model` | both protocol models (outside CI) |
 | `make place-slice`, `route-slice`, `eco-slice`, `place-top`, `cts-top`, `route-top`, `final-top`, `gds-top`, `views-top` | layout stages; each is redone when the content of its inputs changes |
