@@ -12,7 +12,7 @@ ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 PNR_ECO1     := BUILD_DIR=$(ECO1_BUILD) SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) \
                 SLICE_LIB_TYPICAL=$(SLICE_LIB_TYPICAL) SLICE_LIB_FAST=$(SLICE_LIB_FAST) $(RUN_LIMIT) $(PNR)
 
-eco1: gds-eco1 views-eco1 netlist-eco1 picture-eco1 check-eco1-frozen
+eco1: src-eco1 gds-eco1 views-eco1 netlist-eco1 picture-eco1 check-eco1-frozen
 
 # ------------------------------------------------------------------------------
 # Patched sources
