@@ -41,9 +41,10 @@ the placement of M3, on 2026-12-25, with the flow's own slack; K17's clock
 tree is in the flow since commit 45897d6, and K18 is the flat checks on K17.
 W rows are the power and drop figures of release 1.1's layout with each SRAM
 counted once (sram_power.rst), X rows the testbench, sign-off and flow runs
-of ECO 1, L rows its layout trials and E rows the sign-off and own checks
-of its closed layout L17 (eco1.rst, whose table lists L1 to L6, which
-stopped at global route). Hold in the K check rows
+of ECO 1, L rows its layout trials, E rows the sign-off and own checks of
+its closed layout L17, M8 the clean build with the ECO and D5 and D6 further
+rule-deck draws on L17 (eco1.rst, whose table lists L1 to L6, which stopped
+at global route). Hold in the K check rows
 is the worst of flat hold and the neighbour check. The other runs used the working tree between the commits
 named in their records. The record named in the last column gives each
 run's cause, fix and report lines.
@@ -171,6 +172,11 @@ L17  19:15  ECO 1       route        +14.1     0         +7.6       --         0
 E2   19:34  ahq (6)     own checks   +14.1     0         +6.3       --         --   --          eco1.rst
 E3   19:44  ECO 1       frozen       --        --        --         --         --   --          eco1.rst
 E1   20:17  ECO 1       sign-off     +28.5     0         +7.1       --         0    11,810      eco1.rst
+D5   21:42  ECO 1       drc          --        --        --         --         0    --          eco1.rst
+M8   21:56  all         clean make   +17.4     0         +5.9       --         0    --          eco1.rst
+D6   22:45  ECO 1       drc          --        --        --         --         0    --          eco1.rst
+E4   23:07  ECO 1       sign-off     +28.5     0         +7.1       --         0    11,810      eco1.rst
+E5   23:12  ahq (6)     own checks   +14.1     0         +6.3       --         --   --          eco1.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records

@@ -16,6 +16,28 @@ ahq,setup_slack_ns,0.041246
 ahq,synth_cells,39594
 ahq,timed_endpoints,65888
 ahq,wire_length_um,1.23503e+06
+ahq_eco1,bench_commit_bound_checked,1662
+ahq_eco1,bench_commit_bound_margin,0
+ahq_eco1,bench_cycles,21397
+ahq_eco1,bench_dispatch_rate,987
+ahq_eco1,bench_dispatch_rate_keys256_t16,987
+ahq_eco1,bench_dispatch_rate_keys256_t256,967
+ahq_eco1,bench_dispatch_rate_keys256_t64,969
+ahq_eco1,bench_ingress_rate,1910
+ahq_eco1,bench_result_rate,1995
+ahq_eco1,cell_area_um2,11810.3
+ahq_eco1,core_area_um2,171422
+ahq_eco1,die_area_um2,171422
+ahq_eco1,excepted_endpoints,340
+ahq_eco1,exceptions,16
+ahq_eco1,hold_slack_ns,0.007131
+ahq_eco1,max_delays_ns,0.847
+ahq_eco1,period_ns,0.847
+ahq_eco1,power_mw,410.98
+ahq_eco1,setup_slack_ns,0.028495
+ahq_eco1,synth_cells,39861
+ahq_eco1,timed_endpoints,65912
+ahq_eco1,wire_length_um,1.32415e+06
 ahq_slice,bench_cycles,21397
 ahq_slice,bench_dispatch_rate,987
 ahq_slice,bench_ingress_rate,1910
