@@ -15,7 +15,7 @@ The picture is the routed top level of the release run M5 (commit 1b005a9), whic
 - `ahq`: 29 checks passed in M5, lvs, drc, slack, clocks, bench, coverage, mutants, gatesim, rtl, record and levels among them. `ir` is open: the sign-off analysis draws each slice's whole current from 38 nodes on the line across the slice's middle and reads 3.04% (VDD) and 3.35% (VSS) against the top's 2.5% (run W2 on release 1.1's layout, with each SRAM counted once as the corrected limits of the specification have it; 4.41% and 4.85% in M5, M4, R1 and M3, which counted every SRAM twice). M4 itself failed the record check, because the new clock tree moved the top's setup slack from +14.3 to +41.2 ps, beyond the 2% of the period that the check allows; `runs/signoff.csv` now holds M4's figures (commit 1b005a9). The project's own solve (`make check-ir-top`, run W3), with each slice's current at its own supply joints, reads 1.19% (VDD) and 1.61% (VSS) in the top and 1.39% and 1.82% with the slice's own drop, within 2.5% and 3%, and stands in for it (runs/sram_power.rst).
 - The top's supply grid was rebuilt for the south edge of the die, where the slices' register files draw most (runs P1 to P12, runs/top_power.rst). Before it, the own solve read 6.27% on VSS.
 - The top's clock puts the port registers at 595.1 to 626.9 ps against the neighbours' 640 ps, and the neighbour check passes at every port in both modes and corners (worst setup +27.2 ps, hold +14.6 ps). The six slice taps now arrive within 2.9 ps of each other (14.0 ps in release 1.0; runs/top_taps.rst).
-- ECO 1, a functional change of the batch former towards release 1.2, is specified, reviewed and tested as patches on release 1.1, and its layout is closed (run L17): its sign-off run E1 passed 28 checks, timing, bench, goals, mutants, lvs and drc among them, and the project's own checks passed on it (section "ECO 1" below). Release 1.2 has not been made, so release 1.1 is still the released design.
+- ECO 1, a functional change of the batch former towards release 1.2, is specified, reviewed and tested as patches on release 1.1, and its layout is closed (run L17). One `make signoff` from a clean clone (M8, with the design-file fix of commit 83029cc for the ECO's sign-off, runs E4 and E5) rebuilt release 1.1's layouts byte for byte and the ECO's layout; the ECO's sign-off passed 29 checks and failed only the static drop, the same tool item as at the top, now listed in `signoff/pending`, and every own check passed on it (section "ECO 1" below). The release runs of release 1.2 have not been made, so release 1.1 is still the released design.
 - Open items stand with their figures in `signoff/pending`; weaknesses that no check fails are listed under "Known weaknesses" below.
 
 The table below sets the specification's targets against the release run M5 (commit 1b005a9, the layout of M4) unless the row names another run (runs/runs.rst).
@@ -44,7 +44,7 @@ The table below sets the specification's targets against the release run M5 (com
 
 With hit-group keys drawn from 256 values and a `CONFIG.TIMEOUT` of 64 or 256 cycles, release 1.1 dispatches only 519 and 179 records per 1,000 cycles, because a new key waits for a displaced batch to issue and be freed. ECO 1 keeps at most 24 of the 32 batches open and displaces the oldest in the cycle in which a new key opens a batch (specification, sections 4.1 to 4.4). As the requirements' ECO rules ask, release 1.1's RTL and scripts stay as they are, and the RTL and testbench changes are patches in `eco/eco1/` that `make` applies to a copy in `build/eco1/src` (runs/eco1.rst).
 
-The table below gives the state of each part of the ECO. The layout's figures come from run L17 and its checks E1 to E3, on the files of commit 73a2da7 (runs/eco1.rst, sections 7 and 8).
+The table below gives the state of each part of the ECO. The layout's figures come from run L17 and its checks E1 to E3 on the files of commit 73a2da7, and from E4 and E5 on the clean build M8 with the files of commit 83029cc, whose ECO layout is L17's byte for byte (runs/eco1.rst, sections 7 to 9).
 
 | Item | State | Run |
 | --- | --- | --- |
@@ -56,10 +56,11 @@ The table below gives the state of each part of the ECO. The layout's figures co
 | Sign-off source checks of `signoff/ahq_eco1.toml` | lock, design, bench and coverage pass with the extra bench | X7 |
 | Design review of the change | 13 cases worked, 4 faults (design review, section 6); E1 not met, see below | -- |
 | ECO layout (`make eco1`) | closed: 0 router violations, flow setup +14.1 ps and hold +7.6 ps; 3,916 cells added (fillers aside), 483 removed, 0 moved, the six new registers as scan flops on chain 31 | L17 |
-| ECO sign-off (`signoff/ahq_eco1.toml`) | 28 checks passed, setup +28.5 ps and hold +7.1 ps; failed: frozen (mended, E3 passed 7 of 7), levels (a slice GDS that the copied slice run had not judged) and record (no row yet); its power and drop were not valid (slices counted at 0 mW) | E1, E3 |
-| Own checks on the ECO's layout (`make checks-eco1`) | flat setup +14.1 ps, flat hold at FF +6.3 ps, neighbour check, insertion 627.0 ps, skew 61.4 ps, tap spread 2.9 ps, hold buffers 6.01%, SLVT 11.14%, equivalence with the patched RTL, scan shift of 34 chains, four-state run: all pass; the drop solve had no ECO sign-off run to read | E2 |
+| ECO sign-off (`signoff/ahq_eco1.toml`) | 29 checks passed (frozen, slack, bench, goals, mutants, lvs and drc among them), setup +28.5 ps, hold +7.1 ps, 410.98 mW; failed: static drop 3.04% (VDD) and 3.35% (VSS), release 1.1's figures, now the tool item `ahq_eco1:ir` in `signoff/pending`; its figures are recorded in `runs/signoff.csv` | E4 |
+| Own checks on the ECO's layout (`make checks-eco1`) | flat setup +14.1 ps, flat hold at FF +6.3 ps, neighbour check, insertion 627.0 ps, skew 61.4 ps, tap spread 2.9 ps, hold buffers 6.01% (top alone 7.83%), SLVT 11.14%, drop 1.19% and 1.61% in the top and 1.82% at most with the slice, equivalence with the patched RTL, scan shift of 34 chains (1,919 bits), four-state run: all pass | E2, E5 |
+| Further rule-deck draws on the ECO's layout | seeds 2 and 3 pass; with E1's draw 602 distinct windows of 1,750 checked (`scripts/drc_windows.py`) | E1, D5, D6 |
 
-What is still open for release 1.2: the ECO's power and static drop (sign-off and own solve), its recorded sign-off figures, one `make signoff` from a clean clone with the ECO, the further rule-deck draws on the ECO's layout, and the release runs. The table of release 1.1 against the ECO is in runs/eco1.rst, section 8.1. The requirements' "up to 32 open batches" is not met by ECO 1, which holds at most 24 open (design review E1).
+What is still open for release 1.2: a `make signoff` from a clean clone of one commit that ends with no failure outside `signoff/pending` (M8 needed the fix of 83029cc for its last part), the release runs (`signoff run --release` of the slice, the top and the ECO on that build), the README and tag of release 1.2, and CI's time with the ECO's steps, which was not measured here. The table of release 1.1 against the ECO is in runs/eco1.rst, section 8.1. The requirements' "up to 32 open batches" is not met by ECO 1, which holds at most 24 open (design review E1).
 
 ## Release 1.1
 
@@ -69,7 +70,7 @@ Release 1.1 is the layout of the closing run M4 with its documents and run recor
 - Verdicts: the slice passes with the release bars (M6, SIGNOFF PASS ahq_slice). The top does not (M7, SIGNOFF FAIL ahq, exit 1), because the release bars allow no open item and its sign-off static drop stays open.
 - Contents: the RTL and SRAM models, the testbench with its reference model, scenarios and protocol models, the constraints, the layout flow of both levels, the project's own checks, the sign-off configurations and open items, the documents and the run records. No built file is committed.
 - Open items with their figures: the top's sign-off static drop, 3.04% (VDD) and 3.35% (VSS) against 2.5% as the command models the slices, with the project's own solve at 1.19% and 1.61% in the top and 1.82% at most with the slice (tool item, runs W2 and W3 with each SRAM counted once); the dispatch rate with four slices, 937 of 950 per 1,000 cycles (design review R6). The weaknesses below stand as well.
-- Rebuilding: clone the repository, link `build/` to a scratch folder if wanted, and run `make` for the views in the table below, or `make signoff` to build and judge them as M5 did. The flow runs its tools at four threads and repeats exactly, so a rebuild gives the same DEFs and netlists.
+- Rebuilding: clone the repository, link `build/` to a scratch folder if wanted, and run `make` for the views in the table below, or `make signoff` to build and judge them as M5 did. The flow runs its tools at four threads and repeats exactly, so a rebuild gives the same DEFs and netlists. The release's files are unchanged on the main branch, where `make` still builds release 1.1's views (M8 gave the same final DEFs as the rebuild of commit e524c24, whose final DEFs a clean CI build had found equal to M5's); `make eco1` builds ECO 1's views in `build/eco1` on top of them.
 
 ## Known weaknesses
 
@@ -80,7 +81,7 @@ Release 1.1 is the layout of the closing run M4 with its documents and run recor
 - Release 1.1's batch former issues about one record in six cycles once all 32 batches stay open (a CONFIG.TIMEOUT of 64 and more with 256 keys): the many-keys run gives 987, 519 and 179 per 1,000 cycles at timeouts 16, 64 and 256 on its RTL (run X5). ECO 1 mends this (987, 969 and 967), in a closed layout that is not yet released.
 - ECO 1 holds at most 24 batches open where the requirements speak of up to 32, and with 25 to 32 keys in turn at a long timeout every batch then closes with one record (release 1.1: about 11). With 24 new keys after 96 offers that load the open batches, a cycle model of the review gives 663 and 851 dispatches per 1,000 cycles at timeouts 256 and 64. Both come from the design review's model (section 6, E1 and E3); no bench run measures them.
 - Five mutants of the slice's draws survive: 17, 26 and 93 change only the cycles of transfers, and 25 and 28 cannot change a port by arguments read from the RTL that no equivalence run backs. No such run was made: the equivalence check compares the SRAM macros at their pins, so list words never written are free there, while both arguments rest on what those words hold (runs/bench.rst, section 9). The top's survivors are 2, 12 and 26 of its draw and 94 of its control draw, which only holds an offer longer in the match stage by an argument read from the RTL (runs/bench.rst, section 10). ECO 1's extra run `reopen_finish` reaches the state of survivor 2 on every slice, but the mutant then only delays the ray's next life by three cycles, which no rule of the specification bounds (runs/eco1.rst, section 3).
-- The sign-off rule deck runs on a fifth of each die's 10 um windows a draw: M5 to M7 checked 350 of the top's 1,750 and 44 of the slice's 220, and four more draws of the slice's windows (seeds 2 to 5, runs D1 to D4 on M4's build) passed, while the top of release 1.1 was drawn once (runs/release_1_1.rst). How far the draws overlap was not counted, and the rest of the layout has not been through the deck.
+- The sign-off rule deck runs on a fifth of each die's 10 um windows a draw: M5 to M7 checked 350 of the top's 1,750 and 44 of the slice's 220, and four more draws of the slice's windows (seeds 2 to 5, runs D1 to D4 on M4's build) passed, while the top of release 1.1 was drawn once (runs/release_1_1.rst). How far the draws overlap was not counted, and the rest of the layout has not been through the deck. On ECO 1's layout, three draws (E1, D5, D6) checked 602 distinct windows of 1,750 with no violation; the other 1,148 have not been through the deck (runs/eco1.rst, section 9).
 - Release 1.1's bench holds a due commit to a bound of its own (`commit_wait`, 500 cycles in the terminate run). The interface document now states when a commit is due and its latency bound at the commit ports (section 7.2; the order of two commits of one ray ID is in section 8.4), and ECO 1's bench checks that bound in every run (`eco/eco1/30_commit_bound.patch`). The check leaves out commits whose ray may have had its last offer cancelled and commits near an input-queue head wait, which the ports cannot rule out: most commits of prune, apb, reset_sweep and reopen_finish and about half of lists are left out, and two of the bound's look-back windows are argued from the RTL, not proved (runs/eco1.rst, section 2).
 
 ## Using it
