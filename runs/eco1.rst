@@ -601,8 +601,8 @@ start had. 42 start cells took the SLVT flavour of their own cell in place.
 Power and drop come from W2 and W3 for release 1.1 and from E4 and E5
 (section 9) for the ECO.
 
-9 Clean build with the ECO (M8, E4, E5) and further rule-deck draws (D5, D6)
-============================================================================
+9 Clean build with the ECO (M8, E4, E5) and further rule-deck draws (D5 to D7)
+===============================================================================
 
 M8 cloned commit 73a2da7 and ran ``make -j 2 signoff`` with an empty HOME,
 pinned to four and later nine cores, from 19:44 to 21:56 UTC (2 h 12 min).
@@ -663,14 +663,17 @@ Run    Seed  Time (UTC)   Result                       Windows not drawn
 E1     --    19:18-20:17  PASS, 3,528 s                350
 D5     2     20:44-21:42  PASS, 3,473 s                152
 D6     3     21:46-22:45  PASS, 3,533 s                100
+D7     4     22:49-23:41  PASS, 3,107 s                95
+E4     --    22:04-23:07  PASS, 3,765 s                0
 =====  ====  ===========  ===========================  =====================
 
 .. code-block:: text
 
-   windows: 602 distinct of 1750 in 3 runs
+   windows: 697 distinct of 1750 in 5 runs
 
 No draw found a violation. Each noted about 410,000 markers in the 13 to 15
 rules that stock blocks break too, which sign-off does not judge. The draws
-overlap more than independent draws of a fifth would, and 1,148 windows of
-the ECO's layout have not been through the deck. The draws of release 1.1's
+overlap more than independent draws of a fifth would, E4 drew E1's windows
+again, and 1,053 windows of the ECO's layout have not been through the
+deck. The draws of release 1.1's
 top (M5, R4) were made on other layouts and are not counted.

@@ -42,7 +42,7 @@ tree is in the flow since commit 45897d6, and K18 is the flat checks on K17.
 W rows are the power and drop figures of release 1.1's layout with each SRAM
 counted once (sram_power.rst), X rows the testbench, sign-off and flow runs
 of ECO 1, L rows its layout trials, E rows the sign-off and own checks of
-its closed layout L17, M8 the clean build with the ECO and D5 and D6 further
+its closed layout L17, M8 the clean build with the ECO and D5 to D7 further
 rule-deck draws on L17 (eco1.rst, whose table lists L1 to L6, which stopped
 at global route). Hold in the K check rows
 is the worst of flat hold and the neighbour check. The other runs used the working tree between the commits
@@ -177,6 +177,7 @@ M8   21:56  all         clean make   +17.4     0         +5.9       --         0
 D6   22:45  ECO 1       drc          --        --        --         --         0    --          eco1.rst
 E4   23:07  ECO 1       sign-off     +28.5     0         +7.1       --         0    11,810      eco1.rst
 E5   23:12  ahq (6)     own checks   +14.1     0         +6.3       --         --   --          eco1.rst
+D7   23:41  ECO 1       drc          --        --        --         --         0    --          eco1.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records

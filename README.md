@@ -58,7 +58,7 @@ The table below gives the state of each part of the ECO. The layout's figures co
 | ECO layout (`make eco1`) | closed: 0 router violations, flow setup +14.1 ps and hold +7.6 ps; 3,916 cells added (fillers aside), 483 removed, 0 moved, the six new registers as scan flops on chain 31 | L17 |
 | ECO sign-off (`signoff/ahq_eco1.toml`) | 29 checks passed (frozen, slack, bench, goals, mutants, lvs and drc among them), setup +28.5 ps, hold +7.1 ps, 410.98 mW; failed: static drop 3.04% (VDD) and 3.35% (VSS), release 1.1's figures, now the tool item `ahq_eco1:ir` in `signoff/pending`; its figures are recorded in `runs/signoff.csv` | E4 |
 | Own checks on the ECO's layout (`make checks-eco1`) | flat setup +14.1 ps, flat hold at FF +6.3 ps, neighbour check, insertion 627.0 ps, skew 61.4 ps, tap spread 2.9 ps, hold buffers 6.01% (top alone 7.83%), SLVT 11.14%, drop 1.19% and 1.61% in the top and 1.82% at most with the slice, equivalence with the patched RTL, scan shift of 34 chains (1,919 bits), four-state run: all pass | E2, E5 |
-| Further rule-deck draws on the ECO's layout | seeds 2 and 3 pass; with E1's draw 602 distinct windows of 1,750 checked (`scripts/drc_windows.py`) | E1, D5, D6 |
+| Further rule-deck draws on the ECO's layout | seeds 2, 3 and 4 pass; with E1's draw 697 distinct windows of 1,750 checked (`scripts/drc_windows.py`) | E1, D5 to D7 |
 
 What is still open for release 1.2: a `make signoff` from a clean clone of one commit that ends with no failure outside `signoff/pending` (M8 needed the fix of 83029cc for its last part), the release runs (`signoff run --release` of the slice, the top and the ECO on that build), the README and tag of release 1.2, and CI's time with the ECO's steps, which was not measured here. The table of release 1.1 against the ECO is in runs/eco1.rst, section 8.1. The requirements' "up to 32 open batches" is not met by ECO 1, which holds at most 24 open (design review E1).
 
@@ -81,7 +81,7 @@ Release 1.1 is the layout of the closing run M4 with its documents and run recor
 - Release 1.1's batch former issues about one record in six cycles once all 32 batches stay open (a CONFIG.TIMEOUT of 64 and more with 256 keys): the many-keys run gives 987, 519 and 179 per 1,000 cycles at timeouts 16, 64 and 256 on its RTL (run X5). ECO 1 mends this (987, 969 and 967), in a closed layout that is not yet released.
 - ECO 1 holds at most 24 batches open where the requirements speak of up to 32, and with 25 to 32 keys in turn at a long timeout every batch then closes with one record (release 1.1: about 11). With 24 new keys after 96 offers that load the open batches, a cycle model of the review gives 663 and 851 dispatches per 1,000 cycles at timeouts 256 and 64. Both come from the design review's model (section 6, E1 and E3); no bench run measures them.
 - Five mutants of the slice's draws survive: 17, 26 and 93 change only the cycles of transfers, and 25 and 28 cannot change a port by arguments read from the RTL that no equivalence run backs. No such run was made: the equivalence check compares the SRAM macros at their pins, so list words never written are free there, while both arguments rest on what those words hold (runs/bench.rst, section 9). The top's survivors are 2, 12 and 26 of its draw and 94 of its control draw, which only holds an offer longer in the match stage by an argument read from the RTL (runs/bench.rst, section 10). ECO 1's extra run `reopen_finish` reaches the state of survivor 2 on every slice, but the mutant then only delays the ray's next life by three cycles, which no rule of the specification bounds (runs/eco1.rst, section 3).
-- The sign-off rule deck runs on a fifth of each die's 10 um windows a draw: M5 to M7 checked 350 of the top's 1,750 and 44 of the slice's 220, and four more draws of the slice's windows (seeds 2 to 5, runs D1 to D4 on M4's build) passed, while the top of release 1.1 was drawn once (runs/release_1_1.rst). How far the draws overlap was not counted, and the rest of the layout has not been through the deck. On ECO 1's layout, three draws (E1, D5, D6) checked 602 distinct windows of 1,750 with no violation; the other 1,148 have not been through the deck (runs/eco1.rst, section 9).
+- The sign-off rule deck runs on a fifth of each die's 10 um windows a draw: M5 to M7 checked 350 of the top's 1,750 and 44 of the slice's 220, and four more draws of the slice's windows (seeds 2 to 5, runs D1 to D4 on M4's build) passed, while the top of release 1.1 was drawn once (runs/release_1_1.rst). How far the draws overlap was not counted, and the rest of the layout has not been through the deck. On ECO 1's layout, four draws (E1, D5 to D7) checked 697 distinct windows of 1,750 with no violation; the other 1,053 have not been through the deck (runs/eco1.rst, section 9).
 - Release 1.1's bench holds a due commit to a bound of its own (`commit_wait`, 500 cycles in the terminate run). The interface document now states when a commit is due and its latency bound at the commit ports (section 7.2; the order of two commits of one ray ID is in section 8.4), and ECO 1's bench checks that bound in every run (`eco/eco1/30_commit_bound.patch`). The check leaves out commits whose ray may have had its last offer cancelled and commits near an input-queue head wait, which the ports cannot rule out: most commits of prune, apb, reset_sweep and reopen_finish and about half of lists are left out, and two of the bound's look-back windows are argued from the RTL, not proved (runs/eco1.rst, section 2).
 
 ## Using it
