@@ -87,13 +87,19 @@ class Layout:
             self.rows.append((x, y, right, top))
 
         self.components = []
+        self.places = {}
         for item in section.group(2).split(";"):
             words = item.split()
             if not words:
                 continue
             if words[0] != "-" or len(words) < 3:
                 raise CheckError(f"DEF {path}: unreadable component '{item.strip()[:60]}'")
-            self.components.append((words[1].replace("\\", ""), words[2]))
+            name = words[1].replace("\\", "")
+            self.components.append((name, words[2]))
+            for index, word in enumerate(words[:-5]):
+                if word in ("PLACED", "FIXED") and words[index + 1] == "(":
+                    x, y = int(words[index + 2]) / dbu, int(words[index + 3]) / dbu
+                    self.places[name] = (x, y, words[index + 5])
         if len(self.components) != int(section.group(1)):
             raise CheckError(f"DEF {path}: {len(self.components)} components read, {section.group(1)} declared")
         unknown = sorted({master for _, master in self.components if master not in masters})

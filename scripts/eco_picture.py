@@ -2,60 +2,26 @@
 # ==============================================================================
 # eco_picture.py   Picture of an ECO's cells against its start layout
 # ==============================================================================
-"""Draw the standard cells of an area of a DEF as a PNG: cells of the start
-DEF in grey, cells that the ECO added in red, fillers and empty rows black.
+"""Draw the cells of an area of a DEF as a PNG: cells of the start DEF in
+grey, cells that the ECO added in red, macros and blocks in blue, fillers,
+taps and empty rows black. The LEF and DEF readers are the cell checker's.
 
 Usage: eco_picture.py --start START.def --final FINAL.def --lef A.lef ...
                       --area X0 Y0 X1 Y1 --png OUT.png [--scale PIXELS_PER_UM]
 """
 
 import argparse
-import re
 import struct
 import sys
 import zlib
 
 import numpy
 
-COMPONENT_RE = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
-FILLER_RE = re.compile(r"^(FILLER|TAPCELL|DECAP)", re.IGNORECASE)
+from check_cells import CheckError, Layout, read_lefs
 
 GREY = (150, 150, 150)
 RED = (230, 40, 40)
 BLOCK = (60, 90, 140)
-
-
-def read_sizes(paths):
-    sizes, name = {}, None
-    for path in paths:
-        with open(path) as file:
-            for line in file:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    name = words[1]
-                elif words[:1] == ["SIZE"] and name:
-                    sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
-
-
-def read_components(path):
-    cells, units, inside = {}, 1000, False
-    with open(path) as file:
-        for line in file:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            elif line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                match = COMPONENT_RE.match(line)
-                if match:
-                    name, master, x, y, orient = match.groups()
-                    cells[name] = (master, int(x) / units, int(y) / units, orient)
-    if not cells:
-        raise SystemExit(f"eco_picture: no placed components in {path}")
-    return cells
 
 
 def write_png(path, image):
@@ -82,28 +48,34 @@ def main(argv=None):
     parser.add_argument("--png", required=True)
     args = parser.parse_args(argv)
 
-    sizes = read_sizes(args.lef)
-    start = read_components(args.start)
-    final = read_components(args.final)
+    try:
+        masters, sites = read_lefs(args.lef)
+        start = Layout(args.start, masters, sites)
+        final = Layout(args.final, masters, sites)
+    except CheckError as error:
+        raise SystemExit(f"eco_picture: {error}")
+    start_names = {name for name, _ in start.components}
     x0, y0, x1, y1 = args.area
     width, height = int((x1 - x0) * args.scale), int((y1 - y0) * args.scale)
     image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
 
     added = drawn = 0
-    for name, (master, x, y, orient) in final.items():
-        if master not in sizes:
-            raise SystemExit(f"eco_picture: {master} of {name} is in no LEF")
-        if FILLER_RE.match(master):
+    for name, master in final.components:
+        kind = final.kind(master)
+        if kind in ("spacer", "tap"):
             continue
-        size_x, size_y = sizes[master]
+        if name not in final.places:
+            raise SystemExit(f"eco_picture: {name} of {args.final} is not placed")
+        x, y, orient = final.places[name]
+        size_x, size_y = masters[master]["size"]
         if orient in ("E", "W", "FE", "FW"):
             size_x, size_y = size_y, size_x
         if x > x1 or y > y1 or x + size_x < x0 or y + size_y < y0:
             continue
-        new = name not in start
+        new = name not in start_names
         added += new
         drawn += 1
-        color = RED if new else BLOCK if size_y > 10 else GREY
+        color = RED if new else BLOCK if kind == "block" else GREY
         left, right = max(0, int((x - x0) * args.scale)), min(width, int((x + size_x - x0) * args.scale))
         bottom, top = max(0, int((y - y0) * args.scale)), min(height, int((y + size_y - y0) * args.scale))
         image[bottom:top, left:max(right, left + 1)] = color

@@ -142,14 +142,12 @@ $(ECO1_PICTURE): $(ECO1_FINAL_DEF) flow/top/picture_routed.tcl flow/common/pictu
 	    $(RUN_LIMIT) $(VIEWER) flow/top/picture_routed.tcl > $(ECO1_LOGS)/picture_routed.log 2>&1 || \
 	    { tail -20 $(ECO1_LOGS)/picture_routed.log; exit 1; }
 
-# The head, with the cells that the ECO added in red among the release's own
-ECO1_PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-                         asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef \
-                         fakeregfile_128x64.lef fakeram7_256x32.lef) $(SLICE_LEF)
-
-$(ECO1_HEAD_PNG): $(ECO1_FINAL_DEF) $(TOP_BUILD)/6_final.def scripts/eco_picture.py | python-packages
+# The head, with the cells that the ECO added in red among the release's own.
+# The LEFs are those of the cell checks (scripts/checks.mk).
+$(ECO1_HEAD_PNG): $(ECO1_FINAL_DEF) $(TOP_BUILD)/6_final.def scripts/eco_picture.py scripts/check_cells.py \
+                  | python-packages
 	$(PYTHON_PACKAGES) scripts/eco_picture.py --start $(TOP_BUILD)/6_final.def --final $(ECO1_FINAL_DEF) \
-	    --lef $(ECO1_PICTURE_LEFS) --area 0 560 245 700 --scale 6 --png $@
+	    --lef $(CHECK_LEFS) --area 0 560 245 700 --scale 6 --png $@
 
 $(ECO1_BUILD)/ahq_view.sdc: $(TOP_SDC)
 	@mkdir -p $(ECO1_BUILD)
