@@ -677,3 +677,10 @@ overlap more than independent draws of a fifth would, E4 drew E1's windows
 again, and 1,053 windows of the ECO's layout have not been through the
 deck. The draws of release 1.1's
 top (M5, R4) were made on other layouts and are not counted.
+
+X10 is CI on a clean clone of commit 8470871 (``.ci/run`` with an empty
+HOME, fourteen cores, 23:44 to 00:12 UTC, 28 min 35 s). It ended "17 passed,
+0 failed": the three source lanes, both levels' flows, and the ECO's layout
+through detailed routing with its views (``route-eco1``, 735 s, the
+comparison included), ``equiv-eco1`` and ``scan-shift-eco1``. Its ECO DEF
+is the same byte for byte as M8's.

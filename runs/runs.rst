@@ -178,6 +178,7 @@ D6   22:45  ECO 1       drc          --        --        --         --         0
 E4   23:07  ECO 1       sign-off     +28.5     0         +7.1       --         0    11,810      eco1.rst
 E5   23:12  ahq (6)     own checks   +14.1     0         +6.3       --         --   --          eco1.rst
 D7   23:41  ECO 1       drc          --        --        --         --         0    --          eco1.rst
+X10  00:12  all         CI           --        --        --         --         --   --          eco1.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records

@@ -60,7 +60,7 @@ The table below gives the state of each part of the ECO. The layout's figures co
 | Own checks on the ECO's layout (`make checks-eco1`) | flat setup +14.1 ps, flat hold at FF +6.3 ps, neighbour check, insertion 627.0 ps, skew 61.4 ps, tap spread 2.9 ps, hold buffers 6.01% (top alone 7.83%), SLVT 11.14%, drop 1.19% and 1.61% in the top and 1.82% at most with the slice, equivalence with the patched RTL, scan shift of 34 chains (1,919 bits), four-state run: all pass | E2, E5 |
 | Further rule-deck draws on the ECO's layout | seeds 2, 3 and 4 pass; with E1's draw 697 distinct windows of 1,750 checked (`scripts/drc_windows.py`) | E1, D5 to D7 |
 
-What is still open for release 1.2: a `make signoff` from a clean clone of one commit that ends with no failure outside `signoff/pending` (M8 needed the fix of 83029cc for its last part), the release runs (`signoff run --release` of the slice, the top and the ECO on that build), the README and tag of release 1.2, and CI's time with the ECO's steps, which was not measured here. The table of release 1.1 against the ECO is in runs/eco1.rst, section 8.1. The requirements' "up to 32 open batches" is not met by ECO 1, which holds at most 24 open (design review E1).
+What is still open for release 1.2: a `make signoff` from a clean clone of one commit that ends with no failure outside `signoff/pending` (M8 needed the fix of 83029cc for its last part), the release runs (`signoff run --release` of the slice, the top and the ECO on that build), and the README and tag of release 1.2. CI with the ECO's steps ended "17 passed, 0 failed" in 29 minutes on a clean clone of commit 8470871 with an empty HOME (run X10). The table of release 1.1 against the ECO is in runs/eco1.rst, section 8.1. The requirements' "up to 32 open batches" is not met by ECO 1, which holds at most 24 open (design review E1).
 
 ## Release 1.1
 
