@@ -215,7 +215,6 @@ $(PYTHON_ENV)/installed.txt: $(PYTHON_ENV)/packages.stamp
 # Other levels and models
 # ------------------------------------------------------------------------------
 -include flow/top/top.mk
--include flow/eco/eco1.mk
 -include tb/bench.mk
 -include tb/scan/scan.mk
 -include scripts/checks.mk
@@ -252,9 +251,8 @@ endif
 # SPEF and SDC per mode, in build/ahq_slice and build/ahq.
 all: gds-slice views-slice budgets-slice gds-top views-top netlist-top tap-report picture-routed-top
 
-# Sign-off of both levels and the project's own checks, then ECO 1's layout,
-# sign-off and checks. Each runs even when an earlier one fails, and the
-# target fails if any of them did.
+# Sign-off of both levels and the project's own checks. Each runs even when an
+# earlier one fails, and the target fails if any of them did.
 signoff: all python-packages
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
@@ -262,9 +260,6 @@ signoff: all python-packages
 	$(SIGNOFF) run signoff/ahq.toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks equiv-slice equiv-top scan-shift-slice scan-shift-top \
 	    bench-fourstate || status=1; \
-	$(MAKE) --no-print-directory eco1 || status=1; \
-	$(SIGNOFF) run signoff/ahq_eco1.toml || status=1; \
-	$(MAKE) --no-print-directory checks-eco1 || status=1; \
 	exit $$status
 
 check:

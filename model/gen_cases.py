@@ -357,12 +357,37 @@ def open_behind_commit(sc, ray, open_at, finish_at, first_specs, second_specs, s
     sc.life(ray, [("W", finish_at)] + second_ops[:-1] + [("W", finish_at + 3)] + second_ops[-1:], second)
 
 
+def reopen_behind_second_finish(sc, ray, finish_at, gap, second_specs):
+    """A finish that makes the commit due, a second finish gap cycles later, then the next open.
+
+    The second finish is dropped and counted. With a gap of three cycles it is in S3
+    while the commit is in S1, and the open waits behind both for the commit to leave.
+    """
+    first = sc.new_life()
+    first_ops = [("O", INF), ("F",), ("F",)]
+    second = sc.new_life()
+    second_cands = [sc.candidate(second, index, fp(distance), kind, latency=latency)
+                    for index, (distance, kind, latency) in enumerate(second_specs)]
+    second_ops = [("O", INF)] + second_cands + [("F",)]
+
+    rng = random.Random(sc.rng.getrandbits(32))
+    for _ in range(8):
+        alone = [m.run_life(ops, rng, ray, m.Model(SLICES)).commits for ops in (first_ops, second_ops)]
+        model = m.run_life(first_ops + [("D",)] + second_ops, rng, ray, m.Model(SLICES))
+        if model.commits != alone[0] + alone[1] or model.counters[m.CNT_SLICE_BASE + m.EV_RAY_OP_DROP] != 1:
+            raise ValueError("%s: ray %d is not opened again behind its commit" % (sc.name, ray))
+
+    sc.life(ray, [("W", 8), first_ops[0], ("W", finish_at), first_ops[1], ("W", finish_at + gap), first_ops[2]],
+            first)
+    sc.life(ray, second_ops, second)
+
+
 # -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
-def sustained_dispatch(sc, rays, keys):
+def sustained_dispatch(sc, rays, keys, timeout=16):
     rng = sc.rng
-    sc.command("apb_write", CONFIG, 16, 0)
+    sc.command("apb_write", CONFIG, timeout, 0)
     sc.set("measure_dispatch", 10000)
     sc.set("lat_min", 4)
     sc.set("lat_max", 40)
@@ -430,12 +455,149 @@ def gen_workload(path, seed, slices=SLICES):
 
 
 def gen_keys(path, seed, keys=256):
-    """The sustained dispatch of the workload with keys drawn from many values."""
+    """The sustained dispatch of the workload with keys drawn from many values, at three timeouts.
+
+    Each phase starts the stimulus and the testbench's schedule again from the seed, so
+    its rate stays within a few per 1,000 of that of a run of its own at the same timeout.
+    """
     sc = Scenario("keys%d" % keys, seed)
-    sc.comment("sustained dispatch: as in the workload, with %d hit-group keys" % keys)
-    # no goal: with many keys the rate is bound by closing and freeing batches
-    sc.command("dispatch_figure", "dispatch_rate_keys%d" % keys, 0)
-    sustained_dispatch(sc, all_rays(), keys)
+    for timeout in (16, 64, 256):
+        sc.comment("sustained dispatch: as in the workload, with %d hit-group keys and a timeout of %d"
+                   % (keys, timeout))
+        sc.rng = random.Random(seed)
+        sc.command("restart_schedule")
+        sc.command("dispatch_figure", "dispatch_rate_keys%d_t%d" % (keys, timeout), 950)
+        sustained_dispatch(sc, all_rays(), keys, timeout)
+    sc.write(path)
+
+
+def many_keys_life(sc, rng, ray, keys, nearest_first):
+    """A life whose candidates each take a key of their own from many values.
+
+    Nearest-first arrival makes each accept or terminate meet the ray's next entry
+    while it waits in a batch, so the slice cancels it there.
+    """
+    count = rng.randrange(2, 10)
+    specs = random_specs(rng, count, 0.35, 0.06, 64)
+    if nearest_first:
+        specs.sort(key=lambda spec: spec[0])
+        if not terminate_safe(specs):
+            specs = [(distance, ACCEPT if kind == TERMINATE else kind) for distance, kind in specs]
+    life = sc.new_life()
+    ops = [("O", fp(1000.0))]
+    for index, (distance, kind) in enumerate(specs):
+        ops.append(sc.candidate(life, index, fp(distance), kind, key=rng.randrange(keys)))
+    ops.append(("F",))
+    return sc.life(ray, ops, life, schedules=8)
+
+
+def gen_keys_stress(path, seed, keys=256):
+    """Batch closing under many keys with cancels and dispatch back-pressure."""
+    sc = Scenario("keys%d_stress" % keys, seed)
+    rng = sc.rng
+    rays = all_rays()
+    sc.set("active", 256)
+    sc.set("lat_min", 4)
+    sc.set("lat_max", 60)
+
+    # Every block keeps more keys waiting than there are batches. A block with
+    # dispatch_ready held low lets closed batches pile up until no batch is free.
+    blocks = (
+        (256, 70, 1200, 1500, 5, "timeout 256, dispatch_ready low for 1500 cycles"),
+        (40, 85, 600, 800, 5, "timeout 40, so that timeouts meet displacements"),
+        (256, 100, 0, 0, 10, "timeout 256, dispatch_ready high, quiet windows for rule 10"),
+    )
+    for timeout, ready_pct, low_start, low_length, hush_pct, text in blocks:
+        sc.comment("many keys: " + text)
+        sc.command("apb_write", CONFIG, timeout, 0)
+        sc.set("dr_pct", ready_pct)
+        sc.set("dr_low_start", low_start)
+        sc.set("dr_low_len", low_length)
+        sc.set("hush_pct", hush_pct)
+        sc.command("mark", CNT_ISSUE_DROPPED)
+        for n in range(500):
+            many_keys_life(sc, rng, rays[rng.randrange(len(rays))], keys, n % 4 != 0)
+        sc.run()
+        # entries cancelled in their batches are dropped, and a block that cancels none
+        # has missed its purpose
+        sc.command("delta_min", CNT_ISSUE_DROPPED, 20)
+        sc.check_counters()
+    sc.write(path)
+
+
+def gen_keys_reset(path, seed, keys=256):
+    """Core resets in mid-traffic while many keys wait in the batch former."""
+    sc = Scenario("keys%d_reset" % keys, seed)
+    rng = sc.rng
+    rays = all_rays()
+    sc.set("active", 256)
+    sc.set("lat_min", 4)
+    sc.set("lat_max", 60)
+
+    # the second reset falls while dispatch_ready has been low for 300 cycles
+    for reset_at, ready_pct, low_start in ((900, 100, 0), (1100, 80, 800)):
+        sc.comment("core reset after %d cycles of many-keys traffic at a timeout of 256" % reset_at)
+        sc.command("apb_write", CONFIG, 256, 0)
+        sc.set("dr_pct", ready_pct)
+        sc.set("dr_low_start", low_start)
+        sc.set("dr_low_len", 1000 if low_start else 0)
+        sc.set("reset_kind", 1)
+        sc.set("reset_at", reset_at)
+        for n in range(400):
+            many_keys_life(sc, rng, rays[rng.randrange(len(rays))], keys, True)
+        sc.run()
+        sc.set("reset_kind", 0)
+        sc.set("dr_low_len", 0)
+        sc.counters = [0] * m.COUNTERS
+
+        sc.comment("traffic from the first cycle after the reset, at the reset timeout of 64")
+        for n in range(150):
+            many_keys_life(sc, rng, rays[rng.randrange(len(rays))], keys, True)
+        sc.run()
+        sc.check_counters()
+        sc.command("apb_read", CONFIG, 64, 0)
+
+    sc.comment("many keys at a timeout of 256 after both resets")
+    sc.command("apb_write", CONFIG, 256, 0)
+    sc.set("dr_pct", 100)
+    for n in range(300):
+        many_keys_life(sc, rng, rays[rng.randrange(len(rays))], keys, True)
+    sc.run()
+    sc.command("expect_stale", 1)
+    sc.check_counters()
+    sc.write(path)
+
+
+def gen_reopen_finish(path, seed):
+    """Two lives of one ray, the open of the second behind a repeated finish of the first."""
+    sc = Scenario("reopen_finish", seed)
+    sc.command("apb_write", CONFIG, 4, 0)
+    sc.set("early_open", 1)
+    sc.set("per_life", 2)
+    sc.set("lat_min", 2)
+    sc.set("lat_max", 2)
+
+    # The first life has no candidate, so its finish makes the commit due at once. The
+    # gaps of 1 to 6 cycles include the one that puts the second finish in S3 in the
+    # cycle in which the commit is in S1, whatever the path from the ports.
+    sc.comment("second finish 1 to 6 cycles behind the first, then the next open, every slice")
+    for slice_index in range(SLICES):
+        for gap in range(1, 7):
+            reopen_behind_second_finish(sc, ray_id(slice_index, 16 * gap + slice_index), 40, gap,
+                                        [(1.0, ACCEPT, 2), (2.0, IGNORE, 2)])
+            sc.run()
+    sc.check_counters()
+
+    sc.comment("the same with the commit ports held for 150 cycles, so that both commits wait in the spine")
+    sc.set("cr_low_start", 0)
+    sc.set("cr_low_len", 150)
+    for slice_index in range(SLICES):
+        for gap in (2, 3, 4):
+            reopen_behind_second_finish(sc, ray_id(slice_index, 100 + 4 * gap + slice_index % 4), 40, gap,
+                                        [(1.0, ACCEPT, 2)])
+            sc.run()
+    sc.check_counters()
+    sc.command("expect_early_opens", SLICES * 9, SLICES * 9, SLICES * 3)
     sc.write(path)
 
 
@@ -832,13 +994,11 @@ def gen_terminate(path, seed):
 
     sc.comment("a due commit of a high ray while sixteen lower rays of its slice commit and reopen")
     # Rule 8 lets a commit leave once it is due, so no other due commit may hold it
-    # back for good. The bound below stands for that over the length of this block.
+    # back for good. The testbench holds every commit here to the commit latency bound.
     sc.set("active", 1024)
     sc.set("per_life", 1)
-    sc.set("commit_wait", 500)
     commit_behind_reopens(sc, 0, 100, 16, 20)
     sc.run()
-    sc.set("commit_wait", 0)
     sc.check_counters()
     sc.write(path)
 
@@ -1206,6 +1366,9 @@ GENERATORS = {
     "random2": lambda p: gen_random(p, 111, "random2", 2),
     "slices4": lambda p: gen_workload(p, 112, slices=4),
     "keys256": lambda p: gen_keys(p, 113),
+    "keys256_stress": lambda p: gen_keys_stress(p, 114),
+    "reopen_finish": lambda p: gen_reopen_finish(p, 116),
+    "keys256_reset": lambda p: gen_keys_reset(p, 115),
 }
 
 

@@ -46,7 +46,6 @@ step() {
 sources() {
     step sources-slice 3600 signoff run signoff/ahq_slice.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff-slice
     step sources-top   3600 signoff run signoff/ahq.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff-top
-    step sources-eco1  3600 make sources-eco1
 }
 
 slice_flow() {
@@ -64,9 +63,6 @@ top_flow() {
     step route-top        5400 make final-top views-top
     step equiv-top        1800 make equiv-top
     step scan-shift-top   1800 make scan-shift-top
-    step route-eco1       3600 make route-eco1 views-eco1
-    step equiv-eco1       1800 make equiv-eco1
-    step scan-shift-eco1  1800 make scan-shift-eco1
 }
 
 sources > "$log_dir/sources.out" &

@@ -111,6 +111,33 @@ stage  = "layout"
 reason = "the spine's chains are stitched and the slice chains joined to their ports after global placement; the RTL ties scan_out low until then"
 
 # ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+# Dispatch rate of the keys256 bench runs at three batch timeouts, per 1,000
+# core cycles
+[[goal]]
+figure = "bench_dispatch_rate_keys256_t16"
+min    = 950
+
+[[goal]]
+figure = "bench_dispatch_rate_keys256_t64"
+min    = 950
+
+[[goal]]
+figure = "bench_dispatch_rate_keys256_t256"
+min    = 950
+
+# ------------------------------------------------------------------------------
+# Extra bench
+# ------------------------------------------------------------------------------
+# Runs beyond the bench's twelve, which count for coverage and mutants but not
+# at a release
+[[extra_bench]]
+top      = "ahq_tb"
+files    = ["tb/ahq_bench.sv", "tb/ahq_tb.sv"]
+plusargs = ["+test=keys256_stress", "+test=keys256_reset", "+test=reopen_finish"]
+
+# ------------------------------------------------------------------------------
 # Coverage
 # ------------------------------------------------------------------------------
 # An exclusion matches the whole line, so the line's other arm, which the

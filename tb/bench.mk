@@ -28,12 +28,19 @@ BENCH_RUNS := \
   "+test=reset_traffic" \
   "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7" \
   "+test=random1 +seed=1" \
-  "+test=random2 +seed=2"
+  "+test=random2 +seed=2" \
+  "+test=keys256"
+
+# Runs of the extra bench in the top's sign-off configuration
+BENCH_EXTRA_RUNS := \
+  "+test=keys256_stress" \
+  "+test=keys256_reset" \
+  "+test=reopen_finish"
 
 BENCH_VFLAGS := --binary --timing -j 4 --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
                 --timescale 1ns/1ps -v $(BENCH_CELLS)
 
-.PHONY: bench bench-build bench-slices4 bench-keys256 bench-fourstate cases cases-check
+.PHONY: bench bench-build bench-extra bench-slices4 bench-keys256 bench-fourstate cases cases-check
 
 # ------------------------------------------------------------------------------
 # Scenario files
@@ -56,10 +63,11 @@ $(BENCH_BUILD)/ahq_tb/ahq_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENC
 
 bench-build: $(BENCH_BUILD)/ahq_tb/ahq_tb
 
-bench: $(BENCH_BUILD)/ahq_tb/ahq_tb
+# Every run of a list, with its time and figures
+define run_bench
 	mkdir -p $(BENCH_BUILD)/logs
 	@failed=0; total_start=$$(date +%s%N); \
-	for run in $(BENCH_RUNS); do \
+	for run in $(1); do \
 	  name=$$(echo "$$run" | sed -e 's/^+//' -e 's/ +/,/g'); \
 	  log=$(BENCH_BUILD)/logs/$$name.log; \
 	  start=$$(date +%s%N); \
@@ -76,6 +84,13 @@ bench: $(BENCH_BUILD)/ahq_tb/ahq_tb
 	done; \
 	echo "all runs $$(( ($$(date +%s%N) - total_start) / 1000000 )) ms"; \
 	exit $$failed
+endef
+
+bench: $(BENCH_BUILD)/ahq_tb/ahq_tb
+	$(call run_bench,$(BENCH_RUNS))
+
+bench-extra: $(BENCH_BUILD)/ahq_tb/ahq_tb
+	$(call run_bench,$(BENCH_EXTRA_RUNS))
 
 # ------------------------------------------------------------------------------
 # Workload with four slices (not part of the sign-off bench)
@@ -93,7 +108,7 @@ bench-slices4: $(BENCH_BUILD)/slices4/ahq_tb_slices4
 	test "$$(grep -v '^- ' $(BENCH_BUILD)/logs/slices4.log | tail -1)" = "BENCH PASS"
 
 # ------------------------------------------------------------------------------
-# Sustained dispatch with 256 keys (not part of the sign-off bench)
+# Many-keys run alone
 # ------------------------------------------------------------------------------
 bench-keys256: $(BENCH_BUILD)/ahq_tb/ahq_tb
 	mkdir -p $(BENCH_BUILD)/logs
