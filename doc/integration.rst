@@ -80,17 +80,19 @@ M5       0.12            5.4         spine strip and head only
 M1, M2   rails                       rows of the spine strip and the head
 =======  ==============  ==========  ==============================================
 
-The block's share of static drop is 3% of 0.63 V (18.9 mV), measured from
-the bumps, of which 2.5% is spent in the top and 0.5% in each slice. The drop
+The block's share of static drop is 3% of the 0.7 V of the typical corner,
+on which the drop is judged (21.0 mV), measured from the bumps, of which
+2.5% (17.5 mV) is spent in the top and 0.5% (3.5 mV) in each slice. The drop
 outside the bumps belongs to the chip. The sign-off runs of release 1.1's
 layout (W1 and W2) gave 410.8 mW for the block with the workload's activity,
-652 mA at 0.63 V, and 62.6 mW for each slice, with each SRAM counted once at
-its model's power or its estimate, whichever is higher. The macro figures in
-these are estimates, because the kit's macros have typical views only. The
-drop is 0.21% inside a slice and, by the project's own static solve of the
-top with each slice's current at its supply joints, 1.19% (VDD) and 1.61%
-(VSS) in the top, 1.39% and 1.82% in all, at the south edge of slice 1 (W3,
-Bytownite-AHQ specification, section 8).
+587 mA at 0.7 V, and 62.6 mW (89 mA) for each slice, with each SRAM counted
+once at its model's power or its estimate, whichever is higher. The macro
+figures in these are estimates, because the kit's macros have typical views
+only. The drop is 0.21% (1.46 mV) inside a slice and, by the project's own
+static solve of the top with each slice's current at its supply joints,
+1.19% (VDD) and 1.61% (VSS, 11.3 mV) in the top, 1.39% and 1.82% (12.7 mV)
+in all, at the south edge of slice 1 (W3, Bytownite-AHQ specification,
+section 8). That leaves 8.3 mV of the block's 21.0 mV.
 
 4 Clock arrival
 ===============
@@ -189,7 +191,9 @@ of its own registers (583.8 ps flat at SS in M4).
 The block has two asynchronous active-low resets, ``rst_n`` for the core
 clock and ``apb_presetn`` for the APB clock. Each is synchronized in its own
 domain, and each domain also sees the other's synchronized reset. Both
-clocks must run while either reset is low. Each reset must be held for its
+clocks must run while either reset is low. Either clock may stop while
+neither reset is asserted. An APB access then completes once both clocks
+run again. Each reset must be held for its
 minimum length, alone or together with the other, and the two may be
 released in either order. The minimum lengths are listed below with
 Tc = 0.847 ns and Ta = 5 ns, and their derivation is in the Bytownite-AHQ
@@ -227,8 +231,9 @@ south and result ready outputs rise        7th after ``rst_n`` rises, so the
 The neighbours must therefore do the following around a core reset:
 
 - The traversal unit must treat every ray as closed after the reset. A
-  transfer that it completes at the first two edges after ``rst_n`` falls is
-  lost, and so is a commit that was shown but not taken. No commit comes for
+  transfer that it completes at the first three edges after ``rst_n`` falls
+  (four when the synchronizer's first sample is metastable) is lost, and so
+  is a commit that was shown but not taken. No commit comes for
   a ray opened before the reset, and each ray must be opened again before
   its next candidate.
 - The shader scheduler must not take a dispatch that falls without a

@@ -209,10 +209,21 @@ commits of different rays is not fixed.
 
 The registers are 32 bits wide and live in the core domain. The APB slave
 inserts wait states (``apb_pready`` low) until the core side has answered.
-An access to an unmapped address, including any address whose bits [1:0]
-are not zero, and a write to a read-only register, ends with
-``apb_pslverr`` high, read data 0 and no effect. A read of ``SNAPSHOT``
-returns 0 without an error.
+While both clocks run at speed and no reset is asserted, an access on an
+idle bus ends after three wait states and one that follows another at once
+after four. The request reaches the core side and the acknowledge returns
+within one APB cycle, the acknowledge then passes the APB side's two-stage
+synchronizer, and an access that follows another first waits for the
+previous acknowledge to fall through the same synchronizer. Each metastable
+sample in that synchronizer adds one wait state. One in the core side's
+synchronizer adds a core cycle, which still ends within the APB cycle. An
+access therefore has at most four wait states on an idle bus and six after
+another access.
+
+An access to an unmapped address, including any address whose bits [1:0] are
+not zero, and a write to a read-only register, ends with ``apb_pslverr``
+high, read data 0 and no effect. A read of ``SNAPSHOT`` returns 0 without an
+error.
 
 =============  ============  ======  ========================================
 Offset         Name          Access  Contents
@@ -265,7 +276,8 @@ k    Name                  Counts
                            included
 8    ``INSERT``            candidates inserted into a list
 9    ``CULL``              candidates culled at the effective bound (rule 3)
-10   ``CAND_CLOSED``       candidates dropped for a closed or ended ray
+10   ``CAND_CLOSED``       candidates dropped for a closed or ended ray,
+                           whatever their distance
 11   ``RAY_OP_DROP``       opens and finishes dropped (rules 7 and 9, and a
                            second finish)
 12   ``RESULT_DROP``       results dropped for a closed ray or a slot without
@@ -276,8 +288,10 @@ k    Name                  Counts
 15   ``COMMIT``            commits sent
 ===  ====================  ======================================================
 
-A malformed candidate for an absent slice counts as malformed only, and a
-result of kind 3 for an absent slice counts in ``RESULT_INVALID`` only. A
+A malformed candidate for an absent slice counts as malformed only, a
+result of kind 3 for an absent slice counts in ``RESULT_INVALID`` only, and
+an open for an absent slice counts in ``ABSENT_SLICE`` only, whatever its
+t-max. A
 result for a pruned slot or a cancelled offer frees the slot and is not
 counted as dropped.
 
@@ -309,7 +323,8 @@ The port handshakes follow the reset with the timing below, counted in
 rising edges of ``clk`` after the change of ``rst_n``. Each count is one
 higher when the synchronizer's first sample is metastable. The ready
 outputs fall before the logic behind them enters reset, and a transfer
-taken at the first two edges after ``rst_n`` falls is lost in the reset.
+taken at the first three edges after ``rst_n`` falls (four when the
+synchronizer's first sample is metastable) is lost in the reset.
 The slices and the spine enter and leave reset at the same edge.
 
 =========================================  ==================================
@@ -376,7 +391,9 @@ fallen, and then completes normally.
 -------------------------
 
 Both clocks must run while either reset is asserted, because the reset and
-handshake synchronizers are plain flop chains. A two-stage chain passes a
+handshake synchronizers are plain flop chains. Either clock may stop while
+neither reset is asserted. An APB access then completes once both clocks
+run again. A two-stage chain passes a
 change of its input within three edges of its clock. With Tc = 0.847 ns and
 Ta = 5 ns, the minimum lengths are derived as follows.
 
@@ -646,7 +663,9 @@ finish                            inserts it while the ray still holds
                                   its commit.
 a candidate for a ray with a      the candidate waits at the head of its
 full list                         slice's input queue until a slot frees, and
-                                  the entries behind it wait too (rule 4).
+                                  the entries behind it wait too. Once that
+                                  queue is full, the ports take nothing for
+                                  any slice until the slot frees (rule 4).
 a result and a candidate or       the order is free, because the two take
 finish for one ray in nearby      different paths. The committed hit is the
 cycles                            same in either order. A terminate that has
@@ -657,6 +676,10 @@ cycles                            same in either order. A terminate that has
                                   (``CULL``), and one that comes second prunes
                                   it, so the candidate may be dispatched in
                                   between.
+a result and an open for one ray  the order is free. The open is dropped and
+in nearby cycles                  counted, or, if a terminate has ended the
+                                  ray first, it waits for the commit and then
+                                  opens the ray.
 ================================  ============================================
 
 8.2 Results, offers and cancels
@@ -865,7 +888,9 @@ write                             write that ended without an error since the
                                   last core reset, or 64 if there was none.
 an APB access and a reset         section 6.3.
 port transfers and a core reset   section 6.1. A transfer taken at the first
-                                  two edges after ``rst_n`` falls is lost.
+                                  three edges after ``rst_n`` falls (four
+                                  when the synchronizer's first sample is
+                                  metastable) is lost.
 ================================  ============================================
 
 9 Modes

@@ -120,7 +120,9 @@ models check. Cycle t is the cycle in which a transfer is taken at a port.
 4. A ray's list holds at most eight entries, the committed hit and held
    entries included. A candidate for a full ray waits at the head of its
    slice's input queue until a slot frees, and the entries behind it in that
-   queue wait too. It is not dropped for lack of a slot and does not
+   queue wait too. Once that queue is full, a row for its slice waits in the
+   shared row buffer, and the ports take nothing for any slice until the
+   slot frees. It is not dropped for lack of a slot and does not
    displace an entry. Slots free on ignore, on prune (at once for queued and held
    entries and withdrawn offers, at the result for pruned ones, at the ``dropped`` outcome or the
    result for a cancelled offer), when a newer committed hit replaces the
@@ -1076,10 +1078,15 @@ its clock-to-Q and wire take at least 648 ps less its register's arrival:
 
 The constraints reference the port delays to the mean clock arrival of the
 block's registers. Flat at SS that mean is 583.8 ps in M4, 56 ps before the
-neighbours' edge, so the constraints give the inputs 56 ps less and the
-outputs 56 ps more than the table. The project's neighbour check
-(``make neighbour-timing``) times every core-clock port flat against the
-neighbours' edge itself, with the budgets above, minimum delays of 0 ps and
+neighbours' edge. A delay referenced to a register that early models an
+input as arriving 56 ps early and an output as required 56 ps early, so the
+constraints give the inputs 56 ps more and the outputs 56 ps less than the
+table, and ease output hold by the same amount. The flow and the top's
+sign-off take the mean over the top's own registers, about 50 ps before the
+neighbours' edge (section 7.5). Input setup and output hold at the
+neighbours' edge therefore rest on the project's neighbour check
+(``make neighbour-timing``), which times every core-clock port flat against
+the neighbours' edge itself, with the budgets above, minimum delays of 0 ps and
 the constraints' uncertainties and derates. At FF the neighbours' edge is
 taken at 640 ps scaled by the block's mean insertion at FF over that at SS
 (397.8 ps in M4). In M4 every port passes in both modes at both corners,
@@ -1259,7 +1266,8 @@ total                        64               184
 ===========================  =====  ========  ==========
 
 That is 29 mW in each slice and 10 mW in the head, 1.0 W/mm2 over the die
-and 292 mA at 0.63 V before any logic power. With eight slices, the plan's
+and 263 mA at the 0.7 V on which the drop is judged (below) before any
+logic power. With eight slices, the plan's
 count, the total would be 242 mW. Sign-off counts each SRAM at its model's
 power with the workload's activity, raised to its estimate where the model
 gives less. The models of the 128x64 register file (6.49 mW) and of the
@@ -1267,29 +1275,34 @@ gives less. The models of the 128x64 register file (6.49 mW) and of the
 (3.31 to 3.32 mW) is raised by 0.2 mW. The sign-off runs of release 1.1's
 layout with that count (W1 and W2, run record of the SRAM power) gave
 62.6 mW for a slice, 53.0 mW of it in its macros, and 410.8 mW for the
-block, each slice counted at its own 62.6 mW, which is 652 mA at 0.63 V.
+block, each slice counted at its own 62.6 mW, which is 587 mA at 0.7 V.
 Earlier runs (T15, M2 and M4) had added each estimate to the model's power,
 which counted every SRAM twice, and gave 90.8 mW for a slice and 589.6 mW
 for the block.
 
-The static drop limit of 3% of 0.63 V (18.9 mV) is shared between the two
-levels, because a slice's cells see the top's drop at the slice's supply
-joints and the slice's own drop on top of it. The split follows from the
-length of each level's current path, as listed below.
+Both the sign-off analysis and the project's own solve take the supply from
+the typical corner's Liberty (0.7 V), turn power into current at that
+voltage and give the drop as a share of it. The limit, its shares, the
+currents and every drop figure below are therefore on 0.7 V, and the static
+drop limit of 3% is 21.0 mV. It is shared between the two levels, because a
+slice's cells see the top's drop at the slice's supply joints and the
+slice's own drop on top of it. The split follows from the length of each
+level's current path, as listed below.
 
 ===================  ===========================  ===========================
 Item                 Top                          Slice
 ===================  ===========================  ===========================
-current carried      the whole block, 652 mA      its own, 99 mA (62.6 mW,
+current carried      the whole block, 587 mA      its own, 89 mA (62.6 mW,
                      (W2)                         W1)
 fed from             bumps 50 um apart for each   M5-M6 joints every 2.7 um
                      rail                         in x and 5.4 um in y, 1,330
                                                   to 1,368 for each supply
 longest lateral      about 35 um on M9 and M8     a few um on M5, M3 and the
 path                 (half a bump diagonal)       rails
-share of the limit   2.5% (15.8 mV)               0.5% (3.2 mV)
+share of the limit   2.5% (17.5 mV)               0.5% (3.5 mV)
 measured             1.19% VDD and 1.61% VSS at   0.21% (1.46 mV, W1)
-                     the slice joints (W3)
+                     the slice joints (8.3 and
+                     11.3 mV, W3)
 ===================  ===========================  ===========================
 
 The slice's current enters from the top's straps directly above its cells, so
@@ -1297,7 +1310,9 @@ its drop stays local, while the top spreads six and a half times that current
 over tens of micrometres from each bump. With single feed points at the plan's
 242 mW of SRAM power the top alone reached about 2.2% (Bytownite-AHQ design
 review, R11), which is why the top takes five sixths of the limit. The slice
-uses 42% of its share and the top 64% of its own on VSS.
+uses 42% of its share (2.0 mV left) and the top 64% of its own on VSS
+(6.2 mV left), and their sum of 1.82% (12.7 mV) leaves 8.3 mV of the
+block's 21.0 mV.
 
 The sign-off analysis draws each slice's whole current along one line across
 the slice's middle, so the top's drop at the slice joints is computed by the
@@ -1382,15 +1397,28 @@ testbench asserts rule 10 in every run and checks the throughput figures
 below in a sustained workload, which also gives the activity for power.
 
 =============================  ===============================================  ========
-Figure (per 1,000 cycles)      Window                                           Goal
+Figure (per 1,000 cycles)      Window and workload                              Goal
 =============================  ===============================================  ========
-``FIGURE ingress_rate N``      2,000-cycle burst, both ingress ports valid      >= 1,900
-                               every cycle, rays spread over the slices, no
-                               list full
-``FIGURE dispatch_rate N``     10,000 cycles with ``dispatch_ready`` high and   >= 950
-                               both ingress ports offering every cycle
-``FIGURE result_rate N``       burst of results on both lanes every cycle,      >= 1,900
-                               spread over the slices
+``FIGURE ingress_rate N``      2,000 cycles of a burst of 520 ray lives over    >= 1,900
+                               the slices, eight candidates a ray, distances 2
+                               to 199, the nearest accepted and the others
+                               ignored, one of eight hit-group keys a ray,
+                               t-max +infinity, ``CONFIG.TIMEOUT`` 64, at most
+                               512 lives in flight, results 2 to 20 cycles
+                               after dispatch, both ingress ports valid every
+                               cycle, no list full
+``FIGURE dispatch_rate N``     10,000 cycles of 1,600 ray lives, nine           >= 950
+                               candidates a ray, distances 1 to 999, the
+                               farthest accepted and the others ignored, one
+                               of two hit-group keys a ray, ``CONFIG.TIMEOUT``
+                               16, t-max 2,000, results 4 to 40 cycles after
+                               dispatch, ``dispatch_ready`` high and both
+                               ingress ports offering every cycle
+``FIGURE result_rate N``       400 cycles from the release of 1,000 held        >= 1,900
+                               results, 140 ray lives over the slices, eight
+                               candidates a ray, distances 1 to 99, all
+                               ignored, one of eight hit-group keys a ray,
+                               results on both lanes every cycle
 =============================  ===============================================  ========
 
 The testbench runs below make up the sign-off bench. Each of them also
