@@ -317,6 +317,37 @@ def cancel_beside_other_slices(sc, canceller, local, offset, latency=12):
                  ("F",)], life, schedules=2)
 
 
+# An idle candidate is dispatched 29 cycles after it is taken at a timeout of 1 (timeout probe
+# of the apb run). Behind a stream it can also wait for a station cycle, 16 entries of its slice
+# (Bytownite-AHQ interface, section 7.2.1) and twelve input-queue ops before its offer, which S0
+# counts only while the offer is ready, every second cycle for a single ray. That is 70 cycles
+# in all, and ten are kept as margin.
+OFFER_STREAM_BOUND = 80
+
+
+def offer_behind_stream(sc, stream_ray, single_ray, per_row, rows=3000, start=64, row_of_single=200):
+    """A stream of candidates that ray stream_ray culls, one row for each cycle, and a single
+    candidate of ray single_ray in row row_of_single, on the same slice.
+
+    The stream keeps the input queue of the slice from emptying, so the single candidate's
+    offer must go ahead of the queue head. With two candidates in a row the slice takes one
+    a cycle, so the row of the single candidate is timed at two cycles a row.
+    """
+    rng = sc.rng
+    stream = sc.new_life()
+    ops = [("O", fp(1.0)), ("W", start)]
+    for index in range(per_row * rows - 1):
+        if per_row == 1 and index == row_of_single:
+            ops.append(("W", start + row_of_single + 1))
+        ops.append(sc.candidate(stream, index, fp(rng.uniform(1.0, 100.0)), IGNORE))
+    ops.append(("F",))
+    sc.life(stream_ray, ops, stream, schedules=1)
+    single = sc.new_life()
+    sc.life(single_ray, [("O", INF), ("W", start + per_row * row_of_single),
+                         sc.candidate(single, 0, fp(5.0), IGNORE, key=2), ("F",)], single, schedules=4)
+    return stream, single
+
+
 def commit_behind_reopens(sc, slice_index, waiting_local, lows, lives):
     """A due commit of a high ray while low rays of its slice commit and reopen.
 
@@ -704,6 +735,19 @@ def gen_lists(path, seed):
     sc.run()
     sc.set("watchdog", 20000)
     sc.check_counters()
+
+    sc.comment("an offer behind a stream of culled candidates on another ray of its slice, one and two ports")
+    sc.command("apb_write", CONFIG, 1, 0)
+    sc.set("active", 2)
+    sc.set("lat_min", 1)
+    sc.set("lat_max", 4)
+    for per_row in (1, 2):
+        sc.set("per_life", per_row)
+        stream, single = offer_behind_stream(sc, ray_id(4, 60 + per_row), ray_id(4, 70 + per_row), per_row)
+        sc.run()
+        sc.command("expect_prompt_dispatch", single, stream, OFFER_STREAM_BOUND)
+        sc.check_counters()
+    sc.command("apb_write", CONFIG, 64, 0)
     sc.write(path)
 
 
@@ -1215,6 +1259,9 @@ def gen_apb(path, seed):
     sc.command("probe", 16, 15)
     sc.command("probe", 64, 63)
     sc.command("probe", 200, 199)
+
+    sc.comment("an access abandoned by the APB reset, then a new access set up in the reset")
+    sc.command("abandon_sweep")
     sc.command("apb_write", CONFIG, 64, 0)
     sc.lose_counters()
     sc.write(path)

@@ -214,6 +214,7 @@ module ahq_bench (
   bit           cand_dispatched [MAX_CANDS];
   bit           cand_full_wait  [MAX_CANDS];
   longint       cand_taken_at   [MAX_CANDS];
+  longint       cand_dispatched_at [MAX_CANDS];
 
   int           ray_life       [RAYS];
   int           ray_prev_life  [RAYS];
@@ -974,6 +975,7 @@ module ahq_bench (
     check_rule10(life, ray, cand);
 
     cand_dispatched[cand] = 1'b1;
+    cand_dispatched_at[cand] = cycle;
     life_dispatches[life]++;
     if (cand_taken_at[cand] > slice_drained[slice_of(life_ray[life])])
       slice_drained[slice_of(life_ray[life])] = cand_taken_at[cand];
@@ -1023,6 +1025,36 @@ module ahq_bench (
       if (any_result || touched[slice_of(prune_q[i].ray)] || !dr_q) prune_q[i].armed = 1'b0;
       if (cycle == prune_q[i].taken + RULE10_DEADLINE && prune_q[i].armed) rule10_checked++;
     end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Offer behind a stream of candidates
+  // --------------------------------------------------------------------------
+  function automatic void check_prompt_dispatch(int life, int stream_life, int bound);
+    int cand;
+    int last;
+    longint latency;
+    cand = life_cand_first[life];
+    last = life_cand_first[stream_life] + life_cands[stream_life] - 1;
+    if (life_cands[life] == 0 || life_cands[stream_life] == 0 || !cand_taken[cand] || !cand_taken[last]) begin
+      fail($sformatf("offer behind a stream: candidates of life %0d or of the stream life %0d were not taken",
+                     life, stream_life));
+      return;
+    end
+    if (!cand_dispatched[cand]) begin
+      fail($sformatf("offer behind a stream: ray %0d candidate taken in cycle %0d was never dispatched",
+                     life_ray[life], cand_taken_at[cand]));
+      return;
+    end
+    latency = cand_dispatched_at[cand] - cand_taken_at[cand];
+    $display("offer behind a stream: ray %0d candidate taken in cycle %0d, dispatched %0d cycles later (bound %0d), last candidate of ray %0d taken in cycle %0d",
+             life_ray[life], cand_taken_at[cand], latency, bound, life_ray[stream_life], cand_taken_at[last]);
+    if (cand_dispatched_at[cand] >= cand_taken_at[last])
+      fail($sformatf("offer behind a stream: ray %0d was dispatched %0d cycles after the stream of ray %0d ended, so its offer waited for the input queue to empty",
+                     life_ray[life], cand_dispatched_at[cand] - cand_taken_at[last], life_ray[stream_life]));
+    if (latency > longint'(bound))
+      fail($sformatf("offer behind a stream: ray %0d dispatched %0d cycles after its candidate was taken, over the bound of %0d",
+                     life_ray[life], latency, bound));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1508,6 +1540,7 @@ module ahq_bench (
   int          apb_reset_cycles;
   bit          apb_bg_active;
   bit          apb_hold_in_reset;
+  bit          apb_direct;
   int          apb_bg_count;
   int          apb_chain;
   int          apb_chain_errors;
@@ -1518,7 +1551,7 @@ module ahq_bench (
     if (apb_reset_cycles > apb_reset_latency && apb_pready)
       fail("apb_pready is high while the APB domain is in reset");
 
-    if (!apb_presetn && !apb_hold_in_reset) begin
+    if (!apb_presetn && !apb_hold_in_reset && !apb_direct) begin
       if (apb_state != 0) begin
         apb_abandoned = 1'b1;
         apb_done = 1'b1;
@@ -1835,6 +1868,186 @@ module ahq_bench (
       if (error || again !== rdata)
         fail($sformatf("held access step %0d: CONFIG moved from %h to %h", step, rdata, again));
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Access abandoned by the APB reset, then a new access in the reset
+  // --------------------------------------------------------------------------
+  localparam logic [11:0] ADDR_COUNTER0  = 12'h100;
+  localparam logic [31:0] ABANDON_WRITE  = 32'd41;
+  localparam logic [31:0] ABANDON_OLD    = 32'd17;
+  localparam logic [31:0] NEW_WRITE      = 32'd208;
+  localparam int          ABANDON_EDGES  = 40;
+
+  int abandon_cases;
+  int abandon_failed;
+  int abandon_writes;
+  int abandon_applied;
+
+  // The master's outputs for a rising edge of apb_pclk are set at the falling
+  // edge before it, and the slave's outputs are read there as that rising edge
+  // will sample them, since they change only at rising edges.
+  task automatic apb_set_pins(bit select, bit enable, bit write, logic [11:0] address, logic [31:0] data);
+    apb_psel    <= select;
+    apb_penable <= enable;
+    apb_pwrite  <= write;
+    apb_paddr   <= address;
+    apb_pwdata  <= data;
+  endtask
+
+  task automatic abandon_case(int a_kind, bit chained, int waits, int spacing, bit late, bit b_write);
+    bit          a_write;
+    logic [11:0] a_address;
+    logic [31:0] old_value;
+    bit          error;
+    bit          b_done;
+    bit          b_error;
+    logic [31:0] b_data;
+    logic [31:0] rdata;
+    realtime     edge_time;
+    int          edges;
+    int          errors_before;
+    string       a_name;
+    string       b_name;
+    string       abandon_at;
+    string       name;
+
+    errors_before = errors;
+    a_write = a_kind == 0;
+    a_address = (a_kind == 1) ? ADDR_COUNTER0 : (a_kind == 2) ? ADDR_ID : ADDR_CONFIG;
+    old_value = a_write ? ABANDON_OLD : ABANDON_WRITE;
+    case (a_kind)
+      0:       a_name = "write of 41 to CONFIG";
+      1:       a_name = "read of COUNTER 0";
+      2:       a_name = "read of ID";
+      default: a_name = "read of CONFIG (41)";
+    endcase
+    if (chained) a_name = {a_name, " set up back-to-back"};
+    b_name = b_write ? "write of 208 to CONFIG" : "read of ID";
+    if (waits == 0) abandon_at = "in its setup phase";
+    else if (waits == 1) abandon_at = "after 1 wait state";
+    else abandon_at = $sformatf("after %0d wait states", waits);
+    name = $sformatf("case: A %s, abandoned %s, B %s set up at edge %0d after the fall, fall %s",
+                     a_name, abandon_at, b_name, spacing,
+                     late ? "late in the APB cycle just before a core edge" : "early in the APB cycle just after a core edge");
+
+    apb_access(1'b1, ADDR_CONFIG, old_value, error, rdata);
+    if (error) fail({"abandon sweep: set-up write ended with pslverr, ", name});
+    apb_direct = 1'b1;
+    @(negedge apb_pclk);
+    if (!chained) repeat (2) @(negedge apb_pclk);
+
+    // a read just ahead, so that A is set up while that read's acknowledge is still high
+    if (chained) begin
+      apb_set_pins(1'b1, 1'b0, 1'b0, ADDR_ID, 32'h0);
+      @(negedge apb_pclk);
+      apb_penable <= 1'b1;
+      edges = 0;
+      while (!apb_pready && edges < ABANDON_EDGES) begin
+        @(negedge apb_pclk);
+        edges++;
+      end
+      if (!apb_pready) fail({"abandon sweep: the read ahead of A did not complete, ", name});
+      @(negedge apb_pclk);
+    end
+
+    // access A up to the edge of the abandon
+    apb_set_pins(1'b1, 1'b0, a_write, a_address, ABANDON_WRITE);
+    for (int k = 1; k <= waits; k++) begin
+      @(negedge apb_pclk);
+      apb_penable <= 1'b1;
+      if (apb_pready) begin
+        fail({"abandon sweep: A ended before the abandon, ", name});
+        @(negedge apb_pclk);
+        apb_set_pins(1'b0, 1'b0, 1'b0, 12'h0, 32'h0);
+        apb_direct = 1'b0;
+        return;
+      end
+    end
+    @(posedge apb_pclk);
+    edge_time = $realtime;
+
+    // reset falls and the master drops A before the next edge
+    #(late ? 3.2 : 0.2);
+    @(posedge clk);
+    #((late ? 0.88 : 0.06) * period_ns);
+    if ($realtime - edge_time >= 5.0) fail({"abandon sweep: the reset fell after the next APB edge, ", name});
+    apb_presetn = 1'b0;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+
+    b_done = 1'b0;
+    b_error = 1'b0;
+    b_data = 32'h0;
+    fork
+      begin
+        #(4.0 * 5.0 + 2.0 * period_ns);
+        apb_presetn = 1'b1;
+      end
+      begin
+        repeat (spacing) @(posedge apb_pclk);
+        @(negedge apb_pclk);
+        apb_set_pins(1'b1, 1'b0, b_write, b_write ? ADDR_CONFIG : ADDR_ID, NEW_WRITE);
+        @(negedge apb_pclk);
+        apb_penable <= 1'b1;
+        edges = 0;
+        while (!b_done && edges < ABANDON_EDGES) begin
+          if (apb_pready) begin
+            if (!apb_presetn)
+              fail({"abandon sweep: apb_pready high at an access-phase edge of B while apb_presetn is low, ", name});
+            b_done = 1'b1;
+            b_data = apb_prdata;
+            b_error = apb_pslverr;
+          end else begin
+            @(negedge apb_pclk);
+            edges++;
+          end
+        end
+        @(negedge apb_pclk);
+        apb_set_pins(1'b0, 1'b0, 1'b0, 12'h0, 32'h0);
+      end
+    join
+    apb_direct = 1'b0;
+
+    // B completes as a normal access, then CONFIG shows what was applied
+    if (!b_done)
+      fail($sformatf("abandon sweep: B did not complete within %0d APB edges, %s", ABANDON_EDGES, name));
+    else if (b_error)
+      fail({"abandon sweep: B ended with pslverr, ", name});
+    else if (!b_write && b_data !== ID_VALUE)
+      fail($sformatf("abandon sweep: B's read of ID returned %h, %s", b_data, name));
+    apb_access(1'b0, ADDR_CONFIG, 32'h0, error, rdata);
+    if (error)
+      fail({"abandon sweep: read-back of CONFIG ended with pslverr, ", name});
+    else if (b_write && rdata !== NEW_WRITE)
+      fail($sformatf("abandon sweep: CONFIG reads %0d after B's write of 208, %s", rdata, name));
+    else if (!b_write && a_write && rdata !== old_value && rdata !== ABANDON_WRITE)
+      fail($sformatf("abandon sweep: CONFIG reads %0d, neither the old value nor A's write, %s", rdata, name));
+    else if (!b_write && !a_write && rdata !== old_value)
+      fail($sformatf("abandon sweep: CONFIG moved from %0d to %0d with a read abandoned, %s", old_value, rdata, name));
+    if (a_write && !b_write) begin
+      abandon_writes++;
+      if (rdata === ABANDON_WRITE) abandon_applied++;
+    end
+
+    abandon_cases++;
+    if (errors > errors_before) abandon_failed++;
+  endtask
+
+  task automatic abandon_sweep();
+    abandon_cases = 0;
+    abandon_failed = 0;
+    abandon_writes = 0;
+    abandon_applied = 0;
+    for (int a_kind = 0; a_kind < 4; a_kind++)
+      for (int chained = 0; chained < 2; chained++)
+        for (int waits = 0; waits < 4; waits++)
+          for (int spacing = 1; spacing <= 3; spacing++)
+            for (int late = 0; late < 2; late++)
+              for (int b_write = 0; b_write < 2; b_write++)
+                abandon_case(a_kind, chained != 0, waits, spacing, late != 0, b_write != 0);
+    $display("abandon sweep: %0d combinations, %0d failed, abandoned write applied in %0d of %0d",
+             abandon_cases, abandon_failed, abandon_applied, abandon_writes);
   endtask
 
   task automatic read_config_after_reset(bit core_involved, output logic [31:0] value);
@@ -2226,6 +2439,7 @@ module ahq_bench (
     apb_reset_cycles = 0;
     apb_bg_active = 1'b0;
     apb_hold_in_reset = 1'b0;
+    apb_direct = 1'b0;
     apb_bg_count = 0;
     apb_chain = 0;
     apb_chain_errors = 0;
@@ -2387,6 +2601,13 @@ module ahq_bench (
         if (early_opens < value || early_opens_next < next || early_opens_stalled < stalled)
           fail($sformatf("opens ahead of the commit of the life before: %0d, %0d in the cycle after its finish, %0d with commits held; %0d, %0d and %0d wanted",
                          early_opens, early_opens_next, early_opens_stalled, value, next, stalled));
+      end else if (word == "expect_prompt_dispatch") begin
+        int stream_life;
+        void'($sscanf(line, "%s %d %d %d", word, k, stream_life, value));
+        check_prompt_dispatch(k, stream_life, value);
+      end else if (word == "abandon_sweep") begin
+        settle_apb();
+        abandon_sweep();
       end else if (word == "expect_stale") begin
         void'($sscanf(line, "%s %d", word, value));
         if (stale_results < value)
