@@ -207,27 +207,25 @@ R23   low       With the batch former's present bit set     A cancel sets the ra
 ==============
 
 The testbench found the fault below in the sustained workload. Its fixes
-changed the plan, and it is not closed for four slices.
+changed the plan.
 
 ====  ========  ==========================================  ==========================================  ======================================
 ID    Severity  Failing case                                Fix or reason for none                      Covered by
 ====  ========  ==========================================  ==========================================  ======================================
 R19   medium    The workload run with ``SLICES`` = 4 gave   Four landing-buffer entries and credits     workload run with ``SLICES`` = 4,
-                612 dispatches per 1,000 cycles against     per slice (4/12 = 0.33 offers per cycle),   ``dispatch_rate`` at 950 or more,
-                950, and one slice alone reached only       and a result op that also makes its ray's   listed as a miss
-                about 0.19 records per cycle. Each slice    next offer, which raises one slice alone
-                held two landing-buffer credits, and an     to about 0.355 records per cycle. Not
-                offer's credit returns about 12 cycles      closed for four slices: with both ingress
-                after its S2, so a slice could offer at     ports busy they reach 937, because one S0
-                most 2/12 per cycle. With four credits,     op per cycle must serve the inserts,
-                four slices still reached only about 840    culls, ray operations, results and the
-                while both ingress ports were busy,         offers that no result carries. No other S0
-                because input-queue ops took S0 ahead of    order that was measured met both goals.
-                offers.                                     Those that lifted the four-slice rate to
-                                                            950 or more held the six-slice ingress
-                                                            rate to 1,840 to 1,876, below its goal of
-                                                            1,900, so the input queue keeps priority,
-                                                            and the six-slice build meets both goals.
+                612 dispatches per 1,000 cycles against     per slice (4/12 = 0.33 offers per cycle),   ``dispatch_rate`` at 950 or more, and
+                950, and one slice alone reached only       and a result op that also makes its ray's   the six-slice workload's
+                about 0.19 records per cycle. Each slice    next offer, which raises one slice alone    ``ingress_rate``
+                held two landing-buffer credits, and an     to about 0.355 records per cycle.
+                offer's credit returns about 12 cycles      Input-queue ops take S0 ahead of offers,
+                after its S2, so a slice could offer at     except that an offer goes first once
+                most 2/12 per cycle. With four credits,     twelve input-queue ops have passed it
+                four slices still reached only about 840    (specification, section 3.2). Four slices
+                while both ingress ports were busy,         then reach 951, and the six-slice ingress
+                because input-queue ops took S0 ahead of    rate stays at 1,901. Orders that favoured
+                offers.                                     offers more held the six-slice ingress
+                                                            rate to 1,840 to 1,893, below its goal of
+                                                            1,900.
 ====  ========  ==========================================  ==========================================  ======================================
 
 6 Review of ECO 1

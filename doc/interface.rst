@@ -385,7 +385,9 @@ both                     The access is abandoned, and the core registers
 The APB slave starts an access on ``apb_psel`` alone. An access whose setup
 phase falls while the APB domain is still in reset is therefore held with
 wait states until the slave has left reset and any earlier acknowledge has
-fallen, and then completes normally.
+fallen, and then completes normally. An access whose ``apb_psel`` falls
+before it has been answered, as when ``apb_presetn`` resets the master,
+gets no response, so a following access never takes its answer.
 
 6.4 Minimum reset lengths
 -------------------------

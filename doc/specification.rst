@@ -298,8 +298,13 @@ is due, an input-queue entry (open, candidate or finish) or an offer, taken
 in that order of priority. A result op also makes its ray's next offer when
 the ray has one to make and a landing credit is free, because a result needs
 no record access of its own. Offers therefore need few S0 slots of their
-own, and the input queue can go ahead of them. A candidate is taken only for
-a ray whose free-slot count is above zero, so S2 does not meet a full list.
+own, and the input queue can go ahead of them. An offer's wait behind the
+input queue is bounded, because a stream of candidates can keep the queue
+head ready in every cycle. S0 counts the input-queue ops that it takes while an offer is ready,
+and once the count reaches twelve, a ready offer goes ahead of the queue
+head. The count restarts with each offer op, so an offer waits for at most
+twelve input-queue ops. A candidate is taken only for a ray whose free-slot
+count is above zero, so S2 does not meet a full list.
 
 =====  =======================================================================
 Stage  Work
@@ -408,9 +413,13 @@ With both ingress ports busy, each of four slices must also take half a
 candidate per cycle, and the S0 budget no longer covers both the ingress and
 the dispatch goal. The weightings of S0 that were measured trade one goal
 against the other, and the order of section 3.2 keeps the ingress goal
-(Bytownite-AHQ design review, section 5). Six slices meet both. Peak
-insertion is one candidate per cycle per slice, so two candidates per cycle
-at the ports need the rays spread over at least two slices.
+(Bytownite-AHQ design review, section 5). The offer wait of twelve input-
+queue ops in that order is the shortest measured that still keeps it. With a
+wait of eight the workload's ingress figure fell to 1,893, while twelve
+gives 1,901 and lifts the dispatch figure with four slices to 951. Six
+slices meet both goals. Peak insertion is one candidate per cycle per slice,
+so two candidates per cycle at the ports need the rays spread over at least
+two slices.
 
 4 Batch former
 ==============
@@ -1432,7 +1441,9 @@ Run                 Content
 ``workload``        the three figures above, and the activity for power
 ``lists``           back-to-back candidates on one ray, full lists, a lane
                     stall with a last candidate and its finish in one row,
-                    eight descending accepts followed by a ninth candidate
+                    eight descending accepts followed by a ninth candidate,
+                    an offer behind 3,000 rows of culled candidates for
+                    another ray of its slice
 ``prune``           prune latency on a near and a far slice, offer and accept
                     in adjacent cycles, out-of-order accepts and terminates
                     with equal distances
@@ -1445,7 +1456,8 @@ Run                 Content
                     flowing, a one-cycle shader, notifications against
                     candidates in flight
 ``apb``             the register map, unmapped addresses, counters, snapshots
-                    and the batch timeout
+                    and the batch timeout, 384 accesses abandoned by
+                    ``apb_presetn`` with a new access set up in the reset
 ``reset_traffic``   each reset alone and both, in mid-traffic at the minimum
                     length, stale results after a core reset, traffic from the
                     first cycles after each reset
@@ -1454,7 +1466,17 @@ Run                 Content
                     access after each reset
 ``random1``,        random ray lives and port timing
 ``random2``
+``keys256``         the workload's sustained dispatch with hit-group keys from
+                    256 values at batch timeouts of 16, 64 and 256 cycles,
+                    whose dispatch figures have a goal of 950 in the top's
+                    sign-off configuration
 ==================  ===========================================================
+
+Three further runs count for coverage and mutants in the top's sign-off
+configuration: ``keys256_stress`` (batch closing under many keys with
+cancels and dispatch back-pressure), ``keys256_reset`` (core resets while
+many keys wait in the batch former) and ``reopen_finish`` (the open of a
+ray's second life behind a repeated finish of the first).
 
 A further workload run with ``SLICES`` = 4 checks the dispatch rate at the
 smallest legal size, and a four-state run in the simulator checks that no
@@ -1481,8 +1503,7 @@ which no control output is unknown after reset (sections 9.4 and 9.5).
 --------------
 
 The RTL and the macro models were frozen on 2026-12-24 at commit 6cb2665,
-the last commit that changed them, and the slice outline was fixed with them
-(section 6.1). After the freeze an RTL change needs a reason from a report, a
+and the slice outline was fixed with them (section 6.1). After the freeze an RTL change needs a reason from a report, a
 review or a failing test, and the run record that follows the change gives
 that reason.
 

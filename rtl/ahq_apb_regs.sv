@@ -112,8 +112,13 @@ module ahq_apb_regs
           end
         end
 
+        // An access whose psel has fallen was abandoned by a reset of the APB
+        // master and gets no response. The synchronized reset that follows
+        // keeps this side idle until any acknowledge of it has fallen.
         APB_WAIT_RELEASE: begin
-          if (core_in_reset) begin
+          if (!apb_psel) begin
+            apb_state <= APB_IDLE;
+          end else if (core_in_reset) begin
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_state   <= APB_RESPOND;
@@ -124,7 +129,10 @@ module ahq_apb_regs
         end
 
         APB_REQUEST: begin
-          if (core_in_reset) begin
+          if (!apb_psel) begin
+            request   <= 1'b0;
+            apb_state <= APB_IDLE;
+          end else if (core_in_reset) begin
             request     <= 1'b0;
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;

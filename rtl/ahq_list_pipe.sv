@@ -128,9 +128,12 @@ module ahq_list_pipe
   // A result goes first, then a due commit (one per ray life, so it starves
   // nothing), then the input queue head, then an offer. A result also offers
   // for its ray when the ray asks for an offer and a landing credit is free, so
-  // offers need no slot of their own while results flow. A candidate waits for
-  // a free slot, and an open waits while its ray has a commit due or an op in
-  // S1 to S3, so that it never meets a ray whose commit is still to leave.
+  // offers need no slot of their own while results flow. An offer that the
+  // queue head has passed OFFER_WAIT times goes ahead of the head, because a
+  // stream of candidates can keep the head able in every cycle. A candidate
+  // waits for a free slot, and an open waits while its ray has a commit due or
+  // an op in S1 to S3, so that it never meets a ray whose commit is still to
+  // leave.
   logic                      s1_valid;
   logic                      s3_valid_q;
   logic [LOCAL_RAY_BITS-1:0] s3_ray_q;
@@ -141,6 +144,7 @@ module ahq_list_pipe
   logic                      head_go;
   logic                      offer_go;
   logic                      commit_go;
+  logic                      offer_first;
   op_t                       s0_op;
   logic [LOCAL_RAY_BITS-1:0] s0_ray;
   logic                      s0_valid;
@@ -159,8 +163,25 @@ module ahq_list_pipe
   assign commit_able = commit_ready && commit_available;
 
   assign commit_go = !res_head_valid && commit_able;
-  assign head_go   = !res_head_valid && !commit_able && head_able;
-  assign offer_go  = !res_head_valid && !commit_able && !head_able && offer_able;
+  assign head_go   = !res_head_valid && !commit_able && head_able && !(offer_first && offer_able);
+  assign offer_go  = !res_head_valid && !commit_able && offer_able && (!head_able || offer_first);
+
+  // Offer wait count
+  localparam int OFFER_WAIT = 12;
+
+  logic [3:0] offer_passed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_passed <= '0;
+    end else if (offer_go) begin
+      offer_passed <= '0;
+    end else if (head_go && offer_able) begin
+      offer_passed <= offer_passed + 4'd1;
+    end
+  end
+
+  assign offer_first = offer_passed == 4'(OFFER_WAIT);
 
   assign res_pop = res_head_valid;
   assign in_pop  = head_go;
