@@ -12,8 +12,14 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
-# Cells before the repair
+# Repair rounds on extracted parasitics
 # ------------------------------------------------------------------------------
+# The global-route estimate priced a few long nets of small drivers below
+# their extracted load, so slews and hold are checked again on real wires.
+# Nets on a new, moved or resized cell lose their wires, so the router
+# connects them to the new pins. A round that reroutes a net round a macro
+# can leave a new slew miss, so a further round runs while extraction shows
+# one, up to three in all.
 proc cell_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -21,56 +27,59 @@ proc cell_states {} {
     }
     return $states
 }
-remove_fillers
-set before [cell_states]
 
-# ------------------------------------------------------------------------------
-# Repair on extracted parasitics
-# ------------------------------------------------------------------------------
-# The global-route estimate priced a few long nets of small drivers below
-# their extracted load, so slews and hold are checked again on real wires.
-read_extraction $build_dir/ahq_slice.spef
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -hold -hold_margin 5
-detailed_placement
+proc eco_round {round} {
+    global block build_dir report_dir filler_cells
+    remove_fillers
+    set before [cell_states]
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -hold -hold_margin 5
+    detailed_placement
 
-# Nets on a new, moved or resized cell lose their wires, so the router
-# connects them to the new pins.
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
+    set changed 0
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
         }
     }
-}
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
+    puts "eco: round $round, $changed cells new, moved or resized, [dict size $nets] nets to route again"
+    global_route -end_incremental
+
+    file delete -force $report_dir/eco_drc.rpt
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64
+    filler_placement $filler_cells
+    global_connect
+    read_extraction $build_dir/ahq_slice.spef
 }
-puts "eco: $changed cells new, moved or resized, [dict size $nets] nets to route again"
-global_route -end_incremental
 
-# ------------------------------------------------------------------------------
-# Detailed route
-# ------------------------------------------------------------------------------
-file delete -force $report_dir/eco_drc.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64
-filler_placement $filler_cells
-global_connect
+read_extraction $build_dir/ahq_slice.spef
+set round 0
+lassign {-1 -1 1 1} setup hold slews loads
+while {$round == 0 || (($setup < 0 || $hold < 0 || $slews > 0 || $loads > 0) && $round < 3)} {
+    incr round
+    eco_round $round
+    lassign [timing_misses] setup hold slews loads
+    puts [format "eco: after round %d, setup %.1f ps, hold %.1f ps, %d slew and %d load limits over" \
+        $round $setup $hold $slews $loads]
+}
 check_placement -verbose
-
 # ------------------------------------------------------------------------------
 # Timing
 # ------------------------------------------------------------------------------
