@@ -499,7 +499,60 @@ def gen_keys(path, seed, keys=256):
         sc.command("restart_schedule")
         sc.command("dispatch_figure", "dispatch_rate_keys%d_t%d" % (keys, timeout), 950)
         sustained_dispatch(sc, all_rays(), keys, timeout)
+
+    sc.comment("sustained dispatch with a key for every candidate, the timeout lowered from 64 to 8 in mid-traffic")
+    timeout_lowered(sc, all_rays())
     sc.write(path)
+
+
+# A record of a new key is dispatched no later than 28 + T cycles after its
+# candidate is taken, idle (timeout probe of the apb run), where T is the
+# timeout when its batch opened, at most 64 here. Under load the offer can also
+# wait for 70 - 29 = 41 cycles in its slice (OFFER_STREAM_BOUND) and behind the
+# 4 offers of each of the 6 landing buffers. Its batch then closes behind at
+# most the 23 other open batches, one per cycle, and issues behind at most 8
+# closed one-record batches and the 4-entry dispatch queue.
+LOWERED_WAIT_BOUND = 28 + 64 + 41 + 6 * 4 + 23 + 8 + 4
+
+
+def timeout_lowered(sc, rays, before=64, after=8, change_at=3000, per_ray=12, period=775):
+    """Candidates at a steady rate just under one a cycle, each with a key of its own, and
+    CONFIG.TIMEOUT lowered in mid-traffic.
+
+    Every ray takes one candidate each period, in turn, so nearly every cycle opens a batch
+    and a ray rarely holds more than one entry. The finishes follow in a period of their
+    own, so that no commit competes with an offer. At the long timeout 24 batches stay
+    open and each new key displaces the oldest. Once the batches opened at the short
+    timeout fall due, one in nearly every cycle, none is displaced, and the batches still
+    open from before the change fall due among them.
+    """
+    rng = sc.rng
+    sc.command("apb_write", CONFIG, before, 0)
+    sc.set("lat_min", 4)
+    sc.set("lat_max", 40)
+    sc.set("active", 1024)
+    sc.set("config_at", change_at)
+    sc.set("config_value", after)
+    sc.set("dispatch_wait_max", LOWERED_WAIT_BOUND)
+    key = 0x1000
+    for turn, ray in enumerate(rays):
+        distances = rng.sample(range(1, 1000), per_ray)
+        farthest = max(distances)
+        life = sc.new_life()
+        ops = [("W", 8 + turn), ("O", fp(2000.0))]
+        for index, distance in enumerate(distances):
+            kind = ACCEPT if distance == farthest else IGNORE
+            ops.append(("W", 16 + turn + index * period))
+            ops.append(sc.candidate(life, index, fp(float(distance)), kind, key=key))
+            key += 1
+        ops.append(("W", 16 + turn + per_ray * period))
+        ops.append(("F",))
+        sc.life(ray, ops, life, schedules=4)
+    sc.run()
+    sc.set("config_at", 0)
+    sc.set("dispatch_wait_max", 0)
+    sc.check_counters()
+    sc.command("apb_read", CONFIG, after, 0)
 
 
 def many_keys_life(sc, rng, ray, keys, nearest_first):

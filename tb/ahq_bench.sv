@@ -168,6 +168,9 @@ module ahq_bench (
   int      reset_at;
   int      apb_background;
   int      result_wait_max;
+  int      config_at;
+  int      config_value;
+  int      dispatch_wait_max;
   int      count_stalled_finish;
   int      watchdog_cycles;
   int      verbose;
@@ -203,6 +206,7 @@ module ahq_bench (
   bit           life_open_waits [MAX_LIVES];
   int           life_occupancy  [MAX_LIVES];
   int           life_full_waits [MAX_LIVES];
+  longint       life_dispatch_at [MAX_LIVES];
 
   int           op_kind   [MAX_OPS];
   logic [31:0]  op_tmax   [MAX_OPS];
@@ -336,6 +340,10 @@ module ahq_bench (
   bit      window_ingress_done;
   bit      window_dispatch_done;
   bit      window_result_done;
+
+  int      wait_checked;
+  int      wait_largest;
+  string   wait_largest_text;
 
   logic [31:0] snapshot [16];
   logic [31:0] marked   [16];
@@ -973,10 +981,12 @@ module ahq_bench (
     if (slot_out[ray*8+slot])
       fail($sformatf("dispatch of ray %0d slot %0d while its previous result is outstanding", ray, slot));
     check_rule10(life, ray, cand);
+    check_dispatch_wait(life, ray, cand);
 
     cand_dispatched[cand] = 1'b1;
     cand_dispatched_at[cand] = cycle;
     life_dispatches[life]++;
+    life_dispatch_at[life] = cycle;
     if (cand_taken_at[cand] > slice_drained[slice_of(life_ray[life])])
       slice_drained[slice_of(life_ray[life])] = cand_taken_at[cand];
     if (cand_full_wait[cand]) begin
@@ -1025,6 +1035,40 @@ module ahq_bench (
       if (any_result || touched[slice_of(prune_q[i].ray)] || !dr_q) prune_q[i].armed = 1'b0;
       if (cycle == prune_q[i].taken + RULE10_DEADLINE && prune_q[i].armed) rule10_checked++;
     end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Dispatch wait
+  // --------------------------------------------------------------------------
+  // A ray offers its next entry once the last one has issued (rule 5), so the
+  // wait of a record starts at the later of its candidate's transfer and the
+  // ray's previous dispatch. A candidate that may have met a full list can
+  // also wait for the ray's last result to free a slot.
+  function automatic void check_dispatch_wait(int life, int ray, int cand);
+    longint due;
+    int wait_cycles;
+    string from;
+    if (dispatch_wait_max <= 0) return;
+    due = cand_taken_at[cand];
+    from = "its candidate was taken";
+    if (life_dispatch_at[life] > due) begin
+      due = life_dispatch_at[life];
+      from = "the ray's previous dispatch";
+    end
+    if (cand_full_wait[cand] && life_result_at[life] > due) begin
+      due = life_result_at[life];
+      from = "the ray's last result";
+    end
+    wait_cycles = int'(cycle - due);
+    wait_checked++;
+    if (wait_cycles > wait_largest) begin
+      wait_largest = wait_cycles;
+      wait_largest_text = $sformatf("ray %0d candidate %0d, %0d cycles after %s in cycle %0d",
+                                    ray, int'(cand_data[cand][63:50]), wait_cycles, from, due);
+    end
+    if (wait_cycles > dispatch_wait_max)
+      fail($sformatf("ray %0d candidate %0d dispatched %0d cycles after %s in cycle %0d, over the bound of %0d",
+                     ray, int'(cand_data[cand][63:50]), wait_cycles, from, due, dispatch_wait_max));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -2074,6 +2118,10 @@ module ahq_bench (
   // --------------------------------------------------------------------------
   task automatic run_block(int first, int last);
     longint reset_cycle;
+    longint config_cycle;
+    bit config_ok;
+    bit config_error;
+    logic [31:0] config_data;
     @(negedge clk);
     block_first = first;
     block_last = last;
@@ -2098,10 +2146,18 @@ module ahq_bench (
     window_result_count = 0;
     window_result_short = 0;
     window_result_done = 1'b0;
+    wait_checked = 0;
+    wait_largest = -1;
+    wait_largest_text = "";
     engine_on = 1'b1;
     reset_cycle = cycle + longint'(reset_at);
+    config_cycle = config_at > 0 ? cycle + longint'(config_at) : -1;
     forever begin
       @(negedge clk);
+      if (cycle == config_cycle) begin
+        apb_start(1'b1, ADDR_CONFIG, 32'(config_value));
+        $display("CONFIG write of %0d started in cycle %0d of the block", config_value, cycle - run_start);
+      end
       if (reset_kind != 0 && cycle == reset_cycle) begin
         // no settling time, so the next block and the stale results meet the first cycles
         if (reset_kind == 1) pulse_reset("core", 0, 1'b0);
@@ -2113,6 +2169,19 @@ module ahq_bench (
       if (errors > 30) break;
     end
     engine_on = 1'b0;
+    if (config_cycle >= 0) begin
+      if (cycle <= config_cycle) begin
+        fail($sformatf("the block ended before the CONFIG write in cycle %0d of it", config_at));
+      end else begin
+        apb_wait(config_ok, config_error, config_data);
+        if (!config_ok || config_error) fail("CONFIG write in mid-traffic failed");
+      end
+    end
+    if (dispatch_wait_max > 0) begin
+      $display("dispatch wait: %0d records checked, largest wait %0d cycles (%s), bound %0d",
+               wait_checked, wait_largest, wait_largest_text, dispatch_wait_max);
+      if (wait_checked == 0) fail("dispatch wait: no record was checked");
+    end
     if (measure_ingress > 0 && !window_ingress_done) fail("ingress window did not complete");
     if (measure_dispatch > 0 && !window_dispatch_done) fail("dispatch window did not complete");
     if (measure_result > 0 && !window_result_done) fail("result window did not complete");
@@ -2188,6 +2257,7 @@ module ahq_bench (
     life_open_waits[life] = 1'b0;
     life_occupancy[life] = 0;
     life_full_waits[life] = 0;
+    life_dispatch_at[life] = -1;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -2289,6 +2359,9 @@ module ahq_bench (
       "reset_at":             reset_at = value;
       "apb_background":       apb_background = value;
       "result_wait_max":      result_wait_max = value;
+      "config_at":            config_at = value;
+      "config_value":         config_value = value;
+      "dispatch_wait_max":    dispatch_wait_max = value;
       "count_stalled_finish": count_stalled_finish = value;
       "watchdog":             watchdog_cycles = value;
       default: fail({"unknown knob ", name});
@@ -2360,6 +2433,9 @@ module ahq_bench (
     reset_at = 0;
     apb_background = 0;
     result_wait_max = 0;
+    config_at = 0;
+    config_value = 0;
+    dispatch_wait_max = 0;
     count_stalled_finish = 0;
     watchdog_cycles = 20000;
     verbose = 0;
