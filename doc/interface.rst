@@ -792,9 +792,9 @@ a fill and a displacement in one  cannot occur. A fill needs an offer whose
 cycle                             key matches and a displacement an offer
                                   with a new key, and the match stage holds
                                   one offer.
-several batches due in one cycle  they close one per cycle, lowest batch index
-after a change of the timeout     first, and no batch is displaced in those
-                                  cycles.
+several batches due in one cycle  they close one per cycle, the oldest first,
+after a change of the timeout     and no batch is displaced in those cycles.
+                                  A due batch closes within 24 cycles.
 a cancel for a ray whose entry    as for any closed batch. The entry is
 is in a displaced batch           dropped at the last issue stage if the
                                   cancel reaches the upstream input register

@@ -490,7 +490,9 @@ match stage holds one offer, so no cycle has both. The oldest batch is not
 displaced in a cycle in which a timeout closes one. If 24 were open, 24 stay
 open, because the timed-out batch leaves as the new one opens. Batches that
 fall due in the same cycle after a change of the timeout close one per
-cycle, lowest batch index first, and no batch is displaced in those cycles.
+cycle, the oldest first, and no batch is displaced in those cycles. A due
+batch therefore waits for at most the 23 other open batches, however many
+new batches open and fall due behind it.
 
 An offer with a new key waits in the match stage while no batch is free, and
 the offers behind it wait too, whatever their keys. It opens the first batch
@@ -569,7 +571,10 @@ testbench run ``keys256``, which ECO 1 adds. It runs the sustained workload
 with hit-group keys drawn from 256 values three times, with
 ``CONFIG.TIMEOUT`` at 16, 64 and 256 cycles, and reports each rate as
 ``dispatch_rate_keys256_t16``, ``dispatch_rate_keys256_t64`` and
-``dispatch_rate_keys256_t256``. The release 1.1 figures are those of the
+``dispatch_rate_keys256_t256``. A fourth phase gives every candidate a key
+of its own, so that a batch opens in nearly every cycle, lowers
+``CONFIG.TIMEOUT`` from 64 to 8 in mid-traffic and holds every record's
+dispatch to a bound. The release 1.1 figures are those of the
 same run on release 1.1's RTL.
 
 =======================  =================  =================
@@ -1469,7 +1474,8 @@ Run                 Content
 ``keys256``         the workload's sustained dispatch with hit-group keys from
                     256 values at batch timeouts of 16, 64 and 256 cycles,
                     whose dispatch figures have a goal of 950 in the top's
-                    sign-off configuration
+                    sign-off configuration, and a key for every candidate
+                    with the timeout lowered from 64 to 8 in mid-traffic
 ==================  ===========================================================
 
 Three further runs count for coverage and mutants in the top's sign-off

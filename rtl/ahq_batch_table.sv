@@ -187,9 +187,23 @@ module ahq_batch_table
   logic [BATCH_BITS-1:0] timeout_index;
 
   assign timeout_candidate = batch_open & (batch_expired | batch_due);
+  assign timeout_any       = |timeout_candidate;
 
-  assign timeout_pick = timeout_candidate & (~timeout_candidate + 1'b1);
-  assign timeout_any  = |timeout_candidate;
+  // Batches due together close oldest first. A lowest-index pick could keep a
+  // due batch open for as long as new batches, which take the lowest free
+  // index, kept falling due.
+  always_comb begin
+    for (int b = 0; b < BATCHES; b++) begin
+      timeout_pick[b] = timeout_candidate[b];
+      for (int c = 0; c < BATCHES; c++) begin
+        if (c < b) begin
+          timeout_pick[b] = timeout_pick[b] && (!timeout_candidate[c] || !older_than[pair(c, b)]);
+        end else if (c > b) begin
+          timeout_pick[b] = timeout_pick[b] && (!timeout_candidate[c] || older_than[pair(b, c)]);
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < BATCHES; b++) begin
