@@ -58,15 +58,16 @@ from reset once its run is complete, so a state from which every transition
 leaves the state unchanged can only be a stuck protocol.
 
 The results below were measured on the project's build machine with Rumur
-2025.02.02, while other jobs kept its load average near 20 on 15 cores.
-The whole target, generation and compilation included, took 6 min 3 s.
-The pipeline model is the one closest to the limit, with 59 s to spare.
+2025.02.02, with the target pinned to three of its 15 cores
+(``MODEL_THREADS=3``) while other jobs kept its load average between 5 and
+11. The whole target, generation and compilation included, took 4 min 20 s.
+The pipeline model is the one closest to the limit, with 88 s to spare.
 
 =================  ===========  =============  =========  =======
 Model              States       Rules fired    Wall time  Threads
 =================  ===========  =============  =========  =======
-``ahq_messages``   2,440,962    7,151,178      52 s       4
-``ahq_pipeline``   10,950,831   31,575,061     241 s      4
+``ahq_messages``   2,440,962    7,151,178      26 s       3
+``ahq_pipeline``   10,991,655   31,910,066     212 s      3
 =================  ===========  =============  =========  =======
 
 3 Message model
@@ -185,10 +186,13 @@ specification, section 3.2.
 =====  ======================================================================
 Stage  Model
 =====  ======================================================================
-S0     selects a result, a due commit, an input entry or an offer, in that
-       order, from the flops as they were before the edge. A result also
-       reserves its ray's next offer when the ray asks for one and a landing
-       credit is free. The macro word of the op's ray is read at the end of
+S0     selects a result, then a due commit, then an input entry or an
+       offer, from the flops as they were before the edge. When an input
+       entry and a ready offer could both go, the model explores both, so
+       its checks hold for any value of the offer wait count
+       (Bytownite-AHQ specification, section 3.2). A result also reserves
+       its ray's next offer when the ray asks for one and a landing credit
+       is free. The macro word of the op's ray is read at the end of
        S0, before the write of S3 at the same edge, so it is the old word.
 S1     registers the newest of the words in S3 and S4 of the same ray, or
        the macro word
@@ -245,6 +249,11 @@ an error in that part). Ray 1 therefore takes only one of its paths
 between two restarts, and ray 0's third candidate goes with the first path
 (section 4.4).
 
+The offer wait count itself is not modeled. A run takes at most eight
+input-queue ops, which is too few for the count to change the order of S0,
+whereas the free choice of section 4.1 covers every count. It adds 0.4% to
+the states of the pipeline model.
+
 4.3 Properties
 --------------
 
@@ -288,7 +297,8 @@ every queue is empty.
 
 Cover properties show that S2 takes the word in S3, that S1 takes the
 words in S3 and in S4, that an offer is withdrawn while its op is in S3 and
-while it is in S4, that a result op makes the offer, that a cancel passes
+while it is in S4, that a result op makes the offer, that an offer goes
+ahead of an input entry that could also go, that a cancel passes
 an offer of the other ray, that a cancel in the batch former's input
 register meets the issue of its entry, that a result arrives before its
 ``issued`` outcome, that the free-slot count stalls a candidate, that a
@@ -314,9 +324,10 @@ batch former has no landing buffer, no batches and no dispatch
 back-pressure, and it returns the landing credit as soon as it takes the
 offer. The input queue has one entry. Record data, counters, the record
 banks, the commit link and its credits are not modeled. Traffic is finite,
-so the model cannot show offers held back by an input queue that never
-empties, which is a question of throughput (Bytownite-AHQ specification,
-section 3.5).
+and S0 may take the input entry in every cycle in which it can go, so the
+model does not check that the wait count bounds the wait of an offer behind
+an input queue that never empties. The testbench's ``lists`` run checks
+that bound (Bytownite-AHQ specification, section 9).
 
 5 Rules decided by the models
 =============================
@@ -415,7 +426,8 @@ must cover it.
    one cancel that leaves ahead of the other ray's older offer.
 
 10. S0 takes a result, then a due commit, then the head of the input
-    queue, then an offer. A result also reserves its ray's next offer when
+    queue or an offer, in the order of the Bytownite-AHQ specification,
+    section 3.2. A result also reserves its ray's next offer when
     the ray asks for one and a landing credit is free, and S2 offers the
     first queued entry after the result has been applied. The credit
     returns at once when S2 finds no entry to offer. Test: the pipeline

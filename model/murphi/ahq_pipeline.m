@@ -671,7 +671,7 @@ end;
 -- the batch former, the shader and the notification link do in the cycle.
 procedure clock(push: ray_sel_t; cand: boolean; d: dist_t; v: verdict_t;
                 issue: ray_sel_t; ret: shader_sel_t; deliver: boolean;
-                pick: ray_id_t);
+                pick: ray_id_t; first: boolean);
 var
   op: op_t; sel: boolean; r: ray_id_t; old: array [ray_id_t] of flops_t;
   out: write_stage_t; free_back: free_t; msg: up_msg_t;
@@ -694,7 +694,10 @@ begin
     end;
   end;
 
-  -- S0 selection: result, due commit, input entry, offer
+  -- S0 selection: result, due commit, input entry or offer
+  -- The rule chooses whether a ready offer goes ahead of an input entry that
+  -- could also go. Allowing both orders stands in for the offer wait count
+  -- and covers every value of it.
   sel := false;
   undefine op;
   if res_n > 0 then
@@ -720,7 +723,7 @@ begin
       sel := true;
     end;
   end;
-  if !sel & in_n > 0 then
+  if !sel & !first & in_n > 0 then
     r := in_q[0].ray;
     if in_q[0].kind != OP_CAND | !old[r].free_valid | old[r].free > 0 then
       op := in_q[0];
@@ -749,8 +752,10 @@ begin
       flops[r].offer := O_PENDING;
       credits := credits - 1;
       sel := true;
+      cover "offer goes ahead of the input entry" first;
     end;
   end;
+  assert sel | !first "offer ahead of the input entry was not taken";
 
   -- write of S3 lands at this edge, after the S1 read of the same address
   word := mem[0];
@@ -960,17 +965,33 @@ begin
          & flops[r].offer = O_NONE;
 end;
 
+function input_ready(): boolean;
+begin
+  return in_n > 0
+         & (in_q[0].kind != OP_CAND | !flops[in_q[0].ray].free_valid
+            | flops[in_q[0].ray].free > 0);
+end;
+
+-- An offer can only go first when the input entry could also go.
+function first_matters(): boolean;
+begin
+  return res_n = 0 & !commit_ready(0) & !commit_ready(1) & input_ready()
+         & (offer_ready(0) | offer_ready(1));
+end;
+
 -- The second choice of S0 priority only matters when both rays wait.
-function pick_matters(): boolean;
+function pick_matters(first: boolean): boolean;
 begin
   if res_n > 0 then return false; end;
   if commit_ready(0) | commit_ready(1) then
     return commit_ready(0) & commit_ready(1);
   end;
-  return (in_n = 0
-          | (in_q[0].kind = OP_CAND & flops[in_q[0].ray].free_valid
-             & flops[in_q[0].ray].free = 0))
-         & offer_ready(0) & offer_ready(1);
+  return (!input_ready() | first) & offer_ready(0) & offer_ready(1);
+end;
+
+function choice_matters(pick: ray_id_t; first: boolean): boolean;
+begin
+  return (!first | first_matters()) & (pick = 0 | pick_matters(first));
 end;
 
 -- Ray 0 gets its third candidate only in runs where ray 1 sends the early
@@ -989,59 +1010,63 @@ end;
 -- ----------------------------------------------------------------------------
 -- Environment choices
 -- ----------------------------------------------------------------------------
-ruleset deliver: boolean; pick: ray_id_t do
+-- Each guard tests choice_matters last. Guard evaluation takes most of the
+-- run time, and the cheaper terms rule out most rules first.
+ruleset deliver: boolean; pick: ray_id_t; first: boolean do
 
 rule "cycle"
-  (!deliver | note_n > 0) & (pick = 0 | pick_matters())
+  (!deliver | note_n > 0) & choice_matters(pick, first)
 ==>
 begin
-  clock(RAYS, false, 0, IGNORE, RAYS, SHADERS, deliver, pick);
+  clock(RAYS, false, 0, IGNORE, RAYS, SHADERS, deliver, pick, first);
 end;
 
 ruleset r: ray_id_t do
 
 rule "cycle, open"
-  (!deliver | note_n > 0) & (pick = 0 | pick_matters())
-  & in_n < IN_DEPTH & tu[r].phase = T_IDLE
+  (!deliver | note_n > 0) & in_n < IN_DEPTH & tu[r].phase = T_IDLE
+  & choice_matters(pick, first)
 ==>
 begin
-  clock(r, false, 0, IGNORE, RAYS, SHADERS, deliver, pick);
+  clock(r, false, 0, IGNORE, RAYS, SHADERS, deliver, pick, first);
 end;
 
 rule "cycle, candidate before the open"
-  (!deliver | note_n > 0) & (pick = 0 | pick_matters())
-  & in_n < IN_DEPTH & tu[r].phase = T_IDLE & !tu[r].stale & r = 1
+  (!deliver | note_n > 0) & in_n < IN_DEPTH & tu[r].phase = T_IDLE
+  & !tu[r].stale & r = 1
+  & choice_matters(pick, first)
 ==>
 begin
-  clock(r, true, 0, IGNORE, RAYS, SHADERS, deliver, pick);
+  clock(r, true, 0, IGNORE, RAYS, SHADERS, deliver, pick, first);
 end;
 
 ruleset d: 0..1; v: verdict_t do
 rule "cycle, candidate"
-  (!deliver | note_n > 0) & (pick = 0 | pick_matters())
-  & in_n < IN_DEPTH & tu[r].phase = T_SENDING & tu[r].sent < cand_limit(r)
+  (!deliver | note_n > 0) & in_n < IN_DEPTH & tu[r].phase = T_SENDING
+  & tu[r].sent < cand_limit(r)
   & (r = 0 | (d = 0 & v = IGNORE & !tu[r].stale))
   & (tu[r].sent < 2 | (d = 0 & v = IGNORE))
+  & choice_matters(pick, first)
 ==>
 begin
-  clock(r, true, d, v, RAYS, SHADERS, deliver, pick);
+  clock(r, true, d, v, RAYS, SHADERS, deliver, pick, first);
 end;
 end;
 
 rule "cycle, finish"
-  (!deliver | note_n > 0) & (pick = 0 | pick_matters())
-  & in_n < IN_DEPTH & tu[r].phase = T_SENDING
+  (!deliver | note_n > 0) & in_n < IN_DEPTH & tu[r].phase = T_SENDING
+  & choice_matters(pick, first)
 ==>
 begin
-  clock(r, false, 0, IGNORE, RAYS, SHADERS, deliver, pick);
+  clock(r, false, 0, IGNORE, RAYS, SHADERS, deliver, pick, first);
 end;
 
 rule "cycle, batch former issues"
-  (!deliver | note_n > 0) & (pick = 0 | pick_matters())
-  & bf[r].present & bf[r].entry.valid
+  (!deliver | note_n > 0) & bf[r].present & bf[r].entry.valid
+  & choice_matters(pick, first)
 ==>
 begin
-  clock(RAYS, false, 0, IGNORE, r, SHADERS, deliver, pick);
+  clock(RAYS, false, 0, IGNORE, r, SHADERS, deliver, pick, first);
 end;
 
 end;
@@ -1061,10 +1086,10 @@ end;
 
 ruleset i: shader_t do
 rule "cycle, shader returns"
-  (!deliver | note_n > 0) & (pick = 0 | pick_matters()) & shader[i].valid
+  (!deliver | note_n > 0) & shader[i].valid & choice_matters(pick, first)
 ==>
 begin
-  clock(RAYS, false, 0, IGNORE, RAYS, i, deliver, pick);
+  clock(RAYS, false, 0, IGNORE, RAYS, i, deliver, pick, first);
 end;
 end;
 
