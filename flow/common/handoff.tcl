@@ -24,6 +24,15 @@ read_spef $build_dir/$design.spef
 write_timing_model -library_name ${design}_$view_corner -cell_name $design \
     $build_dir/${design}_$view_corner.lib
 
+# Mean clock latency of the slice's registers from its clock pin, with their
+# count, which the top needs to place the whole block's mean
+if {$level eq "slice"} {
+    set report [open $build_dir/${design}_${view_corner}_clock.txt w]
+    puts $report [format "sinks %d" [clock_sink_count core_clk]]
+    puts $report [format "mean %.2f" [mean_clock_arrival core_clk]]
+    close $report
+}
+
 # Abstract and netlist, the same at every corner
 if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef

@@ -12,6 +12,8 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # Extracted timing
 # ----------------------------------------------------------------------------
 read_extraction $build_dir/ahq.spef
+neighbour_input_setup
+flat_input_hold
 lassign [timing_misses] setup hold slews loads
 puts [format "final: routed setup %.1f ps, hold %.1f ps, %d slew and %d load limits over" \
     $setup $hold $slews $loads]
@@ -21,7 +23,9 @@ puts [format "final: routed setup %.1f ps, hold %.1f ps, %d slew and %d load lim
 # ----------------------------------------------------------------------------
 # A round on the routed database, run only where extraction shows a miss:
 # fillers out, repair on extracted parasitics, legalize, route again what the
-# edits touched, fillers back.
+# edits touched, fillers back. With the inputs timed against the neighbours'
+# edge and the flat reference, dispatch_ready has only a few ps between its
+# setup and its hold, so hold is repaired without a margin.
 set rounds 0
 while {($setup < 0 || $hold < 0 || $slews > 0 || $loads > 0) && $rounds < 2} {
     incr rounds
@@ -30,7 +34,7 @@ while {($setup < 0 || $hold < 0 || $slews > 0 || $loads > 0) && $rounds < 2} {
     if {$slews > 0 || $loads > 0} {
         repair_design -slew_margin 10 -cap_margin 10
     }
-    repair_timing -setup -hold -hold_margin 3
+    repair_timing -setup -hold -hold_margin 0
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $report_dir/final_drc.rpt -droute_end_iter 64
