@@ -1105,8 +1105,9 @@ the constraints' uncertainties and derates. At FF the neighbours' edge is
 taken at 640 ps scaled by the block's mean insertion at FF over that at SS
 (397.8 ps in M4). In M4 every port passes in both modes at both corners,
 with 27.2 ps of setup (``dispatch_ready``, SS) and 14.6 ps of hold
-(``dispatch_data``, FF) in the worst case. The layout flow repairs hold
-against the constraints as they stand.
+(``dispatch_data``, FF) in the worst case. The top's final stage repairs
+input setup against the neighbours' edge and input hold against the flat
+reference (section 7.5).
 
 APB inputs and outputs are timed on the APB clock with 2.0 ns of external
 delay in its 5 ns period. The reset ports are asynchronous and enter
@@ -1239,16 +1240,14 @@ the slice's own SDC (+23.7 and +9.2 ps at SS).
 
 Timing repair in the layout flow keeps a hold margin of 5 ps at the clock
 tree and routing stages of both levels and in the slice's ECO stage, and
-3 ps in the top's ECO rounds on the routed database. The margin covers what
-the flow's own timing does not see. The flow loads the slow and fast
+none in the top's ECO rounds on the routed database, whose input budgets are
+set out below. The margin covers what the flow's own timing does not see. The flow loads the slow and fast
 corners in one session, and that reads hold 2.3 ps (T12) and 4.3 ps (T9)
 better than one corner a session on the same database. Repair at the clock
 tree stage also works on estimated wires. The slice's repair reached
 +5.0 ps at the clock tree stage, +6.7 ps after routing and +8.3 ps after its
 ECO stage (S8), and sign-off read +5.8 ps at FF (S10), 2.5 ps below the
-flow's last figure. The top's ECO rounds repair on extracted wires, so only
-the session difference remains, and their 3 ps covers the 2.3 ps of T12 but
-not the 4.3 ps of T9. A larger margin costs hold buffers, whose share is
+flow's last figure. A larger margin costs hold buffers, whose share is
 6.06% of the design against the limit of 7% (M4).
 
 The flat check takes the port budgets' reference register at the mean of
@@ -1260,8 +1259,21 @@ all sinks at SS, and flat hold at FF passes by 5.9 ps on the result ports'
 inputs. With M7 straps every 5.4 um the top's routed trees ended 17 ps
 after the slices' and that hold failed by up to 10.6 ps, while an 18 ps
 margin in the flow had passed on one placement (run record of the top's
-supply grid), so the margin stays at 5 ps and the trees carry the
-agreement.
+supply grid).
+
+The top's final stage therefore times the inputs of the core clock as the
+flat check and the neighbour check do. The slice's views report the count
+and the mean clock latency of its registers, from which the stage places
+the mean of all sinks, and it moves the inputs' minimum delays earlier by
+the difference between its reference register and that mean at FF. It also
+moves their maximum delays to the neighbours' edge at 640 ps, so that no
+hold buffer on an input takes setup that the neighbours need. On the layout
+of N9 the top's registers average 20.1 ps (SS) and 16.6 ps (FF) after all
+sinks, because spine row 1's local tree ends 37 ps after the slices and
+holds the common delay one stage short, and the two moves were 17.7 ps and
+17.8 ps. ``dispatch_ready`` then has only a few ps between setup and hold,
+so the stage repairs hold without a margin, and the flat check and the
+neighbour check read +2.5 ps and +1.4 ps there.
 
 8 Power
 =======
