@@ -206,8 +206,8 @@ R23   low       With the batch former's present bit set     A cancel sets the ra
 5 Verification
 ==============
 
-The testbench found the fault below in the sustained workload. Its fixes
-changed the plan.
+The faults below were shown by testbench runs, and their fixes changed the
+plan.
 
 ====  ========  ==========================================  ==========================================  ======================================
 ID    Severity  Failing case                                Fix or reason for none                      Covered by
@@ -226,6 +226,23 @@ R19   medium    The workload run with ``SLICES`` = 4 gave   Four landing-buffer 
                 offers.                                     offers more held the six-slice ingress
                                                             rate to 1,840 to 1,893, below its goal of
                                                             1,900.
+R20   medium    A stream of candidates for one ray, each    An offer that twelve input-queue ops have   ``lists`` run, dispatch within 80
+                culled, kept the input-queue head ready in  passed goes ahead of the queue head         cycles and before the stream ends
+                every cycle, so S0 never took another       (specification, section 3.2).
+                ray's offer: its record left 2,827 cycles
+                after it was taken, once the stream ended.
+R21   medium    An APB access abandoned by apb_presetn one  The slave gives no response to an access    ``apb`` run, 384 abandon cases
+                wait state in went on being served through  whose apb_psel has fallen (interface,
+                the reset synchronizer, and a new access    section 6.3).
+                set up at the next edge took its answer:
+                an ID read returned 0 and a CONFIG write
+                was lost.
+R22   medium    With a key for nearly every offer and       Batches due together close oldest first     ``keys256`` run, every record within
+                CONFIG.TIMEOUT lowered in mid-traffic,      (specification, section 4.1).               192 cycles
+                timed-out batches closed lowest index
+                first while new low-index batches fell due
+                in nearly every cycle: a record waited 932
+                cycles.
 ====  ========  ==========================================  ==========================================  ======================================
 
 6 Review of ECO 1

@@ -500,9 +500,8 @@ to become free and displaces the oldest then if 24 are still open.
 
 Release 1.1 kept no batches in reserve. It displaced the oldest batch only
 when all 32 were open and an offer with a new key arrived, and that offer
-then waited until a batch was free. ECO 1, which makes release 1.2, brings
-the limit of 24 open batches and the displacement in the cycle of the
-opening.
+then waited until a batch was free. ECO 1, now part of the RTL, brings the
+limit of 24 open batches and the displacement in the cycle of the opening.
 
 4.2 Reserve
 -----------
@@ -575,23 +574,25 @@ with hit-group keys drawn from 256 values three times, with
 of its own, so that a batch opens in nearly every cycle, lowers
 ``CONFIG.TIMEOUT`` from 64 to 8 in mid-traffic and holds every record's
 dispatch to a bound. The release 1.1 figures are those of the
-same run on release 1.1's RTL.
+same run on release 1.1's RTL, and the last column includes the offer wait
+of section 3.2.
 
-=======================  =================  =================
-``CONFIG.TIMEOUT``       Release 1.1        Release 1.2
-=======================  =================  =================
-16                       987                987
-64                       519                969
-256                      179                967
-=======================  =================  =================
+=======================  =================  =================  =================
+``CONFIG.TIMEOUT``       Release 1.1        ECO 1              Present RTL
+=======================  =================  =================  =================
+16                       987                987                989
+64                       519                969                969
+256                      179                967                970
+=======================  =================  =================  =================
 
 At a timeout of 16 cycles at most 16 batches are open, because at most one
 opens per cycle, so no batch is displaced and both rules give the same
 rate. With longer timeouts release 1.1 held all 32 batches open, and each
-new key waited for a displaced batch to be freed (section 4.2). The workload
-run is unchanged by ECO 1. It reports an ingress rate of 1,910, a dispatch
-rate of 987 and a result rate of 1,995 per 1,000 cycles and ends after
-21,397 cycles, as in release 1.1.
+new key waited for a displaced batch to be freed (section 4.2). ECO 1
+leaves the workload run unchanged. With the offer wait of section 3.2 it
+reports an ingress rate of 1,901, a dispatch rate of 992 and a result rate
+of 2,000 per 1,000 cycles and ends after 21,492 cycles (release 1.1: 1,910,
+987 and 1,995 after 21,397 cycles).
 
 The figures above hold for keys drawn at random. The review of ECO 1 worked
 two other patterns through a cycle model of this section (Bytownite-AHQ

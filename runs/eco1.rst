@@ -19,6 +19,10 @@ spine head. The slices are not touched.
 Release 1.1's RTL and scripts stay as they are, so that ``make`` rebuilds its
 database. The RTL change and every testbench change are patches in
 ``eco/eco1/``, which make applies in name order to a copy of the sources.
+The runs below used the files of commits up to 3fa90c0, where the ECO's
+make targets run. Later commits fold the patches into the RTL and lay out
+both levels anew (mends.rst), so the targets are no longer part of the
+build.
 
 =========================  ==================================================
 Patch                      Contents
