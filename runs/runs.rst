@@ -10,7 +10,7 @@ Bytownite-AHQ runs
 ======
 
 Each row below is one run of the flow, of the sign-off command or of the
-project's own checks, on 2026-12-23 to 2026-12-25 (times in UTC, the time a
+project's own checks, on 2026-12-23 to 2026-12-26 (times in UTC, the time a
 run ended). WNS and TNS are setup at the slow corner with 5% derates and
 25 ps uncertainty, hold is the worst hold slack over the corners that the
 run timed, overflow is from global routing, DRC is the router's violation
@@ -44,7 +44,15 @@ counted once (sram_power.rst), X rows the testbench, sign-off and flow runs
 of ECO 1, L rows its layout trials, E rows the sign-off and own checks of
 its closed layout L17, M8 the clean build with the ECO and D5 to D7 further
 rule-deck draws on L17 (eco1.rst, whose table lists L1 to L6, which stopped
-at global route). Hold in the K check rows
+at global route). N rows are the new layout of both levels with ECO 1 and
+the three mends of 2026-12-26, on the commits named in mends.rst: the
+final rows give the flow's own slack of each level's final stage (N8 and
+N9 with the top's input budgets of section 4 of that record), the own
+checks rows flat setup at SS and flat hold at FF, N2 the bench trials of
+the offer wait, N7 the first trial of the input budgets (whose neighbour
+check failed setup), N10 and N11 the recorded sign-off runs, and N12 the
+``make signoff`` of a clean clone of commit 3258d3e. X11 is CI on a clean
+clone of commit e652f53. Hold in the K check rows
 is the worst of flat hold and the neighbour check. The other runs used the working tree between the commits
 named in their records. The record named in the last column gives each
 run's cause, fix and report lines.
@@ -179,6 +187,23 @@ E4   23:07  ECO 1       sign-off     +28.5     0         +7.1       --         0
 E5   23:12  ahq (6)     own checks   +14.1     0         +6.3       --         --   --          eco1.rst
 D7   23:41  ECO 1       drc          --        --        --         --         0    --          eco1.rst
 X10  00:12  all         CI           --        --        --         --         --   --          eco1.rst
+N1   07:17  ahq_slice   final        +31.8     0         +10.7      --         0    --          mends.rst
+N1   07:17  ahq (6)     final        +11.7     0         +10.2      --         0    --          mends.rst
+N2   07:35  ahq (6)     bench        --        --        --         --         --   --          mends.rst
+N3   07:36  ahq_slice   final        +11.9     0         +8.3       --         0    --          mends.rst
+N4   07:43  ahq_slice   final        +11.9     0         +8.1       --         0    --          mends.rst
+N4   07:43  ahq (6)     final        +27.4     0         +6.9       --         0    --          mends.rst
+N5   07:48  ahq (6)     final        +18.8     0         +9.5       --         0    --          mends.rst
+N5   07:57  ahq (6)     own checks   +11.9     0         -2.0       --         --   --          mends.rst
+N6   08:00  ahq_slice   sign-off     +21.3     0         +11.0      --         0    4,729       mends.rst
+N7   08:33  ahq (6)     own checks   +11.9     0         +9.3       --         --   --          mends.rst
+N8   08:50  ahq (6)     final        +1.4      0         +0.3       --         0    --          mends.rst
+N9   08:59  ahq (6)     final        +1.4      0         +0.3       --         0    --          mends.rst
+N10  09:08  ahq_slice   sign-off     +21.3     0         +11.0      --         0    4,729       mends.rst
+N11  09:37  ahq (6)     sign-off     +21.4     0         +9.1       --         0    11,732      mends.rst
+N9   09:44  ahq (6)     own checks   +11.9     0         +2.5       --         --   --          mends.rst
+N12  10:22  all         clean make   +11.9     0         +2.5       --         0    --          mends.rst
+X11  10:42  all         CI           --        --        --         --         --   --          mends.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records
