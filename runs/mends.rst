@@ -347,11 +347,27 @@ at most once separated the two (2 and 20 passes) but failed on the real
 RTL, whose pick had passed a due ray twice, so no bound could be derived
 and the check was not kept.
 
-8 Not run
-=========
+8 Rule-deck draws (D8 to D11) and what was not run
+==================================================
 
-No release run (``signoff run --release``) was made of this layout, and no
-further rule-deck draw beyond the default windows of N10, N11 and N12. The
+Further draws of the sign-off rule deck ran on N9's build with ``signoff
+run signoff/NAME.toml --only drc --seed N``, one after the other on twelve
+to fourteen cores: D8 and D9 the top with seeds 2 and 3 (10:46 to 11:22
+UTC, 1,158 s and 1,064 s), D10 and D11 the slice with seeds 2 and 3 (11:22
+to 11:29). Every draw passed. ``scripts/drc_windows.py`` counted the
+slice's windows:
+
+.. code-block:: text
+
+   windows: /var/cache/ahq/lay/signoff_drc_slice_seed2: 44, 28 not drawn by the runs before it
+   windows: /var/cache/ahq/lay/signoff_drc_slice_seed3: 44, 17 not drawn by the runs before it
+   windows: 89 distinct of 220 in 3 runs
+
+On the top it stopped at N12's default draw, whose 350 window files it
+placed in 349 windows of its 25 by 70 grid, so the overlap of the top's
+three draws of 350 windows was not counted.
+
+No release run (``signoff run --release``) was made of this layout. The
 Murphi models ran once each after their change. The APB abandon cases rest
 on the bench's sweep of 384 combinations and on reading the RTL, with no
 proof.

@@ -64,7 +64,7 @@ Release 1.1 is the layout of the closing run M4 with its documents and run recor
 - Mutants that survive: of the slice's draws 17, 26 and 93 change only the cycles of transfers, 25 and 28 cannot change a port by arguments read from the RTL that no equivalence run backs (runs/bench.rst, section 9), and 107, new in this draw, stops the commit pick's round-robin pointer, which the commit latency bound of the interface document absorbs (runs/mends.rst, section 7). The top's survivors are 2 and 12 of its draw and 94 of its control draw (runs/bench.rst, section 10).
 - The APB slave's return to idle from its wait-for-release state when `apb_psel` has fallen shows at no port at the specified clocks, because the slave's own synchronized reset always comes first; the bench passes without it. This rests on reading the RTL.
 - On the routed T14 the top's side of five slice link groups took up to 648 ps of its 600 ps budget; every link still closes, because the slice uses at most 146 ps of its 222 ps (specification, section 7.4). This was not measured again since.
-- The sign-off rule deck runs on a fifth of each die's 10 um windows a draw: N10, N11 and N12 checked the default draw of 44 of the slice's 220 and 350 of the top's 1,750 windows, and the rest of this layout has not been through the deck.
+- The sign-off rule deck runs on a fifth of each die's 10 um windows a draw. On this layout the default draw (N10 to N12) and seeds 2 and 3 (D8 to D11) passed: 89 distinct of the slice's 220 windows, and three draws of 350 of the top's 1,750, whose overlap was not counted because the window-count script stopped on two window files of the default draw that it placed in one window. The rest of the layout has not been through the deck (runs/mends.rst, section 8).
 - The bench holds every commit to the commit latency bound of the interface document (section 7.2) in every run. The check leaves out commits whose ray may have had its last offer cancelled and commits near an input-queue head wait, which the ports cannot rule out, and two of the bound's look-back windows are argued from the RTL, not proved (runs/eco1.rst, section 2).
 
 ## Using it
