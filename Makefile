@@ -40,7 +40,6 @@ SLICE_LEF         := $(SLICE_BUILD)/ahq_slice.lef
 SLICE_LIB_SLOW    := $(SLICE_BUILD)/ahq_slice_slow.lib
 SLICE_LIB_TYPICAL := $(SLICE_BUILD)/ahq_slice_typical.lib
 SLICE_LIB_FAST    := $(SLICE_BUILD)/ahq_slice_fast.lib
-SLICE_CLOCK_SLOW  := $(SLICE_BUILD)/ahq_slice_slow_clock.txt
 SLICE_CLOCK_FAST  := $(SLICE_BUILD)/ahq_slice_fast_clock.txt
 SLICE_DEF         := $(SLICE_BUILD)/3_place.def
 SLICE_ROUTED_DEF  := $(SLICE_BUILD)/5_route.def
@@ -177,7 +176,7 @@ $(SLICE_BUILD)/ahq_slice_%.lib: $(SLICE_BUILD)/6_final.odb $(SLICE_SPEF) $(SLICE
 	@mkdir -p $(SLICE_LOGS)
 	VIEW_LEVEL=slice VIEW_CORNER=$* $(PNR_SLICE) flow/common/handoff.tcl > $(SLICE_LOGS)/abstract_$*.log 2>&1 || { tail -20 $(SLICE_LOGS)/abstract_$*.log; exit 1; }
 
-$(SLICE_LEF) $(SLICE_NETLIST) $(SLICE_CLOCK_SLOW): $(SLICE_LIB_SLOW) ;
+$(SLICE_LEF) $(SLICE_NETLIST): $(SLICE_LIB_SLOW) ;
 $(SLICE_CLOCK_FAST): $(SLICE_LIB_FAST) ;
 
 $(SLICE_BUILD)/ahq_slice_%.sdc: constraints/ahq_slice_%.sdc $(SLICE_BUILD)/6_final.odb $(SLICE_SPEF) $(MODE_FLOW)

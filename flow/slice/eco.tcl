@@ -71,7 +71,6 @@ proc eco_round {round} {
 
 read_extraction $build_dir/ahq_slice.spef
 set round 0
-lassign {-1 -1 1 1} setup hold slews loads
 while {$round == 0 || (($setup < 0 || $hold < 0 || $slews > 0 || $loads > 0) && $round < 3)} {
     incr round
     eco_round $round

@@ -15,7 +15,7 @@ TOP_PICTURE    := $(TOP_BUILD)/ahq_place.png
 TOP_SOURCES    := flow/top/power_sources.toml
 PNR_TOP        := BUILD_DIR=$(TOP_BUILD) SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) \
                   SLICE_LIB_TYPICAL=$(SLICE_LIB_TYPICAL) SLICE_LIB_FAST=$(SLICE_LIB_FAST) \
-                  SLICE_CLOCK_SLOW=$(SLICE_CLOCK_SLOW) SLICE_CLOCK_FAST=$(SLICE_CLOCK_FAST) $(RUN_LIMIT) $(PNR)
+                  SLICE_CLOCK_FAST=$(SLICE_CLOCK_FAST) $(RUN_LIMIT) $(PNR)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -108,7 +108,7 @@ TOP_CTS_FLOW := flow/top/cts.tcl flow/top/htree.tcl
 cts-top: $(TOP_BUILD)/4_cts.odb
 
 $(TOP_BUILD)/cts.stamp: FORCE | $(TOP_BUILD)/3_place.odb $(SLICE_LIB_FAST)
-	@$(STAMP) $@ $(TOP_BUILD)/3_place.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(SLICE_CLOCK_SLOW) $(SLICE_CLOCK_FAST) $(TOP_SDC) $(TOP_CTS_FLOW) flow/top/clock_report.tcl \
+	@$(STAMP) $@ $(TOP_BUILD)/3_place.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC) $(TOP_CTS_FLOW) flow/top/clock_report.tcl \
 	    $(wildcard $(PNR_HOOKS)/top_cts.tcl) $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
@@ -137,8 +137,7 @@ $(TOP_TAP_REPORT): $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/ahq.spef flow/top/tap_r
 route-top: $(TOP_BUILD)/5_route.odb
 
 $(TOP_BUILD)/route.stamp: FORCE | $(TOP_BUILD)/4_cts.odb
-	@$(STAMP) $@ $(TOP_BUILD)/4_cts.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(SLICE_CLOCK_SLOW) $(SLICE_CLOCK_FAST) $(TOP_SDC) \
-	    flow/top/route.tcl \
+	@$(STAMP) $@ $(TOP_BUILD)/4_cts.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC) flow/top/route.tcl \
 	    $(wildcard $(PNR_HOOKS)/route.tcl) $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
@@ -156,7 +155,7 @@ TOP_FINAL_DEF := $(TOP_BUILD)/6_final.def
 final-top: $(TOP_BUILD)/6_final.odb
 
 $(TOP_BUILD)/final.stamp: FORCE | $(TOP_BUILD)/5_route.odb
-	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(SLICE_CLOCK_SLOW) $(SLICE_CLOCK_FAST) $(TOP_SDC) \
+	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(SLICE_CLOCK_FAST) $(TOP_SDC) \
 	    flow/top/final.tcl flow/top/clock_report.tcl \
 	    $(TOP_FLOW) -- $(PNR) $(TOOL_VERSIONS)
 
