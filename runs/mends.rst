@@ -306,7 +306,12 @@ N12 cloned commit 3258d3e, which holds the figures of N10 and N11, and ran
 Both equivalence checks ended EQUIVALENT, and the record check compared
 every figure with ``runs/signoff.csv``. The final DEFs and netlists of both
 levels are the same byte for byte as N9's, and every own check gave N9's
-figures.
+figures. A later rebuild with the files of commit b025a45, which changes
+only make dependencies and a dead line of the slice's ECO stage, again gave
+final DEFs and netlists equal to N12's, and its own checks, floorplan
+checker and equivalence checks passed. X12 ran CI on a clean clone of that
+commit with an empty HOME (11:35 to 11:48 UTC) and ended "13 passed, 0
+failed".
 
 X11 ran CI (``.ci/run``) on a clean clone of commit e652f53 with an empty
 HOME, pinned to fourteen cores, from 10:29 to 10:42 UTC (13 min 8 s), and

@@ -52,7 +52,7 @@ checks rows flat setup at SS and flat hold at FF, N2 the bench trials of
 the offer wait, N7 the first trial of the input budgets (whose neighbour
 check failed setup), N10 and N11 the recorded sign-off runs, and N12 the
 ``make signoff`` of a clean clone of commit 3258d3e. X11 is CI on a clean
-clone of commit e652f53, and D8 to D11 rule-deck draws with seeds 2 and 3
+clone of commit e652f53 and X12 on one of b025a45, and D8 to D11 rule-deck draws with seeds 2 and 3
 on N9's build. Hold in the K check rows
 is the worst of flat hold and the neighbour check. The other runs used the working tree between the commits
 named in their records. The record named in the last column gives each
@@ -209,6 +209,7 @@ D8   11:04  ahq (6)     drc          --        --        --         --         0
 D9   11:22  ahq (6)     drc          --        --        --         --         0    --          mends.rst
 D10  11:26  ahq_slice   drc          --        --        --         --         0    --          mends.rst
 D11  11:29  ahq_slice   drc          --        --        --         --         0    --          mends.rst
+X12  11:48  all         CI           --        --        --         --         --   --          mends.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records

@@ -8,7 +8,7 @@ The picture is the routed top level of run N9 (the flow of commit 6567954), with
 
 ## Status
 
-**Not signed off at the top.** The RTL now holds ECO 1's displacement of open batches and three mends made since release 1.1, and both levels were laid out anew from it. One `make signoff` from a clean clone of commit 3258d3e with an empty HOME (run N12, 40 min on fourteen cores, exit 0) ends **SIGNOFF PASS ahq_slice** and **SIGNOFF OPEN ahq**, and every own check, both equivalence checks, the scan-shift simulations and the four-state run pass; its final DEFs and netlists are the same byte for byte as those of N9, which the figures below describe. Every check of the top passes but the static IR drop, which stays open as a fault of the sign-off command (a `tool:` row in `signoff/pending`, tried again in N11 with the same 3.04% and 3.35%); the project's own drop solve stands in for it and passes. Release 1.1 (tag `release-1.1`) is still the last release: no release run (`signoff run --release`) of this layout has been made. CI (`.ci/run`) on a clean clone of commit e652f53 with an empty HOME ended "13 passed, 0 failed" in 13 minutes (run X11).
+**Not signed off at the top.** The RTL now holds ECO 1's displacement of open batches and three mends made since release 1.1, and both levels were laid out anew from it. One `make signoff` from a clean clone of commit 3258d3e with an empty HOME (run N12, 40 min on fourteen cores, exit 0) ends **SIGNOFF PASS ahq_slice** and **SIGNOFF OPEN ahq**, and every own check, both equivalence checks, the scan-shift simulations and the four-state run pass; its final DEFs and netlists are the same byte for byte as those of N9, which the figures below describe. Every check of the top passes but the static IR drop, which stays open as a fault of the sign-off command (a `tool:` row in `signoff/pending`, tried again in N11 with the same 3.04% and 3.35%); the project's own drop solve stands in for it and passes. Release 1.1 (tag `release-1.1`) is still the last release: no release run (`signoff run --release`) of this layout has been made. CI (`.ci/run`) on a clean clone with an empty HOME ended "13 passed, 0 failed" in 13 minutes on commit e652f53 (run X11) and again on commit b025a45 (run X12).
 
 - `ahq_slice`: SIGNOFF PASS, 28 checks passed in N10 and 29 in N12, where the recorded figures were compared.
 - `ahq`: 28 checks passed in N11 and 29 in N12, lvs, drc, slack, clocks, bench, goals, coverage, mutants, gatesim, rtl, record and levels among them; `ir` is open (tool item).
@@ -17,7 +17,7 @@ The picture is the routed top level of run N9 (the flow of commit 6567954), with
 - The dispatch rate with four slices now meets its goal (951), so its pending row is closed; the one open item is the tool item above.
 - The top's final stage now times the inputs against the neighbours' edge and the flat reference (specification, section 7.5), because spine row 1's local clock tree came out 37 ps after the slices and left the common delay one stage short. The margins this leaves are thin (below).
 
-The table below sets the specification's targets against run N9's layout, judged by N10 and N11 and by the project's own checks on that build, unless the row names another run (runs/runs.rst, runs/mends.rst).
+The table below sets the specification's targets against run N9's layout (the files of commit 6567954), judged by the sign-off runs N10 and N11 and by the project's own checks on that build, whose figures commit 3258d3e records and whose clean rebuild N12 gave the same layouts and figures; a row that names another run gives its commit. Rebuilt with the files of commit b025a45, both levels' final DEFs and netlists are the same byte for byte. The one open item is the sign-off static drop above (runs/runs.rst, runs/mends.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
