@@ -1434,13 +1434,28 @@ Figure (per 1,000 cycles)      Window and workload                              
                                512 lives in flight, results 2 to 20 cycles
                                after dispatch, both ingress ports valid every
                                cycle, no list full
-``FIGURE dispatch_rate N``     10,000 cycles of 1,600 ray lives, nine           >= 950
-                               candidates a ray, distances 1 to 999, the
-                               farthest accepted and the others ignored, one
-                               of two hit-group keys a ray, ``CONFIG.TIMEOUT``
-                               16, t-max 2,000, results 4 to 40 cycles after
-                               dispatch, ``dispatch_ready`` high and both
-                               ingress ports offering every cycle
+``FIGURE dispatch_rate N``     10,000 cycles from the first dispatch of 1,600   >= 950
+                               ray lives, nine candidates a ray, distances 1
+                               to 999, the farthest accepted and the others
+                               ignored, one of two hit-group keys a ray,
+                               ``CONFIG.TIMEOUT`` 16, t-max 2,000, results 4
+                               to 40 cycles after dispatch, ``dispatch_ready``
+                               high and both ingress ports offering every
+                               cycle. Life n is on local ray floor(n / N) mod
+                               127 of slice n mod N, with N slices. Every
+                               usable ray has one life in flight (762 with six
+                               slices, 508 with four), and its next life
+                               starts once the commit of the last has been
+                               taken. The lives still sending are listed in
+                               the order in which they started, and each row
+                               scans them from a position one further on than
+                               the last row's. Each life in turn adds its next
+                               ops to the row, at most one candidate a life,
+                               two candidates and one open or finish a row. An
+                               open goes only as the life's first op in the
+                               row, with the life's first candidate when the
+                               row has room for it, and a finish may follow
+                               the last candidate in its row.
 ``FIGURE result_rate N``       400 cycles from the release of 1,000 held        >= 1,900
                                results, 140 ray lives over the slices, eight
                                candidates a ray, distances 1 to 99, all
