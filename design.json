@@ -53,7 +53,8 @@
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=random1 +seed=1",
       "+test=random2 +seed=2",
-      "+test=keys256"
+      "+test=keys256",
+      "+test=offer_order"
     ]
   },
   "spec": "doc/specification.rst",

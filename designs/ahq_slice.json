@@ -64,7 +64,8 @@
       "+test=reset_traffic",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=random1 +seed=1",
-      "+test=random2 +seed=2"
+      "+test=random2 +seed=2",
+      "+test=offer_order"
     ]
   },
   "spec": "doc/specification.rst",

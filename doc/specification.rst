@@ -1504,6 +1504,12 @@ Run                 Content
                     whose dispatch figures have a goal of 950 in the top's
                     sign-off configuration, and a key for every candidate
                     with the timeout lowered from 64 to 8 in mid-traffic
+``offer_order``     80 to 119 rays of every slice take eight rounds of
+                    candidates, each with a key of its own, while landing
+                    credits are scarce. No ray of a slice may be offered
+                    twice while another ray of the slice waits ready to offer
+                    (rule 5 and the round-robin offer selection of section
+                    3.1).
 ==================  ===========================================================
 
 Three further runs count for coverage and mutants in the top's sign-off
@@ -1512,9 +1518,10 @@ cancels and dispatch back-pressure), ``keys256_reset`` (core resets while
 many keys wait in the batch former) and ``reopen_finish`` (the open of a
 ray's second life behind a repeated finish of the first).
 
-A further workload run with ``SLICES`` = 4 checks the dispatch rate at the
-smallest legal size, and a four-state run in the simulator checks that no
-valid, ready or APB response output is unknown after each reset.
+The workload and ``offer_order`` also run with ``SLICES`` = 4, the smallest
+legal size, for the dispatch rate and the offer order, and a four-state run
+in the simulator checks that no valid, ready or APB response output is
+unknown after each reset.
 
 Two Murphi models check the protocol before the list pipeline's RTL: a
 message model (ray lifecycle, offer, cancel, outcome, result and commit for

@@ -685,6 +685,53 @@ def gen_reopen_finish(path, seed):
     sc.write(path)
 
 
+def gen_offer_order(path, seed, slices=SLICES):
+    """Eight rounds of candidates over every open ray, each candidate with a key of its own.
+
+    Two candidates a cycle against one dispatch keep every slice short of landing credits.
+    Each record opens a batch of its own and batches close oldest first, so a slice's
+    records leave the dispatch port in the order of its offers. The results are held
+    until every record has been dispatched, and the finishes wait for them, so no result
+    op offers and no commit takes an S0 cycle while the offers are checked.
+    """
+    name = "offer_order" if slices == SLICES else "offer_order_slices%d" % slices
+    sc = Scenario(name, seed, slices=slices)
+    rng = sc.rng
+    count = rng.randrange(80, 120)
+    rays = [ray_id(slice_index, local) for local in range(count) for slice_index in range(slices)]
+    sc.comment("rays 0 to %d of %d slices, eight rounds of candidates in a new order each" % (count - 1, slices))
+    sc.command("apb_write", CONFIG, 16, 0)
+    sc.set("active", 1024)
+    sc.set("hold", SLOTS * len(rays))
+    sc.set("finish_held", 1)
+
+    # opens one a cycle, then 64 idle cycles before the first round
+    lives = {}
+    ops = {}
+    for number, ray in enumerate(rays):
+        lives[ray] = sc.new_life()
+        ops[ray] = [("W", 8 + number), ("O", INF)]
+    first_round = 8 + len(rays) + 64
+    round_cycles = (len(rays) + 1) // 2
+
+    key = 0
+    for round_index in range(SLOTS):
+        order = list(rays)
+        rng.shuffle(order)
+        for position, ray in enumerate(order):
+            distance = fp(float(rng.randrange(1, 1001)))
+            ops[ray].append(("W", first_round + round_cycles * round_index + position // 2))
+            ops[ray].append(sc.candidate(lives[ray], round_index, distance, IGNORE, key=key))
+            key += 1
+
+    for ray in rays:
+        sc.life(ray, ops[ray] + [("F",)], lives[ray], schedules=2)
+    sc.run()
+    sc.command("expect_offer_order")
+    sc.check_counters()
+    sc.write(path)
+
+
 def gen_lists(path, seed):
     sc = Scenario("lists", seed)
     rng = sc.rng
@@ -1469,6 +1516,8 @@ GENERATORS = {
     "keys256_stress": lambda p: gen_keys_stress(p, 114),
     "reopen_finish": lambda p: gen_reopen_finish(p, 116),
     "keys256_reset": lambda p: gen_keys_reset(p, 115),
+    "offer_order": lambda p: gen_offer_order(p, 117),
+    "offer_order_slices4": lambda p: gen_offer_order(p, 118, slices=4),
 }
 
 

@@ -595,3 +595,39 @@ gate-level, slice               22 of 22 (R1)           22 of 22 (B21)
 B18 took 1,064 s for the mutants and B19 438 s. ``make bench-slices4`` and
 the release runs were not repeated with the new bench, so the release's
 figures stay those of R1.
+
+11 Offer order within a slice
+=============================
+
+The sign-off bench gains the run ``offer_order``, and ``make
+bench-slices4`` runs it with four slices as ``offer_order_slices4``, beside
+the four-slice workload. Rays 0 to N-1 of every slice are opened with a
+t-max of +infinity, where N is drawn from the run's seed (95 with six
+slices, 91 with four). Eight rounds of candidates follow, two a cycle, each
+round one candidate for every ray in a new random order, with distances of
+1 to 1,000 and a hit-group key for every candidate. ``CONFIG.TIMEOUT`` is
+16 and ``dispatch_ready`` stays high. The results, all ignores, are held
+until every record has been dispatched, and the finishes wait for them.
+
+Each record is alone in its batch, so a slice's records leave the dispatch
+port in the order of its offers. A ray is ready by the first dispatch of a
+candidate of its slice that was taken after the ray's first candidate, and
+a record of another ray was offered after that point if that ray's record
+before it was dispatched at or after it (rule 5). The run fails when a ray
+of the slice has two such records dispatched before the ray's own first
+record. It reports the passes found (``FIGURE offer_passes``) and the
+longest wait from a ray's first candidate to its first dispatch (``FIGURE
+offer_first_wait``).
+
+Both runs failed on the RTL before the offer pick was mended:
+
+.. code-block:: text
+
+   ERROR [7731] offer order: 509 passes of a ready ray, for example ray 49, ready by cycle 1040 and first dispatched in cycle 2468, passed 4 times by ray 3 (dispatches in cycles 1256 1700 2144 2360)
+   ERROR [5123] offer order: 272 passes of a ready ray, for example ray 82, ready by cycle 649 and first dispatched in cycle 1432, passed 3 times by ray 9 (dispatches in cycles 912 1095 1278)
+
+A monitor of the slices' offer flops and upstream links, in a scratch copy
+of the testbench, confirmed both inferences in these runs. Every slice's
+link order equalled its dispatch order, every ready point came at least 35
+cycles after the ray's offer request was set, and every record counted was
+offered between that cycle and the ray's own first offer.

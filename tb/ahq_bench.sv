@@ -172,6 +172,7 @@ module ahq_bench (
   int      config_value;
   int      dispatch_wait_max;
   int      count_stalled_finish;
+  int      finish_held;
   int      watchdog_cycles;
   int      verbose;
   int      trace_ray;
@@ -219,6 +220,7 @@ module ahq_bench (
   bit           cand_full_wait  [MAX_CANDS];
   longint       cand_taken_at   [MAX_CANDS];
   longint       cand_dispatched_at [MAX_CANDS];
+  longint       cand_taken_order [MAX_CANDS];
 
   int           ray_life       [RAYS];
   int           ray_prev_life  [RAYS];
@@ -229,6 +231,7 @@ module ahq_bench (
   int      life_total;
   int      op_total;
   int      cand_total;
+  longint  cands_taken_total;
   int      block_first;
   int      block_last;
   bit      engine_on;
@@ -1102,6 +1105,120 @@ module ahq_bench (
   endfunction
 
   // --------------------------------------------------------------------------
+  // Offer order within a slice
+  // --------------------------------------------------------------------------
+  // Every record has a key of its own, so it is alone in its batch, batches
+  // close in opening order (specification, section 4.1), and a slice's records
+  // are dispatched in the order of its offers.
+  //
+  // A ray is ready by the first dispatch of a later-taken candidate of its
+  // slice. That candidate was inserted behind the ray's first one (rule 1),
+  // and its own offer and a dozen or more batch former cycles came before its
+  // dispatch. A record whose ray's previous record was dispatched at or after
+  // that cycle was offered later (rule 5), because the issued outcome leaves
+  // at most five cycles before the dispatch and needs two more to the slice.
+  function automatic void check_offer_order();
+    int      slice_cands [8][$];
+    int      slice_lives [8][$];
+    longint  record_at [MAX_LIVES][$];
+    int      first_cand [MAX_LIVES];
+    longint  ready_at [MAX_LIVES];
+    longint  later;
+    longint  first_at;
+    int      cand;
+    int      life;
+    int      other;
+    int      records;
+    int      passes;
+    int      checked;
+    int      most;
+    int      wait_cycles;
+    int      wait_longest;
+    string   wait_text;
+    string   cycles_text;
+    string   example;
+
+    passes = 0;
+    checked = 0;
+    most = 0;
+    wait_longest = -1;
+    wait_text = "";
+    example = "";
+
+    // candidates of each slice, and the dispatch cycles of each ray
+    for (int l = block_first; l <= block_last; l++) begin
+      first_cand[l] = -1;
+      ready_at[l] = -1;
+      if (life_cands[l] == 0) continue;
+      slice_lives[slice_of(life_ray[l])].push_back(l);
+      for (int i = 0; i < life_cands[l]; i++) begin
+        cand = life_cand_first[l] + i;
+        if (!cand_taken[cand] || !cand_dispatched[cand]) begin
+          fail($sformatf("offer order: candidate %0d of ray %0d was not taken and dispatched", i, life_ray[l]));
+          return;
+        end
+        slice_cands[slice_of(life_ray[l])].push_back(cand);
+        record_at[l].push_back(cand_dispatched_at[cand]);
+        if (first_cand[l] < 0 || cand_taken_order[cand] < cand_taken_order[first_cand[l]]) first_cand[l] = cand;
+      end
+      record_at[l].sort();
+      wait_cycles = int'(record_at[l][0] - cand_taken_at[first_cand[l]]);
+      if (wait_cycles > wait_longest) begin
+        wait_longest = wait_cycles;
+        wait_text = $sformatf("ray %0d, taken in cycle %0d", life_ray[l], cand_taken_at[first_cand[l]]);
+      end
+    end
+
+    // ready points, walking each slice's candidates from the last taken
+    for (int s = 0; s < 8; s++) begin
+      slice_cands[s].sort() with (cand_taken_order[item]);
+      later = -1;
+      for (int i = slice_cands[s].size() - 1; i >= 0; i--) begin
+        cand = slice_cands[s][i];
+        life = int'(cand_data[cand][95:64]);
+        if (cand == first_cand[life]) ready_at[life] = later;
+        if (later < 0 || cand_dispatched_at[cand] < later) later = cand_dispatched_at[cand];
+      end
+    end
+
+    // records of other rays offered between a ray's ready point and its first offer
+    for (int s = 0; s < 8; s++) begin
+      foreach (slice_lives[s][a]) begin
+        life = slice_lives[s][a];
+        first_at = record_at[life][0];
+        if (ready_at[life] < 0 || ready_at[life] >= first_at) continue;
+        checked++;
+        foreach (slice_lives[s][b]) begin
+          other = slice_lives[s][b];
+          if (other == life) continue;
+          records = 0;
+          cycles_text = "";
+          for (int k = 1; k < record_at[other].size(); k++) begin
+            if (record_at[other][k - 1] >= ready_at[life] && record_at[other][k] < first_at) begin
+              records++;
+              cycles_text = {cycles_text, $sformatf(" %0d", record_at[other][k])};
+            end
+          end
+          if (records < 2) continue;
+          passes++;
+          if (records > most) begin
+            most = records;
+            example = $sformatf("ray %0d, ready by cycle %0d and first dispatched in cycle %0d, passed %0d times by ray %0d (dispatches in cycles%s)",
+                                life_ray[life], ready_at[life], first_at, records, life_ray[other], cycles_text);
+          end
+        end
+      end
+    end
+
+    $display("offer order: %0d rays checked from their ready point, %0d passes, longest first-offer wait %0d cycles (%s)",
+             checked, passes, wait_longest, wait_text);
+    $display("FIGURE offer_passes %0d", passes);
+    $display("FIGURE offer_first_wait %0d", wait_longest);
+    if (checked == 0) fail("offer order: no ray was dispatched after its ready point");
+    if (passes > 0) fail($sformatf("offer order: %0d passes of a ready ray, for example %s", passes, example));
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Result transfer
   // --------------------------------------------------------------------------
   function automatic void take_result(int lane, bit both);
@@ -1170,6 +1287,7 @@ module ahq_bench (
       life = row_cand_life[k];
       cand_taken[op_cand[op]] = 1'b1;
       cand_taken_at[op_cand[op]] = cycle;
+      cand_taken_order[op_cand[op]] = cands_taken_total++;
       event_now[event_index(EVENT_INPUT, slice_of(life_ray[life]))]++;
       row_slices[slice_of(life_ray[life])] = 1'b1;
       note_list_entry(life, op_cand[op]);
@@ -1316,7 +1434,7 @@ module ahq_bench (
           placed++;
           pair_candidate[0] = 1'b1;
         end else begin
-          if (ray_used) break;
+          if (ray_used || (finish_held != 0 && !released)) break;
           row_ray_valid = 1'b1;
           row_ray_op_index = op;
           row_ray_life = life;
@@ -2363,6 +2481,7 @@ module ahq_bench (
       "config_value":         config_value = value;
       "dispatch_wait_max":    dispatch_wait_max = value;
       "count_stalled_finish": count_stalled_finish = value;
+      "finish_held":          finish_held = value;
       "watchdog":             watchdog_cycles = value;
       default: fail({"unknown knob ", name});
     endcase
@@ -2437,6 +2556,7 @@ module ahq_bench (
     config_value = 0;
     dispatch_wait_max = 0;
     count_stalled_finish = 0;
+    finish_held = 0;
     watchdog_cycles = 20000;
     verbose = 0;
     trace_ray = -1;
@@ -2448,6 +2568,7 @@ module ahq_bench (
     life_total = 0;
     op_total = 0;
     cand_total = 0;
+    cands_taken_total = 0;
     engine_on = 1'b0;
     block_first = 0;
     block_last = -1;
@@ -2681,6 +2802,8 @@ module ahq_bench (
         int stream_life;
         void'($sscanf(line, "%s %d %d %d", word, k, stream_life, value));
         check_prompt_dispatch(k, stream_life, value);
+      end else if (word == "expect_offer_order") begin
+        check_offer_order();
       end else if (word == "abandon_sweep") begin
         settle_apb();
         abandon_sweep();

@@ -29,7 +29,8 @@ BENCH_RUNS := \
   "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7" \
   "+test=random1 +seed=1" \
   "+test=random2 +seed=2" \
-  "+test=keys256"
+  "+test=keys256" \
+  "+test=offer_order"
 
 # Runs of the extra bench in the top's sign-off configuration
 BENCH_EXTRA_RUNS := \
@@ -63,7 +64,7 @@ $(BENCH_BUILD)/ahq_tb/ahq_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENC
 
 bench-build: $(BENCH_BUILD)/ahq_tb/ahq_tb
 
-# Every run of a list, with its time and figures
+# Every run of a list on one testbench binary, with its time and figures
 define run_bench
 	mkdir -p $(BENCH_BUILD)/logs
 	@failed=0; total_start=$$(date +%s%N); \
@@ -71,7 +72,7 @@ define run_bench
 	  name=$$(echo "$$run" | sed -e 's/^+//' -e 's/ +/,/g'); \
 	  log=$(BENCH_BUILD)/logs/$$name.log; \
 	  start=$$(date +%s%N); \
-	  $(BENCH_LIMIT) $(BENCH_BUILD)/ahq_tb/ahq_tb +verilator+seed+1 $$run +period_ns=0.847 > $$log 2>&1; \
+	  $(BENCH_LIMIT) $(2) $$run +period_ns=0.847 > $$log 2>&1; \
 	  status=$$?; \
 	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
@@ -87,25 +88,25 @@ define run_bench
 endef
 
 bench: $(BENCH_BUILD)/ahq_tb/ahq_tb
-	$(call run_bench,$(BENCH_RUNS))
+	$(call run_bench,$(BENCH_RUNS),$(BENCH_BUILD)/ahq_tb/ahq_tb +verilator+seed+1)
 
 bench-extra: $(BENCH_BUILD)/ahq_tb/ahq_tb
-	$(call run_bench,$(BENCH_EXTRA_RUNS))
+	$(call run_bench,$(BENCH_EXTRA_RUNS),$(BENCH_BUILD)/ahq_tb/ahq_tb +verilator+seed+1)
 
 # ------------------------------------------------------------------------------
-# Workload with four slices (not part of the sign-off bench)
+# Runs with four slices (not part of the sign-off bench)
 # ------------------------------------------------------------------------------
+SLICES4_RUNS := \
+  "+test=slices4" \
+  "+test=offer_order_slices4"
+
 $(BENCH_BUILD)/slices4/ahq_tb_slices4: $(BENCH_RTL) $(BENCH_MODELS) tb/ahq_bench.sv tb/ahq_tb_slices4.sv $(BENCH_WIRING)
 	mkdir -p $(BENCH_BUILD)/slices4
 	$(VERILATOR) $(BENCH_VFLAGS) --top-module ahq_tb_slices4 -Mdir $(BENCH_BUILD)/slices4 -o ahq_tb_slices4 \
 	  $(BENCH_RTL) $(BENCH_MODELS) tb/ahq_bench.sv tb/ahq_tb_slices4.sv > $(BENCH_BUILD)/slices4.build.log 2>&1
 
 bench-slices4: $(BENCH_BUILD)/slices4/ahq_tb_slices4
-	mkdir -p $(BENCH_BUILD)/logs
-	$(BENCH_LIMIT) $(BENCH_BUILD)/slices4/ahq_tb_slices4 +test=slices4 +period_ns=0.847 \
-	  > $(BENCH_BUILD)/logs/slices4.log 2>&1
-	grep '^FIGURE' $(BENCH_BUILD)/logs/slices4.log
-	test "$$(grep -v '^- ' $(BENCH_BUILD)/logs/slices4.log | tail -1)" = "BENCH PASS"
+	$(call run_bench,$(SLICES4_RUNS),$(BENCH_BUILD)/slices4/ahq_tb_slices4)
 
 # ------------------------------------------------------------------------------
 # Many-keys run alone
