@@ -528,8 +528,8 @@ result and tf that of its finish.
 ======================  ======================================================
 Transfer                Latest cycle of the commit at a port
 ======================  ======================================================
-last result             tr + L + A a + 2 r + 2 c + s
-finish                  tf + L + A a + 2 r + 3 c + s + i + q + 10 d
+last result             tr + L + A a + r + 2 c + s
+finish                  tf + L + A a + r + 3 c + s + i + q + 10 d
 ======================  ======================================================
 
 L is the latency of the idle table for the transfer and the slice, and A is
@@ -583,11 +583,10 @@ a      5 or 6  A slice holds two commit credits. A credit returns ten cycles
                station, once the commit merge takes the commit at once, so
                each commit of the slice ahead of this one holds it back by
                five or six cycles.
-r      2       Results go ahead of commits and input entries in S0. The
-               slice's commit pick is registered, and the pick that S0 may
-               be taking is masked out of the next pick, so a result that
-               takes S0 from a picked commit also leaves the next cycle
-               without that pick. Results taken from t-12 cover every result
+r      1       Results go ahead of commits and input entries in S0. The
+               slice's commit pick holds its ray while S0 takes a result
+               (specification, section 3.2), so each result costs the
+               commit one cycle. Results taken from t-12 cover every result
                still in the eight-entry result queue at t, which drains one
                entry per cycle.
 c      2 or 3  The merge places up to two commits per cycle, one on each

@@ -279,8 +279,8 @@ Module                 Function
                        update of one list word
 ``ahq_list_pipe``      stages S0 to S4, forwarding, and the six list macros
 ``ahq_offer_sched``    per-ray flops (open, ready to offer, outstanding offer
-                       and its outcome, free-slot count) and round-robin offer
-                       selection
+                       and its outcome, free-slot count) and the round-robin
+                       offer and commit picks
 ``ahq_record_store``   the four record banks
 ``ahq_slice_input``    input queue (three write lanes, 12 entries), result
                        queue (two write lanes, 8 entries), notification queue
@@ -305,6 +305,16 @@ and once the count reaches twelve, a ready offer goes ahead of the queue
 head. The count restarts with each offer op, so an offer waits for at most
 twelve input-queue ops. A candidate is taken only for a ray whose free-slot
 count is above zero, so S2 does not meet a full list.
+
+Offer and commit ops take their rays from two round-robin picks over the
+slice's rays that ask for an offer or have a commit due. Each pick is
+registered for the next cycle's S0, and the search for the next one starts
+after the ray of the current one. A pick that S0 does not take, because a
+higher-priority op goes first or no landing or commit credit is free, is
+held while its ray still asks. A ray that asks is therefore picked before
+any other ray of its slice is picked twice. The offer that a result op
+makes for its own ray does not pass through the pick, so while results flow
+a ray can be offered more than once ahead of a ray that waits for the pick.
 
 =====  =======================================================================
 Stage  Work
@@ -1508,8 +1518,7 @@ Run                 Content
                     candidates, each with a key of its own, while landing
                     credits are scarce. No ray of a slice may be offered
                     twice while another ray of the slice waits ready to offer
-                    (rule 5 and the round-robin offer selection of section
-                    3.1).
+                    (rule 5 and the offer pick of section 3.2).
 ==================  ===========================================================
 
 Three further runs count for coverage and mutants in the top's sign-off

@@ -201,9 +201,12 @@ module ahq_offer_sched
   // ---------------------------------------------------------------------------
   // Round-robin selection
   // ---------------------------------------------------------------------------
-  // The winner is registered for the next cycle's S0. The current pick is
-  // masked out of the requests, because S0 may be issuing it in this cycle and
-  // its request clears only at the end of the cycle.
+  // The winner is registered for the next cycle's S0, and the search starts
+  // after the current pick. A pick that S0 does not issue is held while its
+  // ray still asks, so that a ray keeps its turn while landing credits are
+  // scarce. The current pick is masked out of the requests, because S0 may be
+  // issuing it in this cycle and its request clears only at the end of the
+  // cycle.
 
   // Lowest set bit as {found, index}, by a tree of seven levels
   function automatic logic [LOCAL_RAY_BITS:0] first_set(logic [RAYS-1:0] request);
@@ -221,10 +224,10 @@ module ahq_offer_sched
   endfunction
 
   function automatic logic [LOCAL_RAY_BITS:0] round_robin(logic [RAYS-1:0] request,
-                                                          logic [LOCAL_RAY_BITS-1:0] pointer);
+                                                          logic [LOCAL_RAY_BITS-1:0] last);
     logic [LOCAL_RAY_BITS:0] upper;
     logic [LOCAL_RAY_BITS:0] any;
-    upper = first_set(request & ({RAYS{1'b1}} << pointer));
+    upper = first_set(request & (({RAYS{1'b1}} << last) << 1));
     any   = first_set(request);
     return upper[LOCAL_RAY_BITS] ? upper : any;
   endfunction
@@ -233,10 +236,10 @@ module ahq_offer_sched
   logic [RAYS-1:0]           commit_request;
   logic [LOCAL_RAY_BITS:0]   offer_winner;
   logic [LOCAL_RAY_BITS:0]   commit_winner;
-  logic [LOCAL_RAY_BITS-1:0] offer_pointer;
-  logic [LOCAL_RAY_BITS-1:0] commit_pointer;
   logic                      offer_pick;
   logic                      commit_pick;
+  logic                      offer_hold;
+  logic                      commit_hold;
 
   logic [RAYS-1:0] offer_pick_hit;
   logic [RAYS-1:0] commit_pick_hit;
@@ -250,27 +253,29 @@ module ahq_offer_sched
 
   assign offer_request  = (ray_offer_request | ray_note_request) & ~offer_pick_hit;
   assign commit_request = ray_commit_request & ~commit_pick_hit;
-  assign offer_winner   = round_robin(offer_request, offer_pointer);
-  assign commit_winner  = round_robin(commit_request, commit_pointer);
+  assign offer_winner   = round_robin(offer_request, offer_ray);
+  assign commit_winner  = round_robin(commit_request, commit_ray);
+  assign offer_hold     = offer_ready && !s0_offer;
+  assign commit_hold    = commit_ready && !s0_commit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offer_pick     <= 1'b0;
-      offer_ray      <= '0;
-      offer_pointer  <= '0;
-      commit_pick    <= 1'b0;
-      commit_ray     <= '0;
-      commit_pointer <= '0;
+      offer_pick  <= 1'b0;
+      offer_ray   <= '0;
+      commit_pick <= 1'b0;
+      commit_ray  <= '0;
     end else begin
-      offer_pick  <= offer_winner[LOCAL_RAY_BITS];
-      offer_ray   <= offer_winner[LOCAL_RAY_BITS-1:0];
-      commit_pick <= commit_winner[LOCAL_RAY_BITS];
-      commit_ray  <= commit_winner[LOCAL_RAY_BITS-1:0];
-      if (s0_offer) begin
-        offer_pointer <= offer_ray + 1'b1;
+      if (!offer_hold) begin
+        offer_pick <= offer_winner[LOCAL_RAY_BITS];
       end
-      if (s0_commit) begin
-        commit_pointer <= commit_ray + 1'b1;
+      if (!offer_hold && offer_winner[LOCAL_RAY_BITS]) begin
+        offer_ray <= offer_winner[LOCAL_RAY_BITS-1:0];
+      end
+      if (!commit_hold) begin
+        commit_pick <= commit_winner[LOCAL_RAY_BITS];
+      end
+      if (!commit_hold && commit_winner[LOCAL_RAY_BITS]) begin
+        commit_ray <= commit_winner[LOCAL_RAY_BITS-1:0];
       end
     end
   end

@@ -836,7 +836,7 @@ module ahq_bench (
     c = events_in(EVENT_ALL_COMMITS, due - RESULT_LOOKBACK, cycle - 1) - a;
     s = events_in(EVENT_STALL, due - RESULT_LOOKBACK, cycle - 1);
     terms = $sformatf("L %0d a %0d r %0d c %0d s %0d", station ? 16 : 15, a, r, c, s);
-    return (station ? 16 : 15) + (station ? 6 : 5) * a + 2 * r + 2 * c + s;
+    return (station ? 16 : 15) + (station ? 6 : 5) * a + r + 2 * c + s;
   endfunction
 
   function automatic int finish_bound(int slice, longint due, output string terms);
@@ -861,7 +861,7 @@ module ahq_bench (
     if (d > ROWS_AHEAD) d = ROWS_AHEAD;
     w = ROW_WAIT * d + q + c;
     terms = $sformatf("L %0d a %0d r %0d c %0d s %0d i %0d w %0d", station ? 20 : 18, a, r, c, s, i, w);
-    return (station ? 20 : 18) + (station ? 6 : 5) * a + 2 * r + 2 * c + s + i + w;
+    return (station ? 20 : 18) + (station ? 6 : 5) * a + r + 2 * c + s + i + w;
   endfunction
 
   function automatic void check_commit_bound(int port, int life, logic [127:0] record);
