@@ -53,8 +53,7 @@
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=random1 +seed=1",
       "+test=random2 +seed=2",
-      "+test=keys256",
-      "+test=offer_order"
+      "+test=keys256"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,8 +64,7 @@
       "+test=reset_traffic",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=random1 +seed=1",
-      "+test=random2 +seed=2",
-      "+test=offer_order"
+      "+test=random2 +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

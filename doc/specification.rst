@@ -1486,7 +1486,11 @@ Run                 Content
                     stall with a last candidate and its finish in one row,
                     eight descending accepts followed by a ninth candidate,
                     an offer behind 3,000 rows of culled candidates for
-                    another ray of its slice
+                    another ray of its slice, and eight rounds of candidates
+                    with a key each over 80 to 119 rays of every slice while
+                    landing credits are scarce, in which no ray may be
+                    offered twice while another ray of its slice waits ready
+                    to offer (rule 5 and the offer pick of section 3.2)
 ``prune``           prune latency on a near and a far slice, offer and accept
                     in adjacent cycles, out-of-order accepts and terminates
                     with equal distances
@@ -1514,11 +1518,6 @@ Run                 Content
                     whose dispatch figures have a goal of 950 in the top's
                     sign-off configuration, and a key for every candidate
                     with the timeout lowered from 64 to 8 in mid-traffic
-``offer_order``     80 to 119 rays of every slice take eight rounds of
-                    candidates, each with a key of its own, while landing
-                    credits are scarce. No ray of a slice may be offered
-                    twice while another ray of the slice waits ready to offer
-                    (rule 5 and the offer pick of section 3.2).
 ==================  ===========================================================
 
 Three further runs count for coverage and mutants in the top's sign-off
@@ -1527,8 +1526,8 @@ cancels and dispatch back-pressure), ``keys256_reset`` (core resets while
 many keys wait in the batch former) and ``reopen_finish`` (the open of a
 ray's second life behind a repeated finish of the first).
 
-The workload and ``offer_order`` also run with ``SLICES`` = 4, the smallest
-legal size, for the dispatch rate and the offer order, and a four-state run
+The workload and the offer-order block of ``lists`` also run with
+``SLICES`` = 4, the smallest legal size, and a four-state run
 in the simulator checks that no valid, ready or APB response output is
 unknown after each reset.
 

@@ -685,7 +685,7 @@ def gen_reopen_finish(path, seed):
     sc.write(path)
 
 
-def gen_offer_order(path, seed, slices=SLICES):
+def offer_order_block(sc, slices):
     """Eight rounds of candidates over every open ray, each candidate with a key of its own.
 
     Two candidates a cycle against one dispatch keep every slice short of landing credits.
@@ -694,14 +694,15 @@ def gen_offer_order(path, seed, slices=SLICES):
     until every record has been dispatched, and the finishes wait for them, so no result
     op offers and no commit takes an S0 cycle while the offers are checked.
     """
-    name = "offer_order" if slices == SLICES else "offer_order_slices%d" % slices
-    sc = Scenario(name, seed, slices=slices)
     rng = sc.rng
     count = rng.randrange(80, 120)
     rays = [ray_id(slice_index, local) for local in range(count) for slice_index in range(slices)]
     sc.comment("rays 0 to %d of %d slices, eight rounds of candidates in a new order each" % (count - 1, slices))
     sc.command("apb_write", CONFIG, 16, 0)
     sc.set("active", 1024)
+    sc.set("per_life", 1)
+    sc.set("lat_min", 2)
+    sc.set("lat_max", 20)
     sc.set("hold", SLOTS * len(rays))
     sc.set("finish_held", 1)
 
@@ -729,6 +730,13 @@ def gen_offer_order(path, seed, slices=SLICES):
     sc.run()
     sc.command("expect_offer_order")
     sc.check_counters()
+    sc.set("hold", 0)
+    sc.set("finish_held", 0)
+
+
+def gen_offer_order(path, seed, slices):
+    sc = Scenario("offer_order_slices%d" % slices, seed, slices=slices)
+    offer_order_block(sc, slices)
     sc.write(path)
 
 
@@ -847,6 +855,9 @@ def gen_lists(path, seed):
         sc.run()
         sc.command("expect_prompt_dispatch", single, stream, OFFER_STREAM_BOUND)
         sc.check_counters()
+
+    sc.comment("offer order: eight rounds of candidates with a key each, no ray offered twice while another waits")
+    offer_order_block(sc, SLICES)
     sc.command("apb_write", CONFIG, 64, 0)
     sc.write(path)
 
@@ -1516,7 +1527,6 @@ GENERATORS = {
     "keys256_stress": lambda p: gen_keys_stress(p, 114),
     "reopen_finish": lambda p: gen_reopen_finish(p, 116),
     "keys256_reset": lambda p: gen_keys_reset(p, 115),
-    "offer_order": lambda p: gen_offer_order(p, 117),
     "offer_order_slices4": lambda p: gen_offer_order(p, 118, slices=4),
 }
 

@@ -599,11 +599,12 @@ figures stay those of R1.
 11 Offer order within a slice
 =============================
 
-The sign-off bench gains the run ``offer_order``, and ``make
-bench-slices4`` runs it with four slices as ``offer_order_slices4``, beside
-the four-slice workload. Rays 0 to N-1 of every slice are opened with a
-t-max of +infinity, where N is drawn from the run's seed (95 with six
-slices, 91 with four). Eight rounds of candidates follow, two a cycle, each
+The ``lists`` run ends with an offer-order block, and ``make bench-slices4``
+runs the same block with four slices as ``offer_order_slices4``, beside the
+four-slice workload. The block stands in ``lists`` because the sign-off
+command allows the bench twelve runs. Rays 0 to N-1 of every slice are
+opened with a t-max of +infinity, where N is drawn from the run's seed (108
+with six slices, 91 with four). Eight rounds of candidates follow, two a cycle, each
 round one candidate for every ray in a new random order, with distances of
 1 to 1,000 and a hit-group key for every candidate. ``CONFIG.TIMEOUT`` is
 16 and ``dispatch_ready`` stays high. The results, all ignores, are held
@@ -619,15 +620,21 @@ record. It reports the passes found (``FIGURE offer_passes``) and the
 longest wait from a ray's first candidate to its first dispatch (``FIGURE
 offer_first_wait``).
 
-Both runs failed on the RTL before the offer pick was mended:
+Both blocks failed on the RTL before the offer pick was mended (``lists``
+then also missed the interface document's commit latency bound by a cycle):
 
 .. code-block:: text
 
-   ERROR [7731] offer order: 509 passes of a ready ray, for example ray 49, ready by cycle 1040 and first dispatched in cycle 2468, passed 4 times by ray 3 (dispatches in cycles 1256 1700 2144 2360)
+   ERROR [53372] offer order: 519 passes of a ready ray, for example ray 140, ready by cycle 45610 and first dispatched in cycle 47242, passed 4 times by ray 194 (dispatches in cycles 46378 46618 46864 47110)
    ERROR [5123] offer order: 272 passes of a ready ray, for example ray 82, ready by cycle 649 and first dispatched in cycle 1432, passed 3 times by ray 9 (dispatches in cycles 912 1095 1278)
 
+With the mended RTL both pass, with no pass found and a longest wait from a
+ray's first candidate to its first dispatch of 503 cycles in ``lists`` and
+330 with four slices (1,917 and 895 before).
+
 A monitor of the slices' offer flops and upstream links, in a scratch copy
-of the testbench, confirmed both inferences in these runs. Every slice's
+of the testbench, confirmed both inferences in the first form of these
+runs (the block alone, with 95 rays a slice). Every slice's
 link order equalled its dispatch order, every ready point came at least 35
 cycles after the ray's offer request was set, and every record counted was
 offered between that cycle and the ray's own first offer.

@@ -130,7 +130,7 @@ min    = 950
 # ------------------------------------------------------------------------------
 # Extra bench
 # ------------------------------------------------------------------------------
-# Runs beyond the bench's thirteen, which count for coverage and mutants but not
+# Runs beyond the bench's twelve, which count for coverage and mutants but not
 # at a release
 [[extra_bench]]
 top      = "ahq_tb"

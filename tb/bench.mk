@@ -29,8 +29,7 @@ BENCH_RUNS := \
   "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7" \
   "+test=random1 +seed=1" \
   "+test=random2 +seed=2" \
-  "+test=keys256" \
-  "+test=offer_order"
+  "+test=keys256"
 
 # Runs of the extra bench in the top's sign-off configuration
 BENCH_EXTRA_RUNS := \

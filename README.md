@@ -80,8 +80,8 @@ The project needs the machine's sign-off command `signoff` (its verdict SIGNOFF 
 | `make python-packages` | the Python packages of the own checks (NumPy and SciPy, pinned in `requirements.txt`) in a virtual environment in `build/python`; `make signoff` and `.ci/run` make it first, and it needs network access to the Python package index once |
 | `make equiv-slice`, `make equiv-top` | equivalence of each level's final netlist with its RTL |
 | `make scan-shift-slice`, `make scan-shift-top` | scan-shift simulation of each level's final netlist through every chain |
-| `make bench`, `make bench-extra` | the thirteen testbench runs of the sign-off bench and the three extra runs of the top's sign-off configuration, in Verilator, as sign-off runs them |
-| `make bench-slices4` | the workload (design review R19) and the offer-order run with four slices |
+| `make bench`, `make bench-extra` | the twelve testbench runs of the sign-off bench and the three extra runs of the top's sign-off configuration, in Verilator, as sign-off runs them |
+| `make bench-slices4` | the workload (design review R19) and the offer-order block of `lists` with four slices |
 | `make bench-keys256` | the run `keys256` alone: the sustained workload with hit-group keys drawn from 256 values, and keys of their own with the timeout lowered in mid-traffic |
 | `make bench-fourstate` | four-state run: no control output unknown after each reset |
 | `make model` | both protocol models (outside CI) |
