@@ -1292,14 +1292,20 @@ def gen_backpressure(path, seed):
     sc.check_counters()
 
     sc.comment("every ray: a dropped notification, then a reopen whose first offer waits while its finish arrives")
-    # dispatch_ready stays low while the reopened rays take their ops, so that no
-    # outcome reaches a ray before its finish
-    sc.command("apb_write", CONFIG, 200, 0)
-    sc.set("lat_min", 24)
-    sc.set("lat_max", 24)
+    # The farther entry is offered on its ray's turn in the slice's offer pick, after the
+    # nearer entries of the other rays, up to 98 cycles after the nearer one's outcome.
+    # Accepts return 200 cycles after dispatch and batches stay open for 1,000, so every
+    # farther entry is cancelled in its batch and dropped.
+    sc.command("apb_write", CONFIG, 1000, 0)
+    sc.set("lat_min", 200)
+    sc.set("lat_max", 200)
+    sc.command("mark", CNT_ISSUE_DROPPED)
     sweep_drops(sc)
     sc.run()
+    sc.command("delta", CNT_ISSUE_DROPPED, LOCAL_RAYS)
     sc.check_counters()
+    # dispatch_ready stays low while the reopened rays take their ops, so that no
+    # outcome reaches a ray before its finish
     sc.command("apb_write", CONFIG, 16, 0)
     sc.set("dr_low_start", 0)
     sc.set("dr_low_len", 300)

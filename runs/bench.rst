@@ -638,3 +638,133 @@ runs (the block alone, with 95 rays a slice). Every slice's
 link order equalled its dispatch order, every ready point came at least 35
 cycles after the ray's offer request was set, and every record counted was
 offered between that cycle and the ray's own first offer.
+
+12 Rule 5 at the dispatch port
+==============================
+
+12.1 Mutant 27
+--------------
+
+After the offer pick was mended (section 11), the slice's mutant run caught
+25 of the 30 mutants of its draw, one short of the bar of 26. Mutant 27 is
+the one new survivor. It holds the next value of the note-valid flop of local
+ray 47 at one, so every op on that ray that does not follow a merge in S2 or
+S3 reads the ray's last notification again, and S2 merges it once more. The
+sign-off command's mutated netlist was built against this checkout and run
+with the mutant selected. A scratch copy of the RTL with the same fault gave
+the same dispatch stream in all twelve runs of the sign-off bench, and
+monitors in it counted the stale merges that changed a slot and the offers
+that reached the batch former while the ray's offer before had no outcome.
+The runs with a stale merge that changed a slot are listed below.
+
+==========================  ============  ===============  ======================
+Run                         Stale merges  Slot changed     Second entry of the
+                                                           ray in the batch former
+==========================  ============  ===============  ======================
+``backpressure``            71            1                1
+``lists``, up to the        251           3                3
+offer-order block
+offer-order block alone     161           1                0
+``reset_sweep``             2             1                0
+``reset_traffic``           83            4                3
+==========================  ============  ===============  ======================
+
+Every slot that changed was offered and was turned to dispatched by a stale
+``issued``, so the ray offered its next entry while the batch former still
+held the one before, against rule 5. No stale ``dropped`` met an offered or
+cancelled slot. Every other stale merge met a free, queued, dispatched,
+pruned, held or committed slot, which a merge leaves as it is. At the ports
+the mutant moved dispatches and nothing else. In ``lists`` the second records
+of rays 175, 431 and 687 were dispatched 6 cycles after their first, against
+27 cycles in the design, and every check of the bench passed.
+
+The ``backpressure`` sweep of section 4 had caught the same fault in the
+earlier draw through a dropped outcome on every local ray. Since the pick
+holds its ray, the farther entry of a ray in that sweep waits for its turn
+behind the nearer entries of the other rays of its slice, and with accepts
+returning 24 cycles after dispatch the accept pruned it inside the slice on
+46 of the 128 rays, ray 47 among them. ``ISSUE_DROPPED`` moved by 82 in the
+sweep, and nothing in the run noticed.
+
+12.2 Checks
+-----------
+
+Every run now checks the spacing of one ray's dispatches. A ray offers its
+next entry only after the ``issued`` outcome of the one before has been merged
+(rule 5). That outcome is in the slice's notification register one cycle after
+the record enters the dispatch register or its queue (Bytownite-AHQ interface,
+section 7.2), the op that merges it reads it in S1 no earlier than that cycle,
+the offer is on the upstream link two cycles after its S2 (Bytownite-AHQ
+specification, section 3.3), and the batch former takes at least ten cycles
+from the upstream input register to the dispatch register (section 4 of the
+same). With ``dispatch_ready`` high in the five cycles before a record is
+taken, the record entered the dispatch register or its queue of four entries
+at most four cycles earlier. The ray's next record in the same life must then
+follow it by at least 10 cycles, and the testbench fails it otherwise. The
+least spacing measured in any run is 20 cycles.
+
+The drop sweep of ``backpressure`` now runs with ``CONFIG.TIMEOUT`` at 1,000
+and accepts returning 200 cycles after dispatch, and checks that
+``ISSUE_DROPPED`` moves by exactly 128. The farther entries were offered 9 to
+98 cycles after the outcome of their ray's nearer entry left the batch former,
+so every one of them now waits in its batch for the cancel. The rest of the
+run is unchanged.
+
+12.3 Results
+------------
+
+The runs before and after the change are compared below, both on the RTL
+with the held picks and with the offer-order block at the end of ``lists``.
+The spacing columns give the records checked and the least spacing found.
+
+==========================  ===========  ===========  ========  ==========
+Run                         Cycles,      Cycles,      Records   Least
+                            before       after        checked   spacing
+==========================  ===========  ===========  ========  ==========
+``workload``                21,474       21,474       15,111    20
+``lists``                   54,009       54,009       12,547    21
+``prune``                   60,926       60,926       113       23
+``terminate``               33,550       33,550       82        24
+``malformed``               4,617        4,617        151       43
+``backpressure``            28,166       29,322       1,902     21
+``apb``                     73,892       73,892       65        24
+``reset_traffic``           11,279       11,279       418       27
+``reset_sweep``             27,152       27,152       91        25
+``random1``                 3,361        3,361        383       21
+``random2``                 2,818        2,818        305       21
+``keys256``                 59,923       59,923       46,782    31
+``keys256_stress``          16,928       16,928       1,640     23
+``keys256_reset``           9,976        9,976        1,074     25
+``reopen_finish``           8,974        8,974        0         none
+``slices4``                 22,311       22,311       14,799    21
+``offer_order_slices4``     5,790        5,790        2,548     86
+==========================  ===========  ===========  ========  ==========
+
+``make bench`` and ``make bench-extra`` passed every run, with the workload
+figures unchanged at 1905, 988 and 2000. ``make bench-slices4`` fails on its
+dispatch figure alone (944 against 950), as signoff/pending lists. ``make
+cases-check`` is clean, and only the ``backpressure`` scenario changed.
+
+The mutated netlist, with the new bench and scenarios, gave the verdicts
+below. With no mutant selected every run passed.
+
+=======  ===========================================================
+Mutant   Runs that fail
+=======  ===========================================================
+27       ``lists`` (spacing) and ``backpressure`` (second dispatch)
+17       none
+25       none
+26       none
+28       none
+=======  ===========================================================
+
+.. code-block:: text
+
+   ERROR [24580] ray 175 candidate 1 dispatched 6 cycles after the ray's record before it, in cycle 24574, so its offer did not wait for that record's outcome (rule 5, at least 10 cycles)
+   ERROR [24242] candidate 1 of ray 687 dispatched twice
+
+Mutants 25, 26 and 28 gave the design's dispatch and commit transfers cycle
+for cycle in all twelve runs, and 17 moved transfers without a second entry
+of any ray in the batch former, so the arguments of section 9.3 stand. The
+sign-off command's mutant run was not repeated with this bench, and neither
+were the gate-level runs or the top's draw.

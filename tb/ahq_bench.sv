@@ -89,6 +89,9 @@ module ahq_bench (
   localparam int RULE10_DEADLINE = 8;
   localparam int RULE10_QUIET    = 12;
 
+  localparam int SPACING_MIN   = 10;
+  localparam int SPACING_READY = 5;
+
   localparam int LIST_SLOTS        = 8;
   localparam int STATION_SLICE     = 4;
   localparam int RESULT_LOOKBACK   = 12;
@@ -208,6 +211,7 @@ module ahq_bench (
   int           life_occupancy  [MAX_LIVES];
   int           life_full_waits [MAX_LIVES];
   longint       life_dispatch_at [MAX_LIVES];
+  bit           life_dispatch_settled [MAX_LIVES];
 
   int           op_kind   [MAX_OPS];
   logic [31:0]  op_tmax   [MAX_OPS];
@@ -347,6 +351,10 @@ module ahq_bench (
   int      wait_checked;
   int      wait_largest;
   string   wait_largest_text;
+
+  int      spacing_checked;
+  int      spacing_least;
+  string   spacing_least_text;
 
   logic [31:0] snapshot [16];
   logic [31:0] marked   [16];
@@ -985,11 +993,13 @@ module ahq_bench (
       fail($sformatf("dispatch of ray %0d slot %0d while its previous result is outstanding", ray, slot));
     check_rule10(life, ray, cand);
     check_dispatch_wait(life, ray, cand);
+    check_dispatch_spacing(life, ray, cand);
 
     cand_dispatched[cand] = 1'b1;
     cand_dispatched_at[cand] = cycle;
     life_dispatches[life]++;
     life_dispatch_at[life] = cycle;
+    life_dispatch_settled[life] = cycle - last_dr_low > longint'(SPACING_READY);
     if (cand_taken_at[cand] > slice_drained[slice_of(life_ray[life])])
       slice_drained[slice_of(life_ray[life])] = cand_taken_at[cand];
     if (cand_full_wait[cand]) begin
@@ -1072,6 +1082,32 @@ module ahq_bench (
     if (wait_cycles > dispatch_wait_max)
       fail($sformatf("ray %0d candidate %0d dispatched %0d cycles after %s in cycle %0d, over the bound of %0d",
                      ray, int'(cand_data[cand][63:50]), wait_cycles, from, due, dispatch_wait_max));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Dispatch spacing of one ray
+  // --------------------------------------------------------------------------
+  // The ray's next record is offered only after the issued outcome of the one
+  // before (rule 5). That outcome is in the slice's notification register one
+  // cycle after the record enters the dispatch register or its queue, the op
+  // that merges it reads it in S1 no earlier than that, the offer is on the
+  // link two cycles after its S2, and the batch former needs ten more cycles to
+  // the dispatch register. With dispatch_ready high in the five cycles before the
+  // earlier record's transfer, that record entered the register or the queue
+  // at most four cycles before it, so the next record of the ray follows it
+  // by ten cycles or more.
+  function automatic void check_dispatch_spacing(int life, int ray, int cand);
+    int spacing;
+    if (life_dispatch_at[life] < 0 || !life_dispatch_settled[life]) return;
+    spacing = int'(cycle - life_dispatch_at[life]);
+    spacing_checked++;
+    if (spacing_least < 0 || spacing < spacing_least) begin
+      spacing_least = spacing;
+      spacing_least_text = $sformatf("ray %0d candidate %0d in cycle %0d", ray, int'(cand_data[cand][63:50]), cycle);
+    end
+    if (spacing < SPACING_MIN)
+      fail($sformatf("ray %0d candidate %0d dispatched %0d cycles after the ray's record before it, in cycle %0d, so its offer did not wait for that record's outcome (rule 5, at least %0d cycles)",
+                     ray, int'(cand_data[cand][63:50]), spacing, life_dispatch_at[life], SPACING_MIN));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -2376,6 +2412,7 @@ module ahq_bench (
     life_occupancy[life] = 0;
     life_full_waits[life] = 0;
     life_dispatch_at[life] = -1;
+    life_dispatch_settled[life] = 1'b0;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -2590,6 +2627,9 @@ module ahq_bench (
     stalled_finish_rows = 0;
     rule10_checked = 0;
     rule10_latest = 0;
+    spacing_checked = 0;
+    spacing_least = -1;
+    spacing_least_text = "";
     results_while_low = 0;
     stale_results = 0;
     early_opens = 0;
@@ -2822,6 +2862,11 @@ module ahq_bench (
 
     $display("rule 10: checked after %0d accepts in idle windows, latest pruned dispatch at t+%0d",
              rule10_checked, rule10_latest);
+    if (spacing_checked > 0)
+      $display("dispatch spacing: %0d records checked against the ray's record before, closest %0d cycles (%s), bound %0d",
+               spacing_checked, spacing_least, spacing_least_text, SPACING_MIN);
+    else
+      $display("dispatch spacing: no record checked");
     $display("stalled rows with a last candidate and its finish: %0d, results while dispatch_ready low: %0d, stale results: %0d",
              stalled_finish_rows, results_while_low, stale_results);
     $display("commit bound: %0d commits checked (%0d after a result, %0d after a finish), not checked %0d with an undispatched candidate, %0d near an input queue wait, %0d without a due transfer",
