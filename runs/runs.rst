@@ -53,7 +53,11 @@ the offer wait, N7 the first trial of the input budgets (whose neighbour
 check failed setup), N10 and N11 the recorded sign-off runs, and N12 the
 ``make signoff`` of a clean clone of commit 3258d3e. X11 is CI on a clean
 clone of commit e652f53 and X12 on one of b025a45, and D8 to D11 rule-deck draws with seeds 2 and 3
-on N9's build. Hold in the K check rows
+on N9's build. Q rows are the layout of both levels with the held offer
+and commit picks, later on 2026-12-26 (picks.rst): Q1 the bench figures of
+the mend, Q2 the flow's own slack of each level's final stage, Q3 the own
+checks, Q4 to Q6 sign-off runs that failed (mutants, then the bench's run
+count), and Q7 and Q8 the recorded sign-off runs on commit 5120104. Hold in the K check rows
 is the worst of flat hold and the neighbour check. The other runs used the working tree between the commits
 named in their records. The record named in the last column gives each
 run's cause, fix and report lines.
@@ -210,6 +214,15 @@ D9   11:22  ahq (6)     drc          --        --        --         --         0
 D10  11:26  ahq_slice   drc          --        --        --         --         0    --          mends.rst
 D11  11:29  ahq_slice   drc          --        --        --         --         0    --          mends.rst
 X12  11:48  all         CI           --        --        --         --         --   --          mends.rst
+Q2   12:46  ahq_slice   final        +36.9     0         +9.3       --         0    --          picks.rst
+Q2   12:46  ahq (6)     final        +5.0      0         +10.5      --         0    --          picks.rst
+Q1   12:47  ahq         bench        --        --        --         --         --   --          picks.rst
+Q3   12:58  ahq (6)     own checks   +13.1     0         +9.3       --         --   --          picks.rst
+Q4   13:05  ahq_slice   sign-off     +44.6     0         +9.2       --         0    4,704       picks.rst
+Q5   13:18  ahq_slice   sign-off     +44.6     0         +9.2       --         0    4,704       picks.rst
+Q6   14:01  ahq (6)     sign-off     +10.7     0         +8.8       --         0    11,520      picks.rst
+Q7   14:16  ahq_slice   sign-off     +44.6     0         +9.2       --         0    4,704       picks.rst
+Q8   15:01  ahq (6)     sign-off     +10.7     0         +8.8       --         0    11,520      picks.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records

@@ -2,51 +2,52 @@
 
 Bytownite-AHQ is the ordered any-hit candidate queue of a GPU ray-tracing core, in ASAP7 at 1.18 GHz (847 ps). The traversal unit opens rays and sends candidate hits on two ingress ports. The block keeps up to eight candidates per ray in distance order, offers them nearest first to a batch former that groups them by hit-group key, dispatches one record per cycle to the shader scheduler, takes results two per cycle, prunes and commits in distance order, and sends each ray's closest accepted hit on a commit port. It has two levels: the top `ahq` (spine, batch former, ports, APB registers) and six mirrored copies of the hardened slice partition `ahq_slice`, each holding 128 rays and ten SRAM macros.
 
-<img src="runs/ahq_route_n9.png" alt="Routed top level of run N9: clock nets on M6 and M7 over the six slices, the spine and the head" height="420">
+<img src="runs/ahq_route_q2.png" alt="Routed top level of run Q2: clock nets on M6 and M7 over the six slices, the spine and the head" height="420">
 
-The picture is the routed top level of run N9 (the flow of commit 6567954), with only its clock nets on M6 and M7 drawn: the H-tree from the clock port at the south edge up the spine, the head's branch to the batch former's registers, the spine's local and port trees, and the outlines of the six slices and of the head with its four macros.
+The picture is the routed top level of run Q2 (the flow and RTL of commit 663c6fc), with only its clock nets on M6 and M7 drawn: the H-tree from the clock port at the south edge up the spine, the head's branch to the batch former's registers, the spine's local and port trees, and the outlines of the six slices and of the head with its four macros.
 
 ## Status
 
-**Not signed off at the top.** The RTL now holds ECO 1's displacement of open batches and three mends made since release 1.1, and both levels were laid out anew from it. One `make signoff` from a clean clone of commit 3258d3e with an empty HOME (run N12, 40 min on fourteen cores, exit 0) ends **SIGNOFF PASS ahq_slice** and **SIGNOFF OPEN ahq**, and every own check, both equivalence checks, the scan-shift simulations and the four-state run pass; its final DEFs and netlists are the same byte for byte as those of N9, which the figures below describe. Every check of the top passes but the static IR drop, which stays open as a fault of the sign-off command (a `tool:` row in `signoff/pending`, tried again in N11 with the same 3.04% and 3.35%); the project's own drop solve stands in for it and passes. Release 1.1 (tag `release-1.1`) is still the last release: no release run (`signoff run --release`) of this layout has been made. CI (`.ci/run`) on a clean clone with an empty HOME ended "13 passed, 0 failed" in 13 minutes on commit e652f53 (run X11) and again on commit b025a45 (run X12).
+**Not signed off at the top.** The RTL holds ECO 1's displacement of open batches, three mends made since release 1.1 and the held offer and commit picks of the slice, and both levels were laid out anew from it in run Q2 (the files of commit 663c6fc, whose flow is that of N9). The slice ends **SIGNOFF PASS** (run Q7) and the top **SIGNOFF OPEN** (run Q8), whose only open item is the static IR drop, a fault of the sign-off command (a `tool:` row in `signoff/pending`, tried again in Q8: 3.03% and 3.33%); the project's own drop solve stands in for it and passes. Every own check passes (Q3, with the drop solve on Q7 and Q8). Release 1.1 (tag `release-1.1`) is still the last release: no release run (`signoff run --release`) of this layout has been made.
 
-- `ahq_slice`: SIGNOFF PASS, 28 checks passed in N10 and 29 in N12, where the recorded figures were compared.
-- `ahq`: 28 checks passed in N11 and 29 in N12, lvs, drc, slack, clocks, bench, goals, coverage, mutants, gatesim, rtl, record and levels among them; `ir` is open (tool item).
-- The three mends, each with a bench test that failed before it (runs/mends.rst, section 1): a slice's offer now waits behind its input queue for at most twelve input-queue ops (specification, section 3.2), an APB access whose `apb_psel` falls before it is answered gets no response (interface, section 6.3), and batches that fall due together close oldest first (specification, section 4.1). A review of every other arbitration and handshake for the same two causes found the last of these and no other.
-- ECO 1 is part of the RTL and of the sign-off configuration of the top, whose goals include its many-keys dispatch rates. ECO 1's patches, layout script, make include and sign-off configuration (`eco/eco1/`, `flow/eco/`, `signoff/ahq_eco1.toml`, `scripts/eco_compare.py`, `scripts/eco_design.py`, `scripts/eco_picture.py`) are no longer part of the build or CI. They run at commit 3fa90c0, on release 1.1's layout (runs/eco1.rst).
-- The dispatch rate with four slices now meets its goal (951), so its pending row is closed; the one open item is the tool item above.
-- The top's final stage now times the inputs against the neighbours' edge and the flat reference (specification, section 7.5), because spine row 1's local clock tree came out 37 ps after the slices and left the common delay one stage short. The margins this leaves are thin (below).
+- `ahq_slice`: SIGNOFF PASS, 28 checks passed in Q7 on commit 5120104, which recorded its figures.
+- `ahq`: SIGNOFF OPEN, 28 checks passed in Q8 on commit 5120104, lvs, drc, slack, clocks, bench, goals, coverage, mutants, gatesim, rtl and levels among them; `ir` is open (tool item).
+- The slice's offer and commit picks now hold a ray that S0 did not take, so while they pick, no ray of a slice is offered twice ahead of a ray that waits ready (specification, section 3.2). The offer-order block of the `lists` run failed before the mend with 519 passes of a waiting ray and passes with none (runs/picks.rst).
+- The dispatch rate with four slices is 944 against its goal of 950 (951 before the held pick), a listed miss in `signoff/pending`.
+- Earlier mends, each with a bench test that failed before it (runs/mends.rst, section 1): a slice's offer waits behind its input queue for at most twelve input-queue ops (specification, section 3.2), an APB access whose `apb_psel` falls before it is answered gets no response (interface, section 6.3), and batches that fall due together close oldest first (specification, section 4.1).
+- ECO 1 is part of the RTL and of the sign-off configuration of the top, whose goals include its many-keys dispatch rates. ECO 1's patches, layout script, make include and sign-off configuration (`eco/eco1/`, `flow/eco/`, `signoff/ahq_eco1.toml`, `scripts/eco_compare.py`, `scripts/eco_design.py`, `scripts/eco_picture.py`) are not part of the build or CI. They run at commit 3fa90c0, on release 1.1's layout (runs/eco1.rst).
 
-The table below sets the specification's targets against run N9's layout (the files of commit 6567954), judged by the sign-off runs N10 and N11 and by the project's own checks on that build, whose figures commit 3258d3e records and whose clean rebuild N12 gave the same layouts and figures; a row that names another run gives its commit. Rebuilt with the files of commit b025a45, both levels' final DEFs and netlists are the same byte for byte. The one open item is the sign-off static drop above (runs/runs.rst, runs/mends.rst).
+The table below sets the specification's targets against run Q2's layout, judged by the sign-off runs Q7 and Q8 on commit 5120104, whose figures runs/signoff.csv holds, and by the project's own checks Q3 on that build. The open items are the sign-off static drop and the four-slice dispatch rate (runs/runs.rst, runs/picks.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, SS, both modes, flat, extracted | slack >= 0 | +11.9 ps func, +182.2 ps shift | N9 |
-| Setup, SS, slice and top sign-off | slack >= 0 | slice +21.3 ps, top +21.4 ps (hold +11.0 and +9.1 ps) | N10, N11 |
-| Hold, SS and FF, both modes, flat | slack >= 0 | +26.1 ps SS, +2.5 ps FF | N9 |
-| Clock insertion, port to any flop or SRAM pin | <= 640 ps | 614.2 ps (656.1 ps late derated) | N9 |
-| Skew across the hierarchy | <= 120 ps | 76.5 ps | N9 |
-| Port registers against the neighbours' clock at 640 ps | setup and hold >= 0 at every port | all pass, worst setup +1.4 ps (`dispatch_ready`), hold +14.5 ps | N9 |
-| Arrival spread across slice taps | <= 20 ps | 3.4 ps (2.8 ps at FF) | N9 |
-| Hold buffers | < 7% of cell area | 6.05% of the whole design, the top alone 7.99% | N9 |
-| SLVT cells | <= 32% | 6.97% | N9 |
-| Slice utilization | 62% | 62.16% (outline 102.384 x 194.4 um, fixed) | N9 |
-| Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.25%; top 1.19% VDD and 1.61% VSS, 1.43% and 1.86% with the slice (`make check-ir-top`); 3.04% and 3.35% as sign-off models the slices (open, tool item) | N10, N11 |
-| Ingress rate | >= 1,900 per 1,000 cycles | 1901 | N11 |
-| Dispatch rate | >= 950 per 1,000 cycles | 992; with SLICES = 4, 951; many keys at timeouts 16, 64 and 256: 989, 969, 970 | N11; bench-slices4, 74b2a25 |
-| Result rate | >= 1,900 per 1,000 cycles | 2000 | N11 |
-| Mutants caught | >= 85%, control >= 70% | slice 86.7%, control 90%; top 93.3%, control 95% | N10, N11 |
-| Coverage, lines and branches | >= 90% | 100% at both levels | N10, N11 |
-| Cells | about 270,000 | 278,415 standard cells (6 slices and the top, fillers, decaps and taps left out) | N9 |
+| Setup, SS, both modes, flat, extracted | slack >= 0 | +13.1 ps func, +291.0 ps shift | Q3 |
+| Setup, SS, slice and top sign-off | slack >= 0 | slice +44.6 ps, top +10.7 ps (hold +9.2 and +8.8 ps) | Q7, Q8 |
+| Hold, SS and FF, both modes, flat | slack >= 0 | +25.5 ps SS, +9.3 ps FF | Q3 |
+| Clock insertion, port to any flop or SRAM pin | <= 640 ps | 611.0 ps (654.8 ps late derated) | Q3 |
+| Skew across the hierarchy | <= 120 ps | 37.0 ps | Q3 |
+| Port registers against the neighbours' clock at 640 ps | setup and hold >= 0 at every port | all pass, worst setup +5.0 ps (`result1_data[9]`), hold +2.1 ps at FF (`dispatch_data[117]`) | Q3 |
+| Arrival spread across slice taps | <= 20 ps | 3.8 ps (2.8 ps at FF) | Q3 |
+| Hold buffers | < 7% of cell area | 5.67% of the whole design, the top alone 7.27% | Q3 |
+| SLVT cells | <= 32% | 7.98% | Q3 |
+| Slice utilization | 62% | 62.03% (outline 102.384 x 194.4 um, fixed) | Q3 |
+| Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.21%; top 1.19% VDD and 1.61% VSS, 1.40% and 1.82% with the slice (`make check-ir-top`); 3.03% and 3.33% as sign-off models the slices (open, tool item) | Q7, Q8 |
+| Ingress rate | >= 1,900 per 1,000 cycles | 1905 | Q8 |
+| Dispatch rate | >= 950 per 1,000 cycles | 988; many keys at timeouts 16, 64 and 256: 987, 969, 962; with SLICES = 4, 944 (miss, listed) | Q8; bench-slices4, Q1 |
+| Result rate | >= 1,900 per 1,000 cycles | 2000 | Q8 |
+| Mutants caught | >= 85%, control >= 70% | slice 86.7%, control 100%; top 93.3%, control 95% | Q7, Q8 |
+| Coverage, lines and branches | >= 90% | 100% at both levels | Q7, Q8 |
+| Cells | about 270,000 | 274,457 standard cells (6 slices and the top, fillers, decaps and taps left out) | Q3 |
 
 ## Since release 1.1
 
 The main branch differs from release 1.1 in the RTL, the bench and the flow:
 
 - ECO 1's displacement of open batches, folded into the RTL (specification, sections 4.1 to 4.4), with its bench runs: `keys256` in the sign-off bench and three extra runs.
-- The three mends above, with their tests in the `lists`, `apb` and `keys256` runs, and the pipeline model's S0, which now may take a ready offer ahead of an input entry (protocol models document, section 4).
-- The slice's ECO stage repeats its round while extraction shows a miss, up to three rounds, and the slice's views report its registers' count and mean clock latency, which the top's final stage uses for the input budgets above.
-- The documents: the interface document's reset edges, clock stops, counter rows, races, APB wait states, and the specification's workloads, full-list hold, port-delay direction and the drop stated on the 0.7 V that both drop analyses use.
+- The three mends above, with their tests in the `lists`, `apb` and `keys256` runs, and the pipeline model's S0, which may take a ready offer ahead of an input entry (protocol models document, section 4).
+- The held offer and commit picks, with the offer-order block of `lists`, a check of each ray's dispatch spacing in every run, and the interface document's commit latency bound, which now counts each result once.
+- The slice's ECO stage repeats its round while extraction shows a miss, up to three rounds, and the slice's views report its registers' count and mean clock latency, which the top's final stage uses for the input budgets.
+- The documents: the interface document's reset edges, clock stops, counter rows, races, APB wait states, and the specification's workloads, including the order of the dispatch figure's lives at the ports, full-list hold, port-delay direction and the drop stated on the 0.7 V that both drop analyses use.
 
 ## Release 1.1
 
@@ -54,18 +55,19 @@ Release 1.1 is the layout of the closing run M4 with its documents and run recor
 
 ## Known weaknesses
 
-- The clock margins are thin. The latest clock pin is 25.8 ps inside its 640 ps, flat hold at FF passes by 2.5 ps and the neighbour check's setup by 1.4 ps, both on `dispatch_ready`, whose setup against the neighbours' edge and hold against the flat reference leave only a few ps between them. Spine row 1's local tree (4,248 sinks) ends 37 ps after the slices, which left the common delay one stage short of release 1.1's, so the top's registers average 20.1 ps after the whole block's at SS (5.6 ps in release 1.1). A faster row-1 tree, for example one branched ahead of the common delay as the head's is, would give the margins back; it was not made (runs/mends.rst, section 4).
-- The top's final stage places the whole block's mean clock arrival from the slices' views (their registers' count and mean latency) and repairs hold without a margin. On N9 the flat check read 2.2 ps better than the flow, but a layout on which the two-corner session reads better than the flat check would be repaired short.
-- The top's own hold buffers are 7.99% of its cell area, over 7% if the limit is read per level; the whole design is at 6.05%.
-- The workload's ingress figure is 1901 against its goal of 1,900. A shorter offer wait lowers it (1893 at eight ops; specification, section 3.5).
-- The slice's ECO stage needed its third and last round to clear its slew misses (N4 and N9).
-- A ray's first offer can wait about 2,900 cycles when the ports offer more than the batch former dispatches, while other rays of its slice are offered several times: the slice's registered offer pick and the landing credits, which come back every sixth cycle, can lock so that one ray never sees a free credit for several rounds. No document bounds that wait. A pick held until it is taken cut the wait to 1,069 cycles in a trial but took the four-slice dispatch figure below its goal (runs/mends.rst, section 7).
+- The dispatch rate with four slices is 944 against its goal of 950. Holding the offer pick, so that no ray is passed twice while it waits, took it from 951; a pick masked only when S0 takes it gave 946 in a trial (runs/picks.rst, section 2).
+- A result op makes its own ray's next offer without the offer pick (specification, section 3.2), so while results flow a ray that waits for the pick can be passed more than once. With the offer-order input and results answered as they came, 244 such passes were seen with four slices and none with six. No test bounds that case.
+- No port test covers the commit pick's order: a monitor saw it pass due rays twice before the mend and not after, but the commit port queues reorder a slice's commits while a ready input is low, so no sound check was found (runs/picks.rst, section 2).
+- The clock margins are thin at the ports: the neighbour check passes hold at FF by 2.1 ps on `dispatch_data[117]` and setup by 5.0 ps on `result1_data[9]`, and the latest clock pin is 29.0 ps inside its 640 ps. Spine row 1's local tree (4,276 sinks) averages 600.6 ps at SS against 586.6 to 590.5 ps for the slices' registers, which the top's final stage covers by moving its input budgets 5.7 ps (runs/mends.rst, section 4, on the cause).
+- The top's final stage places the whole block's mean clock arrival from the slices' views (their registers' count and mean latency) and repairs hold without a margin. On Q2 the flow's final hold was +10.5 ps and the worst flat hold at FF +9.3 ps, on a path inside a slice, but a layout on which the two-corner session reads better than the flat check would be repaired short.
+- The top's own hold buffers are 7.27% of its cell area, over 7% if the limit is read per level; the whole design is at 5.67%.
 - ECO 1 holds at most 24 batches open where the requirements speak of up to 32, and with 25 to 32 keys in turn at a long timeout every batch then closes with one record (release 1.1: about 11). With 24 new keys after 96 offers that load the open batches, a cycle model of the review gives 663 and 851 dispatches per 1,000 cycles at timeouts 256 and 64. Both come from the design review's model (section 6, E1 and E3); no bench run measures them.
-- Mutants that survive: of the slice's draws 17, 26 and 93 change only the cycles of transfers, 25 and 28 cannot change a port by arguments read from the RTL that no equivalence run backs (runs/bench.rst, section 9), and 107, new in this draw, stops the commit pick's round-robin pointer, which the commit latency bound of the interface document absorbs (runs/mends.rst, section 7). The top's survivors are 2 and 12 of its draw and 94 of its control draw (runs/bench.rst, section 10).
+- Mutants that survive: of the slice's draw 17 and 26 change only the cycles of transfers, and 25 and 28 cannot change a port by arguments read from the RTL that no equivalence run backs (runs/bench.rst, sections 9 and 12). The top's survivors are 2 and 12 of its draw and 94 of its control draw (runs/bench.rst, section 10).
 - The APB slave's return to idle from its wait-for-release state when `apb_psel` has fallen shows at no port at the specified clocks, because the slave's own synchronized reset always comes first; the bench passes without it. This rests on reading the RTL.
 - On the routed T14 the top's side of five slice link groups took up to 648 ps of its 600 ps budget; every link still closes, because the slice uses at most 146 ps of its 222 ps (specification, section 7.4). This was not measured again since.
-- The sign-off rule deck runs on a fifth of each die's 10 um windows a draw. On this layout the default draw (N10 to N12) and seeds 2 and 3 (D8 to D11) passed: 89 distinct of the slice's 220 windows, and three draws of 350 of the top's 1,750, whose overlap was not counted because the window-count script stopped on two window files of the default draw that it placed in one window. The rest of the layout has not been through the deck (runs/mends.rst, section 8).
-- The bench holds every commit to the commit latency bound of the interface document (section 7.2) in every run. The check leaves out commits whose ray may have had its last offer cancelled and commits near an input-queue head wait, which the ports cannot rule out, and two of the bound's look-back windows are argued from the RTL, not proved (runs/eco1.rst, section 2).
+- The sign-off rule deck runs on a fifth of each die's 10 um windows a draw. On this layout only the default draw ran (44 of the slice's 220 windows and 350 of the top's 1,750, in Q7 to Q9); the rest of the layout has not been through the deck.
+- The bench holds every commit to the commit latency bound of the interface document (section 7.2) in every run. The check leaves out commits whose ray may have had its last offer cancelled and commits near an input-queue head wait, which the ports cannot rule out, and two of the bound's look-back windows are argued from the RTL, not proved (runs/eco1.rst, section 2). Its term a counts every commit of the owning slice in the window, also an earlier life's commit of the same ray, where the document counts other rays' commits only.
+- The drop sweep of the `backpressure` run checks that every one of its 128 farther entries is dropped in its batch; an RTL change that delays those offers by more than the sweep's timing allows fails that run on purpose (runs/bench.rst, section 12).
 
 ## Using it
 
