@@ -192,3 +192,36 @@ survivors are 2 and 12 of its draw and 94 of its control draw, as in N11.
 The project's drop solve (``make check-ir-top``), which reads both runs,
 passed with 1.19% (VDD) and 1.61% (VSS) in the top grid and 1.40% and 1.82%
 with the slice's own drop.
+
+5 Clean build (Q9)
+==================
+
+Q9 cloned commit 199aa11, which holds the figures of Q7 and Q8, and ran
+``make -j 2 signoff`` with an empty HOME, pinned to fourteen cores, from
+15:02 to 15:42 UTC (40 min). It ended with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS ahq_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN ahq (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  hold func fast               WNS 9.3 ps, TNS 0.0 ps, 0 violating endpoints (limit: slack >= 0)
+   PASS  neighbour hold func fast     worst 2.1 ps at dispatch_data[117], 0 of 782 ports failing (limit: slack >= 0)
+   PASS  total drop VSS       1.820% (limit 3.0%), worst slice joint and the slice's own drop
+   SCAN PASS ahq_slice: 4 chains, 1695 shifts with the resets deasserted and 1695 asserted
+   SCAN PASS ahq: 34 chains, 1914 shifts with the resets deasserted and 1914 asserted
+   FOURSTATE PASS
+
+Both equivalence checks ended EQUIVALENT, and the record check compared
+every figure with ``runs/signoff.csv``. The clone stood outside the
+project's working folder, where the sign-off command finds no locked limits
+to compare, so its lock check was not applicable; Q7 and Q8 passed it. The
+final DEFs and netlists of both levels are the same byte for byte as Q2's,
+and every own check gave Q3's figures.
+
+6 Not run
+=========
+
+No rule-deck draw other than the default one ran on this layout, and no
+release run (``signoff run --release``) was made. The four-slice dispatch
+figure stays below its goal. The result op's own offers and the commit
+pick's order have no port test (section 2).
