@@ -1527,9 +1527,9 @@ many keys wait in the batch former) and ``reopen_finish`` (the open of a
 ray's second life behind a repeated finish of the first).
 
 The workload and the offer-order block of ``lists`` also run with
-``SLICES`` = 4, the smallest legal size, and a four-state run
-in the simulator checks that no valid, ready or APB response output is
-unknown after each reset.
+``SLICES`` = 4, the smallest legal size, and a four-state run in the
+simulator checks that no valid, ready or APB response output is unknown
+after each reset.
 
 Two Murphi models check the protocol before the list pipeline's RTL: a
 message model (ray lifecycle, offer, cancel, outcome, result and commit for

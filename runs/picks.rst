@@ -218,6 +218,10 @@ to compare, so its lock check was not applicable; Q7 and Q8 passed it. The
 final DEFs and netlists of both levels are the same byte for byte as Q2's,
 and every own check gave Q3's figures.
 
+X13 ran CI (``.ci/run``) on a clean clone of commit fe6ec30 with an empty
+HOME, pinned to fourteen cores, from 15:43 to 15:56 UTC (13 min), and ended
+"13 passed, 0 failed".
+
 6 Not run
 =========
 

@@ -58,7 +58,8 @@ and commit picks, later on 2026-12-26 (picks.rst): Q1 the bench figures of
 the mend, Q2 the flow's own slack of each level's final stage, Q3 the own
 checks, Q4 to Q6 sign-off runs that failed (mutants, then the bench's run
 count), Q7 and Q8 the recorded sign-off runs on commit 5120104, and Q9 the
-``make signoff`` of a clean clone of commit 199aa11. Hold in the K check rows
+``make signoff`` of a clean clone of commit 199aa11. X13 is CI on a clean
+clone of commit fe6ec30. Hold in the K check rows
 is the worst of flat hold and the neighbour check. The other runs used the working tree between the commits
 named in their records. The record named in the last column gives each
 run's cause, fix and report lines.
@@ -225,6 +226,7 @@ Q6   14:01  ahq (6)     sign-off     +10.7     0         +8.8       --         0
 Q7   14:16  ahq_slice   sign-off     +44.6     0         +9.2       --         0    4,704       picks.rst
 Q8   15:01  ahq (6)     sign-off     +10.7     0         +8.8       --         0    11,520      picks.rst
 Q9   15:42  all         clean make   +13.1     0         +9.3       --         0    --          picks.rst
+X13  15:56  all         CI           --        --        --         --         --   --          picks.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records
