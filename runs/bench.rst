@@ -765,6 +765,7 @@ Mutant   Runs that fail
 
 Mutants 25, 26 and 28 gave the design's dispatch and commit transfers cycle
 for cycle in all twelve runs, and 17 moved transfers without a second entry
-of any ray in the batch former, so the arguments of section 9.3 stand. The
-sign-off command's mutant run was not repeated with this bench, and neither
-were the gate-level runs or the top's draw.
+of any ray in the batch former, so the arguments of section 9.3 stand.
+With this bench the sign-off runs Q7 and Q8 (runs/picks.rst) caught 26 of
+the slice's 30 mutants, 27 among them, and every mutant of the slice's
+control draw, and the gate-level runs of both levels passed.

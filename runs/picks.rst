@@ -225,7 +225,11 @@ HOME, pinned to fourteen cores, from 15:43 to 15:56 UTC (13 min), and ended
 6 Not run
 =========
 
-No rule-deck draw other than the default one ran on this layout, and no
-release run (``signoff run --release``) was made. The four-slice dispatch
+Beside the default draw of the sign-off rule deck, D12 and D13 ran
+``signoff run signoff/NAME.toml --only drc --seed 2`` on Q2's build (the
+top from 15:58 to 16:23 UTC, the slice from 15:58 to 16:05), and both
+passed on 350 of the top's 1,750 windows and 44 of the slice's 220. The
+overlap of the two draws was not counted, and no other seed ran. No release
+run (``signoff run --release``) was made. The four-slice dispatch
 figure stays below its goal. The result op's own offers and the commit
 pick's order have no port test (section 2).

@@ -59,7 +59,7 @@ the mend, Q2 the flow's own slack of each level's final stage, Q3 the own
 checks, Q4 to Q6 sign-off runs that failed (mutants, then the bench's run
 count), Q7 and Q8 the recorded sign-off runs on commit 5120104, and Q9 the
 ``make signoff`` of a clean clone of commit 199aa11. X13 is CI on a clean
-clone of commit fe6ec30. Hold in the K check rows
+clone of commit fe6ec30, and D12 and D13 rule-deck draws with seed 2 on Q2's build. Hold in the K check rows
 is the worst of flat hold and the neighbour check. The other runs used the working tree between the commits
 named in their records. The record named in the last column gives each
 run's cause, fix and report lines.
@@ -227,6 +227,8 @@ Q7   14:16  ahq_slice   sign-off     +44.6     0         +9.2       --         0
 Q8   15:01  ahq (6)     sign-off     +10.7     0         +8.8       --         0    11,520      picks.rst
 Q9   15:42  all         clean make   +13.1     0         +9.3       --         0    --          picks.rst
 X13  15:56  all         CI           --        --        --         --         --   --          picks.rst
+D13  16:05  ahq_slice   drc          --        --        --         --         0    --          picks.rst
+D12  16:23  ahq (6)     drc          --        --        --         --         0    --          picks.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records

@@ -65,7 +65,7 @@ Release 1.1 is the layout of the closing run M4 with its documents and run recor
 - Mutants that survive: of the slice's draw 17 and 26 change only the cycles of transfers, and 25 and 28 cannot change a port by arguments read from the RTL that no equivalence run backs (runs/bench.rst, sections 9 and 12). The top's survivors are 2 and 12 of its draw and 94 of its control draw (runs/bench.rst, section 10).
 - The APB slave's return to idle from its wait-for-release state when `apb_psel` has fallen shows at no port at the specified clocks, because the slave's own synchronized reset always comes first; the bench passes without it. This rests on reading the RTL.
 - On the routed T14 the top's side of five slice link groups took up to 648 ps of its 600 ps budget; every link still closes, because the slice uses at most 146 ps of its 222 ps (specification, section 7.4). This was not measured again since.
-- The sign-off rule deck runs on a fifth of each die's 10 um windows a draw. On this layout only the default draw ran (44 of the slice's 220 windows and 350 of the top's 1,750, in Q7 to Q9); the rest of the layout has not been through the deck.
+- The sign-off rule deck runs on a fifth of each die's 10 um windows a draw. On this layout the default draw (Q7 to Q9) and seed 2 (D12 and D13) passed, two draws of 44 of the slice's 220 windows and of 350 of the top's 1,750, whose overlap was not counted; the rest of the layout has not been through the deck.
 - The bench holds every commit to the commit latency bound of the interface document (section 7.2) in every run. The check leaves out commits whose ray may have had its last offer cancelled and commits near an input-queue head wait, which the ports cannot rule out, and two of the bound's look-back windows are argued from the RTL, not proved (runs/eco1.rst, section 2). Its term a counts every commit of the owning slice in the window, also an earlier life's commit of the same ray, where the document counts other rays' commits only.
 - The drop sweep of the `backpressure` run checks that every one of its 128 farther entries is dropped in its batch; an RTL change that delays those offers by more than the sweep's timing allows fails that run on purpose (runs/bench.rst, section 12).
 
