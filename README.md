@@ -33,7 +33,7 @@ The table below sets the specification's targets against run Q2's layout, judged
 | Slice utilization | 62% | 62.03% (outline 102.384 x 194.4 um, fixed) | Q3 |
 | Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.21%; top 1.19% VDD and 1.61% VSS, 1.40% and 1.82% with the slice (`make check-ir-top`); 3.03% and 3.33% as sign-off models the slices (open, tool item) | Q7, Q8 |
 | Ingress rate | >= 1,900 per 1,000 cycles | 1905 | Q8 |
-| Dispatch rate | >= 950 per 1,000 cycles | 988; many keys at timeouts 16, 64 and 256: 987, 969, 962; with SLICES = 4, 944 (miss, listed) | Q8; bench-slices4, Q1 |
+| Dispatch rate | >= 950 per 1,000 cycles | 988; many keys at timeouts 16, 64 and 256: 987, 969, 962; with SLICES = 4, 944 (miss, listed) | Q8; `make bench-slices4` on commit 5120104 |
 | Result rate | >= 1,900 per 1,000 cycles | 2000 | Q8 |
 | Mutants caught | >= 85%, control >= 70% | slice 86.7%, control 100%; top 93.3%, control 95% | Q7, Q8 |
 | Coverage, lines and branches | >= 90% | 100% at both levels | Q7, Q8 |
