@@ -40,7 +40,8 @@ BENCH_EXTRA_RUNS := \
 BENCH_VFLAGS := --binary --timing -j 4 --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
                 --timescale 1ns/1ps -v $(BENCH_CELLS)
 
-.PHONY: bench bench-build bench-extra bench-slices4 bench-keys256 bench-fourstate cases cases-check
+.PHONY: bench bench-build bench-extra bench-slices4 bench-draws bench-draws-slices4 bench-keys256 bench-fourstate cases \
+        cases-check
 
 # ------------------------------------------------------------------------------
 # Scenario files
@@ -106,6 +107,22 @@ $(BENCH_BUILD)/slices4/ahq_tb_slices4: $(BENCH_RTL) $(BENCH_MODELS) tb/ahq_bench
 
 bench-slices4: $(BENCH_BUILD)/slices4/ahq_tb_slices4
 	$(call run_bench,$(SLICES4_RUNS),$(BENCH_BUILD)/slices4/ahq_tb_slices4)
+
+# ------------------------------------------------------------------------------
+# The workload's figures over DRAWS draws of its distances, keys and shader
+# latencies, with six and with four slices (not part of the sign-off bench)
+# ------------------------------------------------------------------------------
+DRAWS ?= 16
+
+bench-draws: $(BENCH_BUILD)/ahq_tb/ahq_tb
+	rm -rf $(BENCH_BUILD)/draws/slices6
+	$(PYTHON) scripts/bench_draws.py --binary $(BENCH_BUILD)/ahq_tb/ahq_tb --slices 6 --draws $(DRAWS) \
+	  --out $(BENCH_BUILD)/draws/slices6
+
+bench-draws-slices4: $(BENCH_BUILD)/slices4/ahq_tb_slices4
+	rm -rf $(BENCH_BUILD)/draws/slices4
+	$(PYTHON) scripts/bench_draws.py --binary $(BENCH_BUILD)/slices4/ahq_tb_slices4 --slices 4 --draws $(DRAWS) \
+	  --out $(BENCH_BUILD)/draws/slices4
 
 # ------------------------------------------------------------------------------
 # Many-keys run alone
