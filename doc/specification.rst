@@ -422,14 +422,16 @@ so four credits allow 4/12 = 0.33 offers per cycle.
 With both ingress ports busy, each of four slices must also take half a
 candidate per cycle, and the S0 budget no longer covers both the ingress and
 the dispatch goal. The weightings of S0 that were measured trade one goal
-against the other, and the order of section 3.2 keeps the ingress goal
-(Bytownite-AHQ design review, section 5). The offer wait of twelve input-
-queue ops in that order is the shortest measured that still keeps it. With a
-wait of eight the workload's ingress figure fell to 1,893, while twelve
-gives 1,901 and lifts the dispatch figure with four slices to 951. Six
-slices meet both goals. Peak insertion is one candidate per cycle per slice,
-so two candidates per cycle at the ports need the rays spread over at least
-two slices.
+against the other, and the order of section 3.2 favours the ingress goal
+(Bytownite-AHQ design review, section 5). The offer wait is twelve input-
+queue ops in that order. A shorter wait lowers the workload's ingress figure
+and raises the dispatch figure with four slices, and a longer one does the
+reverse. At each wait measured (ten, twelve and fifteen), some of sixteen
+draws of the workload's distances, keys and shader latencies put each of
+the two figures below its goal, while six slices met the dispatch goal in
+every draw. The README's target table gives the figures. Peak insertion is
+one candidate per cycle per slice, so two candidates per cycle at the ports
+need the rays spread over at least two slices.
 
 4 Batch former
 ==============
@@ -584,25 +586,23 @@ with hit-group keys drawn from 256 values three times, with
 of its own, so that a batch opens in nearly every cycle, lowers
 ``CONFIG.TIMEOUT`` from 64 to 8 in mid-traffic and holds every record's
 dispatch to a bound. The release 1.1 figures are those of the
-same run on release 1.1's RTL, and the last column includes the offer wait
-of section 3.2.
+same run on release 1.1's RTL. The README's target table gives the present
+RTL's figures.
 
-=======================  =================  =================  =================
-``CONFIG.TIMEOUT``       Release 1.1        ECO 1              Present RTL
-=======================  =================  =================  =================
-16                       987                987                989
-64                       519                969                969
-256                      179                967                970
-=======================  =================  =================  =================
+=======================  =================  =================
+``CONFIG.TIMEOUT``       Release 1.1        ECO 1
+=======================  =================  =================
+16                       987                987
+64                       519                969
+256                      179                967
+=======================  =================  =================
 
 At a timeout of 16 cycles at most 16 batches are open, because at most one
 opens per cycle, so no batch is displaced and both rules give the same
 rate. With longer timeouts release 1.1 held all 32 batches open, and each
 new key waited for a displaced batch to be freed (section 4.2). ECO 1
-leaves the workload run unchanged. With the offer wait of section 3.2 it
-reports an ingress rate of 1,901, a dispatch rate of 992 and a result rate
-of 2,000 per 1,000 cycles and ends after 21,492 cycles (release 1.1: 1,910,
-987 and 1,995 after 21,397 cycles).
+leaves the workload run unchanged: 1,910 ingresses, 987 dispatches and
+1,995 results per 1,000 cycles in release 1.1 and in ECO 1.
 
 The figures above hold for keys drawn at random. The review of ECO 1 worked
 two other patterns through a cycle model of this section (Bytownite-AHQ
@@ -1457,9 +1457,11 @@ Figure (per 1,000 cycles)      Window and workload                              
                                slices, 508 with four), and its next life
                                starts once the commit of the last has been
                                taken. The lives still sending are listed in
-                               the order in which they started, and each row
-                               scans them from a position one further on than
-                               the last row's. Each life in turn adds its next
+                               the order in which they started. Scan k of the
+                               run, counted from 0 with one scan in each cycle
+                               in which a life is listed and no row waits at
+                               the ports, starts at position k mod L of the L
+                               lives listed. Each life in turn adds its next
                                ops to the row, at most one candidate a life,
                                two candidates and one open or finish a row. An
                                open goes only as the life's first op in the
