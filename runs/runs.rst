@@ -59,7 +59,11 @@ the mend, Q2 the flow's own slack of each level's final stage, Q3 the own
 checks, Q4 to Q6 sign-off runs that failed (mutants, then the bench's run
 count), Q7 and Q8 the recorded sign-off runs on commit 5120104, and Q9 the
 ``make signoff`` of a clean clone of commit 199aa11. X13 is CI on a clean
-clone of commit fe6ec30, and D12 and D13 rule-deck draws with seed 2 on Q2's build. Hold in the K check rows
+clone of commit fe6ec30, and D12 and D13 rule-deck draws with seed 2 on Q2's build. F rows
+are the workload's figures over sixteen draws (draws.rst): F1 and F2 on
+commit ee68b4a with six and four slices, F3 and F4 on commit 1bb13eb,
+before the held picks, and F5 to F8 trials of the offer wait of ten and
+fifteen on scratch copies of ee68b4a. Hold in the K check rows
 is the worst of flat hold and the neighbour check. The other runs used the working tree between the commits
 named in their records. The record named in the last column gives each
 run's cause, fix and report lines.
@@ -229,6 +233,14 @@ Q9   15:42  all         clean make   +13.1     0         +9.3       --         0
 X13  15:56  all         CI           --        --        --         --         --   --          picks.rst
 D13  16:05  ahq_slice   drc          --        --        --         --         0    --          picks.rst
 D12  16:23  ahq (6)     drc          --        --        --         --         0    --          picks.rst
+F1   17:10  ahq         bench draws  --        --        --         --         --   --          draws.rst
+F2   17:11  ahq (4)     bench draws  --        --        --         --         --   --          draws.rst
+F3   17:12  ahq         bench draws  --        --        --         --         --   --          draws.rst
+F4   17:11  ahq (4)     bench draws  --        --        --         --         --   --          draws.rst
+F5   17:15  ahq         bench draws  --        --        --         --         --   --          draws.rst
+F6   17:14  ahq (4)     bench draws  --        --        --         --         --   --          draws.rst
+F7   17:17  ahq         bench draws  --        --        --         --         --   --          draws.rst
+F8   17:17  ahq (4)     bench draws  --        --        --         --         --   --          draws.rst
 ===  =====  ==========  ===========  ========  ========  =========  =========  ===  ==========  =================
 
 2 Other records

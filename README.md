@@ -13,11 +13,11 @@ The picture is the routed top level of run Q2 (the flow and RTL of commit 663c6f
 - `ahq_slice`: SIGNOFF PASS, 28 checks passed in Q7 on commit 5120104, which recorded its figures.
 - `ahq`: SIGNOFF OPEN, 28 checks passed in Q8 on commit 5120104, lvs, drc, slack, clocks, bench, goals, coverage, mutants, gatesim, rtl and levels among them; `ir` is open (tool item).
 - The slice's offer and commit picks now hold a ray that S0 did not take, so while they pick, no ray of a slice is offered twice ahead of a ray that waits ready (specification, section 3.2). The offer-order block of the `lists` run failed before the mend with 519 passes of a waiting ray and passes with none (runs/picks.rst).
-- The dispatch rate with four slices is 944 against its goal of 950 (951 before the held pick), a listed miss in `signoff/pending`.
+- Over sixteen draws of the workload's distances, keys and shader latencies (runs F1 and F2), the dispatch rate with four slices is 938 to 956 against its goal of 950, below it in 14 draws, and the six-slice ingress rate 1,888 to 1,910 against 1,900, below it in 9 draws; the sign-off bench's own draw gives 1,905. Both are listed misses in `signoff/pending`.
 - Earlier mends, each with a bench test that failed before it (runs/mends.rst, section 1): a slice's offer waits behind its input queue for at most twelve input-queue ops (specification, section 3.2), an APB access whose `apb_psel` falls before it is answered gets no response (interface, section 6.3), and batches that fall due together close oldest first (specification, section 4.1).
 - ECO 1 is part of the RTL and of the sign-off configuration of the top, whose goals include its many-keys dispatch rates. ECO 1's patches, layout script, make include and sign-off configuration (`eco/eco1/`, `flow/eco/`, `signoff/ahq_eco1.toml`, `scripts/eco_compare.py`, `scripts/eco_design.py`, `scripts/eco_picture.py`) are not part of the build or CI. They run at commit 3fa90c0, on release 1.1's layout (runs/eco1.rst).
 
-The table below sets the specification's targets against run Q2's layout, judged by the sign-off runs Q7 and Q8 on commit 5120104, whose figures runs/signoff.csv holds, and by the project's own checks Q3 on that build. The open items are the sign-off static drop and the four-slice dispatch rate (runs/runs.rst, runs/picks.rst).
+The table below sets the specification's targets against run Q2's layout, judged by the sign-off runs Q7 and Q8 on commit 5120104, whose figures runs/signoff.csv holds, and by the project's own checks Q3 on that build. The bench figures' ranges come from sixteen draws of the workload on commit ee68b4a, whose RTL is that of 5120104 (runs F1 and F2, runs/draws.rst). The open items are the sign-off static drop, the four-slice dispatch rate and the ingress rate over draws (runs/runs.rst, runs/picks.rst, runs/draws.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -32,9 +32,9 @@ The table below sets the specification's targets against run Q2's layout, judged
 | SLVT cells | <= 32% | 7.98% | Q3 |
 | Slice utilization | 62% | 62.03% (outline 102.384 x 194.4 um, fixed) | Q3 |
 | Static IR drop | <= 3% (0.5% slice, 2.5% top) | slice 0.21%; top 1.19% VDD and 1.61% VSS, 1.40% and 1.82% with the slice (`make check-ir-top`); 3.03% and 3.33% as sign-off models the slices (open, tool item) | Q7, Q8 |
-| Ingress rate | >= 1,900 per 1,000 cycles | 1905 | Q8 |
-| Dispatch rate | >= 950 per 1,000 cycles | 988; many keys at timeouts 16, 64 and 256: 987, 969, 962; with SLICES = 4, 944 (miss, listed) | Q8; `make bench-slices4` on commit 5120104 |
-| Result rate | >= 1,900 per 1,000 cycles | 2000 | Q8 |
+| Ingress rate | >= 1,900 per 1,000 cycles | 1905; 1,888 to 1,910 over 16 draws, below 1,900 in 9 (miss, listed) | Q8; F1 |
+| Dispatch rate | >= 950 per 1,000 cycles | 988; 984 to 993 over 16 draws; many keys at timeouts 16, 64 and 256: 987, 969, 962; with SLICES = 4, 938 to 956 over 16 draws, below 950 in 14 (miss, listed) | Q8; F1; F2 |
+| Result rate | >= 1,900 per 1,000 cycles | 2000; 1,990 to 2,000 over 16 draws | Q8; F1 |
 | Mutants caught | >= 85%, control >= 70% | slice 86.7%, control 100%; top 93.3%, control 95% | Q7, Q8 |
 | Coverage, lines and branches | >= 90% | 100% at both levels | Q7, Q8 |
 | Cells | about 270,000 | 274,457 standard cells (6 slices and the top, fillers, decaps and taps left out) | Q3 |
@@ -55,7 +55,8 @@ Release 1.1 is the layout of the closing run M4 with its documents and run recor
 
 ## Known weaknesses
 
-- The dispatch rate with four slices is 944 against its goal of 950. Holding the offer pick, so that no ray is passed twice while it waits, took it from 951; a pick masked only when S0 takes it gave 946 in a trial (runs/picks.rst, section 2).
+- With four slices the dispatch rate is 938 to 956 per 1,000 cycles over sixteen draws of the workload (mean 945.3), below its goal of 950 in 14 of them (`make bench-draws-slices4`, run F2).
+- With six slices the ingress rate is 1,888 to 1,910 per 1,000 cycles over sixteen draws of the workload (mean 1,898.4), below its goal of 1,900 in 9 of them (`make bench-draws`, run F1). The sign-off bench runs one draw, which gives 1,905 and passes. The offer wait of twelve input-queue ops trades this figure against the four-slice dispatch rate, and in trials of ten and fifteen neither figure met its goal in every draw (runs/draws.rst).
 - A result op makes its own ray's next offer without the offer pick (specification, section 3.2), so while results flow a ray that waits for the pick can be passed more than once. With the offer-order input and results answered as they came, 244 such passes were seen with four slices and none with six. No test bounds that case.
 - No port test covers the commit pick's order: a monitor saw it pass due rays twice before the mend and not after, but the commit port queues reorder a slice's commits while a ready input is low, so no sound check was found (runs/picks.rst, section 2).
 - The clock margins are thin at the ports: the neighbour check passes hold at FF by 2.1 ps on `dispatch_data[117]` and setup by 5.0 ps on `result1_data[9]`, and the latest clock pin is 29.0 ps inside its 640 ps. Spine row 1's local tree (4,276 sinks) averages 600.6 ps at SS against 586.6 to 590.5 ps for the slices' registers, which the top's final stage covers by moving its input budgets 5.7 ps (runs/mends.rst, section 4, on the cause).
@@ -84,6 +85,7 @@ The project needs the machine's sign-off command `signoff` (its verdict SIGNOFF 
 | `make scan-shift-slice`, `make scan-shift-top` | scan-shift simulation of each level's final netlist through every chain |
 | `make bench`, `make bench-extra` | the twelve testbench runs of the sign-off bench and the three extra runs of the top's sign-off configuration, in Verilator, as sign-off runs them |
 | `make bench-slices4` | the workload (design review R19) and the offer-order block of `lists` with four slices |
+| `make bench-draws`, `make bench-draws-slices4` | the workload with six and with four slices over `DRAWS` draws (16 by default) of its distances, keys and shader latencies, each figure's lowest, mean and highest value; they fail while a draw is below a goal (`scripts/bench_draws.py`) |
 | `make bench-keys256` | the run `keys256` alone: the sustained workload with hit-group keys drawn from 256 values, and keys of their own with the timeout lowered in mid-traffic |
 | `make bench-fourstate` | four-state run: no control output unknown after each reset |
 | `make model` | both protocol models (outside CI) |
