@@ -601,8 +601,8 @@ At a timeout of 16 cycles at most 16 batches are open, because at most one
 opens per cycle, so no batch is displaced and both rules give the same
 rate. With longer timeouts release 1.1 held all 32 batches open, and each
 new key waited for a displaced batch to be freed (section 4.2). ECO 1
-leaves the workload run unchanged: 1,910 ingresses, 987 dispatches and
-1,995 results per 1,000 cycles in release 1.1 and in ECO 1.
+leaves the workload run unchanged: its ingress, dispatch and result rates
+are 1,910, 987 and 1,995 per 1,000 cycles in release 1.1 and with ECO 1.
 
 The figures above hold for keys drawn at random. The review of ECO 1 worked
 two other patterns through a cycle model of this section (Bytownite-AHQ

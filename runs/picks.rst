@@ -1,5 +1,5 @@
 .. ============================================================================
-.. picks.rst  Run record of the held offer and commit picks (Q1-Q9)
+.. picks.rst  Run record of the held offer and commit picks (Q1-Q11)
 .. ============================================================================
 
 ==========================================================
@@ -9,7 +9,7 @@ Run record: held offer and commit picks and a new layout
 A slice's offer pick could pass a ray that waited ready to offer several
 times while landing credits were scarce. The picks were mended in the
 slice's RTL, both levels were laid out anew from it, and both were signed
-off again. The runs are Q1 to Q9 of the runs table, on 2026-12-26.
+off again. The runs are Q1 to Q11 of the runs table, on 2026-12-26.
 
 1 Defect and test
 =================
@@ -222,7 +222,31 @@ X13 ran CI (``.ci/run``) on a clean clone of commit fe6ec30 with an empty
 HOME, pinned to fourteen cores, from 15:43 to 15:56 UTC (13 min), and ended
 "13 passed, 0 failed".
 
-6 Not run
+6 The top's drop again and a release run of the slice (Q10, Q11)
+================================================================
+
+Q10 ran ``signoff run signoff/ahq.toml`` on commit 8e0f586 with Q2's build
+and Q7's slice verdict, from 16:58 to 17:45 UTC on eight cores, to try the
+sign-off static drop again with the same sign-off command (1.6d). Its drop
+figures are Q8's to the last digit, and so are its timing, power and
+mutant figures; its record check passed, since runs/signoff.csv holds Q8's
+figures:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 949 s
+           fail drop/VDD: 3.0331 % (at most 2.5), 21.2 mV at g_slice[1].u_slice (194.454, 97.2) [open: tool: ...]
+           fail drop/VSS: 3.3349 % (at most 2.5), 23.3 mV at g_slice[5].u_slice (194.262, 507.6) [open: tool: ...]
+   SIGNOFF OPEN ahq (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Q11 ran ``signoff run signoff/ahq_slice.toml --release`` on the same build
+and commit, from 17:45 to 17:59 UTC, and passed the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS ahq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+7 Not run
 =========
 
 Beside the default draw of the sign-off rule deck, D12 and D13 ran
@@ -230,6 +254,7 @@ Beside the default draw of the sign-off rule deck, D12 and D13 ran
 top from 15:58 to 16:23 UTC, the slice from 15:58 to 16:05), and both
 passed on 350 of the top's 1,750 windows and 44 of the slice's 220. The
 overlap of the two draws was not counted, and no other seed ran. No release
-run (``signoff run --release``) was made. The four-slice dispatch
+run of the top was made, since its open drop item fails the release bars
+(Q11 is the slice's). The four-slice dispatch
 figure stays below its goal. The result op's own offers and the commit
 pick's order have no port test (section 2).
