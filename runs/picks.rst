@@ -1,5 +1,5 @@
 .. ============================================================================
-.. picks.rst  Run record of the held offer and commit picks (Q1-Q11)
+.. picks.rst  Run record of the held offer and commit picks (Q1-Q12)
 .. ============================================================================
 
 ==========================================================
@@ -9,7 +9,7 @@ Run record: held offer and commit picks and a new layout
 A slice's offer pick could pass a ray that waited ready to offer several
 times while landing credits were scarce. The picks were mended in the
 slice's RTL, both levels were laid out anew from it, and both were signed
-off again. The runs are Q1 to Q11 of the runs table, on 2026-12-26.
+off again. The runs are Q1 to Q12 of the runs table, on 2026-12-26.
 
 1 Defect and test
 =================
@@ -222,8 +222,8 @@ X13 ran CI (``.ci/run``) on a clean clone of commit fe6ec30 with an empty
 HOME, pinned to fourteen cores, from 15:43 to 15:56 UTC (13 min), and ended
 "13 passed, 0 failed".
 
-6 The top's drop again and a release run of the slice (Q10, Q11)
-================================================================
+6 The top's drop again and release runs (Q10 to Q12)
+=====================================================
 
 Q10 ran ``signoff run signoff/ahq.toml`` on commit 8e0f586 with Q2's build
 and Q7's slice verdict, from 16:58 to 17:45 UTC on eight cores, to try the
@@ -246,6 +246,20 @@ and commit, from 17:45 to 17:59 UTC, and passed the release bars:
 
    SIGNOFF PASS ahq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Q12 ran ``signoff run signoff/ahq.toml --release`` on the same build with
+the files of commit 66ee103, from 18:14 to 19:01 UTC. The release bars allow
+no open item, so the drop fails it; every other check passed:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 937 s
+   SIGNOFF FAIL ahq (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+X14 ran CI (``.ci/run``) on a clean clone of commit 66ee103, which holds
+the bench's draws targets and the records of Q10 and Q11, with an empty
+HOME, pinned to fourteen cores, from 18:00 to 18:13 UTC, and ended "13
+passed, 0 failed".
+
 7 Not run
 =========
 
@@ -253,8 +267,7 @@ Beside the default draw of the sign-off rule deck, D12 and D13 ran
 ``signoff run signoff/NAME.toml --only drc --seed 2`` on Q2's build (the
 top from 15:58 to 16:23 UTC, the slice from 15:58 to 16:05), and both
 passed on 350 of the top's 1,750 windows and 44 of the slice's 220. The
-overlap of the two draws was not counted, and no other seed ran. No release
-run of the top was made, since its open drop item fails the release bars
-(Q11 is the slice's). The four-slice dispatch
+overlap of the two draws was not counted, and no other seed ran. The
+four-slice dispatch
 figure stays below its goal. The result op's own offers and the commit
 pick's order have no port test (section 2).
