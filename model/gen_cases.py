@@ -1516,8 +1516,12 @@ def gen_random(path, seed, name, variant):
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
+# Seeds of the workload's scenario with six and with four slices; the testbench's draws
+# of the workload (scripts/bench_draws.py) count on from them.
+WORKLOAD_SEED = {SLICES: 101, 4: 112}
+
 GENERATORS = {
-    "workload": lambda p: gen_workload(p, 101),
+    "workload": lambda p: gen_workload(p, WORKLOAD_SEED[SLICES]),
     "lists": lambda p: gen_lists(p, 102),
     "prune": lambda p: gen_prune(p, 103),
     "terminate": lambda p: gen_terminate(p, 104),
@@ -1528,7 +1532,7 @@ GENERATORS = {
     "reset_sweep": lambda p: gen_reset_sweep(p, 109),
     "random1": lambda p: gen_random(p, 110, "random1", 1),
     "random2": lambda p: gen_random(p, 111, "random2", 2),
-    "slices4": lambda p: gen_workload(p, 112, slices=4),
+    "slices4": lambda p: gen_workload(p, WORKLOAD_SEED[4], slices=4),
     "keys256": lambda p: gen_keys(p, 113),
     "keys256_stress": lambda p: gen_keys_stress(p, 114),
     "reopen_finish": lambda p: gen_reopen_finish(p, 116),

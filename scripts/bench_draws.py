@@ -3,19 +3,20 @@
 # bench_draws.py   The workload's figures over several draws of its random choices
 # ==============================================================================
 # Draw k (0, 1, ...) runs the testbench on the workload's scenario generated with
-# seed BASE + k, which draws the distances, the accepted candidate and the keys,
-# and with the testbench's random stream seeded 1 + k, which draws the shader
-# latencies. Draw 0 is therefore the run of the sign-off bench (six slices, seed
-# 101) or of `make bench-slices4` (four slices, seed 112).
+# the generator's seed plus k (gen_cases.WORKLOAD_SEED), which draws the distances,
+# the accepted candidate and the keys, and with the testbench's random stream
+# seeded 1 + k, which draws the shader latencies. Draw 0 is therefore the run of
+# the sign-off bench (six slices, seed 101) or of `make bench-slices4` (four
+# slices, seed 112).
 #
 # Prints each draw's figures and, for each figure, the lowest, mean and highest
-# value. Exits 1 if any draw gives a figure below its goal, and 2 if a run cannot
-# be judged: a run that does not end with the testbench's verdict, lacks a
-# figure, or reports any error other than a figure below its goal.
+# value, judged against the goal that the testbench prints with the figure. Exits
+# 1 if any draw gives a figure below its goal, and 2 if a run cannot be judged: a
+# run that does not end with the testbench's verdict, lacks a figure or its goal,
+# or reports any error other than a figure below its goal.
 
 import argparse
 import concurrent.futures
-import os
 import re
 import subprocess
 import sys
@@ -24,23 +25,24 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 import gen_cases  # noqa: E402
 
-# Figures that each workload reports, and their goals (specification, section 9)
+# Figures that each workload reports (specification, section 9)
 FIGURES = {
-    6: {"ingress_rate": 1900, "dispatch_rate": 950, "result_rate": 1900},
-    4: {"dispatch_rate": 950},
+    6: ("ingress_rate", "dispatch_rate", "result_rate"),
+    4: ("dispatch_rate",),
 }
-SCENARIO_SEED = {6: 101, 4: 112}
 SCENARIO_NAME = {6: "workload", 4: "slices4"}
 
 FIGURE_LINE = re.compile(r"^FIGURE (\S+) (\d+)$")
+GOAL_LINE = re.compile(r"^(\S+): \d+ transfers in \d+ cycles, goal (\d+) per 1000,")
 ERROR_LINE = re.compile(r"^ERROR \[\d+\] (.*)$")
 BELOW_GOAL = re.compile(r"^(\S+) (\d+) is below the goal of (\d+)$")
 VERDICT = re.compile(r"^BENCH (PASS|FAIL \((\d+) errors\))$")
 
 
-def judge(log_text, goals):
-    """Returns (figures, problems) for one run's log."""
+def judge(log_text, names):
+    """Returns (figures, goals, problems) for one run's log."""
     figures = {}
+    goals = {}
     problems = []
     verdict = None
     errors_shown = 0
@@ -52,11 +54,15 @@ def judge(log_text, goals):
         if match:
             figures[match.group(1)] = int(match.group(2))
             continue
+        match = GOAL_LINE.match(line)
+        if match:
+            goals[match.group(1)] = int(match.group(2))
+            continue
         match = ERROR_LINE.match(line)
         if match:
             errors_shown += 1
             below = BELOW_GOAL.match(match.group(1))
-            if not below or below.group(1) not in goals:
+            if not below or below.group(1) not in names:
                 problems.append("error: " + match.group(1))
             continue
         match = VERDICT.match(line)
@@ -68,17 +74,19 @@ def judge(log_text, goals):
     elif errors_counted != errors_shown:
         # the testbench prints only its first 30 errors
         problems.append("%d errors counted, %d shown" % (errors_counted, errors_shown))
-    for name in goals:
+    for name in names:
         if name not in figures:
             problems.append("no figure " + name)
-    return figures, problems
+        if name not in goals:
+            problems.append("no goal for " + name)
+    return figures, goals, problems
 
 
 def run_draw(binary, slices, draw, folder):
     cases = folder / ("draw%02d" % draw)
     cases.mkdir(parents=True, exist_ok=True)
     name = SCENARIO_NAME[slices]
-    gen_cases.gen_workload(str(cases / (name + ".txt")), SCENARIO_SEED[slices] + draw, slices=slices)
+    gen_cases.gen_workload(str(cases / (name + ".txt")), gen_cases.WORKLOAD_SEED[slices] + draw, slices=slices)
     command = [binary, "+test=" + name, "+seed=%d" % (1 + draw), "+cases=" + str(cases),
                "+period_ns=0.847"]
     if slices == 6:
@@ -104,30 +112,33 @@ def main():
     args = parser.parse_args()
 
     folder = Path(args.out)
-    goals = FIGURES[args.slices]
+    names = FIGURES[args.slices]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda k: run_draw(args.binary, args.slices, k, folder),
                                 range(args.draws)))
 
     broken = False
-    print("draw  scenario seed  bench seed  " + "  ".join("%13s" % name for name in goals))
-    for draw, (figures, problems) in enumerate(results):
-        print("%4d  %13d  %10d  " % (draw, SCENARIO_SEED[args.slices] + draw, 1 + draw)
-              + "  ".join("%13s" % figures.get(name, "--") for name in goals))
+    print("draw  scenario seed  bench seed  " + "  ".join("%13s" % name for name in names))
+    for draw, (figures, _, problems) in enumerate(results):
+        print("%4d  %13d  %10d  " % (draw, gen_cases.WORKLOAD_SEED[args.slices] + draw, 1 + draw)
+              + "  ".join("%13s" % figures.get(name, "--") for name in names))
         for problem in problems:
             print("      draw %d: %s (%s)" % (draw, problem, folder / ("draw%02d" % draw) / "run.log"))
             broken = True
 
     below = False
     print("%d draws with %d slices" % (args.draws, args.slices))
-    for name, goal in goals.items():
-        values = [figures[name] for figures, _ in results if name in figures]
-        if not values:
+    for name in names:
+        judged = [(figures[name], goals[name]) for figures, goals, _ in results
+                  if name in figures and name in goals]
+        if not judged:
             continue
-        misses = sum(1 for value in values if value < goal)
+        values = [value for value, _ in judged]
+        misses = sum(1 for value, goal in judged if value < goal)
         below = below or misses > 0
-        print("%-14s lowest %5d  mean %7.1f  highest %5d  goal %5d  below the goal in %d of %d"
-              % (name, min(values), sum(values) / len(values), max(values), goal, misses, len(values)))
+        goal_text = "/".join(str(goal) for goal in sorted({goal for _, goal in judged}))
+        print("%-14s lowest %5d  mean %7.1f  highest %5d  goal %5s  below the goal in %d of %d"
+              % (name, min(values), sum(values) / len(values), max(values), goal_text, misses, len(values)))
     if broken:
         print("DRAWS BROKEN: a run could not be judged")
         return 2
