@@ -258,7 +258,9 @@ no open item, so the drop fails it; every other check passed:
 X14 ran CI (``.ci/run``) on a clean clone of commit 66ee103, which holds
 the bench's draws targets and the records of Q10 and Q11, with an empty
 HOME, pinned to fourteen cores, from 18:00 to 18:13 UTC, and ended "13
-passed, 0 failed".
+passed, 0 failed". X15 did the same on commit c9e62b1, which takes the
+draws' seeds from the scenario generator and their goals from the
+testbench's log, and ended "13 passed, 0 failed" at 19:17 UTC.
 
 7 Not run
 =========

@@ -61,7 +61,7 @@ count), Q7 and Q8 the recorded sign-off runs on commit 5120104, and Q9 the
 ``make signoff`` of a clean clone of commit 199aa11, Q10 the top's sign-off
 again on commit 8e0f586, Q11 the slice's release run on it and Q12 the
 top's release run on commit 66ee103. X13 is CI on a clean
-clone of commit fe6ec30, X14 on one of 66ee103, and D12 and D13 rule-deck draws with seed 2 on Q2's build. F rows
+clone of commit fe6ec30, X14 on one of 66ee103, X15 on one of c9e62b1, and D12 and D13 rule-deck draws with seed 2 on Q2's build. F rows
 are the workload's figures over sixteen draws (draws.rst): F1 and F2 on
 commit ee68b4a with six and four slices, F3 and F4 on commit 1bb13eb,
 before the held picks, and F5 to F8 trials of the offer wait of ten and
@@ -239,6 +239,7 @@ Q10  17:45  ahq (6)     sign-off     +10.7     0         +8.8       --         0
 Q11  17:59  ahq_slice   release      +44.6     0         +9.2       --         0    4,704       picks.rst
 X14  18:13  all         CI           --        --        --         --         --   --          picks.rst
 Q12  19:01  ahq (6)     release      +10.7     0         +8.8       --         0    11,520      picks.rst
+X15  19:17  all         CI           --        --        --         --         --   --          picks.rst
 F1   17:10  ahq         bench draws  --        --        --         --         --   --          draws.rst
 F2   17:11  ahq (4)     bench draws  --        --        --         --         --   --          draws.rst
 F3   17:12  ahq         bench draws  --        --        --         --         --   --          draws.rst
