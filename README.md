@@ -8,7 +8,7 @@ The picture is the routed top level of run Q2 (the flow and RTL of commit 663c6f
 
 ## Status
 
-**Not signed off at the top.** The RTL holds ECO 1's displacement of open batches, three mends made since release 1.1 and the held offer and commit picks of the slice, and both levels were laid out anew from it in run Q2 (the files of commit 663c6fc, whose flow is that of N9). The slice ends **SIGNOFF PASS** (run Q7) and the top **SIGNOFF OPEN** (run Q8), whose only open item is the static IR drop, a fault of the sign-off command (a `tool:` row in `signoff/pending`, tried again in Q8 and in Q10 on commit 8e0f586: 3.03% and 3.33% both times); the project's own drop solve stands in for it and passes. Every own check passes (Q3, with the drop solve on Q7 and Q8). One `make signoff` from a clean clone of commit 199aa11 with an empty HOME (run Q9, 40 min on fourteen cores, exit 0) ended the same way, with every own check, both equivalence checks, the scan-shift simulations and the four-state run passing and final DEFs and netlists the same byte for byte as Q2's; its clone stood outside the project's folder, so the sign-off lock check, which Q7 and Q8 passed, was not applicable there. CI (`.ci/run`) on a clean clone of commit c9e62b1 with an empty HOME ended "13 passed, 0 failed" in 14 minutes (run X15). Release 1.1 (tag `release-1.1`) is still the last release. On this layout the slice's release run (`signoff run --release`, run Q11 on commit 8e0f586) ended SIGNOFF PASS, and the top's (Q12 on commit 66ee103) SIGNOFF FAIL on the drop item alone, since the release bars allow no open item; its other 29 checks passed.
+**Not signed off at the top.** The RTL holds ECO 1's displacement of open batches, three mends made since release 1.1 and the held offer and commit picks of the slice, and both levels were laid out anew from it in run Q2 (the files of commit 663c6fc, whose flow is that of N9). The slice ends **SIGNOFF PASS** (run Q7) and the top **SIGNOFF OPEN** (run Q8), whose only open item is the static IR drop, a fault of the sign-off command (a `tool:` row in `signoff/pending`, tried again in Q8 and in Q10 on commit 8e0f586: 3.03% and 3.33% both times); the project's own drop solve stands in for it and passes. Every own check passes (Q3, with the drop solve on Q7 and Q8). One `make signoff` from a clean clone of commit 199aa11 with an empty HOME (run Q9, 40 min on fourteen cores, exit 0) ended the same way, with every own check, both equivalence checks, the scan-shift simulations and the four-state run passing and final DEFs and netlists the same byte for byte as Q2's; its clone stood outside the project's folder, so the sign-off lock check, which Q7 and Q8 passed, was not applicable there. CI (`.ci/run`) on a clean clone of commit c9e62b1 with an empty HOME ended "13 passed, 0 failed" in 13 minutes (run X15, 19:04 to 19:17 UTC). Release 1.1 (tag `release-1.1`) is still the last release. On this layout the slice's release run (`signoff run --release`, run Q11 on commit 8e0f586) ended SIGNOFF PASS, and the top's (Q12 on commit 66ee103) SIGNOFF FAIL on the drop item alone, since the release bars allow no open item; its other 29 checks passed.
 
 - `ahq_slice`: SIGNOFF PASS, 28 checks passed in Q7 on commit 5120104, which recorded its figures.
 - `ahq`: SIGNOFF OPEN, 28 checks passed in Q8 on commit 5120104, lvs, drc, slack, clocks, bench, goals, coverage, mutants, gatesim, rtl and levels among them; `ir` is open (tool item).
